@@ -1,0 +1,468 @@
+.. ======================================================================
+.. specification.rst
+.. Shimoda-ADE block specification
+.. ======================================================================
+
+=====================================
+Shimoda-ADE adaptation engine
+=====================================
+
+1 Design
+========
+
+Shimoda-ADE adapts the equalizer and noise-predictor coefficients of a
+32-track tape read channel. The detector array sends decimated snapshots in
+bursts of eight from one track. Twenty multiply lanes correlate each
+snapshot's error and signal samples, and a burst's 29 partial sums are added
+into that track's accumulators. Every 2 to 16 bursts of a track its 29
+coefficients are updated, and the rounded set is pushed back to the detector
+in four beats. The detector swaps the set in at the commit beat.
+
+The block is hardened as one flat level, ``shimoda_ade``, in sky130hd at
+75 MHz, with seven ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. A second
+sign-off configuration, ``shimoda_ade_eco``, takes the kit update on the
+signed-off database. The lanes and the memories exchange wide buses every
+cycle, so one level gives one timing view and no budgets between levels.
+
+The ports, the snapshot and push formats and the register map are given in
+the interface description (*Shimoda-ADE interface*). This document gives the
+structure, the arithmetic, the pipeline, the clocks and the floorplan.
+
+2 Units
+=======
+
+The RTL is SystemVerilog, one module per file. The lane count is the
+parameter ``LANES`` (20). The table lists the units with the cell estimates
+of the plan. Section 12 replaces them by the measured count.
+
+====================  ===============  ==================================================  ==========
+Unit                  Module           Function                                            Cells
+====================  ===============  ==================================================  ==========
+Top                   shimoda_ade      ports, memories, wiring                             --
+Intake                ade_intake       handshake, burst framing, lane operand registers    1,000
+Lanes (20)            ade_lane         8x8 signed multiply and 19-bit partial-sum add      20 x 900
+Combine               ade_combine      holding registers, row select, accumulator add      3,000
+Update                ade_update       step, leak, saturate, round and clamp               5,000
+Push formatter        ade_push         three set buffers, beats, COMMIT write, re-push     2,500
+Scheduler             ade_sched        burst counts, interval ends, port and window slots  2,000
+Registers             ade_regs         configuration, status, window requests              2,500
+APB bridge            ade_apb          APB3 slave, four-phase request to the core          500
+SRAM wrapper          ade_sram         one 256x32 macro
+Clock gate            ade_clock_gate   sky130_fd_sc_hd__sdlclkp
+Synchronizer          ade_sync         two-flop synchronizer
+Reset synchronizer    ade_reset_sync   two-flop reset synchronizer with test bypass
+====================  ===============  ==================================================  ==========
+
+The instance names that the floorplan and the constraints use are these.
+
+====================================  ===========================================
+Instance                              Contents
+====================================  ===========================================
+``u_acc0`` .. ``u_acc2``              ACC macros, each ``ade_sram`` with ``u_macro``
+``u_coef0`` .. ``u_coef2``            COEF macros
+``u_commit``                          COMMIT macro
+``g_lane[k].u_lane``                  lane k, k = 0 to 19
+====================================  ===========================================
+
+3 Lanes and partial sums
+========================
+
+Each snapshot carries sixteen equalizer-input samples ``x[k]``, the equalizer
+error ``e``, three noise samples ``n[j]``, the predictor error ``p``, the
+pattern condition ``c`` (0 to 3) and the decision sample ``d``. All samples
+are 8-bit two's complement. The lanes form these products.
+
+===========  ==================  ===========================  ==============
+Lane         Product             Sum index                    Snapshot bytes
+===========  ==================  ===========================  ==============
+0 to 15      e x x[k]            k                            k, 16
+16 to 18     p x n[j], j = 0..2  16 + 3c + j                  17 + j, 20
+19           e x d               28                           16, 21 to 22
+===========  ==================  ===========================  ==============
+
+A predictor lane keeps four sums, one for each condition. A snapshot adds its
+product to the sum of its own condition. The first snapshot of a burst loads
+the product into its sum and clears the lane's other sums. Sums 29 to 31 do
+not exist and read as zero.
+
+The product of two 8-bit values lies in [-16,256, 16,384], so eight of them
+lie in [-130,048, 131,072]. A partial sum therefore takes 19 bits.
+
+Each lane multiplies and adds in one cycle. The multiplier is radix-4 Booth
+with the partial sum as one more row of the compressor tree and one 19-bit
+adder. The lanes keep their hierarchy through synthesis, because flat
+synthesis merges the per-lane operand copies.
+
+4 Accumulation and update
+=========================
+
+4.1 Accumulators
+----------------
+
+Each track has 32 accumulators of 24 bits, two's complement. At the end of a
+burst each accumulator ``a[i]`` becomes ``sat24(a[i] + s[i])``, where ``s[i]``
+is the burst's partial sum (zero for i = 29 to 31) and ``sat24`` saturates to
+[-2^23, 2^23 - 1]. Sixteen bursts of eight full-scale products give 2^21, so
+saturation is reached only from a value written through the window or after
+repeated deferrals.
+
+At an interval end that is not deferred, the accumulators are written with
+zero after the update has taken their new value.
+
+4.2 Steps and leaks
+-------------------
+
+Each step is the sum of two signed powers of two, as in *Greedy Vector
+Approximation Based on Rotation for Multiplierless Complex Products*, section
+"CORDIC and the Signed Bit Plane". A term has a sign (off, plus or minus) and
+a right shift of 0 to 15. A leak is off or a right shift of 8 to 23. There is
+one step and one leak for the equalizer taps (indices 0 to 15), one pair for
+the predictor taps (16 to 27) and one for the gain (28).
+
+4.3 Update
+----------
+
+At an interval end that is neither deferred nor frozen, each coefficient
+``w[i]`` (24 bits) and the accumulator value ``a[i]`` after the burst's add give
+
+.. code-block:: text
+
+   t(a)   = 0 for a term that is off, (a >>> shift) for plus, -(a >>> shift) for minus
+   leak   = 0 when off, (w >>> leak_shift) otherwise
+   w'     = sat24(w + t0(a) + t1(a) - leak)
+   byte   = clamp((w' + 2^15) >>> 16, -128, 127)
+
+where ``>>>`` is an arithmetic shift (rounding towards minus infinity). The sum
+is formed in 27 bits, so no intermediate result overflows. For i = 29 to 31,
+``w'`` and ``byte`` are zero. The clamp follows the rounding, because a value
+at or above 0x7F8000 would otherwise round to -128 (design review DR-3).
+
+The step and leak values are sampled at the interval end's decision (section
+6), so all eight rows of one update use the same values.
+
+5 Memories
+==========
+
+5.1 Groups
+----------
+
+The three ACC macros form one 96-bit memory and so do the three COEF macros.
+A row holds four 24-bit values. Row ``r`` of track ``T`` is at address
+``8T + r``, and value ``v`` of the row (0 to 3) is index ``4r + v``. Value ``v``
+occupies bits ``24v + 23 : 24v`` of the 96-bit row, and macro ``m`` holds bits
+``32m + 31 : 32m``. Each value is three whole bytes, so a single value is
+written with the macros' byte masks and no read-modify-write.
+
+COMMIT is one macro. Its row ``8T + r`` holds the four rounded bytes ``4r`` to
+``4r + 3`` of track T's last committed set, byte ``4r + v`` at bits
+``8v + 7 : 8v``.
+
+==========  ============  ===========================  ==========================================
+Group       Macros        Port 1 (read)                Port 0 (read and write)
+==========  ============  ===========================  ==========================================
+ACC         acc0 to acc2  combine read, window read    combine write, sweep, window write
+COEF        coef0..coef2  update prefetch              update write, sweep, window read and write
+COMMIT      commit        re-push read, window read    COMMIT write after commit, sweep, window write
+==========  ============  ===========================  ==========================================
+
+5.2 Port rules
+--------------
+
+A macro registers its inputs at the rising edge and gives read data after the
+falling edge, so a read issued in cycle n is captured at the end of cycle
+n + 1. The rules are these.
+
+* No port reads an address in the cycle in which the other port writes it,
+  because the macro's read result is then undefined.
+* An ACC row is written at most 5 cycles after it is read. The next burst of
+  the same track reads the row 8 cycles after the first read at the earliest,
+  so it sees the written row and no forwarding is needed.
+* A COEF row is written 8 cycles after it is read. Updates of one track are
+  at least two bursts (16 cycles) apart, because the burst count restarts at
+  every update, including a deferred one (section 6.3). The next update's
+  read of the row therefore comes at least 8 cycles after the write.
+* A window access never breaks a row in flight (section 7).
+
+5.3 Sweep
+---------
+
+After a core reset the scheduler writes zero to all 256 rows of all seven
+macros through port 0, one row per cycle (256 cycles). snap_ready and the
+core's ready status stay low until the sweep ends.
+
+6 Pipeline and scheduling
+=========================
+
+6.1 Cycle table
+---------------
+
+The table gives each step of the last burst of an interval, counted from
+cycle t, in which the burst's last snapshot is accepted. Row r runs from 0 to
+7, one row per cycle.
+
+==============  ===========  =========================================================
+Step            Cycle        Action
+==============  ===========  =========================================================
+Operands        t+1          the lanes' operand registers hold the snapshot, framing
+                             control decided
+Multiply-add    t+1          products added, partial sums final at the end of t+1
+Decision        t+1          interval end, freeze, deferral and set buffer decided
+Hold            t+2          holding registers take the 29 sums at the end of t+2
+Read            t+2+r        ACC and COEF row r addressed on port 1
+Row select      t+3+r        sum row r selected and registered
+Capture         t+3+r        read data captured beside the macros at the end of t+3+r
+Add             t+5+r        accumulator row plus sum row, saturated
+Write-back      t+7+r        ACC row written, or zero at an interval end
+Update          t+7+r..t+9+r terms, add, saturate, round and clamp
+Write           t+10+r       COEF row written, rounded row into the set buffer
+Beats           t+18..t+21   beats 0 to 3 from the set buffer, commit beat at t+21
+COMMIT write    t+22..t+29   rows 0 to 7 written to COMMIT, set buffer freed
+==============  ===========  =========================================================
+
+The holding registers take a burst's sums at the edge at which the lanes take
+the first product of the next burst, and all eight rows leave them in the
+eight cycles that follow. The next burst's sums arrive 8 cycles later at the
+earliest, so bursts back to back need no gap (design review DR-1).
+
+With push_ready high the commit beat is accepted 21 cycles after the last
+snapshot. The specification's bound is 26 cycles, so 5 cycles are left for
+register stages that placement may still call for.
+
+6.2 Set buffers
+---------------
+
+The push formatter has three set buffers of 32 bytes. A buffer is claimed at
+the decision, filled with rows 0 to 7 at t+10 to t+17, sent as four beats
+once it holds a whole set, and freed after its eight COMMIT rows are written.
+Buffers are sent in the order in which they were claimed, and the four beats
+of one set are sent with no other set's beat between them.
+
+At the decision a buffer counts as available when it is free or when its
+commit beat has already been accepted. Such a buffer finishes its COMMIT
+writes within 8 cycles, before the new set's first row arrives at t+10.
+
+With push_ready high a buffer is busy from its claim to its last COMMIT
+write, at most 29 cycles, but counts as available again 21 cycles after its
+claim. Interval ends of different tracks come at most once every 8 cycles,
+so three buffers keep every interval end on time. Two buffers were not
+enough: the third of three interval ends 8 cycles apart found both busy
+(second design review, case 1).
+
+6.3 Interval ends and deferral
+------------------------------
+
+Each track has a burst count of 4 bits. When a burst of track T completes,
+it is an interval end if ``count + 1 >= interval(T)``. The decision in cycle
+t+1 then takes one of three outcomes.
+
+==========  =================================  =================================================
+Outcome     Condition                          Action
+==========  =================================  =================================================
+Update      not frozen, a buffer available     COEF updated, set pushed, ACC cleared, count = 0
+Frozen      track frozen                       ACC cleared, count = 0, no COEF, COMMIT or push
+Deferred    not frozen, no buffer available    ACC keeps the sum, count = min(count + 1, 15),
+                                               deferral counter incremented
+==========  =================================  =================================================
+
+A burst that is not an interval end adds its sums and increments the count.
+A deferred interval end is retried at the track's next burst. The count
+restarts at the update that finally takes place, so the next update follows
+the programmed interval from there. Deferral needs push_ready low for long
+enough that all three buffers hold unsent sets, or a re-push that has just
+taken the last buffer.
+
+The interval, the freeze bit and the steps and leaks are sampled at the
+decision. A write to any of them takes effect at the next decision after the
+write.
+
+6.4 Push and COMMIT
+-------------------
+
+The beats of a set leave from output registers at the north edge. COMMIT rows
+are written from the buffer after the commit beat is accepted, so COMMIT
+always holds the last committed set (design review DR-2). A core reset
+abandons a set before its commit beat, and the detector keeps its old set.
+
+A re-push of track T reads T's eight COMMIT rows on port 1 into a free
+buffer and sends them like an update's set. It starts only when T has no
+update between decision and COMMIT write, no set waiting in a buffer and no
+re-push already in flight, and it takes a buffer only in a cycle without a
+decision. Its set is then queued behind every set claimed before it, so an
+older set can never follow a newer one to the detector (second design review,
+case 2). A re-push of a frozen track is discarded.
+
+6.5 Memory window
+-----------------
+
+The window gives the APB side access to one value of ACC or COEF, or one
+word of COMMIT (interface, section 5).
+
+An ACC access rides the combine's own pass over the addressed row. A read
+returns the value that the pass reads, and a write replaces that value before
+the add, so the burst's sums are added to the written value. In sustained
+traffic every track passes every 256 cycles, so the snapshot rate stays at
+100% (design review DR-9). If no burst of the track is in flight and none
+arrives for 256 cycles, the access takes a cycle in which the port it needs
+is free. If none comes for another 256 cycles, the scheduler holds
+snap_ready low for one cycle to make one.
+
+A COEF access waits while an update of its track is between its decision and
+its last COEF write, then takes a cycle in which port 0 is free. A COMMIT
+access waits while a COMMIT write or a re-push read of its track is in
+progress, then takes a free cycle of the port it needs. Neither waits for
+push_ready. A window write to COMMIT while a set of the same track waits in a
+buffer is overwritten by that set's COMMIT write after its commit beat
+(second design review, case 4).
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous.
+
+=========  =========  ==========  ==========  =================  ================
+Clock      Port       Mode func   Mode shift  Setup uncertainty  Hold uncertainty
+=========  =========  ==========  ==========  =================  ================
+core_clk   core_clk   13.333 ns   40 ns       0.4 ns             0.05 ns
+apb_pclk   apb_pclk   20 ns       40 ns       0.6 ns             0.05 ns
+=========  =========  ==========  ==========  =================  ================
+
+7.2 Crossing
+------------
+
+Every configuration register lives in the core domain. The APB bridge passes
+each transfer to the core by a four-phase request and acknowledge, each
+through a two-flop synchronizer. The bridge's address, data and direction
+registers and the core's read-data register take no reset and load only while
+the handshake is idle, so a reset of one side never changes what the other
+side is sampling (design review DR-5). The core copies a request into its own
+registers when the synchronized request rises. The core also returns a busy
+level, high from the capture of a request until its acknowledge falls, and a
+ready level, low during core reset and the sweep. Both pass through two-flop
+synchronizers.
+
+7.3 Resets
+----------
+
+Each reset input passes through a two-flop synchronizer on assertion and on
+release, so every register enters and leaves reset at an edge of its own
+clock (design review DR-4). A reset pulse must therefore last at least two
+cycles of its clock. Recovery and removal are timed, and test_mode bypasses
+the synchronizers.
+
+A core reset alone resets every core register at a core_clk edge. snap_ready
+and push_valid fall at that edge, a set in progress is abandoned before its
+commit beat, and the sweep runs after release. Freeze resets to all 32 tracks
+frozen, so no track pushes until software has loaded COEF and COMMIT and
+released it (design review DR-11). The core's request synchronizer resets to
+one, so that only a real low request rearms the core, and the core accepts
+no request until the sweep has ended (second design review, case 5).
+
+An APB reset alone resets the bridge only. apb_pready is low during it. A
+transfer already handed to the core completes there. After release the
+bridge waits 8 apb_pclk cycles, long enough for a request raised before the
+reset to show as core busy, and then until both the synchronized busy and the
+synchronized acknowledge are low, before it starts a new transfer (second
+design review, case 3). Configuration keeps its values.
+
+7.4 Modes
+---------
+
+Mode func holds scan_en = 0 and test_mode = 0. Mode shift holds scan_en = 1
+and test_mode = 1, with both clocks at 25 MHz. Every flip-flop is scanned.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ade_clock_gate,
+opened by scan_en. Chains 0 to 7 are of near-equal length on core_clk and
+chain 8 is on apb_pclk, so no chain mixes clocks. Chains are stitched by
+placement after global placement, and no chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL with the outputs tied low.
+
+8 Timing budgets
+================
+
+The limits are the specification's, at ss 1.60 V 100 C for setup and at every
+corner for hold. Port delays count from the mean clock arrival at the
+registers.
+
+==============  ======  =========  ==========  ======
+Ports           Mode    Input max  Output max  Min
+==============  ======  =========  ==========  ======
+snap_*, push_*  func    5.3 ns     6.0 ns      0 ns
+apb_*           func    9 ns       10 ns       0 ns
+all             shift   16 ns      16 ns       0 ns
+==============  ======  =========  ==========  ======
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output carries
+20 fF. Derates are 5% on cells and nets and 10% on the SRAMs, which have a
+typical view only. The budgets that set the floorplan follow.
+
+=============================  =====================================  ==========================================
+Path                           Budget                                 Plan
+=============================  =====================================  ==========================================
+snap_data pin to operand reg   13.333 - 5.3 - 0.4 = 7.6 ns            pins above their lanes, error bytes in the
+                                                                      middle third of the edge
+multiply-add                   13.333 - 0.4 = 12.9 ns, less OCV       Booth radix-4, one 19-bit adder
+SRAM dout to capture register  half period less 0.48 ns x 1.1,        capture registers in the channels beside
+                               about 5.5 ns                           the pins, dout nets at most 150 um, 15 fF
+register to push_data pin      13.333 - 6.0 - 0.4 = 6.9 ns            output registers at the pins
+=============================  =====================================  ==========================================
+
+9 Floorplan
+===========
+
+The outline is a 3:2 rectangle with the long side north. Its core area is the
+macros with their halos plus the standard-cell area over 0.45. At the plan's
+34,000 cells of about 11 um2 the cells take 374,000 um2 and the seven macros
+with 10 um halos take 7 x 417.5 x 499.78 = 1.46 mm2, so the core is about
+2.29 mm2, or 1,854 x 1,236 um. The outline is fixed at RTL freeze from the
+measured area.
+
+The macros are turned R90, because four unturned macros (4 x 479.78 um plus
+channels) are wider than the outline. Turned, each is 397.5 um wide and
+479.78 um tall, with its data pins on the east and west faces. Halos are 10 um
+on every face, and the channels between macros are 60 um wide. The middle
+40 um of each channel takes the dout capture and din launch registers.
+
+========================  ===============================================================
+Band (north to south)     Contents
+========================  ===============================================================
+North band, about 200 um  operand registers and the twenty lanes in pin order, holding
+                          registers and row select, push output registers; density 65%
+                          or less
+Upper macro row           ACC0, ACC1, ACC2 and COMMIT, west to east
+Middle band               combine adders and crossing registers
+Lower macro row           COEF0, COEF1 and COEF2 at the east; update, push formatter,
+                          registers, scheduler and APB bridge at the west
+========================  ===============================================================
+
+Only a row of four sums (76 bits) crosses the upper macro row each cycle, with
+the push data and a few controls (design review DR-8).
+
+10 Power grid
+=============
+
+The core grid has met1 rails, met4 vertical straps and met5 horizontal straps.
+Turned R90, a macro's met4 supply bars run east and west, parallel to the
+met5 straps, so each macro gets a macro grid of met5 straps laid over its
+four bars and joined to the core's met4 straps in the channels (design review
+DR-6). The supply enters at the ends of the met5 straps on the west and east
+edges, where the chip's grid joins the block. Static IR drop is computed
+from those points, at most 3% per rail with 6 mW per SRAM. Signals use met1
+to met4.
+
+11 Kit update
+=============
+
+The update is derived at build time from the installed kit. It bans the _0
+and _1 drives of the nand4, nor4, a2111oi and o2111ai families, including
+their b and bb variants, and dlygate4sd1. It raises wire capacitance by 15%
+on met1 and met2 and by 10% on met3 to met5, in the layer RC and the
+extraction rules alike. The ECO swaps each banned instance for an allowed
+one, repairs timing and hold and reroutes incrementally. Macros, pins,
+outline and grid stay unchanged and cell area grows by at most 3%.
+
+12 Measured size
+================
+
+Section to be filled from the first synthesis, by unit.
