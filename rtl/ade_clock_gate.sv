@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------
+// ade_clock_gate.sv
+// Latch-based clock gate, opened by scan_en
+// ----------------------------------------------------------------------
+
+module ade_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule

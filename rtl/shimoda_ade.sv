@@ -1,0 +1,536 @@
+// ----------------------------------------------------------------------
+// shimoda_ade.sv
+// Shimoda-ADE adaptation engine, top level
+// ----------------------------------------------------------------------
+
+module shimoda_ade #(
+    parameter int LANES = 20
+) (
+    input  logic          core_clk,
+    input  logic          core_rst_n,
+    input  logic          apb_pclk,
+    input  logic          apb_presetn,
+    input  logic          snap_valid,
+    output logic          snap_ready,
+    input  logic [183:0]  snap_data,
+    output logic          push_valid,
+    input  logic          push_ready,
+    output logic [63:0]   push_data,
+    output logic [4:0]    push_track,
+    output logic [1:0]    push_beat,
+    output logic          push_commit,
+    input  logic          apb_psel,
+    input  logic          apb_penable,
+    input  logic          apb_pwrite,
+    input  logic [11:0]   apb_paddr,
+    input  logic [31:0]   apb_pwdata,
+    output logic [31:0]   apb_prdata,
+    output logic          apb_pready,
+    output logic          apb_pslverr,
+    input  logic          test_mode,
+    input  logic          scan_en,
+    input  logic [8:0]    scan_in,
+    output logic [8:0]    scan_out
+);
+
+    // Chains are stitched after placement
+    assign scan_out = 9'd0;
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+    logic rst_n;
+    logic apb_rst_n;
+
+    ade_reset_sync u_core_reset_sync (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_n)
+    );
+
+    ade_reset_sync u_apb_reset_sync (
+        .clk       (apb_pclk),
+        .rst_in_n  (apb_presetn),
+        .test_mode (test_mode),
+        .rst_out_n (apb_rst_n)
+    );
+
+    // ------------------------------------------------------------------
+    // APB bridge and registers
+    // ------------------------------------------------------------------
+    logic          bridge_req;
+    logic [11:0]   bridge_addr;
+    logic [31:0]   bridge_wdata;
+    logic          bridge_write;
+    logic          core_ack;
+    logic          core_busy;
+    logic          core_ready;
+    logic [31:0]   core_rdata;
+    logic          core_err;
+    logic          sweep_done;
+    logic [20:0]   step_eq;
+    logic [20:0]   step_pred;
+    logic [20:0]   step_gain;
+    logic [127:0]  interval;
+    logic [31:0]   freeze;
+    logic [31:0]   repush_pending;
+    logic [31:0]   repush_clear;
+    logic          malformed_event;
+    logic          deferred_event;
+    logic [1:0]    status_buffers;
+    logic          status_waiting;
+    logic          win_req;
+    logic [1:0]    win_group;
+    logic [7:0]    win_row;
+    logic [1:0]    win_value;
+    logic          win_write;
+    logic [31:0]   win_wdata;
+    logic          win_ack;
+    logic [31:0]   win_rdata;
+
+    ade_apb u_apb (
+        .apb_pclk     (apb_pclk),
+        .apb_rst_n    (apb_rst_n),
+        .apb_psel     (apb_psel),
+        .apb_penable  (apb_penable),
+        .apb_pwrite   (apb_pwrite),
+        .apb_paddr    (apb_paddr),
+        .apb_pwdata   (apb_pwdata),
+        .apb_prdata   (apb_prdata),
+        .apb_pready   (apb_pready),
+        .apb_pslverr  (apb_pslverr),
+        .bridge_req   (bridge_req),
+        .bridge_addr  (bridge_addr),
+        .bridge_wdata (bridge_wdata),
+        .bridge_write (bridge_write),
+        .core_ack     (core_ack),
+        .core_busy    (core_busy),
+        .core_ready   (core_ready),
+        .core_rdata   (core_rdata),
+        .core_err     (core_err)
+    );
+
+    ade_regs u_regs (
+        .clk             (core_clk),
+        .rst_n           (rst_n),
+        .bridge_req      (bridge_req),
+        .bridge_addr     (bridge_addr),
+        .bridge_wdata    (bridge_wdata),
+        .bridge_write    (bridge_write),
+        .core_ack        (core_ack),
+        .core_busy       (core_busy),
+        .core_ready      (core_ready),
+        .core_rdata      (core_rdata),
+        .core_err        (core_err),
+        .sweep_done      (sweep_done),
+        .step_eq         (step_eq),
+        .step_pred       (step_pred),
+        .step_gain       (step_gain),
+        .interval        (interval),
+        .freeze          (freeze),
+        .repush_pending  (repush_pending),
+        .repush_clear    (repush_clear),
+        .malformed_event (malformed_event),
+        .deferred_event  (deferred_event),
+        .status_buffers  (status_buffers),
+        .status_waiting  (status_waiting),
+        .win_req         (win_req),
+        .win_group       (win_group),
+        .win_row         (win_row),
+        .win_value       (win_value),
+        .win_write       (win_write),
+        .win_wdata       (win_wdata),
+        .win_ack         (win_ack),
+        .win_rdata       (win_rdata),
+        .scan_en         (scan_en)
+    );
+
+    // ------------------------------------------------------------------
+    // Intake and lanes
+    // ------------------------------------------------------------------
+    logic                lane_load;
+    logic [LANES*8-1:0]  lane_sample;
+    logic [LANES*8-1:0]  lane_error;
+    logic [1:0]          lane_condition;
+    logic                lane_start;
+    logic                lane_valid;
+    logic                burst_done;
+    logic [4:0]          burst_track;
+    logic                snap_hold;
+    logic [550:0]        partial_sums;
+
+    ade_intake #(
+        .LANES (LANES)
+    ) u_intake (
+        .clk             (core_clk),
+        .rst_n           (rst_n),
+        .snap_valid      (snap_valid),
+        .snap_ready      (snap_ready),
+        .snap_data       (snap_data),
+        .sweep_done      (sweep_done),
+        .snap_hold       (snap_hold),
+        .lane_load       (lane_load),
+        .lane_sample     (lane_sample),
+        .lane_error      (lane_error),
+        .lane_condition  (lane_condition),
+        .lane_start      (lane_start),
+        .lane_valid      (lane_valid),
+        .burst_done      (burst_done),
+        .burst_track     (burst_track),
+        .malformed_event (malformed_event)
+    );
+
+    // Lanes 0 to 15 keep sums 0 to 15, lane 16 + j keeps 16 + 3c + j for
+    // the four conditions c, and lane 19 keeps sum 28
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+        localparam int KIND = (k < 16) ? 0 : ((k < 19) ? 1 : 2);
+        localparam int SUMS = (KIND == 1) ? 4 : 1;
+
+        logic [SUMS*19-1:0] sums;
+
+        ade_lane #(
+            .KIND (KIND)
+        ) u_lane (
+            .clk         (core_clk),
+            .scan_en     (scan_en),
+            .load        (lane_load),
+            .sample      (lane_sample[8*k +: 8]),
+            .error       (lane_error[8*k +: 8]),
+            .condition   (lane_condition),
+            .burst_start (lane_start),
+            .valid       (lane_valid),
+            .sums        (sums)
+        );
+
+        if (KIND == 1) begin : g_predictor_sums
+            for (genvar c = 0; c < 4; c++) begin : g_condition
+                assign partial_sums[19*(k+3*c) +: 19] = sums[19*c +: 19];
+            end
+        end else if (KIND == 0) begin : g_equalizer_sum
+            assign partial_sums[19*k +: 19] = sums;
+        end else begin : g_gain_sum
+            assign partial_sums[19*28 +: 19] = sums;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Scheduler
+    // ------------------------------------------------------------------
+    logic          buffer_available;
+    logic [1:0]    claim_buffer;
+    logic          claim;
+    logic [4:0]    claim_track;
+    logic          command_valid;
+    logic [7:0]    command_address;
+    logic          command_pass;
+    logic          command_clear;
+    logic          command_ride_write;
+    logic          prefetch_valid;
+    logic [7:0]    prefetch_address;
+    logic [1:0]    prefetch_buffer;
+    logic [7:0]    port0_address;
+    logic [11:0]   port0_mask;
+    logic [31:0]   port0_data;
+    logic          acc_port0_write;
+    logic          coef_port0_read;
+    logic          coef_port0_write;
+    logic          commit_port0_write;
+    logic          commit_port1_read;
+    logic          acc_write_busy;
+    logic [7:0]    acc_write_address;
+    logic          coef_write_busy;
+    logic          commit_window_wait;
+    logic          commit_port0_busy;
+    logic          commit_port1_busy;
+    logic [95:0]   acc_read_data;
+    logic [95:0]   coef_read_data;
+    logic [31:0]   commit_read_data;
+
+    ade_sched u_sched (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .burst_done         (burst_done),
+        .burst_track        (burst_track),
+        .interval           (interval),
+        .freeze             (freeze),
+        .buffer_available   (buffer_available),
+        .claim_buffer       (claim_buffer),
+        .claim              (claim),
+        .claim_track        (claim_track),
+        .deferred_event     (deferred_event),
+        .command_valid      (command_valid),
+        .command_address    (command_address),
+        .command_pass       (command_pass),
+        .command_clear      (command_clear),
+        .command_ride_write (command_ride_write),
+        .prefetch_valid     (prefetch_valid),
+        .prefetch_address   (prefetch_address),
+        .prefetch_buffer    (prefetch_buffer),
+        .port0_address      (port0_address),
+        .port0_mask         (port0_mask),
+        .port0_data         (port0_data),
+        .acc_port0_write    (acc_port0_write),
+        .coef_port0_read    (coef_port0_read),
+        .coef_port0_write   (coef_port0_write),
+        .commit_port0_write (commit_port0_write),
+        .commit_port1_read  (commit_port1_read),
+        .acc_write_busy     (acc_write_busy),
+        .acc_write_address  (acc_write_address),
+        .coef_write_busy    (coef_write_busy),
+        .commit_window_wait (commit_window_wait),
+        .commit_port0_busy  (commit_port0_busy),
+        .commit_port1_busy  (commit_port1_busy),
+        .acc_read_data      (acc_read_data),
+        .coef_read_data     (coef_read_data),
+        .commit_read_data   (commit_read_data),
+        .win_req            (win_req),
+        .win_group          (win_group),
+        .win_row            (win_row),
+        .win_value          (win_value),
+        .win_write          (win_write),
+        .win_wdata          (win_wdata),
+        .win_ack            (win_ack),
+        .win_rdata          (win_rdata),
+        .snap_hold          (snap_hold),
+        .sweep_done         (sweep_done)
+    );
+
+    // ------------------------------------------------------------------
+    // Combine and ACC memories
+    // ------------------------------------------------------------------
+    logic          acc_csb0;
+    logic [11:0]   acc_wmask0;
+    logic [7:0]    acc_addr0;
+    logic [95:0]   acc_din0;
+    logic          acc_csb1;
+    logic [7:0]    acc_addr1;
+    logic [95:0]   acc_dout0;
+    logic [95:0]   acc_dout1;
+    logic [95:0]   update_acc;
+
+    ade_combine u_combine (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .partial_sums       (partial_sums),
+        .command_valid      (command_valid),
+        .command_address    (command_address),
+        .command_pass       (command_pass),
+        .command_clear      (command_clear),
+        .command_ride_write (command_ride_write),
+        .window_value       (win_value),
+        .window_wdata       (win_wdata[23:0]),
+        .port0_write        (acc_port0_write),
+        .port0_address      (port0_address),
+        .port0_mask         (port0_mask),
+        .port0_data         (port0_data[23:0]),
+        .acc_csb0           (acc_csb0),
+        .acc_wmask0         (acc_wmask0),
+        .acc_addr0          (acc_addr0),
+        .acc_din0           (acc_din0),
+        .acc_csb1           (acc_csb1),
+        .acc_addr1          (acc_addr1),
+        .acc_dout1          (acc_dout1),
+        .read_data          (acc_read_data),
+        .write_busy         (acc_write_busy),
+        .write_address      (acc_write_address),
+        .update_acc         (update_acc)
+    );
+
+    ade_sram u_acc0 (
+        .clk    (core_clk),
+        .csb0   (acc_csb0),
+        .web0   (1'b0),
+        .wmask0 (acc_wmask0[3:0]),
+        .addr0  (acc_addr0),
+        .din0   (acc_din0[31:0]),
+        .dout0  (acc_dout0[31:0]),
+        .csb1   (acc_csb1),
+        .addr1  (acc_addr1),
+        .dout1  (acc_dout1[31:0])
+    );
+
+    ade_sram u_acc1 (
+        .clk    (core_clk),
+        .csb0   (acc_csb0),
+        .web0   (1'b0),
+        .wmask0 (acc_wmask0[7:4]),
+        .addr0  (acc_addr0),
+        .din0   (acc_din0[63:32]),
+        .dout0  (acc_dout0[63:32]),
+        .csb1   (acc_csb1),
+        .addr1  (acc_addr1),
+        .dout1  (acc_dout1[63:32])
+    );
+
+    ade_sram u_acc2 (
+        .clk    (core_clk),
+        .csb0   (acc_csb0),
+        .web0   (1'b0),
+        .wmask0 (acc_wmask0[11:8]),
+        .addr0  (acc_addr0),
+        .din0   (acc_din0[95:64]),
+        .dout0  (acc_dout0[95:64]),
+        .csb1   (acc_csb1),
+        .addr1  (acc_addr1),
+        .dout1  (acc_dout1[95:64])
+    );
+
+    // ------------------------------------------------------------------
+    // Update and COEF memories
+    // ------------------------------------------------------------------
+    logic          coef_csb0;
+    logic          coef_web0;
+    logic [11:0]   coef_wmask0;
+    logic [7:0]    coef_addr0;
+    logic [95:0]   coef_din0;
+    logic [95:0]   coef_dout0;
+    logic          coef_csb1;
+    logic [7:0]    coef_addr1;
+    logic [95:0]   coef_dout1;
+    logic          set_row_write;
+    logic [2:0]    set_row;
+    logic [1:0]    set_row_buffer;
+    logic [31:0]   set_row_bytes;
+
+    ade_update u_update (
+        .clk              (core_clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .step_eq          (step_eq),
+        .step_pred        (step_pred),
+        .step_gain        (step_gain),
+        .decision_update  (claim),
+        .prefetch_valid   (prefetch_valid),
+        .prefetch_address (prefetch_address),
+        .prefetch_buffer  (prefetch_buffer),
+        .update_acc       (update_acc),
+        .port0_read       (coef_port0_read),
+        .port0_write      (coef_port0_write),
+        .port0_address    (port0_address),
+        .port0_mask       (port0_mask),
+        .port0_data       (port0_data[23:0]),
+        .coef_csb0        (coef_csb0),
+        .coef_web0        (coef_web0),
+        .coef_wmask0      (coef_wmask0),
+        .coef_addr0       (coef_addr0),
+        .coef_din0        (coef_din0),
+        .coef_dout0       (coef_dout0),
+        .coef_csb1        (coef_csb1),
+        .coef_addr1       (coef_addr1),
+        .coef_dout1       (coef_dout1),
+        .window_data      (coef_read_data),
+        .write_busy       (coef_write_busy),
+        .set_row_write    (set_row_write),
+        .set_row          (set_row),
+        .set_row_buffer   (set_row_buffer),
+        .set_row_bytes    (set_row_bytes)
+    );
+
+    ade_sram u_coef0 (
+        .clk    (core_clk),
+        .csb0   (coef_csb0),
+        .web0   (coef_web0),
+        .wmask0 (coef_wmask0[3:0]),
+        .addr0  (coef_addr0),
+        .din0   (coef_din0[31:0]),
+        .dout0  (coef_dout0[31:0]),
+        .csb1   (coef_csb1),
+        .addr1  (coef_addr1),
+        .dout1  (coef_dout1[31:0])
+    );
+
+    ade_sram u_coef1 (
+        .clk    (core_clk),
+        .csb0   (coef_csb0),
+        .web0   (coef_web0),
+        .wmask0 (coef_wmask0[7:4]),
+        .addr0  (coef_addr0),
+        .din0   (coef_din0[63:32]),
+        .dout0  (coef_dout0[63:32]),
+        .csb1   (coef_csb1),
+        .addr1  (coef_addr1),
+        .dout1  (coef_dout1[63:32])
+    );
+
+    ade_sram u_coef2 (
+        .clk    (core_clk),
+        .csb0   (coef_csb0),
+        .web0   (coef_web0),
+        .wmask0 (coef_wmask0[11:8]),
+        .addr0  (coef_addr0),
+        .din0   (coef_din0[95:64]),
+        .dout0  (coef_dout0[95:64]),
+        .csb1   (coef_csb1),
+        .addr1  (coef_addr1),
+        .dout1  (coef_dout1[95:64])
+    );
+
+    // ------------------------------------------------------------------
+    // Push formatter and COMMIT memory
+    // ------------------------------------------------------------------
+    logic          commit_csb0;
+    logic [7:0]    commit_addr0;
+    logic [31:0]   commit_din0;
+    logic [31:0]   commit_dout0;
+    logic          commit_csb1;
+    logic [7:0]    commit_addr1;
+    logic [31:0]   commit_dout1;
+
+    ade_push u_push (
+        .clk              (core_clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .decision         (burst_done),
+        .claim            (claim),
+        .claim_track      (claim_track),
+        .buffer_available (buffer_available),
+        .claim_buffer     (claim_buffer),
+        .set_row_write    (set_row_write),
+        .set_row          (set_row),
+        .set_row_buffer   (set_row_buffer),
+        .set_row_bytes    (set_row_bytes),
+        .push_valid       (push_valid),
+        .push_ready       (push_ready),
+        .push_data        (push_data),
+        .push_track       (push_track),
+        .push_beat        (push_beat),
+        .push_commit      (push_commit),
+        .repush_pending   (repush_pending),
+        .freeze           (freeze),
+        .repush_clear     (repush_clear),
+        .window_track     (win_row[7:3]),
+        .window_wait      (commit_window_wait),
+        .port0_busy       (commit_port0_busy),
+        .port1_busy       (commit_port1_busy),
+        .port0_write      (commit_port0_write),
+        .port0_address    (port0_address),
+        .port0_data       (port0_data),
+        .port1_read       (commit_port1_read),
+        .port1_address    (win_row),
+        .read_data        (commit_read_data),
+        .commit_csb0      (commit_csb0),
+        .commit_addr0     (commit_addr0),
+        .commit_din0      (commit_din0),
+        .commit_csb1      (commit_csb1),
+        .commit_addr1     (commit_addr1),
+        .commit_dout1     (commit_dout1),
+        .status_buffers   (status_buffers),
+        .status_waiting   (status_waiting)
+    );
+
+    ade_sram u_commit (
+        .clk    (core_clk),
+        .csb0   (commit_csb0),
+        .web0   (1'b0),
+        .wmask0 (4'hF),
+        .addr0  (commit_addr0),
+        .din0   (commit_din0),
+        .dout0  (commit_dout0),
+        .csb1   (commit_csb1),
+        .addr1  (commit_addr1),
+        .dout1  (commit_dout1)
+    );
+
+endmodule
