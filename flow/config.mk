@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# config.mk
+# OpenROAD-flow-scripts settings for shimoda_ade
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   := $(PROJECT_DIR)/build
+KIT_DIR     := $(BUILD_DIR)/kit
+PDK_ROOT    ?= /opt/pdk
+SC_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM         = sky130_sram_1kbyte_1rw1r_32x256_8
+
+export PROJECT_DIR
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+export DESIGN_NAME     = shimoda_ade
+export DESIGN_NICKNAME = shimoda_ade
+export PLATFORM        = sky130hd
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# The Makefile joins the mode constraints and the scan port constraints
+# into one file. POST_CTS_TCL reads it again under its own name, because
+# the flow unsets SDC_FILE after synthesis.
+export SDC_FILE = $(BUILD_DIR)/constraints/shimoda_ade.sdc
+export ADE_SDC  = $(SDC_FILE)
+
+# Run-time copies of the SRAM views, written by scripts/make_kit_views.py
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+# The SRAM has a typical view only, which both corners use.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
+# The stock delay script and adder map give slow logic at this size on
+# sky130hd. ABC's area script, which maps for delay, does better.
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+export ADDER_MAP_FILE =
+
+# The flow cannot read the period from the constraints, which set it by mode.
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The SRAM row sets the width: four turned SRAMs of 397.5 um, three
+# channels of 60 um and a 50 um band (halo and register band) at each end
+# make 1870 um, or 4066 sites (1870.36 um). A 3:2 outline then gives 458
+# rows (1245.76 um). The estimated area alone (2.29 mm2 at 45%) would
+# give 1854 x 1236 um, which cannot hold the row.
+export DIE_AREA  = 0 0 1890.60 1267.52
+export CORE_AREA = 10.12 10.88 1880.48 1256.64
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/constraint_check.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_macros.tcl
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export FASTROUTE_TCL     = $(FLOW_DIR)/routing_layers.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+
+# The placement optimizer after legalization assigned cells to row
+# segments around the SRAMs hundreds of um away, then crashed (bad
+# optional access). Legalization alone is clean.
+export ENABLE_DPO = 0
+
+# Left to itself, port buffering picks the smallest buffer, a delay cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+# Port budgets follow the mean clock arrival, so the constraints are read
+# again once the tree is built and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# ----------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS ?= 0

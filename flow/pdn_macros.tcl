@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------
+# pdn_macros.tcl
+# SRAM supply straps and the grid check
+# ----------------------------------------------------------------------
+
+# Turned R90, an SRAM's met4 supply bars run east to west, parallel to the
+# core's met5 straps, which would never cross them. Each SRAM therefore
+# gets met5 straps laid exactly over its four bars, reaching past its halo
+# into the channels, where the core's met4 straps cross them. The core's
+# own met5 straps are cleared from each macro row to make room.
+#
+# pdngen cannot build this: its macro grid finds no via from a strap to
+# the turned bars and drops the straps as floating, so the straps and vias
+# are written into the database here.
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set met4  [$tech findLayer met4]
+set met5  [$tech findLayer met5]
+set via   [$tech findVia M4M5_PR]
+set reach [expr {round(30.0 * $dbu)}]
+set cut_pitch [expr {round(1.6 * $dbu)}]
+
+# ----------------------------------------------------------------------
+# Supply bars
+# ----------------------------------------------------------------------
+# {net x0 y0 x1 y1} for each met4 bar of an R90 instance, in die
+# coordinates. Turning maps the master's (x, y) to (H - y, x) from the
+# lower left corner, where H is the master's height.
+proc supply_bars {inst} {
+    if {[$inst getOrient] ne "R90"} {
+        utl::error FLW 933 "pdn_macros.tcl: [$inst getName] is not turned R90"
+    }
+    set box    [$inst getBBox]
+    set height [[$inst getMaster] getHeight]
+    set bars {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [[$iterm getNet] getName]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met4"} continue
+                set x0 [expr {[$box xMin] + $height - [$shape yMax]}]
+                set x1 [expr {[$box xMin] + $height - [$shape yMin]}]
+                set y0 [expr {[$box yMin] + [$shape xMin]}]
+                set y1 [expr {[$box yMin] + [$shape xMax]}]
+                lappend bars [list $net $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    return [lsort -integer -index 2 $bars]
+}
+
+# The bars' local heights, printed once to compare with the LEF
+set first [lindex [$block getInsts] 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set first $inst; break }
+}
+set local {}
+foreach bar [supply_bars $first] {
+    lassign $bar net x0 y0 x1 y1
+    set base [[$first getBBox] yMin]
+    lappend local [format "%s %.2f-%.2f" $net [expr {double($y0 - $base) / $dbu}] [expr {double($y1 - $base) / $dbu}]]
+}
+utl::info FLW 934 "pdn_macros.tcl: SRAM supply bars at local y [join $local {, }]"
+
+# ----------------------------------------------------------------------
+# Core straps cleared from the macro rows
+# ----------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+set rows {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set key [$box yMin]
+    if {![dict exists $rows $key]} {
+        dict set rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $rows $key] x0 y0 x1 y1
+    dict set rows $key [list [expr {min($x0, [$box xMin])}] $y0 [expr {max($x1, [$box xMax])}] $y1]
+}
+
+# A margin of 2 um keeps the remaining core straps at met5 spacing from
+# the straps over the outer bars, which lie 1.36 um inside the macro.
+set margin [expr {round(2.0 * $dbu)}]
+set cleared 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set boxes {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"} {
+                lappend boxes $box
+            }
+        }
+        foreach box $boxes {
+            foreach {key row} $rows {
+                lassign $row x0 y0 x1 y1
+                set x0 [expr {$x0 - $reach}]
+                set x1 [expr {$x1 + $reach}]
+                set y0 [expr {$y0 - $margin}]
+                set y1 [expr {$y1 + $margin}]
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+                set pieces {}
+                if {[$box xMin] < $x0} { lappend pieces [$box xMin] $x0 }
+                if {[$box xMax] > $x1} { lappend pieces $x1 [$box xMax] }
+                foreach {left right} $pieces {
+                    odb::dbSBox_create $swire $met5 $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
+                }
+                odb::dbSBox_destroy $box
+                incr cleared
+                break
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Straps over the bars
+# ----------------------------------------------------------------------
+# Core met4 straps by net, for the vias in the channels
+set core_met4 {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
+            if {[$box getDY] <= [$box getDX]} continue
+            dict lappend core_met4 $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+set strap_count 0
+set via_count 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach bar [supply_bars $inst] {
+        lassign $bar net_name bar_x0 y0 bar_x1 y1
+        set net   [$block findNet $net_name]
+        set swire [odb::dbSWire_create $net ROUTED]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        odb::dbSBox_create $swire $met5 $x0 $y0 $x1 $y1 STRIPE
+        incr strap_count
+
+        set y [expr {($y0 + $y1) / 2}]
+        for {set x [expr {$bar_x0 + $cut_pitch}]} {$x < $bar_x1 - $cut_pitch / 2} {incr x $cut_pitch} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr via_count
+        }
+
+        foreach strap [dict get $core_met4 $net_name] {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 < $x0 || $sx1 > $x1 || ($sx0 < [$box xMax] && $sx1 > [$box xMin])} continue
+            if {$sy0 > $y0 || $sy1 < $y1} continue
+            odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] $y STRIPE
+            incr via_count
+        }
+    }
+}
+utl::info FLW 932 "pdn_macros.tcl: $cleared core straps cleared, $strap_count straps and $via_count vias over [llength $macros] SRAMs"
+
+# ----------------------------------------------------------------------
+# Grid check
+# ----------------------------------------------------------------------
+# Standard cells are not legal yet (tie cells from the floorplan stand
+# anywhere), so only fixed instances, the SRAMs and taps, are checked.
+foreach net {VDD VSS} {
+    set report $::env(REPORTS_DIR)/2_pdn_$net.rpt
+    file delete $report
+    check_power_grid -net $net -floorplanning -error_file $report
+    if {[file exists $report] && [file size $report] > 0} {
+        utl::error FLW 931 "pdn_macros.tcl: $net has unconnected shapes or instances, see $report"
+    }
+}

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# synth_keep.tcl
+# Keeps the multiply lanes as their own modules
+# ----------------------------------------------------------------------
+
+# Flat synthesis merges equal registers across the lanes, which would undo
+# each lane's own operand copy. The front end names every lane instance
+# as a module of its own (ade_lane$...), so they are found by prefix.
+select -assert-min 1 ade_lane*
+setattr -mod -set keep_hierarchy 1 ade_lane*
+select -clear

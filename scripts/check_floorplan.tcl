@@ -1,0 +1,451 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets on the placed database
+# ----------------------------------------------------------------------
+#
+# openroad -exit scripts/check_floorplan.tcl
+# CHECK_DB and CHECK_CONFIG name another database or flow configuration.
+
+set db_file     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/3_place.odb"}]
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
+set failures 0
+
+proc result {ok name detail} {
+    global failures
+    if {!$ok} {
+        incr failures
+    }
+    puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc um {value} {
+    return [format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# A check that cannot run fails, and so does the whole script.
+proc run {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        result 0 $name "could not run: $message"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+set target_util   45.0
+set halo          10.0
+set channel       60.0
+set upper_row     {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro u_commit.u_macro}
+set lower_row     {u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
+set signal_layers {met1 met2 met3 met4}
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+if {![file exists $db_file] || ![file exists $config_file]} {
+    result 0 inputs "missing $db_file or $config_file"
+    exit 1
+}
+read_db $db_file
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set settings {}
+set config [open $config_file]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $config
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+    }
+}
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+# Standard cells over the core less the macros with their halos
+run utilization {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set free_area [expr {double([$core dx]) * [$core dy]}]
+    set halo_dbu  [expr {round($halo * $dbu)}]
+    dict for {name inst} $macros {
+        set box [$inst getBBox]
+        set x0 [expr {max([$box xMin] - $halo_dbu, [$core xMin])}]
+        set y0 [expr {max([$box yMin] - $halo_dbu, [$core yMin])}]
+        set x1 [expr {min([$box xMax] + $halo_dbu, [$core xMax])}]
+        set y1 [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
+        set free_area [expr {$free_area - double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set util [expr {100.0 * $cell_area / $free_area}]
+    result [expr {$util <= $target_util}] utilization \
+        [format "%.1f%% of %.0f um2 left by macros and halos (target %.0f%%)" $util [expr {$free_area / $dbu / $dbu}] $target_util]
+}
+
+# ----------------------------------------------------------------------
+# Halos
+# ----------------------------------------------------------------------
+run halos {
+    set halo_dbu [expr {round($halo * $dbu)}]
+    set inside 0
+    set example ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set cell [$inst getBBox]
+        dict for {name macro} $macros {
+            set box [$macro getBBox]
+            if {[$cell xMax] > [$box xMin] - $halo_dbu && [$cell xMin] < [$box xMax] + $halo_dbu
+                && [$cell yMax] > [$box yMin] - $halo_dbu && [$cell yMin] < [$box yMax] + $halo_dbu} {
+                incr inside
+                set example [$inst getName]
+                break
+            }
+        }
+    }
+    result [expr {$inside == 0}] halos "$inside cells within $halo um of an SRAM $example"
+}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+run macro_orientation {
+    set wrong {}
+    foreach name [concat $upper_row $lower_row] {
+        if {![dict exists $macros $name]} {
+            lappend wrong "$name missing"
+        } elseif {[[dict get $macros $name] getOrient] ne "R90"} {
+            lappend wrong "$name [[dict get $macros $name] getOrient]"
+        }
+    }
+    if {[dict size $macros] != 7} {
+        lappend wrong "[dict size $macros] macros"
+    }
+    result [expr {[llength $wrong] == 0}] macro_orientation [expr {[llength $wrong] ? [join $wrong ", "] : "seven SRAMs, all R90"}]
+}
+
+run macro_rows {
+    set wrong {}
+    foreach row [list $upper_row $lower_row] label {upper lower} {
+        set boxes {}
+        foreach name $row {
+            lappend boxes [[dict get $macros $name] getBBox]
+        }
+        set y [[lindex $boxes 0] yMin]
+        foreach name $row box $boxes {
+            if {[$box yMin] != $y} {
+                lappend wrong "$name off the $label row"
+            }
+            if {abs(fmod(double([$box yMax]) / $dbu - 0.8, 6.9)) > 0.005 && abs(fmod(double([$box yMax]) / $dbu - 0.8, 6.9) - 6.9) > 0.005} {
+                lappend wrong "$name top at [um [$box yMax]]"
+            }
+        }
+        foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] name [lrange $row 1 end] {
+            set gap [expr {double([$east xMin] - [$west xMax]) / $dbu}]
+            if {abs($gap - $channel) > 0.005} {
+                lappend wrong "channel west of $name [format %.2f $gap] um"
+            }
+        }
+    }
+    set upper_box [[dict get $macros u_acc0.u_macro] getBBox]
+    set lower_box [[dict get $macros u_coef0.u_macro] getBBox]
+    if {[$lower_box yMax] >= [$upper_box yMin]} {
+        lappend wrong "lower row not below the upper row"
+    }
+    if {[$lower_box yMin] != [$core yMin] && [$lower_box yMin] - [$core yMin] > round(6.9 * $dbu)} {
+        lappend wrong "lower row not on the core's south edge"
+    }
+    foreach upper [lrange $upper_row 1 end] lower $lower_row {
+        if {[[[dict get $macros $upper] getBBox] xMin] != [[[dict get $macros $lower] getBBox] xMin]} {
+            lappend wrong "$lower not under $upper"
+        }
+    }
+    result [expr {[llength $wrong] == 0}] macro_rows \
+        [expr {[llength $wrong] ? [join $wrong ", "] : "ACC0 ACC1 ACC2 COMMIT above COEF0 COEF1 COEF2 at the east, 60 um channels"}]
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+proc byte_names {bus byte} {
+    set names {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend names "$bus\[[expr {8 * $byte + $bit}]\]"
+    }
+    return $names
+}
+
+run pin_sides {
+    set sides {north {} west {}}
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        set name [$bterm getName]
+        if {[$box yMax] == [$die yMax]} {
+            dict lappend sides north [list [$box xMin] $name]
+        } elseif {[$box xMin] == [$die xMin]} {
+            dict lappend sides west [list [$box yMin] $name]
+        } else {
+            lappend wrong $name
+        }
+    }
+    foreach name [dict get $sides north] {
+        if {![regexp {^(snap_|push_)} [lindex $name 1]]} {
+            lappend wrong "[lindex $name 1] on the north edge"
+        }
+    }
+    foreach name [dict get $sides west] {
+        if {[regexp {^(snap_|push_)} [lindex $name 1]]} {
+            lappend wrong "[lindex $name 1] on the west edge"
+        }
+    }
+    result [expr {[llength $wrong] == 0}] pin_sides \
+        [expr {[llength $wrong] ? "misplaced: [lrange $wrong 0 5]" : "[llength [dict get $sides north]] north, [llength [dict get $sides west]] west"}]
+
+    set expected {}
+    for {set group 0} {$group < 8} {incr group} {
+        for {set byte [expr {3 * $group}]} {$byte < min(3 * $group + 3, 23)} {incr byte} {
+            lappend expected {*}[byte_names snap_data $byte]
+        }
+        lappend expected {*}[byte_names push_data $group]
+        if {$group == 3} {
+            lappend expected snap_valid snap_ready push_valid push_ready
+            lappend expected push_track\[0\] push_track\[1\] push_track\[2\] push_track\[3\] push_track\[4\]
+            lappend expected push_beat\[0\] push_beat\[1\] push_commit
+        }
+    }
+    set actual {}
+    foreach entry [lsort -integer -index 0 [dict get $sides north]] {
+        lappend actual [lindex $entry 1]
+    }
+    set first ""
+    foreach want $expected have $actual {
+        if {$want ne $have} {
+            set first "expected $want, found $have"
+            break
+        }
+    }
+    result [expr {$first eq ""}] north_pin_order \
+        [expr {$first eq "" ? "[llength $expected] pins in the frozen order" : $first}]
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+run routing_layers {
+    set wrong {}
+    foreach {key want} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+        if {![dict exists $settings $key] || [dict get $settings $key] ne $want} {
+            lappend wrong "$key is [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]"
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ni $signal_layers} {
+                    lappend wrong "[$bterm getName] on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr wired
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+                lappend wrong "[$net getName] on [[$shape getTechLayer] getName]"
+                break
+            }
+        }
+    }
+    result [expr {[llength $wrong] == 0}] routing_layers \
+        [expr {[llength $wrong] ? [lrange $wrong 0 5] : "signals on met1 to met4, $wired nets routed so far"}]
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# Follows a net through buffers and inverters back to its source port.
+proc source_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+run scan_flops {
+    set flops 0
+    set plain {}
+    set loose {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *__sdlclkp_* [$master getName]]} continue
+        if {[$master findMTerm CLK] eq "NULL" && [$master findMTerm CLK_N] eq "NULL"} continue
+        incr flops
+        if {[$master findMTerm SCE] eq "NULL"} {
+            lappend plain [$inst getName]
+            continue
+        }
+        set net [[$inst findITerm SCE] getNet]
+        if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+            lappend loose [$inst getName]
+        }
+    }
+    result [expr {[llength $plain] == 0 && $flops > 0}] scan_flops \
+        [expr {[llength $plain] ? "[llength $plain] of $flops flip-flops not scanned: [lrange $plain 0 3]" : "$flops flip-flops, all scan"}]
+    result [expr {[llength $loose] == 0}] scan_enable \
+        [expr {[llength $loose] ? "[llength $loose] scan enables not from scan_en: [lrange $loose 0 3]" : "every scan enable from scan_en"}]
+}
+
+# The instance and pin that drive a net, looking through buffers.
+proc driver_through_buffers {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Follows a net through buffers to the scan inputs and ports it feeds.
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend loads $inst
+        } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads [$bterm getName]
+        }
+    }
+    return $loads
+}
+
+# The clock port behind a register, through buffers and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+# Chains are stitched after global placement. Until the flow's setting
+# ADE_SCAN_CHAINS gives their number, every scan input holds its own output.
+run scan_chains {
+    set chains [expr {[dict exists $settings ADE_SCAN_CHAINS] ? [dict get $settings ADE_SCAN_CHAINS] : 0}]
+    if {$chains == 0} {
+        set self 0
+        set other 0
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm SCD] eq "NULL"} continue
+            if {[driver_through_buffers [[$inst findITerm SCD] getNet]] eq "[$inst getName]/Q"} {
+                incr self
+            } else {
+                incr other
+            }
+        }
+        result [expr {$other == 0}] scan_chains "not stitched by the flow's setting, $self scan inputs hold their own output, $other others"
+    } else {
+        set wrong {}
+        set lengths {}
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set want  [expr {$chain < 8 ? "core_clk" : "apb_pclk"}]
+            set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set last  ""
+            set count 0
+            while {1} {
+                set loads [scan_loads $net]
+                if {[llength $loads] != 1} {
+                    lappend wrong "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                    break
+                }
+                set next [lindex $loads 0]
+                if {$next eq "scan_out\[$chain\]"} break
+                if {[catch {$next getName}]} {
+                    lappend wrong "chain $chain ends on $next"
+                    break
+                }
+                if {[clock_port $next] ne $want} {
+                    lappend wrong "chain $chain mixes in [$next getName] on [clock_port $next]"
+                }
+                set last $next
+                incr count
+                set net [[$next findITerm Q] getNet]
+            }
+            if {$last ne "" && [string match *stage1_reg* [$last getName]]} {
+                lappend wrong "chain $chain ends on the synchronizer stage [$last getName]"
+            }
+            lappend lengths $count
+        }
+        set core_lengths [lrange $lengths 0 7]
+        set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+        if {$spread > 1} {
+            lappend wrong "core chains differ by $spread flops"
+        }
+        result [expr {[llength $wrong] == 0}] scan_chains \
+            [expr {[llength $wrong] ? [lrange $wrong 0 3] : "$chains chains of $lengths flops"}]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+exit [expr {$failures ? 1 : 0}]

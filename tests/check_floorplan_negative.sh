@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# check_floorplan_negative.sh
+# The floorplan check must fail on wrong inputs
+# ----------------------------------------------------------------------
+# Each case changes one thing in a copy of the placed database or of the
+# flow settings, and expects that check's FAIL line and a non-zero exit,
+# while the same check passes on the unchanged input.
+set -uo pipefail
+
+db=${CHECK_DB:-build/place/3_place.odb}
+scratch=build/tests/check_floorplan
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+check() {
+    openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl > "$1" 2>&1
+}
+
+expect_fail() {
+    local name=$1 item=$2 log=$3 status=$4
+    if [ "$status" -ne 0 ] && grep -q "^FAIL $item " "$log"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: exit $status, no 'FAIL $item' line in $log"
+        failed=$((failed + 1))
+    fi
+}
+
+if [ ! -f "$db" ]; then
+    echo "FAIL no placed database at $db"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# Unchanged input
+CHECK_DB=$db check "$scratch/unchanged.log"
+for item in routing_layers macro_orientation north_pin_order; do
+    if grep -q "^PASS $item " "$scratch/unchanged.log"; then
+        passed=$((passed + 1))
+    else
+        echo "FAIL $item does not pass on the unchanged input, see $scratch/unchanged.log"
+        failed=$((failed + 1))
+    fi
+done
+
+# Signals allowed on met5
+sed 's/^export MAX_ROUTING_LAYER = met4$/export MAX_ROUTING_LAYER = met5/' flow/config.mk > "$scratch/config_met5.mk"
+if grep -q '^export MAX_ROUTING_LAYER = met5$' "$scratch/config_met5.mk"; then
+    CHECK_DB=$db CHECK_CONFIG=$scratch/config_met5.mk check "$scratch/met5.log"
+    expect_fail "signal layer met5" routing_layers "$scratch/met5.log" $?
+else
+    echo "FAIL could not write the met5 setting"
+    failed=$((failed + 1))
+fi
+
+# ACC0 unturned, and two north pins swapped
+cat > "$scratch/mutate.tcl" <<TCL
+read_db $db
+set block [ord::get_db_block]
+set macro [\$block findInst u_acc0.u_macro]
+\$macro setPlacementStatus PLACED
+\$macro setOrient R0
+\$macro setPlacementStatus FIRM
+set first  [lindex [[\$block findBTerm {snap_data[0]}] getBPins] 0]
+set second [lindex [[\$block findBTerm {snap_data[1]}] getBPins] 0]
+set box_first  [lindex [\$first getBoxes] 0]
+set box_second [lindex [\$second getBoxes] 0]
+set shift [expr {[\$box_second xMin] - [\$box_first xMin]}]
+foreach box [\$first getBoxes]  { odb::dbBox_create \$first  [\$box getTechLayer] [expr {[\$box xMin] + \$shift}] [\$box yMin] [expr {[\$box xMax] + \$shift}] [\$box yMax]; odb::dbBox_destroy \$box }
+foreach box [\$second getBoxes] { odb::dbBox_create \$second [\$box getTechLayer] [expr {[\$box xMin] - \$shift}] [\$box yMin] [expr {[\$box xMax] - \$shift}] [\$box yMax]; odb::dbBox_destroy \$box }
+write_db $scratch/mutated.odb
+TCL
+openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
+CHECK_DB=$scratch/mutated.odb check "$scratch/mutated.log"
+status=$?
+expect_fail "macro unturned" macro_orientation "$scratch/mutated.log" $status
+expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
