@@ -17,29 +17,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "shimoda_ade_tb",
-    "files": ["tb/ade_tb_pkg.sv", "tb/shimoda_ade_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/ade_tb_pkg.sv",
+      "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/shimoda_ade_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=interval2",
+      "+test=random +seed=1",
+      "+test=malformed",
+      "+test=window",
+      "+test=config",
+      "+test=saturate",
+      "+test=repush",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=defer",
+      "+test=replay"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ade_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/shimoda_ade.sdc", "constraints/shimoda_ade_scan.sdc"]
+    "sdc": [
+      "constraints/shimoda_ade.sdc",
+      "constraints/shimoda_ade_scan.sdc"
+    ]
   },
-  "goal": {"figure": "bench_snapshot_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Greedy Vector Approximation Based on Rotation for Multiplierless Complex Products"]}
+  "goal": {
+    "figure": "bench_snapshot_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Greedy Vector Approximation Based on Rotation for Multiplierless Complex Products"
+    ]
+  }
 }

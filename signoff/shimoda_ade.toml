@@ -27,3 +27,4 @@ sdc  = ["constraints/shimoda_ade.sdc", "constraints/shimoda_ade_scan.sdc"]
 # ----------------------------------------------------------------------
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]

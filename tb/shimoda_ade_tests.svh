@@ -1,0 +1,1105 @@
+// ======================================================================
+// shimoda_ade_tests.svh
+// Test sequences of the Shimoda-ADE testbench
+// ======================================================================
+
+// ======================================================================
+// Common tasks
+// ======================================================================
+logic [31:0] default_step_eq   = 32'h001A_3205;
+logic [31:0] default_step_pred = 32'h0010_1307;
+logic [31:0] default_step_gain = 32'h0000_1836;
+
+task automatic release_tracks(logic [31:0] freeze_value);
+  apb_write(ADDR_FREEZE, freeze_value);
+endtask
+
+task automatic all_intervals(int interval);
+  int interval_of[TRACKS];
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = interval;
+  set_intervals(interval_of);
+endtask
+
+task automatic wait_commit(int track, int limit);
+  int count;
+  int guard;
+  count = commits[track];
+  guard = 0;
+  while (commits[track] == count && guard < limit) begin
+    @(posedge core_clk);
+    guard++;
+  end
+  check("bench reached the awaited commit", commits[track] != count, $sformatf("no set of track %0d committed", track));
+endtask
+
+task automatic wait_accepted(int number);
+  int guard;
+  guard = 0;
+  while (accepted_total < number && guard < 100000) begin
+    @(posedge core_clk);
+    guard++;
+  end
+endtask
+
+task automatic check_status(string name, logic [31:0] value);
+  apb_check_read(name, ADDR_STATUS, value);
+endtask
+
+function automatic logic [31:0] set_word(logic [255:0] bytes, int row);
+  return bytes[32*row +: 32];
+endfunction
+
+task automatic print_rate(string figure);
+  real rate;
+  rate = offered_cycles > 0 ? 100.0 * accepted_count / offered_cycles : 0.0;
+  $display("FIGURE %s %0.2f", figure, rate);
+endtask
+
+// ======================================================================
+// Sustained workload
+// ======================================================================
+task automatic test_workload();
+  int interval_of[TRACKS];
+  require("DR-1 gapless bursts match model");
+  require("commit latency within 26 cycles");
+  require("snapshot rate at 100%");
+  require("no deferral with push_ready high");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+
+  // Software start-up
+  set_steps(step_word(1, 6, 3, 9, 1, 12), step_word(1, 7, 0, 0, 1, 10), step_word(3, 8, 1, 5, 0, 8));
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = 2 + (t * 7) % 15;
+  set_intervals(interval_of);
+  for (int t = 0; t < 4; t++) load_coefficients(t, 3);
+  window_write(GROUP_COMMIT, 9, 0, 32'h0102_0304);
+  release_tracks(32'h0);
+
+  // Traffic
+  queue_rounds(26, 0, 31, STYLE_RANDOM, 1'b1);
+  wait_core(3 * 256);
+  measure_rate   = 1'b1;
+  offered_cycles = 0;
+  accepted_count = 0;
+  $display("FIGURE traffic_start_ns %0d", int'($realtime));
+  wait_snapshots();
+  measure_rate = 1'b0;
+  $display("FIGURE traffic_end_ns %0d", int'($realtime));
+  wait_quiet();
+
+  // Results
+  print_rate("snapshot_rate_pct");
+  $display("FIGURE commit_latency_cycles %0d", worst_latency);
+  $display("FIGURE updates %0d", updates_total);
+  check("snapshot rate at 100%", offered_cycles > 4000 && accepted_count == offered_cycles,
+        $sformatf("%0d of %0d offered cycles accepted", accepted_count, offered_cycles));
+  check("commit latency within 26 cycles", latency_sets > 100,
+        $sformatf("only %0d sets measured", latency_sets));
+  gapless_summary("DR-1 gapless bursts match model", 100);
+  apb_check_read("no deferral with push_ready high", ADDR_DEFERRED, 32'h0);
+  apb_check_read("no deferral with push_ready high", ADDR_MALFORMED, 32'h0);
+  check("no deferral with push_ready high", deferrals_total == 0 && ambiguous_decisions == 0,
+        $sformatf("%0d deferrals predicted", deferrals_total));
+  for (int t = 0; t < 4; t++) begin
+    logic [31:0] data;
+    window_read(GROUP_COEF, t, rand_range(0, 28), data);
+  end
+endtask
+
+// ======================================================================
+// All tracks on interval 2, released together
+// ======================================================================
+task automatic test_interval2();
+  require("interval 2 release never defers");
+  require("commit latency within 26 cycles");
+  require("DR-1 gapless bursts match model");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  all_intervals(2);
+  for (int t = 0; t < TRACKS; t += 5) load_coefficients(t, 2);
+  release_tracks(32'h0);
+
+  queue_rounds(12, 0, 31, STYLE_RANDOM, 1'b0);
+  wait_quiet();
+
+  check("interval 2 release never defers", deferrals_total == 0 && updates_total >= 190,
+        $sformatf("%0d updates, %0d deferrals", updates_total, deferrals_total));
+  apb_check_read("interval 2 release never defers", ADDR_DEFERRED, 32'h0);
+  check("commit latency within 26 cycles", latency_sets >= 190, $sformatf("%0d sets measured", latency_sets));
+  gapless_summary("DR-1 gapless bursts match model", 190);
+  $display("FIGURE interval2_latency_cycles %0d", worst_latency);
+endtask
+
+// ======================================================================
+// Random traffic with push back-pressure
+// ======================================================================
+task automatic random_traffic(int bursts);
+  int track;
+  int choice;
+  for (int b = 0; b < bursts; b++) begin
+    track  = rand_range(0, 11);
+    choice = rand_range(0, 99);
+    if (choice < 4) begin
+      for (int k = 0; k < rand_range(1, 7); k++) queue_snapshot(make_snapshot(track, k == 0, STYLE_RANDOM), 0);
+    end else if (choice < 6) begin
+      queue_snapshot(make_snapshot(track, 1'b0, STYLE_RANDOM), rand_range(0, 3));
+    end else if (choice < 8) begin
+      queue_snapshot(make_snapshot(track, 1'b1, STYLE_RANDOM), 0);
+      queue_snapshot(make_snapshot(track ^ 1, 1'b0, STYLE_RANDOM), 0);
+    end else begin
+      queue_burst(track, chance(20) ? STYLE_SMALL : STYLE_RANDOM, 4);
+      if (chance(15)) queue_burst(track, STYLE_RANDOM, 0);
+    end
+    if (chance(4)) snap_queue[$].gap = rand_range(5, 60);
+  end
+endtask
+
+task automatic test_random();
+  int          interval_of[TRACKS];
+  logic [31:0] data;
+  require("set matches model");
+  require("register and window reads match model");
+
+  push_mode         = PUSH_RANDOM;
+  push_high_percent = 45;
+  push_flip_percent = 3;
+  set_steps(step_word(rand_range(0, 3), rand_range(0, 15), rand_range(0, 3), rand_range(0, 15), 1, rand_range(8, 23)),
+            step_word(1, rand_range(4, 12), 3, rand_range(6, 15), chance(50), rand_range(8, 23)),
+            step_word(3, rand_range(2, 10), 0, 0, 1, 8));
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = rand_range(2, 4);
+  interval_of[11] = 16;
+  set_intervals(interval_of);
+  for (int t = 0; t < 12; t += 3) load_coefficients(t, 2);
+  window_write(GROUP_ACC, 20, 9, 32'h0040_0000);
+  release_tracks(32'hFFFF_F000 | 32'(1 << rand_range(0, 11)));
+
+  random_traffic(700);
+  while (snap_queue.size() > 400) begin
+    wait_core(rand_range(100, 300));
+    case (rand_range(0, 7))
+      0: apb_write(ADDR_STEP_EQ, step_word(1, rand_range(3, 12), rand_range(0, 3), rand_range(0, 15), chance(50), rand_range(8, 23)));
+      1: apb_write(ADDR_INTERVAL0, rand32());
+      2: apb_write(ADDR_FREEZE, 32'hFFFF_F000 | (32'h1 << rand_range(0, 11)) | (32'h1 << rand_range(0, 11)));
+      3: begin
+        apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, rand_range(0, 11), rand_range(0, 31)));
+        apb_write(ADDR_WIN_DATA, rand32());
+      end
+      4: window_read(GROUP_ACC, rand_range(0, 11), rand_range(0, 31), data);
+      5: window_read(GROUP_COEF, rand_range(0, 11), rand_range(0, 31), data);
+      6: window_read(GROUP_COMMIT, rand_range(0, 11), rand_range(0, 7) * 4, data);
+      default: begin
+        apb_read(ADDR_STATUS, data);
+        apb_read(ADDR_MALFORMED, data);
+        apb_read(ADDR_DEFERRED, data);
+        apb_read(ADDR_REPUSH, data);
+      end
+    endcase
+  end
+  wait_quiet();
+  apb_read(ADDR_MALFORMED, data);
+  apb_read(ADDR_DEFERRED, data);
+  window_read(GROUP_ACC, 20, 9, data);
+  check("random run exercised deferral and updates", updates_total > 60 && deferrals_total > 5,
+        $sformatf("%0d updates, %0d deferrals", updates_total, deferrals_total));
+  $display("FIGURE random_updates %0d", updates_total);
+  $display("FIGURE random_deferrals %0d", deferrals_total);
+endtask
+
+// ======================================================================
+// Malformed bursts and bursts of one track back to back
+// ======================================================================
+task automatic test_malformed();
+  logic [31:0] data;
+  int          sets_before;
+  int          updates_before;
+  require("malformed events counted");
+  require("MALFORMED saturates and clears");
+  require("two bursts of one track back to back");
+
+  push_mode = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  all_intervals(2);
+  apb_write(ADDR_INTERVAL0, 32'h0000_2111);
+  release_tracks(32'hFFFF_FF00);
+
+  // One of each event
+  queue_snapshot(make_snapshot(1, 1'b0, STYLE_RANDOM), 0);
+  for (int k = 0; k < 4; k++) queue_snapshot(make_snapshot(2, k == 0, STYLE_RANDOM), 0);
+  queue_burst(2, STYLE_RANDOM, 0);
+  for (int k = 0; k < 6; k++) queue_snapshot(make_snapshot(1, k == 0, STYLE_RANDOM), 0);
+  queue_snapshot(make_snapshot(4, 1'b0, STYLE_RANDOM), 0);
+  queue_snapshot(make_snapshot(1, 1'b0, STYLE_RANDOM), 0);
+  queue_burst(1, STYLE_RANDOM, 20);
+  queue_snapshot(make_snapshot(1, 1'b0, STYLE_RANDOM), 3);
+  for (int k = 0; k < 7; k++) queue_snapshot(make_snapshot(5, k == 0, STYLE_RANDOM), 0);
+  queue_burst(6, STYLE_RANDOM, 0);
+  queue_burst(2, STYLE_RANDOM, 0);
+  wait_quiet();
+  check("malformed events counted", model.malformed == 6, $sformatf("model counts %0d", model.malformed));
+  apb_check_read("malformed events counted", ADDR_MALFORMED, 32'd6);
+
+  // Two bursts of one track back to back, with and without gaps
+  sets_before    = commits[3];
+  updates_before = updates_of[3];
+  queue_burst(3, STYLE_RANDOM, 0);
+  queue_burst(3, STYLE_RANDOM, 0);
+  queue_burst(3, STYLE_POSITIVE, 0);
+  queue_burst(3, STYLE_NEGATIVE, 0);
+  queue_burst(0, STYLE_RANDOM, 0);
+  queue_burst(0, STYLE_RANDOM, 0);
+  queue_burst(0, STYLE_RANDOM, 0);
+  queue_burst(7, STYLE_RANDOM, 30);
+  queue_burst(7, STYLE_RANDOM, 0);
+  wait_quiet();
+  check("two bursts of one track back to back",
+        commits[3] - sets_before == updates_of[3] - updates_before && commits[3] > sets_before && set_mismatches == 0,
+        $sformatf("%0d sets of track 3 for %0d updates, %0d mismatching beats", commits[3] - sets_before,
+                  updates_of[3] - updates_before, set_mismatches));
+
+  // Malformed bursts between good ones
+  for (int n = 0; n < 40; n++) begin
+    case (rand_range(0, 3))
+      0: queue_snapshot(make_snapshot(rand_range(0, 7), 1'b0, STYLE_RANDOM), 0);
+      1: for (int k = 0; k < rand_range(1, 7); k++) queue_snapshot(make_snapshot(2, k == 0, STYLE_RANDOM), 0);
+      2: begin
+        queue_snapshot(make_snapshot(6, 1'b1, STYLE_RANDOM), 0);
+        queue_snapshot(make_snapshot(7, 1'b0, STYLE_RANDOM), 0);
+      end
+      default: queue_burst(rand_range(0, 7), STYLE_RANDOM, 10);
+    endcase
+  end
+  wait_quiet();
+  apb_read(ADDR_MALFORMED, data);
+  check("malformed events counted", data == model.malformed, $sformatf("MALFORMED %0d, model %0d", data, model.malformed));
+
+  // Saturation at 0xFFFF, then any write clears
+  for (int n = 0; n < 65540; n++) queue_snapshot({1'b0, 5'd9, 178'd0}, 0);
+  wait_quiet();
+  apb_check_read("MALFORMED saturates and clears", ADDR_MALFORMED, 32'h0000_FFFF);
+  apb_write(ADDR_MALFORMED, 32'h1234_0000);
+  apb_check_read("MALFORMED saturates and clears", ADDR_MALFORMED, 32'h0);
+endtask
+
+// ======================================================================
+// Memory window under sustained traffic
+// ======================================================================
+task automatic test_window();
+  logic [31:0] data;
+  int          track;
+  int          index;
+  int          low_before;
+  int          start_edge;
+  int          tries;
+  int          read_failures;
+  int          interval_of[TRACKS];
+  require("DR-9 window under traffic");
+  require("DR-9 snapshot rate with ACC accesses to active tracks");
+  require("DR-9 idle-track ACC access stalls one cycle");
+  require("ACC window write rides the burst pass");
+  require("every macro written and read");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = 2 + t % 4;
+  set_intervals(interval_of);
+
+  // Every macro of every group, written and read back on an idle track
+  for (int v = 0; v < 4; v++) begin
+    window_write(GROUP_ACC, 29, 28 + v, 32'h0035_5A00 + v);
+    window_write(GROUP_COEF, 29, 28 + v, 32'h005A_A500 + v);
+  end
+  window_write(GROUP_COMMIT, 29, 4, 32'hC3C3_3C3C);
+  for (int v = 0; v < 4; v++) begin
+    window_read(GROUP_ACC, 29, 28 + v, data);
+    check("every macro written and read", data == 32'h0035_5A00 + v, $sformatf("ACC value %0d read %h", v, data));
+    window_read(GROUP_COEF, 29, 28 + v, data);
+    check("every macro written and read", data == 32'h005A_A500 + v, $sformatf("COEF value %0d read %h", v, data));
+  end
+  window_read(GROUP_COMMIT, 29, 4, data);
+  check("every macro written and read", data == 32'hC3C3_3C3C, $sformatf("COMMIT read %h", data));
+  release_tracks(32'h8000_0000);
+
+  // Gapless traffic on tracks 0 to 30
+  queue_rounds(60, 0, 30, STYLE_RANDOM, 1'b0);
+  wait_core(600);
+  measure_rate   = 1'b1;
+  offered_cycles = 0;
+  accepted_count = 0;
+
+  auto_guard = 1'b0;
+
+  // ACC reads of active tracks
+  read_failures = checks.failed("register and window reads match model");
+  for (int n = 0; n < 6; n++) begin
+    track = rand_range(0, 30);
+    window_read(GROUP_ACC, track, rand_range(0, 31), data);
+  end
+  check("DR-9 window under traffic", checks.failed("register and window reads match model") == read_failures,
+        "ACC reads of active tracks differ from the model");
+
+  // ACC writes that ride the pass of the next burst
+  for (int n = 0; n < 4; n++) begin
+    tries = 0;
+    do begin
+      track = rand_range(0, 30);
+      tries++;
+      if (tries % 31 == 0) wait_core(20);
+    end while (!(cycles_to_burst(track) > 80 && cycles_to_burst(track) < 200 &&
+                 core_edge - last_burst_edge[track] > 20));
+    index = (n == 3) ? 28 : rand_range(0, 28);
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_ACC, track, index));
+    ride_track        = track;
+    ride_index        = index;
+    ride_value        = (n == 1) ? 32'h007F_FF00 : rand32() & 32'h00FF_FFFF;
+    ride_start_edge   = core_edge;
+    ride_applied_edge = -1;
+    ride_armed        = 1'b1;
+    apb_write(ADDR_WIN_DATA, ride_value);
+    window_read(GROUP_ACC, track, index, data);
+  end
+
+  // COEF read and write of a track just after its update decision
+  for (int n = 0; n < 3; n++) begin
+    track = 4 * rand_range(0, 7);
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, track, rand_range(0, 28)));
+    wait_decision(track, OUTCOME_UPDATE);
+    apb_read(ADDR_WIN_DATA, data);
+    check("DR-9 window under traffic", data == model.read_value(ADDR_WIN_DATA),
+          $sformatf("COEF read on track %0d after its update returned %h", track, data));
+    track = 4 * rand_range(0, 6) + 1;
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, track, rand_range(0, 28)));
+    wait_decision(track, OUTCOME_UPDATE);
+    apb_write(ADDR_WIN_DATA, rand32());
+    window_read(GROUP_COEF, track, model.window_index(), data);
+  end
+
+  // COMMIT read during the COMMIT write, then a write after it
+  for (int n = 0; n < 3; n++) begin
+    track = rand_range(0, 30);
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_COMMIT, track, 4 * rand_range(0, 7)));
+    wait_commit(track, 3000);
+    apb_read(ADDR_WIN_DATA, data);
+    check("DR-9 window under traffic", data == model.read_value(ADDR_WIN_DATA),
+          $sformatf("COMMIT read on track %0d during its COMMIT write returned %h", track, data));
+    wait_core(12);
+    apb_write(ADDR_WIN_DATA, rand32());
+    apb_read(ADDR_WIN_DATA, data);
+  end
+
+  // Registers under traffic
+  apb_check_read("DR-9 window under traffic", ADDR_ID, ID_VALUE);
+  apb_check_read("DR-9 window under traffic", ADDR_STEP_PRED, default_step_pred & STEP_MASK);
+  apb_check_read("DR-9 window under traffic", ADDR_FREEZE, 32'h8000_0000);
+  apb_read(ADDR_STATUS, data);
+  apb_read(ADDR_INTERVAL2, data);
+
+  measure_rate = 1'b0;
+  print_rate("window_snapshot_rate_pct");
+  check("DR-9 snapshot rate with ACC accesses to active tracks", offered_cycles > 1000 && accepted_count == offered_cycles,
+        $sformatf("%0d of %0d offered cycles accepted", accepted_count, offered_cycles));
+
+  // ACC access to the idle track 31 waits for a free port
+  check("bench traffic outlasts the idle-track access", snap_queue.size() > 8 * 130,
+        $sformatf("%0d snapshots left", snap_queue.size()));
+  low_before = ready_low_cycles;
+  start_edge = core_edge;
+  window_read(GROUP_ACC, 31, 6, data);
+  check("DR-9 idle-track ACC access stalls one cycle", ready_low_cycles - low_before == 1 && data == 0,
+        $sformatf("%0d cycles of snap_ready low, %0d cycles, data %h", ready_low_cycles - low_before,
+                  core_edge - start_edge, data));
+  $display("FIGURE idle_acc_read_cycles %0d", core_edge - start_edge);
+  check("window access within about 520 cycles", core_edge - start_edge <= 560,
+        $sformatf("idle-track ACC read took %0d core cycles", core_edge - start_edge));
+  low_before = ready_low_cycles;
+  window_write(GROUP_ACC, 31, 7, 32'h0012_3456);
+  check("DR-9 idle-track ACC access stalls one cycle", ready_low_cycles - low_before == 1,
+        $sformatf("%0d cycles of snap_ready low for an ACC write", ready_low_cycles - low_before));
+
+  auto_guard = 1'b1;
+  trim_traffic();
+  wait_quiet();
+  window_read(GROUP_ACC, 31, 7, data);
+  check("DR-9 window under traffic", data == 32'h0012_3456, $sformatf("ACC track 31 read %h", data));
+  gapless_summary("DR-9 window under traffic", 150);
+endtask
+
+// ======================================================================
+// Interval, freeze, step and leak changes in mid-interval
+// ======================================================================
+task automatic bursts_of(int track, int number, int style);
+  for (int k = 0; k < number; k++) queue_burst(track, style, 0);
+endtask
+
+task automatic test_config();
+  int          sets_before;
+  int          interval_of[TRACKS];
+  logic [31:0] data;
+  bit          error_flag;
+  require("interval change takes effect at the next decision");
+  require("freeze change takes effect at the next decision");
+  require("step change takes effect at the next decision");
+  require("INTERVAL 0 is stored as 1");
+  require("register field rules");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = 16;
+  interval_of[0] = 4;
+  interval_of[1] = 6;
+  interval_of[2] = 3;
+  interval_of[3] = 8;
+  set_intervals(interval_of);
+  for (int t = 0; t < 4; t++) load_coefficients(t, 4);
+  release_tracks(32'hFFFF_FFF0);
+
+  // Interval shortened below the burst count
+  bursts_of(0, 2, STYLE_RANDOM);
+  bursts_of(1, 3, STYLE_RANDOM);
+  wait_quiet();
+  sets_before = commits[0];
+  apb_write(ADDR_INTERVAL0, 32'hFFFF_7251);
+  bursts_of(0, 1, STYLE_RANDOM);
+  wait_quiet();
+  check("interval change takes effect at the next decision", commits[0] == sets_before + 1 && model.count[0] == 0,
+        $sformatf("track 0: %0d sets after the interval change", commits[0] - sets_before));
+
+  // Interval lengthened, then shortened again
+  sets_before = commits[1];
+  apb_write(ADDR_INTERVAL0, 32'hFFFF_72F1);
+  bursts_of(1, 3, STYLE_RANDOM);
+  wait_quiet();
+  check("interval change takes effect at the next decision", commits[1] == sets_before && model.count[1] == 6,
+        $sformatf("track 1: %0d sets, count %0d", commits[1] - sets_before, model.count[1]));
+  apb_write(ADDR_INTERVAL0, 32'hFFFF_7211);
+  bursts_of(1, 1, STYLE_RANDOM);
+  wait_quiet();
+  check("interval change takes effect at the next decision", commits[1] == sets_before + 1,
+        $sformatf("track 1: %0d sets", commits[1] - sets_before));
+
+  // Freeze in mid-interval: ACC cleared and nothing pushed, then released
+  bursts_of(2, 1, STYLE_RANDOM);
+  apb_write(ADDR_FREEZE, 32'hFFFF_FFF4);
+  sets_before = commits[2];
+  bursts_of(2, 2, STYLE_POSITIVE);
+  wait_quiet();
+  check("freeze change takes effect at the next decision",
+        commits[2] == sets_before && last_outcome[2] == OUTCOME_FROZEN && model.acc[2][0] == 0,
+        $sformatf("track 2: %0d sets, outcome %s", commits[2] - sets_before, last_outcome[2].name()));
+  window_read(GROUP_ACC, 2, 0, data);
+  bursts_of(2, 1, STYLE_RANDOM);
+  apb_write(ADDR_FREEZE, 32'hFFFF_FFF0);
+  bursts_of(2, 2, STYLE_RANDOM);
+  wait_quiet();
+  check("freeze change takes effect at the next decision", commits[2] == sets_before + 1,
+        $sformatf("track 2: %0d sets after release", commits[2] - sets_before));
+
+  // Steps and leaks changed in mid-interval, several times
+  for (int n = 0; n < 6; n++) begin
+    sets_before = commits[3];
+    bursts_of(3, 4, STYLE_RANDOM);
+    apb_write(ADDR_STEP_EQ, step_word(rand_range(0, 3), rand_range(0, 15), rand_range(0, 3), rand_range(0, 15),
+                                              chance(60), rand_range(8, 23)));
+    apb_write(ADDR_STEP_PRED, step_word(rand_range(0, 3), rand_range(0, 15), 3, rand_range(0, 15), 1, 8 + n));
+    apb_write(ADDR_STEP_GAIN, step_word(1, n, 3, 15 - n, n[0], 23 - n));
+    bursts_of(3, 4, (n == 2) ? STYLE_POSITIVE : STYLE_RANDOM);
+    wait_quiet();
+    check("step change takes effect at the next decision", commits[3] == sets_before + 1 && set_mismatches == 0,
+          $sformatf("track 3: %0d sets, %0d mismatching beats", commits[3] - sets_before, set_mismatches));
+  end
+
+  // Field rules
+  apb_write(ADDR_INTERVAL3, 32'h0F00_1020);
+  apb_check_read("INTERVAL 0 is stored as 1", ADDR_INTERVAL3, 32'h1F11_1121);
+  apb_write(ADDR_STEP_GAIN, 32'hFFFF_FFFF);
+  apb_check_read("register field rules", ADDR_STEP_GAIN, STEP_MASK);
+  apb_write(ADDR_WIN_ADDR, 32'hFFFF_FFFF);
+  apb_check_read("register field rules", ADDR_WIN_ADDR, WIN_ADDR_MASK);
+  apb_write(ADDR_ID, 32'h0);
+  apb_check_read("register field rules", ADDR_ID, ID_VALUE);
+  apb_write(ADDR_WIN_ADDR, window_address(3, 0, 0));
+  apb_transfer(1'b1, ADDR_WIN_DATA, 32'h1, data, error_flag);
+  check("register field rules", error_flag, "window write to group 3 completed without apb_pslverr");
+  apb_transfer(1'b0, 12'h0F0, 32'h0, data, error_flag);
+  check("register field rules", error_flag && data == 0, "read of an unlisted address");
+  apb_transfer(1'b0, 12'h012, 32'h0, data, error_flag);
+  check("register field rules", !error_flag && data == model.step[0],
+        $sformatf("read of 0x012 returned %h", data));
+
+  // Track 0 with its new interval of 2, and a leak on a negative coefficient
+  apb_write(ADDR_STEP_GAIN, step_word(0, 0, 0, 0, 1, 8));
+  window_write(GROUP_COEF, 0, 28, 32'h0080_0000);
+  bursts_of(0, 4, STYLE_SMALL);
+  wait_quiet();
+endtask
+
+// ======================================================================
+// Saturation and the clamp after rounding
+// ======================================================================
+task automatic test_saturate();
+  logic [31:0] data;
+  logic [31:0] pred_values[12];
+  require("DR-3 clamp at 0x7F8000 and limits");
+  require("DR-3 coefficients reach both limits");
+  require("accumulators saturate");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+
+  // Equalizer taps move by twice the accumulator, predictor taps hold
+  set_steps(step_word(1, 0, 1, 0, 0, 8), step_word(0, 0, 0, 0, 0, 8), step_word(0, 0, 0, 0, 0, 8));
+  all_intervals(2);
+  pred_values = '{32'h007F_8000, 32'h007F_7FFF, 32'h007F_8001, 32'h007F_FFFF, 32'h0080_0000, 32'h0080_7FFF,
+                  32'h0080_8000, 32'h007F_0000, 32'h00FF_FFFF, 32'h0000_7FFF, 32'h0000_8000, 32'h00FF_8000};
+  for (int track = 0; track < 3; track++) begin
+    for (int k = 0; k < 12; k++) window_write(GROUP_COEF, track, 16 + k, pred_values[k]);
+    window_write(GROUP_COEF, track, 28, 32'h007F_8000);
+  end
+  for (int k = 0; k < 16; k++) begin
+    window_write(GROUP_COEF, 0, k, 32'h007E_0000 + 32'(k * 32'h1000));
+    window_write(GROUP_COEF, 1, k, 32'h007F_7F00 + 32'(k * 16));
+    window_write(GROUP_COEF, 2, k, 32'h0081_0000 + 32'(k * 32'h1000));
+  end
+  window_write(GROUP_ACC, 0, 1, 32'h007F_FFF0);
+  window_write(GROUP_ACC, 2, 1, 32'h0080_0010);
+  release_tracks(32'hFFFF_FFF8);
+
+  // Track 0 upwards, track 1 through 0x7F8000 in small steps, track 2 downwards
+  for (int n = 0; n < 4; n++) begin
+    bursts_of(0, 2, STYLE_POSITIVE);
+    bursts_of(1, 2, STYLE_SMALL);
+    bursts_of(2, 2, STYLE_NEGATIVE);
+  end
+  wait_quiet();
+  for (int n = 0; n < 6; n++) bursts_of(1, 2, STYLE_SMALL);
+  wait_quiet();
+
+  for (int track = 0; track < 3; track++) begin
+    check("DR-3 clamp at 0x7F8000 and limits", detector_valid[track] &&
+          detector[track][8*16 +: 8] == 8'h7F && detector[track][8*17 +: 8] == 8'h7F &&
+          detector[track][8*19 +: 8] == 8'h7F && detector[track][8*20 +: 8] == 8'h80 &&
+          detector[track][8*28 +: 8] == 8'h7F,
+          $sformatf("track %0d predictor bytes %h, gain byte %h", track, detector[track][8*16 +: 96],
+                    detector[track][8*28 +: 8]));
+  end
+  check("DR-3 clamp at 0x7F8000 and limits", detector[0][7:0] == 8'h7F && detector[2][7:0] == 8'h80,
+        $sformatf("tap 0 bytes %h and %h", detector[0][7:0], detector[2][7:0]));
+  window_read(GROUP_COEF, 0, 0, data);
+  check("DR-3 coefficients reach both limits", data == 32'h007F_FFFF, $sformatf("track 0 tap 0 %h", data));
+  window_read(GROUP_COEF, 2, 0, data);
+  check("DR-3 coefficients reach both limits", data == 32'hFF80_0000, $sformatf("track 2 tap 0 %h", data));
+  window_read(GROUP_COEF, 1, 15, data);
+  window_read(GROUP_COEF, 1, 0, data);
+  check("accumulators saturate", model.acc_saturations >= 4 && set_mismatches == 0,
+        $sformatf("%0d saturating adds, %0d mismatching beats", model.acc_saturations, set_mismatches));
+
+  // Leak on both signs at the limits
+  apb_write(ADDR_STEP_EQ, step_word(0, 0, 0, 0, 1, 8));
+  apb_write(ADDR_STEP_PRED, step_word(1, 15, 0, 0, 1, 23));
+  bursts_of(0, 2, STYLE_RANDOM);
+  bursts_of(2, 2, STYLE_RANDOM);
+  wait_quiet();
+  window_read(GROUP_COEF, 0, 0, data);
+  window_read(GROUP_COEF, 2, 0, data);
+endtask
+
+// ======================================================================
+// Re-push
+// ======================================================================
+task automatic test_repush();
+  logic [31:0]  data;
+  logic [255:0] waiting_set;
+  logic [255:0] words;
+  int           first;
+  int           start_apb;
+  require("re-push of a frozen track is discarded");
+  require("re-push sends COMMIT");
+  require("re-push requests served in ascending order");
+  require("case 2 re-push behind a waiting set");
+  require("case 4 COMMIT read without push_ready");
+  require("COMMIT write overwritten by a waiting set");
+  require("DR-2 re-push during an update sends the new set");
+  require("STATUS with sets waiting");
+  require("deferral behind a re-push that took the last buffer");
+
+  push_mode = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  all_intervals(2);
+
+  // COMMIT rows loaded, re-push of a frozen track
+  for (int row = 0; row < 8; row++) begin
+    words[32*row +: 32] = rand32();
+    window_write(GROUP_COMMIT, 2, 4 * row, words[32*row +: 32]);
+  end
+  for (int row = 0; row < 8; row++) begin
+    window_write(GROUP_COMMIT, 3, 4 * row, rand32());
+    window_write(GROUP_COMMIT, 9, 4 * row, rand32());
+  end
+  first = commit_log_track.size();
+  apb_write(ADDR_REPUSH, 2);
+  wait_core(300);
+  apb_check_read("re-push of a frozen track is discarded", ADDR_REPUSH, 32'h0);
+  check("re-push of a frozen track is discarded", commit_log_track.size() == first, "set sent for a frozen track");
+
+  // Re-push of a released track sends the loaded rows
+  release_tracks(32'hFFFF_FC03);
+  apb_write(ADDR_REPUSH, 32'hFFFF_FFE2);
+  wait_quiet();
+  check("re-push sends COMMIT", detector_valid[2] && detector[2] == words,
+        $sformatf("detector holds %h", detector[2]));
+
+  // Three sets waiting, two re-push requests, served in ascending order
+  push_mode = PUSH_LOW;
+  bursts_of(4, 2, STYLE_RANDOM);
+  bursts_of(5, 2, STYLE_RANDOM);
+  bursts_of(6, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  check_status("STATUS with sets waiting", 32'h0000_0007);
+  apb_write(ADDR_REPUSH, 9);
+  apb_write(ADDR_REPUSH, 3);
+  wait_core(40);
+  apb_check_read("re-push requests served in ascending order", ADDR_REPUSH, 32'h0000_0208);
+  check_status("STATUS with sets waiting", 32'h0000_000F);
+  first = commit_log_track.size();
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  check("re-push requests served in ascending order",
+        commit_log_track.size() == first + 5 && commit_log_track[first] == 4 && commit_log_track[first + 1] == 5 &&
+        commit_log_track[first + 2] == 6 && commit_log_track[first + 3] == 3 && commit_log_track[first + 4] == 9,
+        $sformatf("%0d sets after release, order %p", commit_log_track.size() - first, commit_log_track[first:$]));
+  check_status("STATUS with sets waiting", 32'h0);
+
+  // Case 2: re-push requested while a newer set of the track waits
+  bursts_of(7, 2, STYLE_RANDOM);
+  wait_quiet();
+  push_mode = PUSH_LOW;
+  bursts_of(7, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  waiting_set = expected[0].bytes;
+  apb_write(ADDR_REPUSH, 7);
+  wait_core(100);
+  first = commit_log_track.size();
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  check("case 2 re-push behind a waiting set",
+        commit_log_track.size() == first + 2 && detector[7] == waiting_set &&
+        commit_log_bytes[first] == waiting_set && commit_log_bytes[first + 1] == waiting_set,
+        $sformatf("%0d sets, detector holds %h", commit_log_track.size() - first, detector[7]));
+
+  // Case 4: COMMIT read with a set waiting and push_ready low
+  bursts_of(8, 2, STYLE_RANDOM);
+  wait_quiet();
+  push_mode = PUSH_LOW;
+  bursts_of(8, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  waiting_set = expected[0].bytes;
+  apb_write(ADDR_WIN_ADDR, window_address(GROUP_COMMIT, 8, 0));
+  start_apb = apb_edge;
+  apb_read(ADDR_WIN_DATA, data);
+  check("case 4 COMMIT read without push_ready", data == set_word(last_committed[8], 0) && apb_edge - start_apb < 60,
+        $sformatf("read %h in %0d apb_pclk cycles, last committed row %h", data, apb_edge - start_apb,
+                  set_word(last_committed[8], 0)));
+  window_read(GROUP_COMMIT, 8, 4, data);
+  check("DR-2 COMMIT read before the commit beat returns the old set", data == set_word(last_committed[8], 1),
+        $sformatf("read %h", data));
+  window_write(GROUP_COMMIT, 8, 8, 32'h5555_AAAA);
+  window_read(GROUP_COMMIT, 8, 8, data);
+  check("COMMIT write overwritten by a waiting set", data == 32'h5555_AAAA, $sformatf("read %h before commit", data));
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  window_read(GROUP_COMMIT, 8, 8, data);
+  check("COMMIT write overwritten by a waiting set", data == set_word(waiting_set, 2),
+        $sformatf("read %h after commit, set row %h", data, set_word(waiting_set, 2)));
+
+  // Two sets wait and a re-push takes the last buffer, so the next
+  // interval end is deferred
+  push_mode = PUSH_LOW;
+  bursts_of(4, 2, STYLE_RANDOM);
+  bursts_of(5, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  apb_write(ADDR_REPUSH, 6);
+  wait_core(100);
+  repush_claimed[6] = 1'b1;
+  first = deferrals_total;
+  bursts_of(7, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(10);
+  check("deferral behind a re-push that took the last buffer", deferrals_total == first + 1,
+        $sformatf("%0d deferrals", deferrals_total - first));
+  apb_check_read("deferral behind a re-push that took the last buffer", ADDR_DEFERRED, model.deferred);
+  first = commit_log_track.size();
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  check("deferral behind a re-push that took the last buffer",
+        commit_log_track.size() == first + 3 && commit_log_track[first + 2] == 6,
+        $sformatf("%0d sets after release", commit_log_track.size() - first));
+
+  // Re-push requested just after an update's decision
+  for (int n = 0; n < 3; n++) begin
+    first = commit_log_track.size();
+    bursts_of(9, 2, STYLE_RANDOM);
+    wait_decision(9, OUTCOME_UPDATE);
+    waiting_set = expected[$].bytes;
+    apb_write(ADDR_REPUSH, 9);
+    wait_quiet();
+    check("DR-2 re-push during an update sends the new set",
+          commit_log_track.size() == first + 2 && commit_log_bytes[first + 1] == waiting_set && detector[9] == waiting_set,
+          $sformatf("%0d sets, detector holds %h", commit_log_track.size() - first, detector[9]));
+  end
+endtask
+
+// ======================================================================
+// Core reset alone
+// ======================================================================
+task automatic core_reset_during_read(realtime delay, logic [31:0] value);
+  logic [31:0] data;
+  bit          error;
+  fork
+    apb_transfer(1'b0, ADDR_STEP_EQ, '0, data, error);
+    begin
+      wait_setup(delay);
+      core_rst_n = 1'b0;
+      wait_core(2);
+      #(0.9);
+      core_rst_n = 1'b1;
+    end
+  join
+  check("DR-5 read across core reset", (error && data == 0) || (!error && data == value),
+        $sformatf("reset %0.1f ns into the read: data %h, pslverr %0b", delay, data, error));
+  wait_sweep();
+endtask
+
+task automatic startup_after_reset();
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  all_intervals(3);
+  apb_write(ADDR_INTERVAL0, 32'h1111_2121);
+  load_coefficients(0, 2);
+  release_tracks(32'hFFFF_0000);
+endtask
+
+task automatic test_core_reset();
+  logic [31:0]  data;
+  bit           error;
+  realtime      phases[5];
+  int           lengths[5];
+  logic [255:0] held_set;
+  int           sets_before;
+  require("register reset values");
+  require("DR-4 outputs change only at clock edges");
+  require("DR-4 nothing accepted after the reset edge");
+  require("DR-11 no push before a track is released");
+  require("DR-5 read across core reset");
+  require("case 5 FREEZE write across core reset");
+  require("access in the first cycle after core reset");
+  require("sweep takes 256 cycles");
+  require("sets abandoned at core reset");
+
+  check_reset_values();
+  push_mode         = PUSH_RANDOM;
+  push_high_percent = 85;
+  startup_after_reset();
+
+  phases  = '{0.7, 3.3, 6.1, 9.4, 12.6};
+  lengths = '{2, 3, 2, 5, 2};
+  for (int n = 0; n < 5; n++) begin
+    queue_rounds(3, 0, 15, STYLE_RANDOM, 1'b1);
+    wait_core(rand_range(150, 500));
+    fork
+      core_reset(phases[n], lengths[n]);
+      begin
+        // An access and a snapshot in the first cycle after release
+        @(posedge core_rst_n);
+        @(posedge apb_pclk);
+        apb_transfer(1'b0, ADDR_FREEZE, '0, data, error);
+        check("access in the first cycle after core reset", error && data == 0,
+              $sformatf("read during the sweep returned %h, pslverr %0b", data, error));
+      end
+    join
+    wait_sweep();
+    $display("FIGURE sweep_cycles %0d", sweep_count);
+    apb_check_read("register reset values", ADDR_FREEZE, 32'hFFFF_FFFF);
+    apb_check_read("register reset values", ADDR_STEP_EQ, 32'h0);
+    wait_core(300);
+    check("DR-11 no push before a track is released", sets_waiting() == 0, "set claimed while every track is frozen");
+    startup_after_reset();
+  end
+  trim_traffic();
+  wait_quiet();
+  $display("FIGURE reset_to_ready_low_edges %0d", worst_reset_edges);
+
+  // Sets waiting at a reset are abandoned, and a reset during the sweep
+  // starts it again
+  push_mode   = PUSH_LOW;
+  held_set    = detector[0];
+  sets_before = sets_checked;
+  bursts_of(0, 2, STYLE_RANDOM);
+  bursts_of(2, 2, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  check("sets abandoned at core reset", sets_waiting() == 2, $sformatf("%0d sets waiting", sets_waiting()));
+  core_reset(5.0, 3);
+  wait_core(120);
+  core_reset(2.0, 2);
+  wait_sweep();
+  push_mode = PUSH_HIGH;
+  wait_core(300);
+  check("sets abandoned at core reset", detector[0] == held_set && sets_checked == sets_before,
+        "a set waiting at the reset reached the detector");
+  startup_after_reset();
+
+  // Reads of a configured register with the core reset at several phases
+  apb_write(ADDR_STEP_EQ, 32'h0012_3456);
+  for (int n = 0; n < 8; n++) begin
+    apb_write(ADDR_STEP_EQ, 32'h0012_3456);
+    core_reset_during_read(1.0 + 17.3 * n, 32'h0012_3456 & STEP_MASK);
+  end
+
+  // Case 5: FREEZE write pending when a two-cycle core reset begins
+  for (int n = 0; n < 3; n++) begin
+    fork
+      apb_transfer(1'b1, ADDR_FREEZE, 32'h0, data, error);
+      begin
+        wait_setup(1.0 + 2.0 * n);
+        core_rst_n = 1'b0;
+        wait_core(2);
+        #(0.4);
+        core_rst_n = 1'b1;
+      end
+    join
+    check("case 5 FREEZE write across core reset", error, "FREEZE write ended without apb_pslverr");
+    wait_sweep();
+    wait_apb(20);
+    apb_check_read("case 5 FREEZE write across core reset", ADDR_FREEZE, 32'hFFFF_FFFF);
+    apb_write(ADDR_STEP_GAIN, 32'h0000_0111);
+    apb_check_read("case 5 FREEZE write across core reset", ADDR_STEP_GAIN, 32'h0000_0111);
+  end
+endtask
+
+// ======================================================================
+// APB reset alone
+// ======================================================================
+task automatic test_apb_reset();
+  logic [31:0] data;
+  bit          error;
+  logic [31:0] old_value;
+  require("case 3 APB reset during a waiting ACC read");
+  require("DR-5 APB reset during a window write");
+  require("access in the first cycle after APB reset");
+  require("APB reset keeps configuration");
+
+  push_mode = PUSH_HIGH;
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  all_intervals(3);
+  window_write(GROUP_ACC, 31, 3, 32'h00AB_CDEF);
+  window_write(GROUP_ACC, 0, 0, 32'h0000_0ACE);
+  release_tracks(32'hFFFF_0000);
+  queue_rounds(60, 0, 15, STYLE_RANDOM, 1'b0);
+  wait_core(200);
+
+  // Case 3: ACC read of an idle track, APB reset while it waits
+  for (int n = 0; n < 2; n++) begin
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_ACC, 31, 3));
+    fork
+      apb_transfer(1'b0, ADDR_WIN_DATA, '0, data, error);
+      begin
+        wait_core(120 + 90 * n);
+        apb_reset(2.3 + 7.1 * n, 2);
+      end
+    join
+    @(posedge apb_pclk);
+    apb_write(ADDR_STEP_GAIN, 32'h0000_1537 + n);
+    apb_transfer(1'b0, ADDR_STEP_GAIN, '0, data, error);
+    check("case 3 APB reset during a waiting ACC read", !error && data == 32'h0000_1537 + n,
+          $sformatf("STEP_GAIN read %h (pslverr %0b) after the APB reset", data, error));
+  end
+
+  // DR-5: APB reset while a window write waits in the core
+  apb_write(ADDR_WIN_ADDR, window_address(GROUP_ACC, 30, 29));
+  apb_abort_applies = 1'b1;
+  fork
+    apb_transfer(1'b1, ADDR_WIN_DATA, 32'h0065_4321, data, error);
+    begin
+      wait_core(150);
+      apb_reset(5.5, 3);
+    end
+  join
+  apb_abort_applies = 1'b0;
+  apb_transfer(1'b0, ADDR_WIN_ADDR, '0, data, error);
+  check("access in the first cycle after APB reset", !error && data == window_address(GROUP_ACC, 30, 29),
+        $sformatf("WIN_ADDR read %h (pslverr %0b)", data, error));
+  apb_transfer(1'b0, ADDR_WIN_DATA, '0, data, error);
+  check("DR-5 APB reset during a window write", !error && data == 32'h0065_4321,
+        $sformatf("ACC read %h after the write across APB reset", data));
+  window_read(GROUP_ACC, 31, 3, data);
+  check("DR-5 APB reset during a window write", data == 32'hFFAB_CDEF, $sformatf("ACC track 31 read %h", data));
+
+  // Register write across an APB reset: either outcome, then read back
+  hold_decisions();
+  for (int n = 0; n < 3; n++) begin
+    old_value = model.step[0];
+    fork
+      apb_transfer(1'b1, ADDR_STEP_EQ, 32'h0010_2000 + n, data, error);
+      begin
+        wait_setup(3.0 + 20.0 * n);
+        apb_presetn = 1'b0;
+        wait_apb(2);
+        #(1.7);
+        apb_presetn = 1'b1;
+      end
+    join
+    apb_transfer(1'b0, ADDR_STEP_EQ, '0, data, error);
+    check("APB reset keeps configuration", !error && (data == old_value || data == (32'h0010_2000 + n)),
+          $sformatf("STEP_EQ read %h, old %h", data, old_value));
+    model.step[0] = data;
+  end
+  release_decisions();
+  apb_check_read("APB reset keeps configuration", ADDR_FREEZE, 32'hFFFF_0000);
+  apb_check_read("APB reset keeps configuration", ADDR_INTERVAL1, model.interval_word(1));
+
+  // APB reset with no transfer, then an access in the first cycle after it
+  apb_reset(11.0, 4);
+  apb_transfer(1'b0, ADDR_ID, '0, data, error);
+  check("access in the first cycle after APB reset", !error && data == ID_VALUE,
+        $sformatf("ID read %h (pslverr %0b)", data, error));
+  wait_quiet();
+endtask
+
+// ======================================================================
+// Deferral and resume
+// ======================================================================
+task automatic test_defer();
+  logic [31:0] data;
+  int          interval_of[TRACKS];
+  int          updates_before;
+  require("case 6 deferral and resume");
+  require("DR-2 no mixed set");
+  require("DR-2 COMMIT read before the commit beat returns the old set");
+  require("STATUS with sets waiting");
+
+  set_steps(default_step_eq, default_step_pred, default_step_gain);
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = 2;
+  interval_of[9] = 16;
+  set_intervals(interval_of);
+  release_tracks(32'hFFFF_FDF7);
+
+  // One set committed for a COMMIT reference
+  push_mode = PUSH_HIGH;
+  bursts_of(3, 2, STYLE_RANDOM);
+  wait_quiet();
+
+  // Back-to-back bursts of track 3 with push_ready low: three sets wait,
+  // further interval ends defer
+  push_mode = PUSH_LOW;
+  bursts_of(3, 12, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  check("case 6 deferral and resume", deferrals_total == 5, $sformatf("%0d deferrals predicted", deferrals_total));
+  check_status("STATUS with sets waiting", 32'h0000_0007);
+  window_read(GROUP_COMMIT, 3, 0, data);
+  check("DR-2 COMMIT read before the commit beat returns the old set", data == set_word(last_committed[3], 0),
+        $sformatf("read %h, last committed %h", data, set_word(last_committed[3], 0)));
+  apb_check_read("case 6 deferral and resume", ADDR_DEFERRED, 32'd5);
+
+  // Push resumes while the track keeps sending
+  bursts_of(3, 14, STYLE_RANDOM);
+  wait_accepted(accepted_total + 24);
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  apb_read(ADDR_DEFERRED, data);
+  check("case 6 deferral and resume", data == model.deferred && set_mismatches == 0,
+        $sformatf("DEFERRED %0d, model %0d, %0d mismatching beats", data, model.deferred, set_mismatches));
+
+  // Deferral at interval 16 holds the count at 15
+  push_mode = PUSH_LOW;
+  bursts_of(3, 6, STYLE_RANDOM);
+  bursts_of(9, 20, STYLE_SMALL);
+  wait_snapshots();
+  wait_core(40);
+  check("case 6 deferral and resume", model.count[9] == 15, $sformatf("count of track 9 is %0d", model.count[9]));
+  updates_before = updates_total;
+  push_mode = PUSH_RANDOM;
+  push_high_percent = 50;
+  bursts_of(9, 3, STYLE_SMALL);
+  bursts_of(3, 8, STYLE_RANDOM);
+  wait_snapshots();
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  check("case 6 deferral and resume", updates_total > updates_before, "no update after the deferrals");
+  check("DR-2 no mixed set", set_mismatches == 0 && sets_checked > 10,
+        $sformatf("%0d sets, %0d mismatching beats", sets_checked, set_mismatches));
+  apb_read(ADDR_DEFERRED, data);
+  apb_write(ADDR_DEFERRED, 32'h0);
+  apb_check_read("case 6 deferral and resume", ADDR_DEFERRED, 32'h0);
+endtask
+
+// ======================================================================
+// Replay of vectors written by the Python model
+// ======================================================================
+localparam int REPLAY_RECORDS = 4096;
+localparam int REPLAY_SETS    = 512;
+
+logic [231:0] replay_stimulus[REPLAY_RECORDS];
+logic [263:0] replay_sets[REPLAY_SETS];
+
+task automatic test_replay();
+  logic [231:0] record;
+  logic [31:0]  data;
+  bit           error;
+  int           kind;
+  int           first;
+  int           number;
+  require("replay reads match the Python model");
+  require("replay sets match the Python model");
+
+  for (int k = 0; k < REPLAY_RECORDS; k++) replay_stimulus[k] = '0;
+  for (int k = 0; k < REPLAY_SETS; k++) replay_sets[k] = {8'hFF, 256'h0};
+  $readmemh("tests/cases/replay_stim.hex", replay_stimulus);
+  $readmemh("tests/cases/replay_sets.hex", replay_sets);
+  check("replay vectors present", replay_stimulus[0][231:228] != 0, "tests/cases/replay_stim.hex is empty");
+
+  push_mode = PUSH_HIGH;
+  first     = commit_log_track.size();
+  for (int k = 0; k < REPLAY_RECORDS; k++) begin
+    record = replay_stimulus[k];
+    kind   = int'(record[231:228]);
+    if (kind == 15 || kind == 0) break;
+    if (kind != 1) wait_snapshots();
+    case (kind)
+      1: queue_snapshot(record[183:0], 0);
+      2, 4: begin
+        apb_transfer(1'b1, record[227:216], record[215:184], data, error);
+        check("replay reads match the Python model", error == (kind == 4),
+              $sformatf("record %0d: write 0x%03h pslverr %0b", k, record[227:216], error));
+      end
+      3, 5: begin
+        apb_transfer(1'b0, record[227:216], '0, data, error);
+        check("replay reads match the Python model", error == (kind == 5) && data == record[215:184],
+              $sformatf("record %0d: read 0x%03h returned %h (pslverr %0b), expected %h", k, record[227:216],
+                        data, error, record[215:184]));
+      end
+      6: wait_core(int'(record[215:184]));
+      7: push_mode = record[184] ? PUSH_HIGH : PUSH_LOW;
+      8: wait_quiet();
+      default: check("replay vectors present", 0, $sformatf("record %0d has kind %0d", k, kind));
+    endcase
+  end
+  wait_quiet();
+
+  number = 0;
+  while (number < REPLAY_SETS && replay_sets[number][263:256] != 8'hFF) number++;
+  check("replay sets match the Python model", commit_log_track.size() - first == number && number > 0,
+        $sformatf("%0d sets sent, %0d in the vectors", commit_log_track.size() - first, number));
+  for (int k = 0; k < number && first + k < commit_log_track.size(); k++)
+    check("replay sets match the Python model",
+          commit_log_track[first + k] == int'(replay_sets[k][260:256]) && commit_log_bytes[first + k] == replay_sets[k][255:0],
+          $sformatf("set %0d: track %0d %h, vectors track %0d %h", k, commit_log_track[first + k],
+                    commit_log_bytes[first + k], replay_sets[k][260:256], replay_sets[k][255:0]));
+endtask
