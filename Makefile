@@ -7,9 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export FLOW_HOME NUM_CORES
 
-BUILD   := build
+# The build folder is relative to the checkout, so that a second run can
+# work beside the main one (make BUILD=build/other ...).
+BUILD   ?= build
 RESULTS := $(BUILD)/orfs/results/sky130hd/shimoda_ade/base
 STAGE   := scripts/run_stage.sh
+export BUILD
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -25,7 +28,8 @@ SYNTH_INPUTS     = rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts
 FLOORPLAN_INPUTS = flow/config.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
-PLACE_INPUTS     = flow/config.mk flow/padding.tcl
+PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/place_check.tcl \
+                   flow/release_registers.tcl flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl
 FINAL_INPUTS     = flow/config.mk
@@ -60,6 +64,16 @@ final: route
 	$(STAGE) final route $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish
 
+# Global placement alone, for CI. The placer runs without its timing mode,
+# which repairs the whole design twice and takes most of the stage's time,
+# while early sign-off judges no slack. Every hook of the real stage runs.
+CI_DB = $(BUILD)/global_place/3_3_place_gp.odb
+
+.PHONY: global-place
+global-place: floorplan
+	$(STAGE) global_place floorplan $(RESULTS)/3_3_place_gp.odb -- $(PLACE_INPUTS) -- \
+	  $(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 # Synthesis starts from clean results, because the flow's own steps
 # would otherwise reuse whatever an earlier run left behind.
 .PHONY: synth-run
@@ -73,19 +87,38 @@ synth-run:
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci check-floorplan test reports clean
+.PHONY: ci ci-flow check-floorplan test reports bands clean
 
-ci: check-floorplan test
+ci: ci-flow
+	CHECK_STAGE=global CHECK_DB=$(CI_DB) tests/check_floorplan_negative.sh
+	PLACE_DB=$(CI_DB) tests/place_check_negative.sh
+
+# The check judges rows and fixed cells in the halos, since no cell is
+# legal yet. Early sign-off exits 0 on PARTIAL and 1 on FAIL. The verdict
+# line and the FAIL lines are read as well, so that no other outcome passes.
+ci-flow: global-place
+	CHECK_STAGE=global CHECK_DB=$(CI_DB) openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) --early $(CI_DB) --out $(BUILD)/signoff/early \
+	  > $(BUILD)/signoff/early.log 2>&1; status=$$?; cat $(BUILD)/signoff/early.log; exit $$status
+	tail -1 $(BUILD)/signoff/early.log | grep -q '^SIGNOFF PARTIAL'
+	! grep -q '^FAIL' $(BUILD)/signoff/early.log
 
 check-floorplan: place
 	openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
 
 test: place
 	tests/check_floorplan_negative.sh
+	tests/place_check_negative.sh
 
 reports: place
 	openroad -threads $(NUM_CORES) -exit -no_splash scripts/report_placed_timing.tcl
 
+bands: place
+	openroad -threads 1 -exit -no_splash scripts/report_bands.tcl
+	klayout -zz -r scripts/layout_picture.py -rd rects=$(BUILD)/reports/layout_rects.txt \
+	  -rd image=$(BUILD)/reports/layout.png
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	  $(BUILD)/final $(BUILD)/orfs $(BUILD)/kit $(BUILD)/constraints
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
+	  $(BUILD)/route $(BUILD)/final $(BUILD)/orfs $(BUILD)/kit $(BUILD)/constraints

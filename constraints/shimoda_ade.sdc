@@ -100,10 +100,9 @@ set_output_delay {*}$apb_outside -min 0.0                        $apb_outputs
 # ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
-# A reset input enters a two-flop synchronizer on its own clock, or in
-# test mode goes straight to the register resets. Either way it is timed
-# as an input of that clock, so it keeps its hold check and no endpoint is
-# left without a constraint.
+# A reset input is timed as an input of its own clock, so it keeps its
+# hold check and no endpoint is left without a constraint. In shift,
+# test_mode sends it straight to the register resets.
 set core_reset [get_ports core_rst_n]
 set apb_reset  [get_ports apb_presetn]
 
@@ -111,6 +110,14 @@ set_input_delay {*}$core_outside -max [dict get $budget snap_in] $core_reset
 set_input_delay {*}$core_outside -min 0.0                        $core_reset
 set_input_delay {*}$apb_outside  -max [dict get $budget apb_in]  $apb_reset
 set_input_delay {*}$apb_outside  -min 0.0                        $apb_reset
+
+# Outside shift a reset input feeds only the two-flop synchronizer of its
+# clock, so it is asynchronous. It is bounded like a crossing, by one
+# period of its clock from the port, in place of a port budget.
+if {$mode ne "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from $core_reset
+    set_max_delay $apb_period  -ignore_clock_latency -from $apb_reset
+}
 
 # ----------------------------------------------------------------------
 # Clock crossings

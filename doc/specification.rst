@@ -238,8 +238,10 @@ Buffers are sent in the order in which they were claimed, and the four beats
 of one set are sent with no other set's beat between them.
 
 At the decision a buffer counts as available when it is free or when its
-commit beat has already been accepted. Such a buffer finishes its COMMIT
-writes within 8 cycles, before the new set's first row arrives at t+10.
+COMMIT rows are being written after its commit beat. Such a buffer finishes
+its COMMIT writes within 8 cycles, before the new set's first row arrives at
+t+10. A buffer whose COMMIT rows still wait behind another set's does not
+count, which can matter only after a stall has bunched commit beats together.
 
 With push_ready high a buffer is busy from its claim to its last COMMIT
 write, at most 29 cycles, but counts as available again 21 cycles after its
@@ -286,8 +288,9 @@ abandons a set before its commit beat, and the detector keeps its old set.
 A re-push of track T reads T's eight COMMIT rows on port 1 into a free
 buffer and sends them like an update's set. It starts only when T has no
 update between decision and COMMIT write, no set waiting in a buffer and no
-re-push already in flight, and it takes a buffer only in a cycle without a
-decision. Its set is then queued behind every set claimed before it, so an
+re-push already in flight. It takes only a free buffer, and only in a cycle
+without a decision. Among pending tracks the lowest one that can start is
+served first. Its set is then queued behind every set claimed before it, so an
 older set can never follow a newer one to the detector (second design review,
 case 2). A re-push of a frozen track is discarded.
 
@@ -304,10 +307,12 @@ traffic every track passes every 256 cycles, so the snapshot rate stays at
 100% (design review DR-9). If no burst of the track is in flight and none
 arrives for 256 cycles, the access takes a cycle in which the port it needs
 is free. If none comes for another 256 cycles, the scheduler holds
-snap_ready low for one cycle to make one.
+snap_ready low for one cycle to make one, and again every 256 cycles until
+the access is served.
 
-A COEF access waits while an update of its track is between its decision and
-its last COEF write, then takes a cycle in which port 0 is free. A COMMIT
+A COEF access waits in the decision cycle of any burst of its track and
+while an update of its track is between its decision and its last COEF
+write, then takes a cycle in which port 0 is free. A COMMIT
 access waits while a COMMIT write or a re-push read of its track is in
 progress, then takes a free cycle of the port it needs. Neither waits for
 push_ready. A window write to COMMIT while a set of the same track waits in a
@@ -438,6 +443,31 @@ Lower macro row           COEF0, COEF1 and COEF2 at the east; update, push forma
 
 Only a row of four sums (76 bits) crosses the upper macro row each cycle, with
 the push data and a few controls (design review DR-8).
+
+Every register that connects directly to an SRAM data, address or control
+pin is fixed on the free site nearest that pin before global placement. A
+register that drives the same pin of several macros is placed beside the pin
+nearest the centroid of its pins. Every read dout net is then at most 150 um
+long and carries at most 15 fF with the kit update's capacitance (design
+review DR-10).
+
+The table gives the area and density of each band at placement. Density is
+the cell area over the area that the macros and their halos leave free, and
+local density is taken in 50 um bins that are at least half free. The north
+band's local density must stay at or under 65% in every bin.
+
+================  =========  =========  =========  ========  =========  =========
+Band              Width um   Height um  Free um2   Density   Local p95  Local max
+================  =========  =========  =========  ========  =========  =========
+North band        1,870.4    200.1      357,634    48.8%     62.4%      73.4%
+Upper macro row   1,870.4    479.8      96,129     34.7%     56.9%      69.4%
+Middle band       1,870.4    86.0       131,663    48.9%     59.1%      63.6%
+Lower macro row   1,372.5    479.8      57,578     36.9%     53.2%      57.4%
+West area         497.9      479.8      238,883    51.0%     68.9%      75.7%
+================  =========  =========  =========  ========  =========  =========
+
+The lower macro row starts 10 um west of COEF0, and the west area lies west
+of it at the same height. The north band does not yet meet its limit.
 
 10 Power grid
 =============

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD_DIR   := $(PROJECT_DIR)/build
+BUILD       ?= build
+BUILD_DIR   := $(PROJECT_DIR)/$(BUILD)
 KIT_DIR     := $(BUILD_DIR)/kit
 PDK_ROOT    ?= /opt/pdk
 SC_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -85,6 +86,9 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/routing_layers.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/sram_registers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/release_registers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 
 # The placement optimizer after legalization assigned cells to row

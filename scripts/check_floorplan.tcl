@@ -6,7 +6,8 @@
 # openroad -exit scripts/check_floorplan.tcl
 # CHECK_DB and CHECK_CONFIG name another database or flow configuration.
 
-set db_file     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/place/3_place.odb"}]
+set build       [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set db_file     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place/3_place.odb"}]
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 set failures 0
 
@@ -97,24 +98,46 @@ run utilization {
 # ----------------------------------------------------------------------
 # Halos
 # ----------------------------------------------------------------------
+# Global placement leaves cells anywhere, legal or not. On its database
+# (CHECK_STAGE global) the halos are judged by their rows and the fixed
+# cells, which is what keeps legalized cells out of them later.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {global placed}} {
+    result 0 inputs "unknown CHECK_STAGE $stage"
+    exit 1
+}
+
 run halos {
     set halo_dbu [expr {round($halo * $dbu)}]
+    proc in_halo {box} {
+        upvar halo_dbu halo_dbu macros macros
+        dict for {name macro} $macros {
+            set edge [$macro getBBox]
+            if {[$box xMax] > [$edge xMin] - $halo_dbu && [$box xMin] < [$edge xMax] + $halo_dbu
+                && [$box yMax] > [$edge yMin] - $halo_dbu && [$box yMin] < [$edge yMax] + $halo_dbu} {
+                return 1
+            }
+        }
+        return 0
+    }
     set inside 0
     set example ""
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        set cell [$inst getBBox]
-        dict for {name macro} $macros {
-            set box [$macro getBBox]
-            if {[$cell xMax] > [$box xMin] - $halo_dbu && [$cell xMin] < [$box xMax] + $halo_dbu
-                && [$cell yMax] > [$box yMin] - $halo_dbu && [$cell yMin] < [$box yMax] + $halo_dbu} {
-                incr inside
-                set example [$inst getName]
-                break
-            }
+        if {$stage eq "global" && ![$inst isFixed]} continue
+        if {[in_halo [$inst getBBox]]} {
+            incr inside
+            set example [$inst getName]
         }
     }
-    result [expr {$inside == 0}] halos "$inside cells within $halo um of an SRAM $example"
+    set rows 0
+    foreach row [$block getRows] {
+        if {[in_halo [$row getBBox]]} {
+            incr rows
+        }
+    }
+    set judged [expr {$stage eq "global" ? "fixed cells" : "cells"}]
+    result [expr {$inside == 0 && $rows == 0}] halos "$inside $judged and $rows rows within $halo um of an SRAM $example"
 }
 
 # ----------------------------------------------------------------------

@@ -4,10 +4,12 @@
 # ----------------------------------------------------------------------
 #
 # openroad -exit scripts/report_placed_timing.tcl
-# Writes build/reports/placed_timing.rpt. PLACED_DB names another database.
+# Writes BUILD/reports/placed_timing.rpt (BUILD defaults to build).
+# PLACED_DB names another database.
 
-set db_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/place/3_place.odb"}]
-set out_dir build/reports
+set build   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set db_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/place/3_place.odb"}]
+set out_dir $build/reports
 file mkdir $out_dir
 set report_file $out_dir/placed_timing.rpt
 
@@ -22,10 +24,10 @@ set dout_load_limit   15.0
 # Design, slow corner, func mode
 # ----------------------------------------------------------------------
 read_liberty $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_liberty $build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 read_db $db_file
 set ::env(SIGNOFF_MODE) func
-read_sdc build/constraints/shimoda_ade.sdc
+read_sdc $build/constraints/shimoda_ade.sdc
 
 set report [open $report_file w]
 proc out {line} {

@@ -4,6 +4,7 @@
 # Runs a flow stage when its inputs' content changes
 # ----------------------------------------------------------------------
 # usage: run_stage.sh STAGE PREVIOUS RESULT -- INPUT... -- COMMAND...
+# Stage folders are under BUILD (default build).
 #
 # The stamp is a hash of the contents of every input, the previous stage's
 # stamp and the tool versions. File dates are not used, because the
@@ -25,18 +26,19 @@ done
 [ $# -gt 1 ] || { echo "run_stage: no command for $stage" >&2; exit 2; }
 shift
 
-stage_dir=build/$stage
+build=${BUILD:-build}
+stage_dir=$build/$stage
 stamp=$stage_dir/inputs.sha256
 mkdir -p "$stage_dir"
 
 # Input hash
 digest() {
     if [ "$previous" != "-" ]; then
-        if [ ! -f "build/$previous/inputs.sha256" ]; then
+        if [ ! -f "$build/$previous/inputs.sha256" ]; then
             echo "run_stage: $previous has not been built" >&2
             return 1
         fi
-        echo "previous $(cat "build/$previous/inputs.sha256")"
+        echo "previous $(cat "$build/$previous/inputs.sha256")"
     fi
     for path in "${inputs[@]}"; do
         if [ -d "$path" ]; then

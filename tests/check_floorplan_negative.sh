@@ -5,11 +5,13 @@
 # ----------------------------------------------------------------------
 # Each case changes one thing in a copy of the placed database or of the
 # flow settings, and expects that check's FAIL line and a non-zero exit,
-# while the same check passes on the unchanged input.
+# while the same check passes on the unchanged input. CHECK_STAGE is
+# passed on to the check.
 set -uo pipefail
 
-db=${CHECK_DB:-build/place/3_place.odb}
-scratch=build/tests/check_floorplan
+build=${BUILD:-build}
+db=${CHECK_DB:-$build/place/3_place.odb}
+scratch=$build/tests/check_floorplan
 mkdir -p "$scratch"
 passed=0
 failed=0
@@ -37,7 +39,7 @@ fi
 
 # Unchanged input
 CHECK_DB=$db check "$scratch/unchanged.log"
-for item in routing_layers macro_orientation north_pin_order; do
+for item in halos routing_layers macro_orientation north_pin_order; do
     if grep -q "^PASS $item " "$scratch/unchanged.log"; then
         passed=$((passed + 1))
     else
@@ -56,7 +58,7 @@ else
     failed=$((failed + 1))
 fi
 
-# ACC0 unturned, and two north pins swapped
+# ACC0 unturned, two north pins swapped and a row inside the halo east of ACC1
 cat > "$scratch/mutate.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
@@ -71,6 +73,9 @@ set box_second [lindex [\$second getBoxes] 0]
 set shift [expr {[\$box_second xMin] - [\$box_first xMin]}]
 foreach box [\$first getBoxes]  { odb::dbBox_create \$first  [\$box getTechLayer] [expr {[\$box xMin] + \$shift}] [\$box yMin] [expr {[\$box xMax] + \$shift}] [\$box yMax]; odb::dbBox_destroy \$box }
 foreach box [\$second getBoxes] { odb::dbBox_create \$second [\$box getTechLayer] [expr {[\$box xMin] - \$shift}] [\$box yMin] [expr {[\$box xMax] - \$shift}] [\$box yMax]; odb::dbBox_destroy \$box }
+set east [expr {[[[\$block findInst u_acc1.u_macro] getBBox] xMax] + 2000}]
+set row  [lindex [\$block getRows] 0]
+odb::dbRow_create \$block halo_row [\$row getSite] \$east [[[\$block findInst u_acc1.u_macro] getBBox] yMin] R0 HORIZONTAL 10 [[\$row getSite] getWidth]
 write_db $scratch/mutated.odb
 TCL
 openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
@@ -78,6 +83,7 @@ CHECK_DB=$scratch/mutated.odb check "$scratch/mutated.log"
 status=$?
 expect_fail "macro unturned" macro_orientation "$scratch/mutated.log" $status
 expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
+expect_fail "row inside a halo" halos "$scratch/mutated.log" $status
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
