@@ -87,9 +87,12 @@ synth-run:
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-flow check-floorplan test reports bands clean
+.PHONY: ci ci-negative ci-flow check-floorplan test reports bands clean
 
-ci: ci-flow
+ci:
+	scripts/ci.sh
+
+ci-negative: global-place
 	CHECK_STAGE=global CHECK_DB=$(CI_DB) tests/check_floorplan_negative.sh
 	PLACE_DB=$(CI_DB) tests/place_check_negative.sh
 

@@ -495,4 +495,35 @@ outline and grid stay unchanged and cell area grows by at most 3%.
 12 Measured size
 ================
 
-Section to be filled from the first synthesis, by unit.
+The flow's synthesis (``make synth``, ORFS with ABC's area script) gives
+37,159 cells, seven macros included, and 254,100 um2 of standard cells with
+4,978 flip-flops and 103 clock gates, before scan replacement. This is the
+corrected plan. It lies 9% above the plan's 34,000 cells. ``LANES`` stays at
+20, because one snapshot per cycle needs all twenty lanes and the accepted
+alternative of ten lanes at one snapshot per two cycles would give about
+29,000 cells, further from the plan.
+
+The flow flattens every unit but the lanes, so the split by unit below comes
+from ``scripts/count_cells.sh``, which keeps every unit and maps with ABC's
+delay script at the slow corner. Its total is 30,992 cells, so its figures
+are lower than the flow's by about a sixth.
+
+==================  ================  ==============  ==============
+Unit                Flow synthesis    Unit estimate   Plan
+==================  ================  ==============  ==============
+Lanes, equalizer    16 x 877          16 x 641        16 x 900
+Lanes, predictor    3 x 1,126         3 x 843         3 x 900
+Lane, gain          877               641             900
+Combine             --                3,381           3,000
+Update              --                6,061           5,000
+Push formatter      --                4,968           2,500
+Scheduler           --                1,231           2,000
+Registers           --                1,597           2,500
+APB bridge          --                147             500
+Intake              --                57              1,000
+Total               37,152            30,985          34,000
+==================  ================  ==============  ==============
+
+The push formatter is twice the plan's estimate, because it holds three set
+buffers of 256 bits and a queue of COMMIT writes. The intake is small,
+because the operand registers sit inside the lanes.
