@@ -15,7 +15,9 @@ faults in ordinary operation, at limits, at errors and at mode changes, and
 against the area, routing, timing and power budgets. Each finding below gives
 the failing case, its severity, the fix now in the specification and the
 testbench run or flow run that covers it. Testbench runs are named by their
-plusargs (``+test=NAME``).
+plusargs (``+test=NAME``), and each run prints a named check for every row
+that it covers. DR-6, DR-7, DR-8 and DR-10 are layout findings, which no
+testbench can see.
 
 2 First review
 ==============
@@ -25,11 +27,11 @@ The first review found the faults in the table below.
 =====  ========  ==========================================  ==========================================  ===========================================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ===========================================
-DR-1   high      Bursts back to back: burst n's sums were    Holding registers and row select in the     runs workload and random, every pushed
+DR-1   high      Bursts back to back: burst n's sums were    Holding registers and row select in the     runs workload and interval2, every pushed
                  replaced by burst n+1's before row 7 was    north band; all eight rows leave in the     byte compared with the model
                  added, so every gain accumulator took the   eight cycles after the hold
                  next track's gain sum
-DR-2   high      COMMIT rewritten at the update, so a        Set buffers in ade_push, beats only from a  runs backpressure and repush
+DR-2   high      COMMIT rewritten at the update, so a        Set buffers in ade_push, beats only from a  runs defer and repush
                  stalled push committed a mixed set and a    whole set, COMMIT written after the commit
                  window read saw a set the detector lacked   beat, deferral when no buffer is free
 DR-3   high      0x7F8000 and above rounded to -128          Clamp after rounding                        run saturation
@@ -41,18 +43,18 @@ DR-5   high      A reset of one side cleared data that the   Holding registers w
                                                              sweep
 DR-6   high      Turned macros' met4 supply bars never       Macro grids of met5 over the bars, joined   floorplan stage check_power_grid, CI
                  crossed by met5 straps                      to met4 in the channels
-DR-7   high      North band and macro rows taller than the   10 um halos, 200 um north band at 65% or    placement density map and band table
-                 outline, or the lane band too dense         less
-DR-8   high      Holding registers in the middle band needed Holding registers and row select in the     global-route congestion across the
+DR-7   high      North band and macro rows taller than the   10 um halos, 200 um north band at 65% or    band table of the placement (open: 73%
+                 outline, or the lane band too dense         less                                        peak bin, runs/global_place.rst)
+DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global-route congestion across the
                  87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   upper macro row
                  macro row
 DR-9   medium    A window write in the only free ACC port    ACC accesses ride the combine's pass,       run window
                  cycle met a row in flight, and a stall per  COEF and COMMIT accesses wait for rows in
                  access cut the snapshot rate                flight
-DR-10  medium    dout nets of up to 29 fF after the kit      Cells in the middle 40 um of each channel,  placement report of every dout net
-                 update, above the pin's 27.56 fF limit      dout nets at most 150 um and 15 fF
+DR-10  medium    dout nets of up to 29 fF after the kit      Cells in the middle 40 um of each channel,  placement report of every dout net,
+                 update, above the pin's 27.56 fF limit      dout nets at most 150 um and 15 fF          runs/global_place.rst
 DR-11  medium    After a core reset every track pushed a     Freeze resets to all tracks frozen          run core_reset
-                 near-zero set before software could load it
+                 near-zero set before software loaded it
 =====  ========  ==========================================  ==========================================  ===========================================
 
 3 Second review
@@ -64,7 +66,7 @@ as first written.
 =====  ========  ==========================================  ==========================================  ===========================================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ===========================================
-SR-1   high      Two set buffers: the third of three         Three set buffers, and a buffer whose       run intervals2
+SR-1   high      Two set buffers: the third of three         Three set buffers, and a buffer whose       run interval2
                  interval ends 8 cycles apart found both     commit beat is accepted counts as
                  busy and was deferred with push_ready high  available
 SR-2   high      A re-push read COMMIT while a newer set     A re-push starts only when its track has    run repush
@@ -73,12 +75,12 @@ SR-2   high      A re-push read COMMIT while a newer set     A re-push starts on
 SR-3   high      After a short APB reset the old request's   Core busy level, and the bridge waits 8     run apb_reset
                  acknowledge completed a new transfer        cycles and then for busy and acknowledge
                                                              low
-SR-4   medium    A stalled push port held a COMMIT window    Window accesses wait only for bounded row   run backpressure
+SR-4   medium    A stalled push port held a COMMIT window    Window accesses wait only for bounded row   run repush
                  read, and with it the APB bus               reads and writes; the commit overwrites a
                                                              window write later
 SR-5   high      After a short core reset a pending write    Request synchronizer resets to one, no      run core_reset
                  executed although the bridge reported it    request before the sweep ends
                  failed
-SR-6   medium    An update after a deferred one read COEF    The burst count restarts at every update,   run backpressure
+SR-6   medium    An update after a deferred one read COEF    The burst count restarts at every update,   run defer
                  in the cycle it was written                 so updates of a track are 16 cycles apart
 =====  ========  ==========================================  ==========================================  ===========================================

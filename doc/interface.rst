@@ -233,7 +233,7 @@ waiting for its commit beat                   set; a write is overwritten by the
                                               write after its commit beat
 COMMIT access during the COMMIT write or      waits until the eight rows are written or read
 re-push read of the same track
-Re-push and a set of the same track in flight the re-push starts only after the set's COMMIT
+Re-push with a set of its track in flight     the re-push starts only after the set's COMMIT
                                               write, so it sends that set
 Re-push of a frozen track                     discarded, pending bit cleared
 ============================================  ===================================================

@@ -200,24 +200,24 @@ The table gives each step of the last burst of an interval, counted from
 cycle t, in which the burst's last snapshot is accepted. Row r runs from 0 to
 7, one row per cycle.
 
-==============  ===========  =========================================================
-Step            Cycle        Action
-==============  ===========  =========================================================
-Operands        t+1          the lanes' operand registers hold the snapshot, framing
-                             control decided
-Multiply-add    t+1          products added, partial sums final at the end of t+1
-Decision        t+1          interval end, freeze, deferral and set buffer decided
-Hold            t+2          holding registers take the 29 sums at the end of t+2
-Read            t+2+r        ACC and COEF row r addressed on port 1
-Row select      t+3+r        sum row r selected and registered
-Capture         t+3+r        read data captured beside the macros at the end of t+3+r
-Add             t+5+r        accumulator row plus sum row, saturated
-Write-back      t+7+r        ACC row written, or zero at an interval end
-Update          t+7+r..t+9+r terms, add, saturate, round and clamp
-Write           t+10+r       COEF row written, rounded row into the set buffer
-Beats           t+18..t+21   beats 0 to 3 from the set buffer, commit beat at t+21
-COMMIT write    t+22..t+29   rows 0 to 7 written to COMMIT, set buffer freed
-==============  ===========  =========================================================
+==============  =============  =========================================================
+Step            Cycle          Action
+==============  =============  =========================================================
+Operands        t+1            the lanes' operand registers hold the snapshot, framing
+                               control decided
+Multiply-add    t+1            products added, partial sums final at the end of t+1
+Decision        t+1            interval end, freeze, deferral and set buffer decided
+Hold            t+2            holding registers take the 29 sums at the end of t+2
+Read            t+2+r          ACC and COEF row r addressed on port 1
+Row select      t+3+r          sum row r selected and registered
+Capture         t+3+r          read data captured beside the macros at the end of t+3+r
+Add             t+5+r          accumulator row plus sum row, saturated
+Write-back      t+7+r          ACC row written, or zero at an interval end
+Update          t+7+r..t+9+r   terms, add, saturate, round and clamp
+Write           t+10+r         COEF row written, rounded row into the set buffer
+Beats           t+18..t+21     beats 0 to 3 from the set buffer, commit beat at t+21
+COMMIT write    t+22..t+29     rows 0 to 7 written to COMMIT, set buffer freed
+==============  =============  =========================================================
 
 The holding registers take a burst's sums at the edge at which the lanes take
 the first product of the next burst, and all eight rows leave them in the

@@ -1,0 +1,80 @@
+# Shimoda-ADE
+
+Shimoda-ADE is the equalizer and noise-predictor adaptation engine of a
+32-track tape read-channel chip. It takes decimated snapshots from the
+detector array in bursts of eight, correlates them in twenty 8x8 multiply
+lanes, adds each burst into per-track accumulators, updates 29 coefficients
+per track every 2 to 16 bursts and pushes the rounded set back to the
+detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
+seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
+
+![Placement of shimoda_ade, units in colour](runs/placement.png)
+
+The block is **not signed off**. The trial placement is built and checked;
+clock trees, routing and the sign-off run are open (see below).
+
+## Targets and results
+
+The table compares the specification's targets with the latest measured
+figures. Each figure names the run that gave it (records in `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 218f36a |
+| Commit latency | at most 26 cycles | 21 cycles | same |
+| Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
+| Setup at placement, slow corner | WNS no worse than -0.67 ns | see `runs/README.rst` | `make place` |
+| Kit update's wire capacitance at placement | measured cost | -0.75 ns on WNS (estimate) | build/pd2, `runs/global_place.rst` |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 20.5 um, 5.74 fF at most | build/pd2, `runs/global_place.rst` |
+| Utilization of the area that macros and halos leave | 45% | 46.8% to 47.1% at placement (open) | `runs/global_place.rst` |
+| North band local density | at most 65% | 73.4% in the densest 50 um bin (open) | `runs/global_place.rst` |
+| Setup and hold at sign-off | no negative slack | not run | |
+| Static IR drop | at most 3% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Timing figures rest on the SRAM's typical-only Liberty view and are
+estimates.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench, twelve runs |
+| `model/` | bit-accurate transaction-level reference model and vector generator |
+| `tests/` | vectors (`tests/cases`), four-state simulation, negative tests of the project's own checks |
+| `constraints/` | SDC for modes func and shift, scan ports |
+| `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks (floorplan, macros, pins, grid, scan, placement) |
+| `scripts/` | stage runner, run-time kit views, own checks and reports |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and their records |
+
+## Tools
+
+The project needs the machine's installed tools: `signoff` (the sign-off
+command), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3, and the sky130A kit
+in `$PDK_ROOT`. `signoff` is the project's sign-off. Only its SIGNOFF PASS
+signs the block off.
+
+## Building
+
+```
+make synth          # synthesis
+make floorplan      # floorplan, macros, pins, grid, scan flops
+make place          # global and detailed placement
+make ci             # the CI checks (the test command)
+```
+
+Each stage saves its database under `build/` and runs again only when the
+content of its inputs changes. `make ci` runs `scripts/ci.sh`: the sign-off
+groups lock, design, bench, coverage and mutants, the four-state reset
+simulation, the flow through global placement with the floorplan check and
+early sign-off, and the negative tests of the project's own checks.
+
+## Open items
+
+- Clock trees, scan stitching, routing, GDS and a whole sign-off run.
+- Utilization and the north band's local density, above.
+- RTL freeze and the outline that it fixes.
