@@ -148,6 +148,10 @@ module shimoda_ade_tb;
     int           last_edge;
     bit           repush;
     bit           ready_low;
+    bit           raced;
+    bit           old_updates;
+    bit           new_updates;
+    logic [255:0] new_bytes;
   } set_t;
 
   set_t         expected[$];
@@ -160,6 +164,8 @@ module shimoda_ade_tb;
 
   bit           repush_pending[TRACKS] = '{default: 0};
   bit           repush_claimed[TRACKS] = '{default: 0};
+  bit           repush_free_seen[TRACKS] = '{default: 0};
+  int           commit_ends[$];
   logic [31:0]  repush_requested = '0;
 
   int           core_edge = 0;
@@ -176,6 +182,7 @@ module shimoda_ade_tb;
   int           reset_edges = 0;
   bit           reset_seen_low = 1'b0;
   int           worst_reset_edges = 0;
+  int           best_reset_edges = 1000;
   int           release_edge = 0;
   realtime      fall_time = -1.0e9;
   realtime      up_time   = 1.0e12;
@@ -294,6 +301,28 @@ module shimoda_ade_tb;
     return total;
   endfunction
 
+  // Requests that have seen a free buffer since they were made. A re-push
+  // takes only a free buffer, so one that never saw a free buffer cannot
+  // hold one at a decision.
+  function automatic int repushes_claimable();
+    int total;
+    total = 0;
+    for (int t = 0; t < TRACKS; t++) total += repush_pending[t] && !repush_claimed[t] && repush_free_seen[t];
+    return total;
+  endfunction
+
+  // Free buffers, counted high: a set claimed at the last decision and a
+  // set in its last two COMMIT rows count as free.
+  function automatic void watch_free_buffers();
+    int busy;
+    while (commit_ends.size() > 0 && commit_ends[0] <= core_edge) void'(commit_ends.pop_front());
+    busy = repushes_claimed() + (current_active ? 1 : 0);
+    foreach (expected[k]) if (expected[k].last_edge < core_edge - 1) busy++;
+    foreach (commit_ends[k]) if (core_edge < commit_ends[k] - 2) busy++;
+    if (busy < 3)
+      for (int t = 0; t < TRACKS; t++) if (repush_pending[t] && !repush_claimed[t]) repush_free_seen[t] = 1'b1;
+  endfunction
+
   function automatic int repushes_claimed();
     int total;
     total = 0;
@@ -315,11 +344,11 @@ module shimoda_ade_tb;
   function automatic bit predict_defer(int track);
     int busy;
     busy = buffers_busy();
-    if (busy < 3 && busy + repushes_possible() >= 3) begin
+    if (busy < 3 && busy + repushes_claimable() >= 3) begin
       ambiguous_decisions++;
       check("bench decision is predictable", 0,
             $sformatf("track %0d decision with %0d buffers busy and %0d re-push requests open",
-                      track, busy, repushes_possible()));
+                      track, busy, repushes_claimable()));
     end
     return busy >= 3;
   endfunction
@@ -357,6 +386,7 @@ module shimoda_ade_tb;
         current.last_edge = core_edge;
         current.repush    = 1'b1;
         current.ready_low = 1'b0;
+        current.raced     = 1'b0;
         repush_pending[sample_push_track] = 1'b0;
         repush_claimed[sample_push_track] = 1'b0;
       end else begin
@@ -368,7 +398,9 @@ module shimoda_ade_tb;
         current.last_edge = core_edge;
         current.repush    = 1'b0;
         current.ready_low = 1'b1;
+        current.raced     = 1'b0;
       end
+      if (current.raced) race_started = 1'b1;
       current_active = 1'b1;
       next_beat      = 0;
       received       = '0;
@@ -381,13 +413,15 @@ module shimoda_ade_tb;
 
     expect_bytes = current.bytes;
     received[64*next_beat +: 64] = sample_push_data;
-    if (sample_push_data === expect_bytes[64*next_beat +: 64]) begin
-      pass("set matches model");
-    end else begin
-      set_mismatches++;
-      check("set matches model", 0,
-            $sformatf("%s of track %0d beat %0d: got %h expected %h", current.repush ? "re-push" : "set",
-                      current.track, next_beat, sample_push_data, expect_bytes[64*next_beat +: 64]));
+    if (!current.raced) begin
+      if (sample_push_data === expect_bytes[64*next_beat +: 64]) begin
+        pass("set matches model");
+      end else begin
+        set_mismatches++;
+        check("set matches model", 0,
+              $sformatf("%s of track %0d beat %0d: got %h expected %h", current.repush ? "re-push" : "set",
+                        current.track, next_beat, sample_push_data, expect_bytes[64*next_beat +: 64]));
+      end
     end
 
     if (next_beat < 3) begin
@@ -396,10 +430,12 @@ module shimoda_ade_tb;
     end
 
     // Commit beat
+    if (current.raced) resolve_race_set();
     current_active    = 1'b0;
     commit_write_edge = (core_edge + 1 > commit_write_free) ? core_edge + 1 : commit_write_free;
     commit_write_free = commit_write_edge + 8;
     commit_starts.push_back(commit_write_edge);
+    commit_ends.push_back(commit_write_edge + 8);
     sets_checked++;
     detector[current.track]       = received;
     detector_valid[current.track] = 1'b1;
@@ -426,6 +462,8 @@ module shimoda_ade_tb;
     bit       completes;
     bit       defer;
     outcome_t outcome;
+    outcome_t new_outcome;
+    bit       racing;
     set_t     entry;
 
     if (measure_rate && sample_snap_valid) begin
@@ -446,7 +484,22 @@ module shimoda_ade_tb;
       end
     end
 
+    racing = 1'b0;
+    if (completes && race_forked) begin
+      check("bench keeps other decisions out of a race", 0,
+            $sformatf("track %0d decision before the race on track %0d is resolved", track, race_track));
+    end else if (completes && race_open) begin
+      fork_race();
+      racing = 1'b1;
+    end
+
     outcome = model.snapshot(sample_snap_data, defer);
+    if (race_forked) new_outcome = race_world.snapshot(sample_snap_data, defer);
+    if (completes && acc_read_active && track == acc_read_track) begin
+      acc_read_values.push_back(model.acc_before[track][acc_read_index]);
+      acc_read_passes++;
+      acc_read_last = core_edge;
+    end
     if (!completes) return;
 
     decisions[track]++;
@@ -455,6 +508,10 @@ module shimoda_ade_tb;
     decision_edges.push_back(core_edge);
     if (decision_edges.size() > 64) void'(decision_edges.pop_front());
     if (outcome == OUTCOME_DEFERRED) deferrals_total++;
+    if (racing) begin
+      race_decision(track, outcome, new_outcome);
+      return;
+    end
     if (outcome == OUTCOME_UPDATE) begin
       updates_total++;
       updates_of[track]++;
@@ -463,6 +520,7 @@ module shimoda_ade_tb;
       entry.last_edge = core_edge;
       entry.repush    = 1'b0;
       entry.ready_low = 1'b0;
+      entry.raced     = 1'b0;
       expected.push_back(entry);
     end
   endtask
@@ -520,6 +578,7 @@ module shimoda_ade_tb;
     if (core_down && !reset_seen_low && !sample_snap_ready) begin
       reset_seen_low = 1'b1;
       if (core_up && reset_edges > worst_reset_edges) worst_reset_edges = reset_edges;
+      if (core_up && reset_edges < best_reset_edges) best_reset_edges = reset_edges;
     end
     if (core_down && reset_edges > 3) begin
       if (sample_snap_ready && core_rst_n && sweeping) begin
@@ -574,6 +633,8 @@ module shimoda_ade_tb;
 
     // Snapshots
     if (live) monitor_snapshot();
+    race_timeout();
+    watch_free_buffers();
     drive_snapshots();
     if (hold_count > 0 && !presenting_completer) guard_edges++;
     else guard_edges = 0;
@@ -635,15 +696,20 @@ module shimoda_ade_tb;
     model.reset();
     expected.delete();
     commit_starts.delete();
+    commit_ends.delete();
     commit_write_free = 0;
     current_active    = 1'b0;
     for (int t = 0; t < TRACKS; t++) begin
       repush_pending[t] = 1'b0;
       repush_claimed[t] = 1'b0;
+      repush_free_seen[t] = 1'b0;
     end
     repush_requested = '0;
     ride_armed       = 1'b0;
     acc_pending_edge = -1;
+    race_forked      = 1'b0;
+    race_open        = 1'b0;
+    acc_read_active  = 1'b0;
   endfunction
 
   // ====================================================================
@@ -699,6 +765,123 @@ module shimoda_ade_tb;
   bit           config_watch = 1'b0;
   int           config_track = 0;
 
+  // ACC window read: the value of every pass of its track during the read
+  bit           acc_read_active = 1'b0;
+  int           acc_read_track = 0;
+  int           acc_read_index = 0;
+  int           acc_read_passes = 0;
+  int           acc_read_last = 0;
+  logic [31:0]  acc_read_values[$];
+
+  // ====================================================================
+  // Writes racing a decision
+  // ====================================================================
+  // A test marks one write as a race. A decision while it is in flight
+  // splits the model in two: race_world has the write applied before the
+  // decision, model after it. The set that follows, or its absence, tells
+  // which one the design took, and that model is kept.
+  bit           race_write = 1'b0;
+  bit           race_open = 1'b0;
+  apb_request_t race_request;
+  bit           race_forked = 1'b0;
+  bit           race_started = 1'b0;
+  ade_model     race_world;
+  int           race_track = 0;
+  int           race_edge = 0;
+  outcome_t     race_new_outcome = OUTCOME_NONE;
+  int           race_resolution = -1;
+  int           race_old_total = 0;
+  int           race_new_total = 0;
+
+  function automatic void fork_race();
+    race_world = new model;
+    if ({race_request.address[11:2], 2'b00} == ADDR_WIN_DATA) race_world.window_write(race_request.data);
+    else race_world.write_register(race_request.address, race_request.data);
+    race_forked  = 1'b1;
+    race_started = 1'b0;
+    race_edge    = core_edge;
+  endfunction
+
+  function automatic void adopt_race(bit landed);
+    if (landed) begin
+      model = race_world;
+      last_outcome[race_track] = race_new_outcome;
+      race_new_total++;
+    end else begin
+      race_old_total++;
+    end
+    race_forked     = 1'b0;
+    race_resolution = landed;
+  endfunction
+
+  function automatic void race_decision(int track, outcome_t old_outcome, outcome_t new_outcome);
+    set_t entry;
+    race_track       = track;
+    race_new_outcome = new_outcome;
+    if (old_outcome != OUTCOME_UPDATE && new_outcome != OUTCOME_UPDATE) begin
+      if (old_outcome == new_outcome) begin
+        race_forked = 1'b0;
+      end else begin
+        check("bench race is decidable", 0,
+              $sformatf("track %0d outcome %s or %s with no set", track, old_outcome.name(), new_outcome.name()));
+        adopt_race(1'b0);
+      end
+      return;
+    end
+    entry.track       = track;
+    entry.last_edge   = core_edge;
+    entry.repush      = 1'b0;
+    entry.ready_low   = 1'b0;
+    entry.raced       = 1'b1;
+    entry.old_updates = old_outcome == OUTCOME_UPDATE;
+    entry.new_updates = new_outcome == OUTCOME_UPDATE;
+    for (int i = 0; i < VALUES; i++) begin
+      entry.bytes[8*i +: 8]     = model.last_set[i];
+      entry.new_bytes[8*i +: 8] = race_world.last_set[i];
+    end
+    expected.push_back(entry);
+  endfunction
+
+  // At the commit beat of a set decided during a race write
+  function automatic void resolve_race_set();
+    bit old_match;
+    bit new_match;
+    old_match = current.old_updates && received === current.bytes;
+    new_match = current.new_updates && received === current.new_bytes;
+    if (old_match || new_match) pass("write racing a decision gives one whole outcome");
+    else check("write racing a decision gives one whole outcome", 0,
+               $sformatf("track %0d set %h matches neither %s nor %s", current.track, received,
+                         current.old_updates ? $sformatf("%h", current.bytes) : "no set",
+                         current.new_updates ? $sformatf("%h", current.new_bytes) : "no set"));
+    if (!(old_match || new_match)) set_mismatches++;
+    if (old_match && new_match && model.coef[current.track] != race_world.coef[current.track])
+      check("bench race is decidable", 0, $sformatf("track %0d sets equal in both outcomes", current.track));
+    if (new_match && !old_match) current.bytes = current.new_bytes;
+    adopt_race(new_match && !old_match);
+  endfunction
+
+  // A set is offered 18 cycles after its decision with push_ready high,
+  // so none after 40 means the outcome without an update.
+  function automatic void race_timeout();
+    set_t entry;
+    if (!race_forked || race_started || core_edge < race_edge + 40) return;
+    for (int k = 0; k < expected.size(); k++) begin
+      if (expected[k].raced) begin
+        entry = expected[k];
+        expected.delete(k);
+        break;
+      end
+    end
+    if (entry.old_updates && entry.new_updates) begin
+      check("write racing a decision gives one whole outcome", 0,
+            $sformatf("no set of track %0d after its decision", race_track));
+      adopt_race(1'b0);
+    end else begin
+      pass("write racing a decision gives one whole outcome");
+      adopt_race(!entry.new_updates);
+    end
+  endfunction
+
   function automatic bit is_config(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
@@ -752,13 +935,31 @@ module shimoda_ade_tb;
           add_candidate(model.acc_before[track][model.window_index()]);
       end
     end
+    acc_read_active = !apb_active.write && word == ADDR_WIN_DATA && model.window_group() == GROUP_ACC;
+    if (acc_read_active) begin
+      acc_read_track  = model.window_track();
+      acc_read_index  = model.window_index();
+      acc_read_passes = 0;
+      acc_read_values.delete();
+      if (core_edge - last_burst_edge[acc_read_track] <= 12)
+        acc_read_values.push_back(model.acc_before[acc_read_track][acc_read_index]);
+    end
+    if (race_write && apb_active.write) begin
+      race_open       = 1'b1;
+      race_request    = apb_active;
+      race_resolution = -1;
+      race_write      = 1'b0;
+    end
     config_decisions = 0;
-    config_watch     = apb_active.write && (is_config(apb_active.address) ||
+    config_watch     = apb_active.write && !race_open && (is_config(apb_active.address) ||
                        (word == ADDR_WIN_DATA && model.window_group() == GROUP_COEF));
     config_track     = (word == ADDR_WIN_DATA) ? model.window_track() : -1;
     if (apb_active.write && word == ADDR_REPUSH) begin
       repush_requested[apb_active.data[4:0]] = 1'b1;
-      if (!core_down && !model.frozen(int'(apb_active.data[4:0]))) repush_pending[apb_active.data[4:0]] = 1'b1;
+      if (!core_down && !model.frozen(int'(apb_active.data[4:0])) && !repush_pending[apb_active.data[4:0]]) begin
+        repush_pending[apb_active.data[4:0]]   = 1'b1;
+        repush_free_seen[apb_active.data[4:0]] = 1'b0;
+      end
     end
     if (word == ADDR_WIN_DATA && model.window_group() == GROUP_ACC && acc_pending_edge < 0)
       acc_pending_edge = core_edge;
@@ -771,8 +972,14 @@ module shimoda_ade_tb;
     bit          must_error;
     bit          may_error;
     bit          found;
+    bit          acc_exact;
+    bit          raced;
     int          track;
-    word = {apb_active.address[11:2], 2'b00};
+    word            = {apb_active.address[11:2], 2'b00};
+    acc_exact       = acc_read_active;
+    acc_read_active = 1'b0;
+    raced           = race_open;
+    race_open       = 1'b0;
 
     straddles  = fall_time >= apb_start_time && fall_time <= $realtime;
     must_error = (!model.mapped(apb_active.address)) ||
@@ -815,6 +1022,14 @@ module shimoda_ade_tb;
         if (rdata != model.read_value(apb_active.address)) model.write_register(word, uncertain_data);
         add_candidate(model.read_value(apb_active.address));
       end
+      // An ACC read returns what the pass it rides reads, before the add.
+      // The value after the last pass is right only if the read then
+      // waited for a free port cycle.
+      if (acc_exact && !watch_frozen && !straddles) begin
+        candidates = acc_read_values;
+        if (acc_read_passes == 0 || core_edge - acc_read_last >= 250)
+          add_candidate(model.read_value(apb_active.address));
+      end
       if (word == ADDR_STATUS) begin
         if (rdata[31:4] == 0) pass("STATUS reserved bits zero");
         else check("STATUS reserved bits zero", 0,
@@ -840,6 +1055,15 @@ module shimoda_ade_tb;
 
     // Write effects
     if (straddles) return;
+    if (raced) begin
+      if (word == ADDR_WIN_DATA) begin
+        if (race_resolution != 1) model.window_write(apb_active.data);
+      end else begin
+        model.write_register(apb_active.address, apb_active.data);
+        if (race_forked) race_world.write_register(apb_active.address, apb_active.data);
+      end
+      return;
+    end
     if (config_watch) begin
       if (config_decisions == 0) pass("bench schedule keeps decisions out of configuration writes");
       else check("bench schedule keeps decisions out of configuration writes", 0,
@@ -875,7 +1099,7 @@ module shimoda_ade_tb;
   // until no burst can complete, and holds bursts back until it is done.
   task automatic apb_next();
     apb_active  = apb_requests.pop_front();
-    apb_guarded = auto_guard && apb_active.write && (snap_queue.size() > 0 || presenting) &&
+    apb_guarded = auto_guard && !race_write && apb_active.write && (snap_queue.size() > 0 || presenting) &&
                   decision_sensitive(apb_active.address);
     if (apb_guarded) begin
       hold_count++;

@@ -434,6 +434,78 @@ task automatic bursts_of(int track, int number, int style);
   for (int k = 0; k < number; k++) queue_burst(track, style, 0);
 endtask
 
+// ======================================================================
+// Writes racing a decision
+// ======================================================================
+// Bursts until the track's count is the given value, so that its next
+// burst ends an interval of 2
+task automatic prime_track(int track, int count);
+  int guard;
+  guard = 0;
+  while (model.count[track] != count && guard < 20) begin
+    bursts_of(track, 1, STYLE_RANDOM);
+    wait_quiet();
+    guard++;
+  end
+endtask
+
+// The burst's last snapshot is held and offered a set number of core
+// cycles after the write's setup, so the decision moves across the write.
+task automatic race_burst(int track, logic [11:0] address, logic [31:0] data, int offset);
+  hold_count++;
+  bursts_of(track, 1, STYLE_RANDOM);
+  wait_core(12);
+  race_write = 1'b1;
+  fork
+    apb_write(address, data);
+    begin
+      wait_setup(0.0);
+      wait_core(offset);
+      hold_count--;
+    end
+  join
+  wait_quiet();
+endtask
+
+task automatic race_sweep(string name, int kind, int track);
+  int          old_before;
+  int          new_before;
+  logic [31:0] data;
+  logic [31:0] word;
+  old_before = race_old_total;
+  new_before = race_new_total;
+  for (int offset = 0; offset < 16; offset++) begin
+    case (kind)
+      0: begin
+        prime_track(track, 1);
+        race_burst(track, ADDR_STEP_EQ, offset[0] ? step_word(1, 0, 1, 1, 1, 8) : step_word(3, 0, 3, 1, 1, 9), offset);
+      end
+      1: begin
+        apb_write(ADDR_FREEZE, model.freeze & ~(32'h1 << track));
+        prime_track(track, 1);
+        race_burst(track, ADDR_FREEZE, model.freeze | (32'h1 << track), offset);
+      end
+      2: begin
+        word = model.interval_word(0);
+        word[4*track +: 4] = 4'd1;
+        apb_write(ADDR_INTERVAL0, word);
+        prime_track(track, 1);
+        word[4*track +: 4] = 4'd15;
+        race_burst(track, ADDR_INTERVAL0, word, offset);
+      end
+      default: begin
+        prime_track(track, 1);
+        apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, track, 4 + offset % 8));
+        race_burst(track, ADDR_WIN_DATA, offset[0] ? 32'h0040_0000 : 32'h00C0_0000, offset);
+        window_read(GROUP_COEF, track, 4 + offset % 8, data);
+      end
+    endcase
+  end
+  check(name, race_old_total > old_before && race_new_total > new_before,
+        $sformatf("%0d races resolved before the write, %0d after", race_old_total - old_before,
+                  race_new_total - new_before));
+endtask
+
 task automatic test_config();
   int          sets_before;
   int          interval_of[TRACKS];
@@ -444,6 +516,7 @@ task automatic test_config();
   require("step change takes effect at the next decision");
   require("INTERVAL 0 is stored as 1");
   require("register field rules");
+  require("write racing a decision gives one whole outcome");
 
   latency_bound_run = 1'b1;
   push_mode         = PUSH_HIGH;
@@ -535,6 +608,17 @@ task automatic test_config();
   window_write(GROUP_COEF, 0, 28, 32'h0080_0000);
   bursts_of(0, 4, STYLE_SMALL);
   wait_quiet();
+
+  // Writes that land before, in and after the cycle of a decision, on
+  // tracks 4 to 7 at an interval of 2
+  apb_write(ADDR_INTERVAL0, {16'h1111, model.interval_word(0) & 32'h0000_FFFF});
+  apb_write(ADDR_FREEZE, 32'hFFFF_FF00);
+  race_sweep("STEP write racing a decision", 0, 4);
+  race_sweep("FREEZE write racing a decision", 1, 5);
+  race_sweep("INTERVAL write racing a decision", 2, 6);
+  race_sweep("COEF write racing a decision", 3, 7);
+  $display("FIGURE race_outcomes_old %0d", race_old_total);
+  $display("FIGURE race_outcomes_new %0d", race_new_total);
 endtask
 
 // ======================================================================
@@ -550,11 +634,14 @@ task automatic test_saturate();
   latency_bound_run = 1'b1;
   push_mode         = PUSH_HIGH;
 
-  // Equalizer taps move by twice the accumulator, predictor taps hold
-  set_steps(step_word(1, 0, 1, 0, 0, 8), step_word(0, 0, 0, 0, 0, 8), step_word(0, 0, 0, 0, 0, 8));
+  // Equalizer taps move by twice the accumulator. Predictor and gain taps
+  // hold through sign code 10, the second code for a term that is off.
+  // Rows 4 to 6 hold a value just below a rounding edge in each of the
+  // four positions, so a stray carry changes a byte.
+  set_steps(step_word(1, 0, 1, 0, 0, 8), step_word(2, 0, 2, 0, 0, 8), step_word(2, 3, 2, 5, 0, 8));
   all_intervals(2);
   pred_values = '{32'h007F_8000, 32'h007F_7FFF, 32'h007F_8001, 32'h007F_FFFF, 32'h0080_0000, 32'h0080_7FFF,
-                  32'h0080_8000, 32'h007F_0000, 32'h00FF_FFFF, 32'h0000_7FFF, 32'h0000_8000, 32'h00FF_8000};
+                  32'h0080_8000, 32'h00FE_7FFF, 32'h00FF_7FFF, 32'h0000_7FFF, 32'h0001_7FFF, 32'h00FF_8000};
   for (int track = 0; track < 3; track++) begin
     for (int k = 0; k < 12; k++) window_write(GROUP_COEF, track, 16 + k, pred_values[k]);
     window_write(GROUP_COEF, track, 28, 32'h007F_8000);
@@ -616,7 +703,9 @@ task automatic test_repush();
   logic [255:0] words;
   int           first;
   int           start_apb;
+  int           deferred_sum;
   require("re-push of a frozen track is discarded");
+  require("decision during a COMMIT write takes that buffer");
   require("re-push sends COMMIT");
   require("re-push requests served in ascending order");
   require("case 2 re-push behind a waiting set");
@@ -640,7 +729,7 @@ task automatic test_repush();
     window_write(GROUP_COMMIT, 9, 4 * row, rand32());
   end
   first = commit_log_track.size();
-  apb_write(ADDR_REPUSH, 2);
+  for (int t = 0; t < TRACKS; t++) apb_write(ADDR_REPUSH, t);
   wait_core(300);
   apb_check_read("re-push of a frozen track is discarded", ADDR_REPUSH, 32'h0);
   check("re-push of a frozen track is discarded", commit_log_track.size() == first, "set sent for a frozen track");
@@ -742,6 +831,36 @@ task automatic test_repush();
         commit_log_track.size() == first + 3 && commit_log_track[first + 2] == 6,
         $sformatf("%0d sets after release", commit_log_track.size() - first));
 
+  // A decision during the COMMIT rows of a set takes that set's buffer,
+  // while a re-push that waits for a free buffer does not
+  push_mode = PUSH_LOW;
+  bursts_of(4, 2, STYLE_RANDOM);
+  bursts_of(5, 2, STYLE_RANDOM);
+  bursts_of(6, 2, STYLE_RANDOM);
+  bursts_of(8, 1, STYLE_RANDOM);
+  wait_snapshots();
+  wait_core(40);
+  apb_write(ADDR_REPUSH, 3);
+  wait_core(20);
+  hold_count++;
+  bursts_of(8, 1, STYLE_RANDOM);
+  wait_core(20);
+  first        = commit_log_track.size();
+  deferred_sum = deferrals_total;
+  push_mode    = PUSH_HIGH;
+  wait_commit(4, 200);
+  push_mode = PUSH_LOW;
+  hold_count--;
+  wait_core(40);
+  check("decision during a COMMIT write takes that buffer", deferrals_total == deferred_sum && last_outcome[8] == OUTCOME_UPDATE,
+        $sformatf("track 8 outcome %s", last_outcome[8].name()));
+  apb_check_read("decision during a COMMIT write takes that buffer", ADDR_DEFERRED, model.deferred);
+  push_mode = PUSH_HIGH;
+  wait_quiet();
+  check("decision during a COMMIT write takes that buffer",
+        commit_log_track.size() == first + 5 && commit_log_track[first + 3] == 8 && commit_log_track[first + 4] == 3,
+        $sformatf("%0d sets, order %p", commit_log_track.size() - first, commit_log_track[first:$]));
+
   // Re-push requested just after an update's decision
   for (int n = 0; n < 3; n++) begin
     first = commit_log_track.size();
@@ -801,6 +920,8 @@ task automatic test_core_reset();
   require("access in the first cycle after core reset");
   require("sweep takes 256 cycles");
   require("sets abandoned at core reset");
+  require("DR-4 reset takes effect at the second core_clk edge");
+  require("test_mode bypasses the reset synchronizer");
 
   check_reset_values();
   push_mode         = PUSH_RANDOM;
@@ -881,6 +1002,31 @@ task automatic test_core_reset();
     apb_write(ADDR_STEP_GAIN, 32'h0000_0111);
     apb_check_read("case 5 FREEZE write across core reset", ADDR_STEP_GAIN, 32'h0000_0111);
   end
+
+  // snap_ready is first sampled low at the third edge after core_rst_n
+  // falls, so it fell at the second
+  check("DR-4 reset takes effect at the second core_clk edge", best_reset_edges == 3 && worst_reset_edges == 3,
+        $sformatf("snap_ready first sampled low %0d to %0d edges after core_rst_n fell", best_reset_edges, worst_reset_edges));
+
+  // Synchronizer bypass: with test_mode high the reset acts before the
+  // next edge. Outputs then change between edges, so that check is off.
+  wait_quiet();
+  outputs_armed = 1'b0;
+  test_mode     = 1'b1;
+  wait_core(4);
+  #(5.2);
+  core_rst_n = 1'b0;
+  @(posedge core_clk);
+  #(1.0);
+  check("test_mode bypasses the reset synchronizer", !snap_ready, "snap_ready high one edge after core_rst_n fell");
+  wait_core(4);
+  test_mode = 1'b0;
+  wait_core(2);
+  #(3.0);
+  core_rst_n = 1'b1;
+  wait_sweep();
+  outputs_armed = 1'b1;
+  apb_check_read("register reset values", ADDR_FREEZE, 32'hFFFF_FFFF);
 endtask
 
 // ======================================================================
