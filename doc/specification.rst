@@ -423,6 +423,13 @@ with 10 um halos take 7 x 417.5 x 499.78 = 1.46 mm2, so the core is about
 2.29 mm2, or 1,854 x 1,236 um. The outline is fixed at RTL freeze from the
 measured area.
 
+The upper macro row sets a lower bound on the width. It holds four turned
+macros of 397.5 um and three channels of 60 um, and each end needs a 50 um
+strip, because ACC0 faces west and COMMIT faces east with pins that need
+registers beside them. That gives 1,870.4 um, and the 3:2 outline is then
+1,870.4 x 1,245.8 um of core (die 1,890.6 x 1,267.5 um). The trial layout
+uses this outline.
+
 The macros are turned R90, because four unturned macros (4 x 479.78 um plus
 channels) are wider than the outline. Turned, each is 397.5 um wide and
 479.78 um tall, with its data pins on the east and west faces. Halos are 10 um
@@ -451,7 +458,8 @@ nearest the centroid of its pins. Every read dout net is then at most 150 um
 long and carries at most 15 fF with the kit update's capacitance (design
 review DR-10).
 
-The table gives the area and density of each band at placement. Density is
+The table gives the area and density of each band at placement, from run
+R3 of the run table. Density is
 the cell area over the area that the macros and their halos leave free, and
 local density is taken in 50 um bins that are at least half free. The north
 band's local density must stay at or under 65% in every bin.
