@@ -3,13 +3,17 @@
 # Sign-off configuration of the flat block
 # ----------------------------------------------------------------------
 
-include = "signoff/shimoda_ade.limits.toml"
+include = ["signoff/shimoda_ade.limits.toml", "signoff/shimoda_ade.power.toml"]
 design  = "design.json"
 
+[vars]
+results = "build/orfs/results/sky130hd/shimoda_ade/base"
+layout  = "6_final"
+
 [files]
-synth = "build/orfs/results/sky130hd/shimoda_ade/base/1_2_yosys.v"
-odb   = "build/orfs/results/sky130hd/shimoda_ade/base/6_final.odb"
-gds   = "build/orfs/results/sky130hd/shimoda_ade/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$layout.odb"
+gds   = "$results/$layout.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -28,3 +32,61 @@ sdc  = ["constraints/shimoda_ade.sdc", "constraints/shimoda_ade_scan.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous core reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous APB reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.bridge_req", "u_regs.core_ack", "u_regs.core_busy", "u_regs.core_ready"]
+reason = "four-phase request and acknowledge, busy and ready levels, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.bridge_addr", "u_apb.bridge_wdata", "u_apb.bridge_write"]
+to     = ["u_regs.access_addr", "u_regs.win_wdata", "u_regs.win_write"]
+reason = "held by the bridge while the request is high, taken on the synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata", "u_regs.core_err"]
+to     = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held by the core while the acknowledge is high, taken on the synchronized acknowledge's rise"
+
+# ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte address of 32-bit registers, bits 1:0 are ignored"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+# ----------------------------------------------------------------------
+# SRAM pins
+# ----------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
+reason = "the SRAM view asks 0.04 ns on these pins, which no cell drives; held to the SDC's 0.5 ns"
