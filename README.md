@@ -20,16 +20,17 @@ figures. Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 218f36a |
+| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 6da01a9 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 | `signoff --only coverage,mutants`, commit 6da01a9 |
 | Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
-| Setup at placement, slow corner | WNS no worse than -0.67 ns | see `runs/README.rst` | `make place` |
-| Kit update's wire capacitance at placement | measured cost | -0.75 ns on WNS (estimate) | build/pd2, `runs/global_place.rst` |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 20.5 um, 5.74 fF at most | build/pd2, `runs/global_place.rst` |
-| Utilization of the area that macros and halos leave | 45% | 46.8% to 47.1% at placement (open) | `runs/global_place.rst` |
-| North band local density | at most 65% | 73.4% in the densest 50 um bin (open) | `runs/global_place.rst` |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | -0.586 ns, TNS -1.867 ns | R4, `make place`, commit 5ce07df |
+| Kit update's wire capacitance at placement | measured cost | 0.751 ns of WNS (-1.337 ns) | R4 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 20.5 um, 5.74 fF at most | R4 |
+| Utilization of the area that macros and halos leave | 45% | 47.1% at placement (open until RTL freeze) | R4 |
+| North band local density | at most 65% | 73.4% in the densest 50 um bin (open) | R4 |
 | Setup and hold at sign-off | no negative slack | not run | |
-| Static IR drop | at most 3% per rail | not run | |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.41% VDD, 0.37% VSS at placement (estimate, no clock tree, default activity) | `scripts/ir_drop.tcl` on R3 |
 | DRC, LVS, antennas | clean | not run | |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
