@@ -133,9 +133,11 @@ specification's bound is 26 cycles.
 The APB slave follows APB3. A transfer starts with a setup cycle (apb_psel
 high, apb_penable low) and completes in the first access cycle (apb_penable
 high) in which apb_pready is high. Addresses are byte addresses of 32-bit
-words, bits 1:0 are ignored. A transfer takes at least 6 apb_pclk cycles,
-because it crosses to the core and back. A window transfer waits further for
-its memory slot (section 5).
+words, bits 1:0 are ignored. A transfer that reaches the core takes at least
+6 apb_pclk cycles, because it crosses to the core and back. A window
+transfer waits further for its memory slot (section 5). A transfer answered
+with an error during a core reset or the sweep does not cross and takes at
+least 3 cycles.
 
 A transfer to an address that the map below does not list completes with
 apb_pslverr = 1, apb_prdata = 0 and no effect. So does every transfer while
@@ -207,8 +209,12 @@ WIN_DATA     31:0    ACC and COEF: value sign-extended from 24 bits on read, bit
 ===========  ======  ==================================================================
 
 A window access to group 3 completes with apb_pslverr = 1 and no effect.
+A write to ID or STATUS completes with apb_pslverr = 0 and no effect.
 Several REPUSH requests may be pending at once. They are served in
-ascending track order as buffers come free.
+ascending track order as buffers come free. A REPUSH request for a track
+whose pending bit is cleared in the same cycle stays pending. A write to
+MALFORMED or DEFERRED clears the counter, and an event in the same cycle is
+counted after the clear, so the counter then reads 1.
 
 5 Window order
 ==============
