@@ -28,16 +28,17 @@ SYNTH_INPUTS     = rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts
 FLOORPLAN_INPUTS = flow/config.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
-PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/place_check.tcl \
-                   flow/release_registers.tcl flow/constraint_check.tcl $(CONSTRAINTS)
-CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/config.mk flow/padding.tcl
+PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/post_global_place.tcl \
+                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl \
+                   flow/constraint_check.tcl $(CONSTRAINTS)
+CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/routing_layers.tcl flow/antennas.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth floorplan place cts route final
+.PHONY: all synth floorplan place cts global-route route final
 all: final
 
 synth:
@@ -56,13 +57,19 @@ cts: place
 	$(STAGE) cts place $(RESULTS)/4_cts.odb -- $(CTS_INPUTS) -- \
 	  $(ORFS) do-cts
 
-route: cts
-	$(STAGE) route cts $(RESULTS)/5_route.odb -- $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-route
+# Global routing is a stage of its own, so that congestion and slack are
+# judged before the long detailed routing starts.
+global-route: cts
+	$(STAGE) global_route cts $(RESULTS)/5_1_grt.odb -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: global-route
+	$(STAGE) route global_route $(RESULTS)/5_route.odb -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(STAGE) final route $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
-	  $(ORFS) do-finish
+	  $(ORFS) do-finish do-gds
 
 # Global placement alone, for CI. The placer runs without its timing mode,
 # which repairs the whole design twice and takes most of the stage's time,
@@ -87,7 +94,7 @@ synth-run:
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-negative ci-flow check-floorplan test reports bands clean
+.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands ir clock-report clean
 
 ci:
 	scripts/ci.sh
@@ -110,9 +117,19 @@ ci-flow: global-place
 check-floorplan: place
 	openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
 
+# Chains are stitched at placement. The script takes the latest stage
+# built on the present placement.
+scan-shift: place
+	scripts/scan_shift.sh
+
 test: place
 	tests/check_floorplan_negative.sh
 	tests/place_check_negative.sh
+	tests/ir_drop_negative.sh
+	tests/scan_shift_negative.sh
+
+test-cts: cts
+	tests/clock_skew_negative.sh
 
 reports: place
 	openroad -threads $(NUM_CORES) -exit -no_splash scripts/report_placed_timing.tcl
@@ -121,6 +138,33 @@ bands: place
 	openroad -threads 1 -exit -no_splash scripts/report_bands.tcl
 	klayout -zz -r scripts/layout_picture.py -rd rects=$(BUILD)/reports/layout_rects.txt \
 	  -rd image=$(BUILD)/reports/layout.png
+
+# Static IR drop with the supply fed at the met5 strap ends only
+ir: place
+	openroad -threads 4 -exit -no_splash scripts/ir_drop.tcl
+
+# One session for each corner, and both run before the verdict.
+clock-report: cts
+	status=0; \
+	for corner in slow fast; do \
+	  SKEW_CORNER=$$corner openroad -threads 4 -exit -no_splash scripts/report_clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Rebuilds every stage to GDS, runs the sign-off command in full and the
+# project's own scripts. A miss of any of them fails the target after all
+# have run, so one run lists every open item.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) --out $(BUILD)/signoff/shimoda_ade \
+	  | tee $(BUILD)/signoff/shimoda_ade.txt || status=1; \
+	BUILD=$(BUILD) scripts/run_xprop.sh > $(BUILD)/signoff/xprop.txt || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan bands ir clock-report scan-shift || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \

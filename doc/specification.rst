@@ -383,6 +383,29 @@ chain 8 is on apb_pclk, so no chain mixes clocks. Chains are stitched by
 placement after global placement, and no chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL with the outputs tied low.
 
+The core_clk flip-flops are split into eight stripes of equal count from
+north to south, one chain each. A chain runs east and west in lanes of
+about 25 um, an even number of them, so that it starts and ends at the
+west edge beside its scan ports. Each synchronizer's second stage follows
+its first stage in the chain. Every scan port has a buffer of its own.
+
+7.5 Clock trees
+---------------
+
+Each clock port drives a clkbuf_16 beside it, because the constraints drive
+the clock inputs with buf_2 like every other input. The trees are built
+below these buffers from clkbuf_4, clkbuf_8 and clkbuf_16, with leaves of at
+most 20 sinks within 50 um and the same number of levels on both sides of the
+clock gates. The SRAMs are sinks of the core_clk tree.
+
+The tree builder balances the clock pins of the gates against the ungated
+registers, which leaves the registers behind a gate up to 1.3 ns later than
+the others. After the tree is built, each clock net whose registers and
+SRAMs all arrive at least 0.25 ns before the late tenth of its clock's
+leaves gets clock buffers in front of those sinks, in at most six rounds.
+The constraints are then read again, because port budgets count from the
+mean register arrival, and timing is repaired.
+
 8 Timing budgets
 ================
 
@@ -458,8 +481,14 @@ nearest the centroid of its pins. Every read dout net is then at most 150 um
 long and carries at most 15 fF with the kit update's capacitance (design
 review DR-10).
 
+The placer's timing mode raises its target density to between 0.65 and
+0.73 after its repairs, which packed parts of the north band above its
+limit. The global placer therefore sees a partial blockage over the north
+band that leaves it 85% of the band's sites. The blockage is soft, so
+legalization, the resizer and the tree builder do not see it.
+
 The table gives the area and density of each band at placement, from run
-R3 of the run table. Density is
+R6 of the run table. Density is
 the cell area over the area that the macros and their halos leave free, and
 local density is taken in 50 um bins that are at least half free. The north
 band's local density must stay at or under 65% in every bin.
@@ -467,15 +496,16 @@ band's local density must stay at or under 65% in every bin.
 ================  =========  =========  =========  ========  =========  =========
 Band              Width um   Height um  Free um2   Density   Local p95  Local max
 ================  =========  =========  =========  ========  =========  =========
-North band        1,870.4    200.1      357,634    48.8%     62.4%      73.4%
-Upper macro row   1,870.4    479.8      96,129     34.7%     56.9%      69.4%
-Middle band       1,870.4    86.0       131,663    48.9%     59.1%      63.6%
-Lower macro row   1,372.5    479.8      57,578     36.9%     53.2%      57.4%
-West area         497.9      479.8      238,883    51.0%     68.9%      75.7%
+North band        1,870.4    200.1      357,634    42.8%     54.4%      61.8%
+Upper macro row   1,870.4    479.8      96,129     43.0%     65.6%      75.5%
+Middle band       1,870.4    86.0       131,663    51.8%     69.0%      71.5%
+Lower macro row   1,372.5    479.8      57,578     41.6%     78.5%      83.6%
+West area         497.9      479.8      238,883    43.4%     63.9%      68.7%
 ================  =========  =========  =========  ========  =========  =========
 
 The lower macro row starts 10 um west of COEF0, and the west area lies west
-of it at the same height. The north band does not yet meet its limit.
+of it at the same height. The local peaks of the macro rows lie in the
+channels, where the SRAM port registers are fixed.
 
 10 Power grid
 =============

@@ -87,7 +87,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/sram_registers.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/release_registers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 
@@ -95,6 +95,10 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
 # segments around the SRAMs hundreds of um away, then crashed (bad
 # optional access). Legalization alone is clean.
 export ENABLE_DPO = 0
+
+# Chains 0 to 7 on core_clk and chain 8 on apb_pclk, stitched by
+# flow/scan_chains.tcl after global placement
+export ADE_SCAN_CHAINS = 9
 
 # Left to itself, port buffering picks the smallest buffer, a delay cell.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
@@ -105,12 +109,28 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # Port budgets follow the mean clock arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+# Leaves of at most 20 sinks within 50 um, from clkbuf_4 to clkbuf_16, to
+# keep the clock slew at the registers low. pre_cts.tcl adds a root buffer
+# at each clock port and -balance_levels, and post_cts.tcl delays the
+# registers that the tree clocks early.
+export CTS_BUF_LIST         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 50
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# The stock repair after global routing has no ratio margin, so it is
+# left to POST_GLOBAL_ROUTE_TCL, which repairs with one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # ----------------------------------------------------------------------
 # Run

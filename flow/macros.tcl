@@ -169,3 +169,21 @@ foreach {west_name east_name} $channels {
     soft_blockage $x0 [$box yMin] $x1 [expr {$low - $halo_dbu}]
     soft_blockage $x0 [expr {$high + $halo_dbu}] $x1 [$box yMax]
 }
+
+# ----------------------------------------------------------------------
+# North band density
+# ----------------------------------------------------------------------
+# After its repairs, the placer's timing mode raises its target density
+# to between 0.65 and 0.73, and 50 um bins of the north band reached 77%
+# at global placement against the specification's 65%. A partial
+# blockage over the band lets the global placer use 85% of its sites,
+# which holds the band between 0.85 x 0.65 = 55% and 0.85 x 0.73 = 62%
+# before legalization. It is soft, so legalization, the resizer and the tree
+# builder ignore it.
+set north_keep 85.0
+set north_y0 [expr {[[[$block findInst u_acc0.u_macro] getBBox] yMax] + $halo_dbu}]
+set north [odb::dbBlockage_create $block [$core xMin] $north_y0 [$core xMax] [$core yMax]]
+$north setSoft
+$north setMaxDensity $north_keep
+utl::info FLW 917 [format "macros.tcl: north band from %.2f um, placer fills at most %.0f%% of its sites" \
+    [expr {double($north_y0) / $dbu}] $north_keep]

@@ -381,8 +381,9 @@ proc scan_loads {net} {
             lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
         }
     }
+    # Functional outputs that share a buffered Q net are not scan loads.
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             lappend loads [$bterm getName]
         }
     }
@@ -452,7 +453,7 @@ run scan_chains {
                 incr count
                 set net [[$next findITerm Q] getNet]
             }
-            if {$last ne "" && [string match *stage1_reg* [$last getName]]} {
+            if {$last ne "" && [string match *.stage1* [$last getName]]} {
                 lappend wrong "chain $chain ends on the synchronizer stage [$last getName]"
             }
             lappend lengths $count

@@ -90,3 +90,22 @@ reason = "scan chains are stitched by placement after global placement"
 [[timing.macro_pin]]
 name   = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
 reason = "the SRAM view asks 0.04 ns on these pins, which no cell drives; held to the SDC's 0.5 ns"
+
+# ----------------------------------------------------------------------
+# Scan ports in mode func
+# ----------------------------------------------------------------------
+# Once the chains are stitched, scan_out follows a functional flip-flop in
+# mode func and scan_in reaches a deselected mux input. They keep the
+# budgets of the other ports of their clock there: chain 8 those of the
+# APB ports, chains 0 to 7 those of the snapshot and push ports.
+[[timing.port]]
+name      = ["scan_in[8]", "scan_out[8]"]
+modes     = ["func"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 6.0]

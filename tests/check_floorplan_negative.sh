@@ -39,7 +39,7 @@ fi
 
 # Unchanged input
 CHECK_DB=$db check "$scratch/unchanged.log"
-for item in halos routing_layers macro_orientation north_pin_order; do
+for item in halos routing_layers macro_orientation north_pin_order scan_chains; do
     if grep -q "^PASS $item " "$scratch/unchanged.log"; then
         passed=$((passed + 1))
     else
@@ -58,7 +58,8 @@ else
     failed=$((failed + 1))
 fi
 
-# ACC0 unturned, two north pins swapped and a row inside the halo east of ACC1
+# ACC0 unturned, two north pins swapped, a row inside the halo east of
+# ACC1 and chain 0 cut at its first flip-flop
 cat > "$scratch/mutate.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
@@ -76,6 +77,26 @@ foreach box [\$second getBoxes] { odb::dbBox_create \$second [\$box getTechLayer
 set east [expr {[[[\$block findInst u_acc1.u_macro] getBBox] xMax] + 2000}]
 set row  [lindex [\$block getRows] 0]
 odb::dbRow_create \$block halo_row [\$row getSite] \$east [[[\$block findInst u_acc1.u_macro] getBBox] yMin] R0 HORIZONTAL 10 [[\$row getSite] getWidth]
+set net [[\$block findBTerm {scan_in[0]}] getNet]
+set cut 0
+for {set depth 0} {\$depth < 16 && !\$cut && \$net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [\$net getITerms] {
+        set pin [[\$iterm getMTerm] getName]
+        if {\$pin eq "SCD"} {
+            \$iterm disconnect
+            incr cut
+            break
+        }
+        if {\$pin eq "A"} {
+            set next [[[\$iterm getInst] findITerm X] getNet]
+        }
+    }
+    set net \$next
+}
+if {\$cut != 1} {
+    error "no scan input found behind scan_in\[0\]"
+}
 write_db $scratch/mutated.odb
 TCL
 openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
@@ -84,6 +105,7 @@ status=$?
 expect_fail "macro unturned" macro_orientation "$scratch/mutated.log" $status
 expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
 expect_fail "row inside a halo" halos "$scratch/mutated.log" $status
+expect_fail "scan chain cut" scan_chains "$scratch/mutated.log" $status
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# pre_cts.tcl
+# Clock root buffers and tree builder options
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] padding.tcl]
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------
+# Root buffers
+# ----------------------------------------------------------------------
+# The constraints drive every input with buf_2, clocks too. On its own
+# the core_clk port drove 0.28 pF of wire to the two roots of the tree
+# with a slew of 2.1 ns at the slow corner. A clkbuf_16 at each clock
+# port takes that load, and the tree is built below it.
+set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach port {core_clk apb_pclk} {
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set tree  [odb::dbNet_create $block ${port}_root]
+    $tree setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $tree
+    }
+    set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tree
+    set box [$bterm getBBox]
+    $buffer setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Tree builder options
+# ----------------------------------------------------------------------
+# The flow has no setting for -balance_levels, which keeps the number of
+# levels alike on both sides of the 103 clock gates, so the whole
+# argument list is given here from the flow's settings.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -buf_list $::env(CTS_BUF_LIST)]
