@@ -37,13 +37,13 @@ this added 969 clock buffers::
 The table gives the core_clk arrivals of build/pd4 from
 ``scripts/report_clock_skew.tcl``.
 
-==========  ==============  ==========  ==========  ==========  =====================
-Corner      Pins            min ns      mean ns     max ns      Worst port register
-==========  ==============  ==========  ==========  ==========  =====================
-slow        4,914 registers 5.454       5.722       6.323       +0.381 ns
-slow        14 SRAM pins    5.454       5.671       6.011       --
-fast        4,914 registers 2.144       2.253       2.536       +0.151 ns
-==========  ==============  ==========  ==========  ==========  =====================
+==========  ================  ==========  ==========  ==========  =====================
+Corner      Pins              min ns      mean ns     max ns      Worst port register
+==========  ================  ==========  ==========  ==========  =====================
+slow        4,914 registers   5.454       5.722       6.323       +0.381 ns
+slow        14 SRAM pins      5.454       5.671       6.011       --
+fast        4,914 registers   2.144       2.253       2.536       +0.151 ns
+==========  ================  ==========  ==========  ==========  =====================
 
 Both clocks pass the port-register bound of that script at both corners.
 apb_pclk spreads over 59 ps at the slow corner.
