@@ -24,6 +24,11 @@ R1     92b66a6   detailed place    -1.171     --          --         --        -
 R2     b56f1a3   global place      --         --          --         --        --   --              global_place.rst
 R3     b56f1a3   detailed place    -0.586     --          --         --        --   --              global_place.rst
 R4     5ce07df   detailed place    -0.586     -1.867      +0.308     --        --   415,595         trial_place.rst
+R5     8ab10f7*  detailed place    -1.953     -18.772     +0.308     --        --   414,940         placement_north_band.rst
+R6     8ab10f7*  detailed place    +1.141     0.000       +0.312     --        --   390,194         placement_north_band.rst
+R7     8ab10f7*  clock tree        +0.154     0.000       -0.113     --        --   432,156         clock_tree_global_route.rst
+R8     8ab10f7*  global route      --         --          --         157,436   --   432,156         clock_tree_global_route.rst
+R9     8ab10f7*  global route      --         --          -0.272     11,830    --   433,995         clock_tree_global_route.rst
 =====  ========  ================  =========  ==========  =========  ========  ===  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -32,3 +37,11 @@ stage with those registers fixed (``build/pd2``), whose resize and detailed
 placement steps were run again after the registers were released for
 legalization. R4 is ``make place`` from a clean checkout of the committed
 flow, which repeated R3 exactly.
+
+Runs marked with an asterisk were made from the working tree that became
+that commit (R5 with the add registers fixed in the middle band, which the
+commit removed again; R9 with a core 250 um taller, set on the command line
+only). R7 is timed with propagated clocks on placement parasitics, with the
+worst hold of both corners. R8 and R9 were stopped while their overflow no
+longer fell, R8 after 13 minutes with 15,857 overflowing routing cells and
+R9 in its third round with 8,984. No run has reached detailed routing.

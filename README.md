@@ -10,8 +10,9 @@ seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 ![Placement of shimoda_ade, units in colour](runs/placement.png)
 
-The block is **not signed off**. The trial placement is built and checked;
-clock trees, routing and the sign-off run are open (see below).
+The block is **not signed off**. It is placed, its scan chains are stitched
+and its clock trees are built, but global routing overflows, so there is no
+routed database, GDS or whole sign-off run yet (see below).
 
 ## Targets and results
 
@@ -24,11 +25,14 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 | `signoff --only coverage,mutants`, commit 6da01a9 |
 | Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | -0.586 ns, TNS -1.867 ns | R4, `make place`, commit 5ce07df |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | -0.586 ns in R4 (commit 5ce07df), +1.141 ns in R6 | R4, R6 |
 | Kit update's wire capacitance at placement | measured cost | 0.751 ns of WNS (-1.337 ns) | R4 |
 | SRAM dout nets | at most 150 um and 15 fF with the update | 20.5 um, 5.74 fF at most | R4 |
 | Utilization of the area that macros and halos leave | 45% | 47.1% at placement (open until RTL freeze) | R4 |
-| North band local density | at most 65% | 73.4% in the densest 50 um bin (open) | R4 |
+| North band local density | at most 65% | 61.8% in the densest 50 um bin | R6 (73.4% in R4 before the density cap) |
+| Setup and hold after the clock tree (placement parasitics) | no negative slack | setup +0.154 ns, hold -0.113 ns at the core reset synchronizer | R7 |
+| Port registers against the mean clock arrival | within 3% of the period or 500 ps | +0.381 ns slow, +0.151 ns fast | R7, `scripts/report_clock_skew.tcl` |
+| Global routing | no overflow | 15,857 overflowing routing cells (open) | R8 |
 | Setup and hold at sign-off | no negative slack | not run | |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.41% VDD, 0.37% VSS at placement (estimate, no clock tree, default activity) | `scripts/ir_drop.tcl` on R3 |
 | DRC, LVS, antennas | clean | not run | |
@@ -64,7 +68,10 @@ signs the block off.
 ```
 make synth          # synthesis
 make floorplan      # floorplan, macros, pins, grid, scan flops
-make place          # global and detailed placement
+make place          # global and detailed placement, scan stitching
+make cts            # clock trees and repair
+make global-route   # global routing
+make signoff        # every stage to GDS, the sign-off command and the own scripts
 make ci             # the CI checks (the test command)
 ```
 
@@ -76,6 +83,20 @@ early sign-off, and the negative tests of the project's own checks.
 
 ## Open items
 
-- Clock trees, scan stitching, routing, GDS and a whole sign-off run.
-- Utilization and the north band's local density, above.
-- RTL freeze and the outline that it fixes.
+- Global routing overflows. The SRAMs block met1 to met4, and the traffic
+  between the west area and the port registers in the east channels does
+  not fit the 86 um middle band (`runs/clock_tree_global_route.rst`). The
+  floorplan needs more room between the macro rows or another assignment
+  of units to areas.
+- Detailed routing, antennas, fill, GDS, the hand-off views and a whole
+  `make signoff` run.
+- Clock slew at the typical corner on the set-buffer leaves, and hold at
+  the core reset synchronizer's first stage.
+- RTL freeze and the outline that it fixes (utilization is 44.2% in R6
+  and 47.1% in R4 against the 45% target).
+
+The project's own checks are `scripts/run_xprop.sh` (four-state reset
+simulation), `scripts/scan_shift.sh` (flush through every chain),
+`scripts/ir_drop.tcl`, `scripts/report_clock_skew.tcl`,
+`scripts/check_floorplan.tcl` and `scripts/report_bands.tcl`. Each has a
+negative test in `tests/`.
