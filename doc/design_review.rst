@@ -43,10 +43,10 @@ DR-5   high      A reset of one side cleared data that the   Holding registers w
                                                              sweep
 DR-6   high      Turned macros' met4 supply bars never       Macro grids of met5 over the bars, joined   floorplan stage check_power_grid, CI
                  crossed by met5 straps                      to met4 in the channels
-DR-7   high      North band and macro rows taller than the   10 um halos, 200 um north band at 65% or    band table of the placement (open: 73%
-                 outline, or the lane band too dense         less                                        peak bin, runs/global_place.rst)
-DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global-route congestion across the
-                 87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   upper macro row
+DR-7   high      North band and macro rows taller than the   10 um halos, 200 um north band at 65% or    band table of the placement (met:
+                 outline, or the lane band too dense         less, with a density cap over the band      61.8% peak bin in run R6)
+DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global route (open: run R8 overflows
+                 87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   over the macros and in the middle band)
                  macro row
 DR-9   medium    A window write in the only free ACC port    ACC accesses ride the combine's pass,       run window
                  cycle met a row in flight, and a stall per  COEF and COMMIT accesses wait for rows in
@@ -84,3 +84,18 @@ SR-5   high      After a short core reset a pending write    Request synchronize
 SR-6   medium    An update after a deferred one read COEF    The burst count restarts at every update,   run defer
                  in the cycle it was written                 so updates of a track are 16 cycles apart
 =====  ========  ==========================================  ==========================================  ===========================================
+
+4 Findings from the trial layout
+================================
+
+The trial global route (run R8) showed a fault that neither review found.
+The turned SRAMs block met1 to met4, and each has its write port on one
+face and its read port on the other. The update, push formatter and
+registers in the west area exchange COEF and COMMIT data with port
+registers in the east channels, and the combine's read-add-write loop runs
+around every ACC macro. All of that must cross the 86 um middle band, which
+gives about 300 horizontal tracks where 817 nets cross one cut. The fix is
+not chosen yet. The candidates are more height between the macro rows, the
+update and push logic moved beside their macros, and macros turned so that
+both ports face a band. Each changes the floorplan of the plan and will be
+reviewed as such.
