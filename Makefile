@@ -94,7 +94,7 @@ synth-run:
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands ir clock-report clean
+.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands trial-route ir clock-report clean
 
 ci:
 	scripts/ci.sh
@@ -139,6 +139,10 @@ bands: place
 	klayout -zz -r scripts/layout_picture.py -rd rects=$(BUILD)/reports/layout_rects.txt \
 	  -rd image=$(BUILD)/reports/layout.png
 
+# Global routing of the placement alone, with the flow's layer settings
+trial-route: place
+	openroad -threads $(NUM_CORES) -exit -no_splash scripts/trial_global_route.tcl
+
 # Static IR drop with the supply fed at the met5 strap ends only
 ir: place
 	openroad -threads 4 -exit -no_splash scripts/ir_drop.tcl
@@ -160,8 +164,10 @@ clock-report: cts
 .PHONY: signoff
 signoff: final
 	status=0; \
+	mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) --out $(BUILD)/signoff/shimoda_ade \
-	  | tee $(BUILD)/signoff/shimoda_ade.txt || status=1; \
+	  > $(BUILD)/signoff/shimoda_ade.txt 2>&1 || status=1; \
+	cat $(BUILD)/signoff/shimoda_ade.txt; \
 	BUILD=$(BUILD) scripts/run_xprop.sh > $(BUILD)/signoff/xprop.txt || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan bands ir clock-report scan-shift || status=1; \
 	exit $$status

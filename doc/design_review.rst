@@ -91,11 +91,34 @@ SR-6   medium    An update after a deferred one read COEF    The burst count res
 The trial global route (run R8) showed a fault that neither review found.
 The turned SRAMs block met1 to met4, and each has its write port on one
 face and its read port on the other. The update, push formatter and
-registers in the west area exchange COEF and COMMIT data with port
-registers in the east channels, and the combine's read-add-write loop runs
-around every ACC macro. All of that must cross the 86 um middle band, which
-gives about 300 horizontal tracks where 817 nets cross one cut. The fix is
-not chosen yet. The candidates are more height between the macro rows, the
-update and push logic moved beside their macros, and macros turned so that
-both ports face a band. Each changes the floorplan of the plan and will be
-reviewed as such.
+registers in the west area exchanged COEF and COMMIT data with port
+registers in the east channels, and the combine's read-add-write loop ran
+around every ACC macro. All of that had to cross the 86 um middle band,
+which gave about 300 horizontal tracks where 817 nets crossed one cut. A
+core 250 um taller (run R9) still overflowed.
+
+The floorplan was changed as specification section 9 describes. The ACC
+macros stand upright and mirrored, so that their write ports face the north
+band and their read ports face a middle band of 168 um, COMMIT moved to the
+lower row, and the register file, bridge and push formatter moved to a west
+column in the upper row beside their pins. The change was reviewed like the
+plan, and the table gives the findings. Each is judged on the placement of
+run R10, which the table in the runs folder records.
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix or reason for none                      Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+FR-1   high      At 11 um2 a cell plus 11% for scan, the     None. The measured cells take 42.4% of      check_floorplan utilization, R10
+                 cells would fill 48.0% of the 886,046 um2   886,113 um2 at placement
+                 that macros and halos leave
+FR-2   high      By the same estimate the north band would   None. The band is 41.7% dense with a        report_bands, R10
+                 average 64.3%, at its 65% bin limit, and    densest bin of 58.3%, and the west column
+                 the west column 68.1%                       39.6%
+FR-3   medium    A placement density of 0.50 below the       None. The placer kept every band under      report_bands, R10
+                 bands' estimated loads would push about     52% on average and the lanes in the north
+                 2,900 cells out into the channels           band
+FR-4   medium    A 150 um dout net carries 22 to 34 fF, so   The 15 fF bound applies with the 150 um     report_placed_timing, R10
+                 the two dout bounds disagree, and 15 fF     bound and binds first. Capture registers
+                 allows only 56 to 90 um                     stand beside the pins: longest net 31.9 um,
+                                                             largest load 8.01 fF
+=====  ========  ==========================================  ==========================================  ===========================================

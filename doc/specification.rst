@@ -444,35 +444,50 @@ macros with their halos plus the standard-cell area over 0.45. At the plan's
 34,000 cells of about 11 um2 the cells take 374,000 um2 and the seven macros
 with 10 um halos take 7 x 417.5 x 499.78 = 1.46 mm2, so the core is about
 2.29 mm2, or 1,854 x 1,236 um. The outline is fixed at RTL freeze from the
-measured area.
+measured area (section 12).
 
-The upper macro row sets a lower bound on the width. It holds four turned
-macros of 397.5 um and three channels of 60 um, and each end needs a 50 um
-strip, because ACC0 faces west and COMMIT faces east with pins that need
-registers beside them. That gives 1,870.4 um, and the 3:2 outline is then
-1,870.4 x 1,245.8 um of core (die 1,890.6 x 1,267.5 um). The trial layout
-uses this outline.
+Each SRAM is blocked on met1 to met4 over its whole area, and each has its
+write port (din0) on one face and its read port (dout1) on the opposite
+face. Upright, the macro is 479.78 um wide and 397.5 um tall with the ports
+on its north and south faces. Turned R90, it is 397.5 um wide and 479.78 um
+tall with the ports on its east and west faces. The three ACC macros stand
+upright and mirrored (MX) in the upper row, so that their write ports face
+the north band and their read ports face the middle band, where the combine
+reads them and the update takes the sums. The other four stand turned in
+the lower row, where their port registers fill the channels. Halos are
+10 um on every face.
 
-The macros are turned R90, because four unturned macros (4 x 479.78 um plus
-channels) are wider than the outline. Turned, each is 397.5 um wide and
-479.78 um tall, with its data pins on the east and west faces. Halos are 10 um
-on every face, and the channels between macros are 60 um wide. The middle
-40 um of each channel takes the dout capture and din launch registers.
+The lower row sets the width. Four turned macros of 397.5 um, three channels
+of 57.9 um and edge strips of 51.2 and 55.5 um make 1,870.4 um, and the 3:2
+outline is then 1,870.4 x 1,245.8 um of core (die 1,890.6 x 1,267.5 um).
+Global routing works in cells of 6.9 um, and the router reaches a macro's
+pins only where the macro's face lies 0.8 um inside such a cell. The west
+face of each turned macro is set there, which gives a macro pitch of
+455.4 um (66 cells) and channels of 57.9 um. The top face of each upright
+macro is set there as well.
 
-========================  ===============================================================
-Band (north to south)     Contents
-========================  ===============================================================
-North band, about 200 um  operand registers and the twenty lanes in pin order, holding
-                          registers and row select, push output registers; density 65%
-                          or less
-Upper macro row           ACC0, ACC1, ACC2 and COMMIT, west to east
-Middle band               combine adders and crossing registers
-Lower macro row           COEF0, COEF1 and COEF2 at the east; update, push formatter,
-                          registers, scheduler and APB bridge at the west
-========================  ===============================================================
+The table gives the bands from north to south.
 
-Only a row of four sums (76 bits) crosses the upper macro row each cycle, with
-the push data and a few controls (design review DR-8).
+========================  ==========  ===============================================================
+Band                      Height um   Contents
+========================  ==========  ===============================================================
+North band                200.1       operand registers and the twenty lanes in pin order, holding
+                                      registers and row select, push output registers, ACC din0
+                                      launch registers along the upper row; local density 65% or less
+Upper macro row           397.5       ACC0, ACC1 and ACC2 with 60 um channels, ACC2 one halo from
+                                      the east edge; register file, APB bridge and push formatter in
+                                      the 291 um west column beside the APB, clock and reset pins
+Middle band               168.3       ACC dout1 capture registers along the upper row, combine
+                                      adders, update and scheduler
+Lower macro row           479.8       COMMIT, COEF0, COEF1 and COEF2 on the south edge, write port
+                                      east, with their port registers in the channels
+========================  ==========  ===============================================================
+
+The upper channels hold no logic. They carry the four sums (76 bits) down
+from the north band and the write data, masks and addresses of the ACC
+macros up to the north faces, each macro's through the channel nearest its
+din0 pins. The update sits between its ACC sums above and its COEF ports
+below, so its 96-bit rows run across the middle band and not along it.
 
 Every register that connects directly to an SRAM data, address or control
 pin is fixed on the free site nearest that pin before global placement. A
@@ -484,37 +499,20 @@ review DR-10).
 The placer's timing mode raises its target density to between 0.65 and
 0.73 after its repairs, which packed parts of the north band above its
 limit. The global placer therefore sees a partial blockage over the north
-band that leaves it 85% of the band's sites. The blockage is soft, so
-legalization, the resizer and the tree builder do not see it.
-
-The table gives the area and density of each band at placement, from run
-R6 of the run table. Density is
-the cell area over the area that the macros and their halos leave free, and
-local density is taken in 50 um bins that are at least half free. The north
-band's local density must stay at or under 65% in every bin.
-
-================  =========  =========  =========  ========  =========  =========
-Band              Width um   Height um  Free um2   Density   Local p95  Local max
-================  =========  =========  =========  ========  =========  =========
-North band        1,870.4    200.1      357,634    42.8%     54.4%      61.8%
-Upper macro row   1,870.4    479.8      96,129     43.0%     65.6%      75.5%
-Middle band       1,870.4    86.0       131,663    51.8%     69.0%      71.5%
-Lower macro row   1,372.5    479.8      57,578     41.6%     78.5%      83.6%
-West area         497.9      479.8      238,883    43.4%     63.9%      68.7%
-================  =========  =========  =========  ========  =========  =========
-
-The lower macro row starts 10 um west of COEF0, and the west area lies west
-of it at the same height. The local peaks of the macro rows lie in the
-channels, where the SRAM port registers are fixed.
+band that leaves it 85% of the band's sites. Soft blockages keep it out of
+the upper channels and out of the lower channels beyond their pins. None of
+these is seen by legalization, the resizer or the tree builder.
 
 10 Power grid
 =============
 
 The core grid has met1 rails, met4 vertical straps and met5 horizontal straps.
-Turned R90, a macro's met4 supply bars run east and west, parallel to the
-met5 straps, so each macro gets a macro grid of met5 straps laid over its
-four bars and joined to the core's met4 straps in the channels (design review
-DR-6). The supply enters at the ends of the met5 straps on the west and east
+An upright macro's met4 supply bars run north and south, and the core's met5
+straps are joined to them by vias where they cross. Turned R90, a macro's
+bars run east and west, parallel to the met5 straps, so each turned macro
+gets met5 straps laid over its four bars and joined to the core's met4
+straps in the channels, and the core's met5 straps are cleared over the
+lower row (design review DR-6). The supply enters at the ends of the met5 straps on the west and east
 edges, where the chip's grid joins the block. Static IR drop is computed
 from those points, at most 3% per rail with 6 mW per SRAM. Signals use met1
 to met4.

@@ -60,11 +60,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# The SRAM row sets the width: four turned SRAMs of 397.5 um, three
-# channels of 60 um and a 50 um band (halo and register band) at each end
-# make 1870 um, or 4066 sites (1870.36 um). A 3:2 outline then gives 458
-# rows (1245.76 um). The estimated area alone (2.29 mm2 at 45%) would
-# give 1854 x 1236 um, which cannot hold the row.
+# The lower SRAM row sets the width: four turned SRAMs of 397.5 um, three
+# channels of 57.9 um and a band of about 50 um (halo and registers) at
+# each end make 1870 um, or 4066 sites (1870.36 um). A 3:2 outline then
+# gives 458 rows (1245.76 um).
 export DIE_AREA  = 0 0 1890.60 1267.52
 export CORE_AREA = 10.12 10.88 1880.48 1256.64
 

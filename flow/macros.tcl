@@ -14,85 +14,106 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # ----------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------
-set halo          10.0
-set channel       60.0
-set register_band 40.0
-set north_band   200.0
+set halo        10.0
+set channel     60.0
+set edge_strip  50.0
+set north_band 190.0
+set gcell        6.9
 
-# Turned R90, the macro is as wide as the unturned one is tall.
 set master [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
-set macro_w [expr {double([$master getHeight]) / $dbu}]
-set macro_h [expr {double([$master getWidth]) / $dbu}]
+set macro_w [expr {double([$master getWidth]) / $dbu}]
+set macro_h [expr {double([$master getHeight]) / $dbu}]
 
-# A macro's top edge 0.8 um above a multiple of 6.9 um lets the router
-# reach the pins; tops at 2.5 and 3.6 um above one overflowed.
-proc top_on_grid {top direction} {
-    set steps [expr {($top - 0.8) / 6.9}]
+# The router reaches the pins of a face that lies 0.8 um inside a
+# routing cell of 6.9 um. Faces 2.5 and 3.6 um inside overflowed.
+proc on_grid {value offset direction} {
+    global gcell
+    set steps [expr {($value - $offset) / $gcell}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-    return [expr {$steps * 6.9 + 0.8}]
+    return [expr {$steps * $gcell + $offset}]
+}
+
+proc snap {value} {
+    return [expr {round($value * 200.0) / 200.0}]
 }
 
 # ----------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------
-# Upper row ACC0, ACC1, ACC2, COMMIT west to east below the north band.
-# Lower row COEF0 to COEF2 under the eastern three, on the core's south
-# edge. Port 0 faces east on a turned macro, so the eastern macros keep a
-# register band and a halo to the core's east edge.
-set east_gap [expr {$halo + $register_band}]
-set upper {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro u_commit.u_macro}
-set lower {u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
+# Upper row: ACC0, ACC1 and ACC2 upright and mirrored (MX), so that the
+# write port faces the north band and the read port faces the middle
+# band, where the combine and the update read it. Their free column at
+# the west holds the registers, the bridge and the push formatter.
+#
+# Lower row: COMMIT, COEF0, COEF1 and COEF2 turned R90 on the core's
+# south edge, write port east, read port west. Each turned macro's west
+# face lies 0.8 um inside a routing cell, which puts its east face 3.4 um
+# inside one, as the upright macros' top and bottom faces are.
+set upper {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro}
+set lower {u_commit.u_macro u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
 
-set lower_top [top_on_grid [expr {$core_y0 + $macro_h}] up]
-set upper_top [top_on_grid [expr {$core_y1 - $north_band}] down]
-set lower_y   [expr {$lower_top - $macro_h}]
+set upper_top [on_grid [expr {$core_y1 - $north_band - $halo}] 0.8 down]
 set upper_y   [expr {$upper_top - $macro_h}]
+set lower_y   $core_y0
 
-set column_x {}
-for {set column 3} {$column >= 0} {incr column -1} {
-    lappend column_x [expr {$core_x1 - $east_gap - $macro_w - $column * ($macro_w + $channel)}]
+set placements {}
+set x [expr {$core_x1 - $halo - $macro_w}]
+foreach name [lreverse $upper] {
+    set placements [linsert $placements 0 $name MX $x $upper_y]
+    set x [expr {$x - $channel - $macro_w}]
 }
+set west_column [expr {[lindex $placements 2] - $halo - $core_x0}]
 
-set west_gap    [expr {[lindex $column_x 0] - $core_x0}]
-set middle_band [expr {$upper_y - $lower_top}]
-if {$west_gap < $east_gap} {
-    utl::error FLW 911 "macros.tcl: core too narrow, [format %.2f $west_gap] um west of ACC0"
+set x [on_grid [expr {$core_x0 + $edge_strip}] [expr {$gcell - 0.8}] up]
+foreach name $lower {
+    lappend placements $name R90 $x $lower_y
+    set x [on_grid [expr {$x + $macro_h + $channel}] [expr {$gcell - 0.8}] down]
 }
-if {$middle_band < $channel} {
+set east_strip [expr {$core_x1 - ([lindex $placements end-1] + $macro_h)}]
+set middle_band [expr {$upper_y - ($lower_y + $macro_w)}]
+
+if {$east_strip < $edge_strip} {
+    utl::error FLW 911 "macros.tcl: core too narrow, [format %.2f $east_strip] um east of COEF2"
+}
+if {$middle_band < 2 * $halo + $channel} {
     utl::error FLW 912 "macros.tcl: core too low, middle band [format %.2f $middle_band] um"
 }
-utl::info FLW 913 [format "macros.tcl: west strip %.2f um, middle band %.2f um, north band %.2f um" \
-    $west_gap $middle_band [expr {$core_y1 - $upper_top}]]
+utl::info FLW 913 [format "macros.tcl: west column %.2f um, east strip %.2f um, middle band %.2f um, north band %.2f um" \
+    $west_column $east_strip $middle_band [expr {$core_y1 - $upper_top}]]
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-proc snap {value} {
-    return [expr {round($value * 200.0) / 200.0}]
+proc face_of {inst pin_name} {
+    set box [$inst getBBox]
+    set pin [[$inst findITerm $pin_name] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                  [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    return [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
 }
 
-set placements {}
-foreach name $upper x $column_x {
-    lappend placements $name $x $upper_y
-}
-foreach name $lower x [lrange $column_x 1 end] {
-    lappend placements $name $x $lower_y
-}
-
-foreach {name x y} $placements {
+foreach {name orient x y} $placements {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         utl::error FLW 914 "macros.tcl: no instance $name"
     }
     # place_macro checks the core bounds before turning the macro, so the
-    # eastern macros are set through the database instead.
-    $inst setOrient R90
+    # macros are set through the database instead.
+    $inst setOrient $orient
     $inst setLocation [expr {round([snap $x] * $dbu)}] [expr {round([snap $y] * $dbu)}]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     if {[$box xMin] != round([snap $x] * $dbu) || [$box yMin] != round([snap $y] * $dbu)
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         utl::error FLW 916 "macros.tcl: $name landed at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    set faces [list [face_of $inst din0\[0\]] [face_of $inst dout1\[0\]]]
+    set wanted [expr {$orient eq "MX" ? {north south} : {east west}}]
+    if {$faces ne $wanted} {
+        utl::error FLW 918 "macros.tcl: $name has its write and read ports on $faces, not $wanted"
     }
 }
 
@@ -106,68 +127,34 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Channel blockages
 # ----------------------------------------------------------------------
-# The middle 40 um of each channel holds the registers that capture dout
-# and launch din, beside the pins. Beyond the pins the channel is only a
-# passage, so soft blockages there keep the placer from filling the
-# channel mouths, where global routing would overflow.
-proc face_span {inst side} {
-    set low  1e12
-    set high -1e12
-    set box  [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin [$iterm getBBox]
-        set on_face [expr {$side eq "east" ? [$pin xMax] >= [$box xMax] - 100 : [$pin xMin] <= [$box xMin] + 100}]
-        if {!$on_face} continue
-        set low  [expr {min($low, [$pin yMin])}]
-        set high [expr {max($high, [$pin yMax])}]
-    }
-    return [list $low $high]
-}
-
+# Channels and edge strips between the macros are passages. The upper
+# channels carry the partial sums down and the write data up. In the lower
+# row each channel holds the registers that capture dout and launch din,
+# which are fixed beside the pins before global placement. Left open, the
+# channels drew the update's pipeline registers to the pins' height, and
+# global routing took their nets straight across the macros. Soft
+# blockages keep the global placer out of every channel and edge strip.
 proc soft_blockage {x0 y0 x1 y1} {
-    if {$y1 <= $y0} return
+    if {$y1 <= $y0 || $x1 <= $x0} return
     set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
     $blockage setSoft
 }
 
 set halo_dbu [expr {round($halo * $dbu)}]
 
-# West macro, east macro; an empty name is the core's edge.
-set channels {
-    {}               u_acc0.u_macro
-    u_acc0.u_macro   u_acc1.u_macro
-    u_acc1.u_macro   u_acc2.u_macro
-    u_acc2.u_macro   u_commit.u_macro
-    u_commit.u_macro {}
-    u_coef0.u_macro  u_coef1.u_macro
-    u_coef1.u_macro  u_coef2.u_macro
-    u_coef2.u_macro  {}
-}
-
-foreach {west_name east_name} $channels {
-    set low  1e12
-    set high -1e12
-    if {$west_name ne ""} {
-        set west [$block findInst $west_name]
-        set box  [$west getBBox]
-        set x0   [expr {[$box xMax] + $halo_dbu}]
-        lassign [face_span $west east] low high
-    } else {
-        set x0 [$core xMin]
+foreach row [list $upper $lower] {
+    set first [[$block findInst [lindex $row 0]] getBBox]
+    set last  [[$block findInst [lindex $row end]] getBBox]
+    set edges [list [$core xMin]]
+    foreach name $row {
+        set box [[$block findInst $name] getBBox]
+        lappend edges [expr {[$box xMin] - $halo_dbu}] [expr {[$box xMax] + $halo_dbu}]
     }
-    if {$east_name ne ""} {
-        set east [$block findInst $east_name]
-        set box  [$east getBBox]
-        set x1   [expr {[$box xMin] - $halo_dbu}]
-        lassign [face_span $east west] east_low east_high
-        set low  [expr {min($low, $east_low)}]
-        set high [expr {max($high, $east_high)}]
-    } else {
-        set x1 [$core xMax]
+    lappend edges [$core xMax]
+    foreach {x0 x1} $edges {
+        if {$row eq $upper && $x0 == [$core xMin]} continue
+        soft_blockage $x0 [$first yMin] $x1 [$first yMax]
     }
-    soft_blockage $x0 [$box yMin] $x1 [expr {$low - $halo_dbu}]
-    soft_blockage $x0 [expr {$high + $halo_dbu}] $x1 [$box yMax]
 }
 
 # ----------------------------------------------------------------------

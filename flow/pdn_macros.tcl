@@ -4,10 +4,12 @@
 # ----------------------------------------------------------------------
 
 # Turned R90, an SRAM's met4 supply bars run east to west, parallel to the
-# core's met5 straps, which would never cross them. Each SRAM therefore
-# gets met5 straps laid exactly over its four bars, reaching past its halo
-# into the channels, where the core's met4 straps cross them. The core's
-# own met5 straps are cleared from each macro row to make room.
+# core's met5 straps, which would never cross them. Each turned SRAM
+# therefore gets met5 straps laid exactly over its four bars, reaching
+# past its halo into the channels, where the core's met4 straps cross
+# them. The core's own met5 straps are cleared from the turned row to make
+# room. The upright SRAMs' bars run north to south, and the core's met5
+# straps are joined to them where they cross.
 #
 # pdngen cannot build this: its macro grid finds no via from a strap to
 # the turned bars and drops the straps as floating, so the straps and vias
@@ -25,12 +27,14 @@ set cut_pitch [expr {round(1.6 * $dbu)}]
 # ----------------------------------------------------------------------
 # Supply bars
 # ----------------------------------------------------------------------
-# {net x0 y0 x1 y1} for each met4 bar of an R90 instance, in die
-# coordinates. Turning maps the master's (x, y) to (H - y, x) from the
-# lower left corner, where H is the master's height.
+# {net x0 y0 x1 y1} for each met4 bar of an instance, in die coordinates.
+# Turning R90 maps the master's (x, y) to (H - y, x) from the lower left
+# corner, where H is the master's height.
+# coordinates. Mirroring an upright master (MX) maps (x, y) to (x, H - y).
 proc supply_bars {inst} {
-    if {[$inst getOrient] ne "R90"} {
-        utl::error FLW 933 "pdn_macros.tcl: [$inst getName] is not turned R90"
+    set orient [$inst getOrient]
+    if {$orient ni {R90 MX}} {
+        utl::error FLW 933 "pdn_macros.tcl: [$inst getName] is $orient, neither turned R90 nor mirrored MX"
     }
     set box    [$inst getBBox]
     set height [[$inst getMaster] getHeight]
@@ -41,10 +45,17 @@ proc supply_bars {inst} {
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach shape [$mpin getGeometry] {
                 if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met4"} continue
-                set x0 [expr {[$box xMin] + $height - [$shape yMax]}]
-                set x1 [expr {[$box xMin] + $height - [$shape yMin]}]
-                set y0 [expr {[$box yMin] + [$shape xMin]}]
-                set y1 [expr {[$box yMin] + [$shape xMax]}]
+                if {$orient eq "R90"} {
+                    set x0 [expr {[$box xMin] + $height - [$shape yMax]}]
+                    set x1 [expr {[$box xMin] + $height - [$shape yMin]}]
+                    set y0 [expr {[$box yMin] + [$shape xMin]}]
+                    set y1 [expr {[$box yMin] + [$shape xMax]}]
+                } else {
+                    set x0 [expr {[$box xMin] + [$shape xMin]}]
+                    set x1 [expr {[$box xMin] + [$shape xMax]}]
+                    set y0 [expr {[$box yMin] + $height - [$shape yMax]}]
+                    set y1 [expr {[$box yMin] + $height - [$shape yMin]}]
+                }
                 lappend bars [list $net $x0 $y0 $x1 $y1]
             }
         }
@@ -55,7 +66,7 @@ proc supply_bars {inst} {
 # The bars' local heights, printed once to compare with the LEF
 set first [lindex [$block getInsts] 0]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set first $inst; break }
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R90"} { set first $inst; break }
 }
 set local {}
 foreach bar [supply_bars $first] {
@@ -68,10 +79,14 @@ utl::info FLW 934 "pdn_macros.tcl: SRAM supply bars at local y [join $local {, }
 # ----------------------------------------------------------------------
 # Core straps cleared from the macro rows
 # ----------------------------------------------------------------------
-set macros {}
+set macros  {}
+set upright {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getOrient] eq "R90"} {
         lappend macros $inst
+    } else {
+        lappend upright $inst
     }
 }
 
@@ -163,7 +178,35 @@ foreach inst $macros {
         }
     }
 }
-utl::info FLW 932 "pdn_macros.tcl: $cleared core straps cleared, $strap_count straps and $via_count vias over [llength $macros] SRAMs"
+# Upright SRAMs: a via wherever a core met5 strap of the bar's net crosses
+# the bar
+set core_met5 {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            if {[$box getDX] <= [$box getDY]} continue
+            dict lappend core_met5 $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+set crossing_count 0
+foreach inst $upright {
+    foreach bar [supply_bars $inst] {
+        lassign $bar net_name bar_x0 bar_y0 bar_x1 bar_y1
+        set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+        set x [expr {($bar_x0 + $bar_x1) / 2}]
+        foreach strap [dict get $core_met5 $net_name] {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 > $bar_x0 || $sx1 < $bar_x1 || $sy0 < $bar_y0 || $sy1 > $bar_y1} continue
+            odb::dbSBox_create $swire $via $x [expr {($sy0 + $sy1) / 2}] STRIPE
+            incr crossing_count
+        }
+    }
+}
+
+utl::info FLW 932 "pdn_macros.tcl: $cleared core straps cleared, $strap_count straps and $via_count vias over [llength $macros] turned SRAMs, $crossing_count vias into [llength $upright] upright SRAMs"
 
 # ----------------------------------------------------------------------
 # Grid check

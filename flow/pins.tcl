@@ -81,8 +81,10 @@ place_edge $north met2 [$die yMax] [$core xMin] [$core xMax] 1
 # ----------------------------------------------------------------------
 # West edge
 # ----------------------------------------------------------------------
-# South to north: APB beside the bridge in the lower west, then clocks,
-# resets and test controls at the middle, then the scan ports.
+# South to north: APB beside the bridge, then clocks, resets and test
+# controls, then the scan ports. They span the west column of the upper
+# macro row (397.5 um tall, below a north band of 200 um) and the north
+# band, where the registers and the bridge are placed.
 set west {}
 lappend west {*}[bus_pins apb_prdata 32] apb_pslverr apb_pready
 lappend west {*}[bus_pins apb_pwdata 32] {*}[bus_pins apb_paddr 12]
@@ -90,7 +92,8 @@ lappend west apb_pwrite apb_penable apb_psel apb_presetn apb_pclk
 lappend west test_mode scan_en core_rst_n core_clk
 lappend west {*}[bus_pins scan_in 9] {*}[bus_pins scan_out 9]
 
-place_edge $west met3 [$die xMin] [$core yMin] [$core yMax] 0
+set west_low [expr {[$core yMax] - round(597.5 * $dbu)}]
+place_edge $west met3 [$die xMin] $west_low [$core yMax] 0
 
 # ----------------------------------------------------------------------
 # Every port placed

@@ -36,8 +36,10 @@ proc run {name body} {
 set target_util   45.0
 set halo          10.0
 set channel       60.0
-set upper_row     {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro u_commit.u_macro}
-set lower_row     {u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
+set upper_row     {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro}
+set lower_row     {u_commit.u_macro u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
+set orientations  {upper MX lower R90}
+set gcell         6.9
 set signal_layers {met1 met2 met3 met4}
 
 # ----------------------------------------------------------------------
@@ -145,17 +147,27 @@ run halos {
 # ----------------------------------------------------------------------
 run macro_orientation {
     set wrong {}
-    foreach name [concat $upper_row $lower_row] {
-        if {![dict exists $macros $name]} {
-            lappend wrong "$name missing"
-        } elseif {[[dict get $macros $name] getOrient] ne "R90"} {
-            lappend wrong "$name [[dict get $macros $name] getOrient]"
+    foreach row [list $upper_row $lower_row] label {upper lower} {
+        foreach name $row {
+            if {![dict exists $macros $name]} {
+                lappend wrong "$name missing"
+            } elseif {[[dict get $macros $name] getOrient] ne [dict get $orientations $label]} {
+                lappend wrong "$name [[dict get $macros $name] getOrient]"
+            }
         }
     }
     if {[dict size $macros] != 7} {
         lappend wrong "[dict size $macros] macros"
     }
-    result [expr {[llength $wrong] == 0}] macro_orientation [expr {[llength $wrong] ? [join $wrong ", "] : "seven SRAMs, all R90"}]
+    result [expr {[llength $wrong] == 0}] macro_orientation \
+        [expr {[llength $wrong] ? [join $wrong ", "] : "seven SRAMs, ACC upright and mirrored (MX), COMMIT and COEF turned R90"}]
+}
+
+# Offset of a face inside its routing cell, in um
+proc cell_offset {value} {
+    global gcell dbu
+    set offset [expr {fmod(double($value) / $dbu, $gcell)}]
+    return [expr {$offset > $gcell - 0.005 ? $offset - $gcell : $offset}]
 }
 
 run macro_rows {
@@ -170,32 +182,33 @@ run macro_rows {
             if {[$box yMin] != $y} {
                 lappend wrong "$name off the $label row"
             }
-            if {abs(fmod(double([$box yMax]) / $dbu - 0.8, 6.9)) > 0.005 && abs(fmod(double([$box yMax]) / $dbu - 0.8, 6.9) - 6.9) > 0.005} {
-                lappend wrong "$name top at [um [$box yMax]]"
+            if {$label eq "upper" && abs([cell_offset [$box yMax]] - 0.8) > 0.005} {
+                lappend wrong "$name top [cell_offset [$box yMax]] um inside its routing cell"
+            }
+            if {$label eq "lower" && abs([cell_offset [$box xMin]] - ($gcell - 0.8)) > 0.005} {
+                lappend wrong "$name west face [cell_offset [$box xMin]] um past a routing cell edge"
             }
         }
         foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] name [lrange $row 1 end] {
             set gap [expr {double([$east xMin] - [$west xMax]) / $dbu}]
-            if {abs($gap - $channel) > 0.005} {
+            if {($label eq "upper" && abs($gap - $channel) > 0.005) || $gap < $channel - $gcell / 2 || $gap > $channel + $gcell} {
                 lappend wrong "channel west of $name [format %.2f $gap] um"
             }
         }
     }
-    set upper_box [[dict get $macros u_acc0.u_macro] getBBox]
+    set upper_box [[dict get $macros u_acc2.u_macro] getBBox]
     set lower_box [[dict get $macros u_coef0.u_macro] getBBox]
-    if {[$lower_box yMax] >= [$upper_box yMin]} {
-        lappend wrong "lower row not below the upper row"
+    if {[$lower_box yMax] + round(2 * ($halo + $channel) * $dbu) > [$upper_box yMin]} {
+        lappend wrong "middle band under [expr {2 * ($halo + $channel)}] um"
     }
-    if {[$lower_box yMin] != [$core yMin] && [$lower_box yMin] - [$core yMin] > round(6.9 * $dbu)} {
+    if {[$lower_box yMin] != [$core yMin]} {
         lappend wrong "lower row not on the core's south edge"
     }
-    foreach upper [lrange $upper_row 1 end] lower $lower_row {
-        if {[[[dict get $macros $upper] getBBox] xMin] != [[[dict get $macros $lower] getBBox] xMin]} {
-            lappend wrong "$lower not under $upper"
-        }
+    if {[$upper_box xMax] != [$core xMax] - round($halo * $dbu)} {
+        lappend wrong "ACC2 not one halo from the core's east edge"
     }
     result [expr {[llength $wrong] == 0}] macro_rows \
-        [expr {[llength $wrong] ? [join $wrong ", "] : "ACC0 ACC1 ACC2 COMMIT above COEF0 COEF1 COEF2 at the east, 60 um channels"}]
+        [expr {[llength $wrong] ? [join $wrong ", "] : "ACC0 ACC1 ACC2 above COMMIT COEF0 COEF1 COEF2, faces on the routing grid"}]
 }
 
 # ----------------------------------------------------------------------

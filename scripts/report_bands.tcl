@@ -29,8 +29,9 @@ proc um {value} {
 # ----------------------------------------------------------------------
 # Bands
 # ----------------------------------------------------------------------
-# {name x0 y0 x1 y1} in um. The west area is the lower row's height west
-# of COEF0 and its halo. The rest of that height is the lower macro row.
+# {name x0 y0 x1 y1} in um. The west column is the upper row's height
+# west of ACC0 and its halo. The rest of that height is the upper macro
+# row.
 foreach inst {u_acc0.u_macro u_coef0.u_macro} {
     if {[$block findInst $inst] eq "NULL"} {
         error "report_bands: no instance $inst"
@@ -42,14 +43,14 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set west_x  [expr {[um [$lower xMin]] - $halo}]
+set west_x  [expr {[um [$upper xMin]] - $halo}]
 
 set bands [list \
     [list "North band"      $core_x0 [um [$upper yMax]] $core_x1 $core_y1] \
-    [list "Upper macro row" $core_x0 [um [$upper yMin]] $core_x1 [um [$upper yMax]]] \
+    [list "West column"     $core_x0 [um [$upper yMin]] $west_x  [um [$upper yMax]]] \
+    [list "Upper macro row" $west_x  [um [$upper yMin]] $core_x1 [um [$upper yMax]]] \
     [list "Middle band"     $core_x0 [um [$lower yMax]] $core_x1 [um [$upper yMin]]] \
-    [list "Lower macro row" $west_x  $core_y0           $core_x1 [um [$lower yMax]]] \
-    [list "West area"       $core_x0 $core_y0           $west_x  [um [$lower yMax]]]]
+    [list "Lower macro row" $core_x0 $core_y0           $core_x1 [um [$lower yMax]]]]
 
 # Macros with their halos, clipped later to each band
 set blocked {}

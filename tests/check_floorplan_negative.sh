@@ -58,7 +58,7 @@ else
     failed=$((failed + 1))
 fi
 
-# ACC0 unturned, two north pins swapped, a row inside the halo east of
+# ACC0 without its mirror, two north pins swapped, a row inside the halo east of
 # ACC1 and chain 0 cut at its first flip-flop
 cat > "$scratch/mutate.tcl" <<TCL
 read_db $db
@@ -102,7 +102,7 @@ TCL
 openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
 CHECK_DB=$scratch/mutated.odb check "$scratch/mutated.log"
 status=$?
-expect_fail "macro unturned" macro_orientation "$scratch/mutated.log" $status
+expect_fail "macro not mirrored" macro_orientation "$scratch/mutated.log" $status
 expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
 expect_fail "row inside a halo" halos "$scratch/mutated.log" $status
 expect_fail "scan chain cut" scan_chains "$scratch/mutated.log" $status

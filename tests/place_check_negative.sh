@@ -91,9 +91,9 @@ foreach rule [$block getGlobalConnects] {
 [[$block findInst u_acc0.u_macro] findITerm vccd1] disconnect'
 expect_fail "supply pin without a rule" supply 0963 $?
 
-# ACC0 straps removed, so its supply pins reach no grid
+# COEF0 straps removed, so its supply pins reach no grid
 run_case straps "$sdc" '
-set box [[$block findInst u_acc0.u_macro] getBBox]
+set box [[$block findInst u_coef0.u_macro] getBBox]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach shape [$swire getWires] {
