@@ -29,6 +29,10 @@ R6     8ab10f7*  detailed place    +1.141     0.000       +0.312     --        -
 R7     8ab10f7*  clock tree        +0.154     0.000       -0.113     --        --   432,156         clock_tree_global_route.rst
 R8     8ab10f7*  global route      --         --          --         157,436   --   432,156         clock_tree_global_route.rst
 R9     8ab10f7*  global route      --         --          -0.272     11,830    --   433,995         clock_tree_global_route.rst
+R10    47c160d*  detailed place    +1.891     0.000       +0.308     10,827    --   375,867         floorplan_change.rst
+R11    47c160d*  detailed place    +0.825     0.000       +0.313     11,307    --   388,884         floorplan_change.rst
+R12    47c160d   detailed place    +2.134     0.000       +0.308     288       --   390,981         floorplan_change.rst
+R13    47c160d*  detailed place    +1.941     0.000       +0.307     10,601    --   390,527         floorplan_change.rst
 =====  ========  ================  =========  ==========  =========  ========  ===  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -44,4 +48,7 @@ commit removed again; R9 with a core 250 um taller, set on the command line
 only). R7 is timed with propagated clocks on placement parasitics, with the
 worst hold of both corners. R8 and R9 were stopped while their overflow no
 longer fell, R8 after 13 minutes with 15,857 overflowing routing cells and
-R9 in its third round with 8,984. No run has reached detailed routing.
+R9 in its third round with 8,984. R10 to R13 place the second floorplan,
+and their overflow is that of a trial global route without the clock nets.
+R10, R11 and R13 differ from commit 47c160d in the settings that the
+record gives.
