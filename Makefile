@@ -32,7 +32,7 @@ PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/
                    flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/routing_layers.tcl flow/antennas.tcl
+ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
@@ -109,7 +109,7 @@ ci-negative: global-place
 ci-flow: global-place
 	CHECK_STAGE=global CHECK_DB=$(CI_DB) openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) --early $(CI_DB) --out $(BUILD)/signoff/early \
+	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) -D kit=$(BUILD)/kit --early $(CI_DB) --out $(BUILD)/signoff/early \
 	  > $(BUILD)/signoff/early.log 2>&1; status=$$?; cat $(BUILD)/signoff/early.log; exit $$status
 	tail -1 $(BUILD)/signoff/early.log | grep -q '^SIGNOFF PARTIAL'
 	! grep -q '^FAIL' $(BUILD)/signoff/early.log
@@ -127,6 +127,7 @@ test: place
 	tests/place_check_negative.sh
 	tests/ir_drop_negative.sh
 	tests/scan_shift_negative.sh
+	tests/dout_nets_negative.sh
 
 test-cts: cts
 	tests/clock_skew_negative.sh
@@ -159,17 +160,22 @@ clock-report: cts
 # Sign-off
 # ----------------------------------------------------------------------
 # Rebuilds every stage to GDS, runs the sign-off command in full and the
-# project's own scripts. A miss of any of them fails the target after all
-# have run, so one run lists every open item.
+# project's own scripts on the final database. A miss of any of them fails
+# the target after all have run, so one run lists every open item.
+FINAL_DB = $(BUILD)/final/6_final.odb
+
 .PHONY: signoff
 signoff: final
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) --out $(BUILD)/signoff/shimoda_ade \
+	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit --out $(BUILD)/signoff/shimoda_ade \
 	  > $(BUILD)/signoff/shimoda_ade.txt 2>&1 || status=1; \
 	cat $(BUILD)/signoff/shimoda_ade.txt; \
 	BUILD=$(BUILD) scripts/run_xprop.sh > $(BUILD)/signoff/xprop.txt || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan bands ir clock-report scan-shift || status=1; \
+	for target in check-floorplan bands ir clock-report reports scan-shift; do \
+	  CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) PLACED_DB=$(FINAL_DB) \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -444,7 +444,7 @@ macros with their halos plus the standard-cell area over 0.45. At the plan's
 34,000 cells of about 11 um2 the cells take 374,000 um2 and the seven macros
 with 10 um halos take 7 x 417.5 x 499.78 = 1.46 mm2, so the core is about
 2.29 mm2, or 1,854 x 1,236 um. The outline is fixed at RTL freeze from the
-measured area (section 12).
+measured area (section 13).
 
 Each SRAM is blocked on met1 to met4 over its whole area, and each has its
 write port (din0) on one face and its read port (dout1) on the opposite
@@ -563,3 +563,32 @@ Total               37,152            30,985          34,000
 The push formatter is twice the plan's estimate, because it holds three set
 buffers of 256 bits and a queue of COMMIT writes. The intake is small,
 because the operand registers sit inside the lanes.
+
+13 RTL freeze and outline
+=========================
+
+The RTL is frozen at commit 8cec6ab, the last change to ``rtl/``. Later RTL
+changes need a reason from a report, a review or a failing test, and each
+one is listed here with that reason. None has been made.
+
+The outline follows from the standard-cell area that placement measures,
+because that area holds the scan flip-flops, taps, tie cells and port
+buffers that synthesis does not. The steps below use run R12.
+
+=====  ==================================================================  ===============
+Step   Quantity                                                            Value
+=====  ==================================================================  ===============
+1      Standard-cell area at placement                                     390,981 um2
+2      Area that this leaves free at 45% utilization, step 1 / 0.45       868,847 um2
+3      Macros with their 10 um halos, clipped to the core                  1,443,907 um2
+4      Core area at 45%, step 2 + step 3                                   2,312,753 um2
+5      3:2 core, width sqrt(1.5 x step 4) and height two thirds of it      1,862.6 x 1,241.7 um
+6      Width that the lower macro row needs (section 9)                    1,870.4 um
+7      Core, 4,066 sites by 458 rows                                       1,870.36 x 1,245.76 um
+8      Die, with 10.12 um and 10.88 um of margin on each side              1,890.60 x 1,267.52 um
+=====  ==================================================================  ===============
+
+The lower row is 7.8 um wider than the 45% outline of step 5, so the row
+sets the width, and the 3:2 ratio then sets the height. The die is
+2,396,373 um2 (core 2,330,020 um2), and utilization at placement is 44.1%
+in R12.

@@ -124,7 +124,11 @@ export CTS_CLUSTER_DIAMETER = 50
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+
+# A few hundred overflowing tracks are left to the detailed router, which
+# the sign-off routing and DRC checks judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # The stock repair after global routing has no ratio margin, so it is

@@ -9,7 +9,7 @@
 
 set build   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set db_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/place/3_place.odb"}]
-set out_dir $build/reports
+set out_dir [expr {[info exists ::env(PLACED_OUT)] ? $::env(PLACED_OUT) : "$build/reports"}]
 file mkdir $out_dir
 set report_file $out_dir/placed_timing.rpt
 
@@ -17,8 +17,8 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set pdk_root  [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set rc_file   $flow_home/platforms/sky130hd/setRC.tcl
 
-set dout_length_limit 150.0
-set dout_load_limit   15.0
+set dout_length_limit [expr {[info exists ::env(DOUT_LENGTH_UM)] ? $::env(DOUT_LENGTH_UM) : 150.0}]
+set dout_load_limit   [expr {[info exists ::env(DOUT_LOAD_FF)] ? $::env(DOUT_LOAD_FF) : 15.0}]
 
 # ----------------------------------------------------------------------
 # Design, slow corner, func mode
@@ -132,3 +132,6 @@ out ""
 out [format "dout nets: %d, over %s um or %s fF: %d, longest %.1f um, largest %.2f fF, unread dout pins: %d" \
     $count $dout_length_limit $dout_load_limit $misses $worst_length $worst_load $unused]
 close $report
+
+# A miss, or no dout net found, fails the run.
+exit [expr {$misses > 0 || $count == 0}]

@@ -8,6 +8,7 @@ design  = "design.json"
 
 [vars]
 results = "build/orfs/results/sky130hd/shimoda_ade/base"
+kit     = "build/kit"
 layout  = "6_final"
 
 [files]
@@ -29,9 +30,12 @@ sdc  = ["constraints/shimoda_ade.sdc", "constraints/shimoda_ade_scan.sdc"]
 # ----------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------
+# The flow's copy of the LEF gives each input pin a gate area, which the
+# kit's LEF leaves out, so that antenna checks see the nets into the SRAMs.
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef   = "$kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------
 # Crossings
