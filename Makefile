@@ -32,7 +32,7 @@ PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/
                    flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl
+ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl flow/detail_route.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------

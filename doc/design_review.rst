@@ -45,9 +45,9 @@ DR-6   high      Turned macros' met4 supply bars never       Macro grids of met5
                  crossed by met5 straps                      to met4 in the channels
 DR-7   high      North band and macro rows taller than the   10 um halos, 200 um north band at 65% or    band table of the placement (met:
                  outline, or the lane band too dense         less, with a density cap over the band      61.8% peak bin in run R6)
-DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global route (open: run R8 overflows
-                 87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   over the macros and in the middle band)
-                 macro row
+DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global route: R8 overflowed on the first
+                 87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   floorplan (section 4), R14 routed the
+                 macro row                                                                               second with no overflow after the tree
 DR-9   medium    A window write in the only free ACC port    ACC accesses ride the combine's pass,       run window
                  cycle met a row in flight, and a stall per  COEF and COMMIT accesses wait for rows in
                  access cut the snapshot rate                flight

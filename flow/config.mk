@@ -130,6 +130,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 # the sign-off routing and DRC checks judge.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
 
 # The stock repair after global routing has no ratio margin, so it is
 # left to POST_GLOBAL_ROUTE_TCL, which repairs with one.

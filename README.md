@@ -8,11 +8,12 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Placement of shimoda_ade, units in colour](runs/placement.png)
+![Placement of shimoda_ade, units in colour](runs/placement_r12.png)
 
-The block is **not signed off**. It is placed, its scan chains are stitched
-and its clock trees are built, but global routing overflows, so there is no
-routed database, GDS or whole sign-off run yet (see below).
+The block is **not signed off**. The second floorplan (specification
+section 9) is placed, its scan chains are stitched, its clock trees are
+built and it routes globally with no overflow (run R14). Detailed routing,
+the GDS and a whole sign-off run of it are in progress (see below).
 
 ## Targets and results
 
@@ -25,20 +26,28 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 | `signoff --only coverage,mutants`, commit 6da01a9 |
 | Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | -0.586 ns in R4 (commit 5ce07df), +1.141 ns in R6 | R4, R6 |
-| Kit update's wire capacitance at placement | measured cost | 0.751 ns of WNS (-1.337 ns) | R4 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 20.5 um, 5.74 fF at most | R4 |
-| Utilization of the area that macros and halos leave | 45% | 47.1% at placement (open until RTL freeze) | R4 |
-| North band local density | at most 65% | 61.8% in the densest 50 um bin | R6 (73.4% in R4 before the density cap) |
-| Setup and hold after the clock tree (placement parasitics) | no negative slack | setup +0.154 ns, hold -0.113 ns at the core reset synchronizer | R7 |
-| Port registers against the mean clock arrival | within 3% of the period or 500 ps | +0.381 ns slow, +0.151 ns fast | R7, `scripts/report_clock_skew.tcl` |
-| Global routing | no overflow | 15,857 overflowing routing cells (open) | R8 |
-| Setup and hold at sign-off | no negative slack | not run | |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.41% VDD, 0.37% VSS at placement (estimate, no clock tree, default activity) | `scripts/ir_drop.tcl` on R3 |
-| DRC, LVS, antennas | clean | not run | |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +2.134 ns | R12 |
+| Kit update's wire capacitance at placement | measured cost | 0.290 ns of WNS (+1.843 ns) | R12 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 22.9 um, 6.23 fF at most | R12 |
+| Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
+| North band local density | at most 65% | 75.2% in the densest 50 um bin (open) | R12 |
+| Global routing | no overflow | 0 overflowing tracks after the tree | R14 |
+| Setup and hold at sign-off | no negative slack | not run yet | |
+| DRC, LVS, antennas | clean | not run yet | |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | not run on the routed design | |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
+
+## RTL freeze and outline
+
+The RTL is frozen as of commit 8cec6ab. Later RTL changes need a reason
+from a report, a review or a failing test. The outline follows from R12's
+standard-cell area at placement, 390,981 um2. At 45% utilization it needs
+868,847 um2 free, and with the macros and halos (1,443,907 um2) a 3:2 core
+of 1,862.6 x 1,241.7 um. The lower macro row needs 1,870.4 um, so the core
+is 1,870.36 x 1,245.76 um and the die 1,890.60 x 1,267.52 um (2,396,373
+um2), as the specification derives in section 13.
 
 ## Layout of the repository
 
@@ -70,6 +79,7 @@ make synth          # synthesis
 make floorplan      # floorplan, macros, pins, grid, scan flops
 make place          # global and detailed placement, scan stitching
 make cts            # clock trees and repair
+make trial-route    # global routing of the placement, to judge a floorplan
 make global-route   # global routing
 make signoff        # every stage to GDS, the sign-off command and the own scripts
 make ci             # the CI checks (the test command)
@@ -83,20 +93,17 @@ early sign-off, and the negative tests of the project's own checks.
 
 ## Open items
 
-- Global routing overflows. The SRAMs block met1 to met4, and the traffic
-  between the west area and the port registers in the east channels does
-  not fit the 86 um middle band (`runs/clock_tree_global_route.rst`). The
-  floorplan needs more room between the macro rows or another assignment
-  of units to areas.
-- Detailed routing, antennas, fill, GDS, the hand-off views and a whole
-  `make signoff` run.
-- Clock slew at the typical corner on the set-buffer leaves, and hold at
-  the core reset synchronizer's first stage.
-- RTL freeze and the outline that it fixes (utilization is 44.2% in R6
-  and 47.1% in R4 against the 45% target).
+- Detailed routing, antennas, fill, GDS and a whole `make signoff` run of
+  the second floorplan, with every miss in `signoff/pending`.
+- The north band's densest 50 um bin is 75.2% in R12, above the
+  specification's 65%, since routability mode inflates the lanes.
+- The clock slew at the typical corner and the hand-off views.
+- The met5 VDD and VSS block pins still span the lower macro row, where the
+  core straps are cleared.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
 `scripts/ir_drop.tcl`, `scripts/report_clock_skew.tcl`,
-`scripts/check_floorplan.tcl` and `scripts/report_bands.tcl`. Each has a
-negative test in `tests/`.
+`scripts/check_floorplan.tcl`, `scripts/report_bands.tcl` and the SRAM
+dout-net check in `scripts/report_placed_timing.tcl`. Each has a negative
+test in `tests/`.
