@@ -17,23 +17,25 @@ uncertainty, and rests on the SRAM's typical-only view, so it is an
 estimate. A dash marks a figure that the stage does not give. The records
 that explain each run follow the table.
 
-=====  ========  ================  =========  ==========  =========  ========  ===  ==============  ======================
-Run    Commit    Stage reached     WNS ns     TNS ns      Hold ns    Overflow  DRC  Cell area um2   Record
-=====  ========  ================  =========  ==========  =========  ========  ===  ==============  ======================
-R1     92b66a6   detailed place    -1.171     --          --         --        --   --              global_place.rst
-R2     b56f1a3   global place      --         --          --         --        --   --              global_place.rst
-R3     b56f1a3   detailed place    -0.586     --          --         --        --   --              global_place.rst
-R4     5ce07df   detailed place    -0.586     -1.867      +0.308     --        --   415,595         trial_place.rst
-R5     8ab10f7*  detailed place    -1.953     -18.772     +0.308     --        --   414,940         placement_north_band.rst
-R6     8ab10f7*  detailed place    +1.141     0.000       +0.312     --        --   390,194         placement_north_band.rst
-R7     8ab10f7*  clock tree        +0.154     0.000       -0.113     --        --   432,156         clock_tree_global_route.rst
-R8     8ab10f7*  global route      --         --          --         157,436   --   432,156         clock_tree_global_route.rst
-R9     8ab10f7*  global route      --         --          -0.272     11,830    --   433,995         clock_tree_global_route.rst
-R10    47c160d*  detailed place    +1.891     0.000       +0.308     10,827    --   375,867         floorplan_change.rst
-R11    47c160d*  detailed place    +0.825     0.000       +0.313     11,307    --   388,884         floorplan_change.rst
-R12    47c160d   detailed place    +2.134     0.000       +0.308     288       --   390,981         floorplan_change.rst
-R13    47c160d*  detailed place    +1.941     0.000       +0.307     10,601    --   390,527         floorplan_change.rst
-=====  ========  ================  =========  ==========  =========  ========  ===  ==============  ======================
+=====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
+Run    Commit    Stage reached     WNS ns     TNS ns      Hold ns    Overflow  DRC      Cell area um2   Record
+=====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
+R1     92b66a6   detailed place    -1.171     --          --         --        --       --              global_place.rst
+R2     b56f1a3   global place      --         --          --         --        --       --              global_place.rst
+R3     b56f1a3   detailed place    -0.586     --          --         --        --       --              global_place.rst
+R4     5ce07df   detailed place    -0.586     -1.867      +0.308     --        --       415,595         trial_place.rst
+R5     8ab10f7*  detailed place    -1.953     -18.772     +0.308     --        --       414,940         placement_north_band.rst
+R6     8ab10f7*  detailed place    +1.141     0.000       +0.312     --        --       390,194         placement_north_band.rst
+R7     8ab10f7*  clock tree        +0.154     0.000       -0.113     --        --       432,156         clock_tree_global_route.rst
+R8     8ab10f7*  global route      --         --          --         157,436   --       432,156         clock_tree_global_route.rst
+R9     8ab10f7*  global route      --         --          -0.272     11,830    --       433,995         clock_tree_global_route.rst
+R10    47c160d*  detailed place    +1.891     0.000       +0.308     10,827    --       375,867         floorplan_change.rst
+R11    47c160d*  detailed place    +0.825     0.000       +0.313     11,307    --       388,884         floorplan_change.rst
+R12    47c160d   detailed place    +2.134     0.000       +0.308     288       --       390,981         floorplan_change.rst
+R13    47c160d*  detailed place    +1.941     0.000       +0.307     10,601    --       390,527         floorplan_change.rst
+R14    f16fddf*  detailed route    --         --          +0.050     0         92,635   --              route_r14.rst
+R15    f16fddf*  final             --         --          --         0         --       --              route_r14.rst
+=====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
 their pins. R2 is the CI path from a clean folder. R3 is the placement
@@ -51,4 +53,8 @@ longer fell, R8 after 13 minutes with 15,857 overflowing routing cells and
 R9 in its third round with 8,984. R10 to R13 place the second floorplan,
 and their overflow is that of a trial global route without the clock nets.
 R10, R11 and R13 differ from commit 47c160d in the settings that the
-record gives.
+record gives. R14 and R15 ran their clock-tree and global-route stages
+from 47c160d's placement with f16fddf's route settings (R15 with one
+detailed-route iteration), and R14 was stopped in its second detailed-route
+iteration. Their hold figure is the global-route stage's repair result,
+and the DRC figure is the detailed router's violation count.

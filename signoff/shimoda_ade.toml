@@ -6,6 +6,10 @@
 include = ["signoff/shimoda_ade.limits.toml", "signoff/shimoda_ade.power.toml"]
 design  = "design.json"
 
+# Each tool's time-out is multiplied by four, for a flat block of 48,000
+# instances and seven SRAMs.
+patience = 4
+
 [vars]
 results = "build/orfs/results/sky130hd/shimoda_ade/base"
 kit     = "build/kit"

@@ -1,0 +1,87 @@
+.. ======================================================================
+.. route_r14.rst
+.. Clock trees, global and detailed routing of the R12 placement
+.. ======================================================================
+
+=================================================
+Clock trees and routing of the second floorplan
+=================================================
+
+1 Runs
+======
+
+Run R14 takes R12's placement (commit 47c160d) through the clock-tree and
+global-route stages, and into detailed routing with the settings of commit
+f16fddf. Those commits differ only in the global-route settings, and the
+stages from global routing on were run with the flow's own make targets
+for ``build/fp3`` rather than through ``scripts/run_stage.sh``, whose
+stamps would have rebuilt the placement. Run R15 repeats R14's detailed
+routing with one iteration only, to give a GDS for the first whole
+sign-off run. Both run at 8 threads (R15 at 7).
+
+2 Clock trees
+=============
+
+The tree stage took 4.4 minutes. ``flow/post_cts.tcl`` added 740 leaf
+delay buffers, and the repair after it 650 hold buffers::
+
+    [INFO FLW-0985] post_cts.tcl: 740 leaf delay buffers
+    [INFO RSZ-0046] Found 693 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 650 hold buffers.
+
+``scripts/report_clock_skew.tcl`` on the tree, with placement parasitics,
+gives the arrivals below.
+
+======  ========  ==========  ==========  ==========  ==========  ===============================
+Corner  Clock     min ns      mean ns     max ns      skew ns     Worst port register
+======  ========  ==========  ==========  ==========  ==========  ===============================
+slow    core_clk  5.334       5.527       5.975       0.641       +0.163 ns (limit 0.500)
+slow    apb_pclk  1.088       1.098       1.105       0.017       -0.010 ns (limit 0.600)
+fast    core_clk  2.097       2.172       2.382       0.286       +0.081 ns
+fast    apb_pclk  0.436       0.443       0.447       0.010       -0.006 ns
+======  ========  ==========  ==========  ==========  ==========  ===============================
+
+3 Global routing
+================
+
+With the stock reduction of 20% on every layer, the router stayed above
+20,000 overflowing tracks through its third round of extra iterations
+(23,377 in the report after 25 of them), while met3 and met4 were a third
+used. The same database routed with no reduction ended with 423 in a
+trial, and the stage then routed with none::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total           945031        384943           40.73%             0 /  0 /  0
+
+The stage's repairs followed: 256 buffers and 259 resized cells for 331
+slew misses, 200 hold buffers (worst hold -0.119 ns before, +0.050 ns
+after), and 2,744 antenna diodes in five rounds of ``flow/antennas.tcl``.
+Each is routed incrementally, which cannot move the nets already in
+place, and 61,143 of the 368,405 guides that the stage saved were
+congested. The detailed-route stage refused them::
+
+    Error: detail_route.tcl, 8 Global routing failed
+
+``flow/detail_route.tcl`` now routes the whole design globally again in
+that case, with every cell in place. It ended with no overflow (40.7% of
+the tracks used).
+
+4 Detailed routing
+==================
+
+The first iteration of the detailed router took 22 minutes at 8 threads and
+left 92,635 violations. The second iteration still held 87,860 at half its
+course, so R14 was stopped. The router does not converge on this
+placement: a global route with no capacity reduction places more wires on
+met1 and met2 in the dense west column (90.5% in its densest bin) and
+north band (75.2%) than their tracks can take beside the cells' pins.
+
+5 Open items
+============
+
+- Detailed routing does not converge. The reduction must return to the
+  global route, which then needs more routing room: a lower density in
+  the north band and the west column, fewer repair and hold buffers, or
+  a taller middle band.
+- R15's GDS carries the violations of one iteration, so its sign-off run
+  shows which checks run and what they find, not a routed design.
