@@ -160,8 +160,10 @@ clock-report: cts
 # Sign-off
 # ----------------------------------------------------------------------
 # Rebuilds every stage to GDS, runs the sign-off command in full and the
-# project's own scripts on the final database. A miss of any of them fails
-# the target after all have run, so one run lists every open item.
+# project's own scripts on the final database. Utilization is judged on
+# the placed database, where the specification defines it. A miss of any
+# of them fails the target after all have run, so one run lists every
+# open item.
 FINAL_DB = $(BUILD)/final/6_final.odb
 
 .PHONY: signoff
@@ -172,9 +174,10 @@ signoff: final
 	  > $(BUILD)/signoff/shimoda_ade.txt 2>&1 || status=1; \
 	cat $(BUILD)/signoff/shimoda_ade.txt; \
 	BUILD=$(BUILD) scripts/run_xprop.sh > $(BUILD)/signoff/xprop.txt || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	for target in check-floorplan bands ir clock-report reports scan-shift; do \
-	  CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) PLACED_DB=$(FINAL_DB) \
-	    $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
+	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
+	    PLACED_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status
 

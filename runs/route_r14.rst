@@ -76,7 +76,25 @@ placement: a global route with no capacity reduction places more wires on
 met1 and met2 in the dense west column (90.5% in its densest bin) and
 north band (75.2%) than their tracks can take beside the cells' pins.
 
-5 Open items
+5 Run R15
+=========
+
+R15 routed with two detailed-route iterations (``-droute_end_iter 1``
+stops after the second) and then ran the fill, final and GDS stages. The
+router left 74,985 violations::
+
+    [INFO DRT-0199]   Number of violations = 92635.
+    [INFO DRT-0199]   Number of violations = 74985.
+
+Its report lists the first 10,000 of each kind. Of those 20,129, 16,300
+lie on met1, 2,507 on met2 and 844 on met3, and they are shorts (10,000)
+and metal spacing (10,000), with a few cut spacing and minimum-hole cases.
+By area, 8,359 lie in the north band, 8,182 in the middle band, 2,886 in
+the west column, 536 in the lower macro row and 166 in the upper one. The
+dense bands' met1 takes more wires than the cells' pins leave room for,
+which matches the global route's lack of a capacity reduction.
+
+6 Open items
 ============
 
 - Detailed routing does not converge. The reduction must return to the

@@ -74,12 +74,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------
-# Standard cells over the core less the macros with their halos
+# Standard cells over the core less the macros with their halos. Filler
+# cells are left out.
 run utilization {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set free_area [expr {double([$core dx]) * [$core dy]}]
@@ -93,8 +94,13 @@ run utilization {
         set free_area [expr {$free_area - double($x1 - $x0) * ($y1 - $y0)}]
     }
     set util [expr {100.0 * $cell_area / $free_area}]
-    result [expr {$util <= $target_util}] utilization \
-        [format "%.1f%% of %.0f um2 left by macros and halos (target %.0f%%)" $util [expr {$free_area / $dbu / $dbu}] $target_util]
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
+        puts [format "%-4s %-28s %s" SKIP utilization \
+            [format "%.1f%% after the tree and repairs, judged on the placed database only" $util]]
+    } else {
+        result [expr {$util <= $target_util}] utilization \
+            [format "%.1f%% of %.0f um2 left by macros and halos (target %.0f%%)" $util [expr {$free_area / $dbu / $dbu}] $target_util]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -104,7 +110,7 @@ run utilization {
 # (CHECK_STAGE global) the halos are judged by their rows and the fixed
 # cells, which is what keeps legalized cells out of them later.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
-if {$stage ni {global placed}} {
+if {$stage ni {global placed routed}} {
     result 0 inputs "unknown CHECK_STAGE $stage"
     exit 1
 }
@@ -303,9 +309,14 @@ run routing_layers {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         incr wired
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-                lappend wrong "[$net getName] on [[$shape getTechLayer] getName]"
+        # The router reaches some pins on li1 inside their cells.
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} continue
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getName] ni [concat li1 $signal_layers]} {
+                lappend wrong "[$net getName] on [$layer getName]"
                 break
             }
         }
@@ -374,7 +385,7 @@ proc driver_through_buffers {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
             return "[$inst getName]/[[$driver getMTerm] getName]"
         }
         set net [[$inst findITerm A] getNet]
@@ -390,7 +401,7 @@ proc scan_loads {net} {
         set pin  [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
             lappend loads $inst
-        } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
             lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
         }
     }

@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
         puts $picture "macro $x0 $y0 $x1 $y1 $name"
         continue
     }
-    if {![$inst isPlaced]} continue
+    if {![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
 
     if {[$inst getPlacementStatus] eq "FIRM"} {
         set kind port_register
