@@ -34,7 +34,7 @@ R11    47c160d*  detailed place    +0.825     0.000       +0.313     11,307    -
 R12    47c160d   detailed place    +2.134     0.000       +0.308     288       --       390,981         floorplan_change.rst
 R13    47c160d*  detailed place    +1.941     0.000       +0.307     10,601    --       390,527         floorplan_change.rst
 R14    f16fddf*  detailed route    --         --          +0.050     0         92,635   --              route_r14.rst
-R15    f16fddf*  final             --         --          --         0         --       --              route_r14.rst
+R15    f16fddf*  final             +0.164     0.000       -0.639     0         74,985   --              route_r14.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -57,4 +57,6 @@ record gives. R14 and R15 ran their clock-tree and global-route stages
 from 47c160d's placement with f16fddf's route settings (R15 with one
 detailed-route iteration), and R14 was stopped in its second detailed-route
 iteration. Their hold figure is the global-route stage's repair result,
-and the DRC figure is the detailed router's violation count.
+and the DRC figure is the detailed router's violation count. R15's
+slack is the sign-off command's, with parasitics extracted from its
+unfinished routing.

@@ -94,12 +94,54 @@ the west column, 536 in the lower macro row and 166 in the upper one. The
 dense bands' met1 takes more wires than the cells' pins leave room for,
 which matches the global route's lack of a capacity reduction.
 
-6 Open items
+6 Sign-off of R15
+================
+
+R15's database and GDS went through ``signoff run`` in three parts, at the
+working tree that became commit ea81c5b: the groups that need no layout (7 of 7 passed, bench,
+coverage, mutants, size and goals among them), the layout and timing
+groups, and drc with lvs. The table gives the outcome of the second and
+third parts. Every miss stands in ``signoff/pending``.
+
+==============================  ======  =============================================================
+Group                           Result  Figure
+==============================  ======  =============================================================
+placement, macros, grid         pass    every instance legal, taps placed, macros on the grid
+corners, sdc, constrained,      pass    derates, budgets and exceptions as specified
+exceptions
+slack, setup                    pass    +0.164 ns slow, +3.793 ns typical, +5.139 ns fast (func)
+slack, hold and removal         fail    hold -0.639 ns at COMMIT addr1[0], removal -0.054 ns in shift
+clocks                          fail    u_push.write_row[0] 0.558 ns after the mean (at most 0.5)
+electrical                      fail    2,357 slew misses at the slow corner, one capacitance miss
+routing, antenna                fail    25,190 shorts, 437 nets over the antenna ratio
+parasitics                      fail    388 nets without full parasitics at the slow corner
+gatesim (final), equiv, rtl,    error   the final netlist does not read in Yosys
+structure, crossings, power, ir
+lvs                             fail    1,678 shorts
+drc                             --      still running when this record was written
+record                          error   no runs/signoff.csv yet
+==============================  ======  =============================================================
+
+The final netlist fails to read because ``flow/post_cts.tcl`` gives each
+leaf delay buffer the name of the net that it drives, and Verilog allows
+no cell and net of one name::
+
+    ERROR: Cannot add cell `\clknet_1_0__leaf_g_lane[0].u_lane/g_single.sum_clk_delay0_0'
+    because a signal with the same name was already created
+
+The gate-level runs on the synthesized netlist passed (12 of 12). The
+project's own scripts on R15's final database gave a static drop of 0.39%
+(96.8 mW), all nine chains flushed, the four-state reset simulation passed,
+the dout nets stayed within 27.7 um and 7.17 fF, and the north band's
+densest bin reached 88.6% with the tree, repair buffers and diodes.
+
+7 Open items
 ============
 
 - Detailed routing does not converge. The reduction must return to the
   global route, which then needs more routing room: a lower density in
   the north band and the west column, fewer repair and hold buffers, or
   a taller middle band.
-- R15's GDS carries the violations of one iteration, so its sign-off run
-  shows which checks run and what they find, not a routed design.
+- R15's GDS carries the violations of two iterations, so its sign-off
+  run shows which checks run and what they find, not a routed design.
+- Each leaf delay buffer of ``flow/post_cts.tcl`` needs a name of its own.

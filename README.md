@@ -8,12 +8,14 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Placement of shimoda_ade, units in colour](runs/placement_r12.png)
+![Routed layout of shimoda_ade (R15), metals in colour, SRAMs in outline](runs/route_r15.png)
 
 The block is **not signed off**. The second floorplan (specification
 section 9) is placed, its scan chains are stitched, its clock trees are
-built and it routes globally with no overflow (run R14). Detailed routing,
-the GDS and a whole sign-off run of it are in progress (see below).
+built and it routes globally with no overflow, but detailed routing does
+not converge (runs R14 and R15). R15's GDS, left after two detailed-route
+iterations with 74,985 violations, has been through the sign-off command
+once, in two halves, and every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,9 +34,15 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
 | North band local density | at most 65% | 75.2% in the densest 50 um bin (open) | R12 |
 | Global routing | no overflow | 0 overflowing tracks after the tree | R14 |
-| Setup and hold at sign-off | no negative slack | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | not run on the routed design | |
+| Detailed routing | no violation | 74,985 violations after two iterations (open) | R15 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.164 ns at the slow corner in func | `signoff`, R15 (estimate: unfinished routing) |
+| Hold and removal at sign-off | no negative slack | hold -0.639 ns on COMMIT addr1[0], removal -0.054 ns in shift (open) | `signoff`, R15 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.558 ns at u_push.write_row[0] (open) | `signoff`, R15 |
+| Equivalence, gate-level simulation, crossings, power | pass | not judged: the final netlist does not read (open) | `signoff`, R15 |
+| LVS, antennas | clean | 1,678 shorts, 437 antenna nets (open) | `signoff`, R15 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.39% (own script, R15's final database, 96.8 mW) | `scripts/ir_drop.tcl`, R15 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R15's final netlist | `scripts/scan_shift.sh`, R15 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R15 |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -93,13 +101,21 @@ early sign-off, and the negative tests of the project's own checks.
 
 ## Open items
 
-- Detailed routing, antennas, fill, GDS and a whole `make signoff` run of
-  the second floorplan, with every miss in `signoff/pending`.
-- The north band's densest 50 um bin is 75.2% in R12, above the
-  specification's 65%, since routability mode inflates the lanes.
-- The clock slew at the typical corner and the hand-off views.
-- The met5 VDD and VSS block pins still span the lower macro row, where the
-  core straps are cleared.
+Every sign-off miss stands in `signoff/pending` with its figure and cause.
+The main ones are these.
+
+- Detailed routing does not converge. Global routing needs its capacity
+  reduction back, and the placement more routing room in the north band
+  and the west column, whose densest bins reach 75.2% and 90.5% (R12).
+- `flow/post_cts.tcl` names each leaf delay buffer after the net it
+  drives, so the final netlist does not read in Yosys and the sign-off
+  checks on it (gatesim, equiv, rtl, structure, crossings, power, ir) did
+  not run.
+- Hold at the COMMIT address pins, removal in shift, one port register's
+  clock arrival and 2,357 slew misses at the slow corner (R15).
+- No `make signoff` from a clean checkout has run yet, the hand-off views
+  are not built, and the met5 VDD and VSS block pins still span the lower
+  macro row, where the core straps are cleared.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
