@@ -97,7 +97,7 @@ which matches the global route's lack of a capacity reduction.
 6 Sign-off of R15
 ================
 
-R15's database and GDS went through ``signoff run`` in three parts, at the
+R15's database and GDS went through ``signoff run`` in three parts, from the
 working tree that became commit ea81c5b: the groups that need no layout (7 of 7 passed, bench,
 coverage, mutants, size and goals among them), the layout and timing
 groups, and drc with lvs. The table gives the outcome of the second and

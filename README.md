@@ -38,6 +38,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Setup at sign-off, extracted, every mode and corner | no negative slack | +0.164 ns at the slow corner in func | `signoff`, R15 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.639 ns on COMMIT addr1[0], removal -0.054 ns in shift (open) | `signoff`, R15 |
 | Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.558 ns at u_push.write_row[0] (open) | `signoff`, R15 |
+| Clock-pin slew at the typical corner | at most 150 ps | 148.65 ps | `signoff`, R15 |
 | Equivalence, gate-level simulation, crossings, power | pass | not judged: the final netlist does not read (open) | `signoff`, R15 |
 | LVS, antennas | clean | 1,678 shorts, 437 antenna nets (open) | `signoff`, R15 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.39% (own script, R15's final database, 96.8 mW) | `scripts/ir_drop.tcl`, R15 |
