@@ -118,7 +118,8 @@ parasitics                      fail    388 nets without full parasitics at the 
 gatesim (final), equiv, rtl,    error   the final netlist does not read in Yosys
 structure, crossings, power, ir
 lvs                             fail    1,678 shorts
-drc                             --      still running when this record was written
+drc                             fail    16 of 19 items: m1.2 7,913, m2.2 1,830, m3.2 788, and met5
+                                        and via4 spacing in the supply grid near (1855, 486) um
 record                          error   no runs/signoff.csv yet
 ==============================  ======  =============================================================
 

@@ -40,7 +40,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.558 ns at u_push.write_row[0] (open) | `signoff`, R15 |
 | Clock-pin slew at the typical corner | at most 150 ps | 148.65 ps | `signoff`, R15 |
 | Equivalence, gate-level simulation, crossings, power | pass | not judged: the final netlist does not read (open) | `signoff`, R15 |
-| LVS, antennas | clean | 1,678 shorts, 437 antenna nets (open) | `signoff`, R15 |
+| DRC, LVS, antennas | clean | 16 DRC rules fail (m1.2 7,913), 1,678 LVS shorts, 437 antenna nets (open) | `signoff`, R15 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.39% (own script, R15's final database, 96.8 mW) | `scripts/ir_drop.tcl`, R15 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R15's final netlist | `scripts/scan_shift.sh`, R15 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R15 |
