@@ -170,7 +170,7 @@ FINAL_DB = $(BUILD)/final/6_final.odb
 signoff: final
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit --out $(BUILD)/signoff/shimoda_ade \
+	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit --record --out $(BUILD)/signoff/shimoda_ade \
 	  > $(BUILD)/signoff/shimoda_ade.txt 2>&1 || status=1; \
 	cat $(BUILD)/signoff/shimoda_ade.txt; \
 	BUILD=$(BUILD) scripts/run_xprop.sh > $(BUILD)/signoff/xprop.txt || status=1; \

@@ -132,6 +132,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
 
+# Detailed routing does not converge on this floorplan (run records R14
+# and R15: 92,635 violations after the first iteration, 74,985 after the
+# second). Four iterations bound a whole make signoff to one working
+# session; the violations left stand in the sign-off routing and DRC
+# results. Antenna repair after detailed routing would start the router
+# again, so the diodes come from the global-route stage only.
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # The stock repair after global routing has no ratio margin, so it is
 # left to POST_GLOBAL_ROUTE_TCL, which repairs with one.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -74,7 +74,7 @@ proc delay_leaf {net name} {
     }
     # The buffer stands among its sinks, since a sink on an upper level
     # of the tree can lie far from the net's driver.
-    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $sinks
     $buffer setLocation [expr {$sum_x / max(1, $moved)}] [expr {$sum_y / max(1, $moved)}]
