@@ -35,6 +35,14 @@ R12    47c160d   detailed place    +2.134     0.000       +0.308     288       -
 R13    47c160d*  detailed place    +1.941     0.000       +0.307     10,601    --       390,527         floorplan_change.rst
 R14    f16fddf*  detailed route    --         --          +0.050     0         92,635   --              route_r14.rst
 R15    f16fddf*  final             +0.164     0.000       -0.639     0         74,985   --              route_r14.rst
+R16    f16fddf*  global route      --         --          --         16,502    --       --              global_route_capacity.rst
+R17    f16fddf*  global route      --         --          --         17,882    --       --              global_route_capacity.rst
+R18    f16fddf*  global route      --         --          --         6,759     --       --              global_route_capacity.rst
+R19    f16fddf*  global route      --         --          --         5,281     --       --              global_route_capacity.rst
+R20    f16fddf*  global route      --         --          --         190       --       --              global_route_capacity.rst
+R21    f16fddf*  global route      --         --          --         4,308     --       --              global_route_capacity.rst
+R22    f16fddf*  global route      --         --          --         139       --       --              global_route_capacity.rst
+R24    1dbae5c*  detailed place    +1.848     0.000       +0.314     934       --       392,525         global_route_capacity.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -57,6 +65,13 @@ record gives. R14 and R15 ran their clock-tree and global-route stages
 from 47c160d's placement with f16fddf's route settings (R15 with one
 detailed-route iteration), and R14 was stopped in its second detailed-route
 iteration. Their hold figure is the global-route stage's repair result,
-and the DRC figure is the detailed router's violation count. R15's
+and the DRC figure is the detailed router's violation count. R16 to R22
+route R14's clock-tree database again with other capacities and clock
+layers, by ``scripts/capacity_route.tcl`` at one thread (R16 and R17 at
+four), and their overflow is the count of overflowing routing cells in the
+router's report after 25 extra iterations (R20 and R22: overflowing
+tracks at the end). R24 places with a density of 0.50 and the north
+band's blockage at 70%, at three threads, and its overflow is that of a
+trial global route without the clock nets, as for R10 to R13. R15's
 slack is the sign-off command's, with parasitics extracted from its
 unfinished routing.
