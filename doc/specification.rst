@@ -579,7 +579,7 @@ buffers that synthesis does not. The steps below use run R12.
 Step   Quantity                                                            Value
 =====  ==================================================================  ===============
 1      Standard-cell area at placement                                     390,981 um2
-2      Area that this leaves free at 45% utilization, step 1 / 0.45       868,847 um2
+2      Area that this leaves free at 45% utilization, step 1 / 0.45        868,847 um2
 3      Macros with their 10 um halos, clipped to the core                  1,443,907 um2
 4      Core area at 45%, step 2 + step 3                                   2,312,753 um2
 5      3:2 core, width sqrt(1.5 x step 4) and height two thirds of it      1,862.6 x 1,241.7 um

@@ -41,12 +41,13 @@ R16    0.6 0.35 0.2 0.1        as signals   16,502       36,794       11,370
 R17    0.9 0.3 0.15 0.1        as signals   17,882       41,247       12,617
 R18    0.2 0.2 0.2 0.2         met3-met4    6,759        48,323       5,664
 R19    0.2 0.2 0.2 0.2         met1-met4    5,281        5,873        4,603
-R20    0.1 0.1 0.1 0.1         met1-met4    ended: 190 tracks over, in 36 min 9 s
+R20    0.1 0.1 0.1 0.1         met1-met4    --           190 at end   --
 R21    0.3 0.1 0.1 0.1         met1-met4    4,308        18,667       3,689
-R22    0 0 0 0                 met1-met4    ended: 139 tracks over, in 3 min 9 s
+R22    0 0 0 0                 met1-met4    --           139 at end   --
 =====  ======================  ===========  ===========  ===========  ========================
 
-R20 ended with met1 59.9% used (167,966 of 280,452 after the
+R20 and R22 ended, after 36 min 9 s and 3 min 9 s, with 190 and 139
+overflowing tracks. R20 ended with met1 59.9% used (167,966 of 280,452 after the
 reduction), met2 54.7%, met3 42.0% and met4 15.7%. R22 ended with the
 layers used as R14's were::
 

@@ -95,7 +95,7 @@ dense bands' met1 takes more wires than the cells' pins leave room for,
 which matches the global route's lack of a capacity reduction.
 
 6 Sign-off of R15
-================
+=================
 
 R15's database and GDS went through ``signoff run`` in three parts, from the
 working tree that became commit ea81c5b: the groups that need no layout (7 of 7 passed, bench,
@@ -116,7 +116,8 @@ electrical                      fail    2,357 slew misses at the slow corner, on
 routing, antenna                fail    25,190 shorts, 437 nets over the antenna ratio
 parasitics                      fail    388 nets without full parasitics at the slow corner
 gatesim (final), equiv, rtl,    error   the final netlist does not read in Yosys
-structure, crossings, power, ir
+structure, crossings, power,
+ir
 lvs                             fail    1,678 shorts
 drc                             fail    16 of 19 items: m1.2 7,913, m2.2 1,830, m3.2 788, and met5
                                         and via4 spacing in the supply grid near (1855, 486) um
