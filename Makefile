@@ -33,12 +33,13 @@ PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/sram_registers.tcl flow/
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl flow/detail_route.tcl
+REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth floorplan place cts global-route route final
+.PHONY: all synth floorplan place cts global-route route route-repair final
 all: final
 
 synth:
@@ -64,11 +65,19 @@ global-route: cts
 	  $(ORFS) do-5_1_grt
 
 route: global-route
-	$(STAGE) route global_route $(RESULTS)/5_route.odb -- $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route global_route $(RESULTS)/5_2_route.odb -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route
 
-final: route
-	$(STAGE) final route $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
+# The detailed router continues on the routed database, in the hook that
+# the flow sources before placing fill cells, so that the route stage's
+# wires are kept. The stage's result is the routed and filled database.
+route-repair: route
+	$(STAGE) route_repair route $(RESULTS)/5_route.odb -- $(REPAIR_INPUTS) -- \
+	  env PRE_FILLCELL_TCL=$(CURDIR)/flow/route_repair.tcl $(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/route_repair.tcl \
+	    do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route-repair
+	$(STAGE) final route_repair $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
 # Global placement alone, for CI. The placer runs without its timing mode,
@@ -183,4 +192,4 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
-	  $(BUILD)/route $(BUILD)/final $(BUILD)/orfs $(BUILD)/kit $(BUILD)/constraints
+	  $(BUILD)/global_route $(BUILD)/route $(BUILD)/route_repair $(BUILD)/final $(BUILD)/orfs $(BUILD)/kit $(BUILD)/constraints

@@ -8,14 +8,19 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R15), metals in colour, SRAMs in outline](runs/route_r15.png)
+![Routed layout of shimoda_ade (R23), metals in colour, SRAMs in outline](runs/route_r23.png)
 
-The block is **not signed off**. The second floorplan (specification
-section 9) is placed, its scan chains are stitched, its clock trees are
-built and it routes globally with no overflow, but detailed routing does
-not converge (runs R14 and R15). R15's GDS, left after two detailed-route
-iterations with 74,985 violations, has been through the sign-off command
-once, in two halves, and every miss stands in `signoff/pending`.
+The block is **not signed off**. R23 is the first `make signoff` from a
+clean checkout (commit 1dbae5c): synthesis, floorplan, placement, scan,
+clock trees, global routing with no overflow, four detailed-route
+iterations, GDS, the whole sign-off command and the project's own
+scripts. Detailed routing ends with 20,835 violations, most of them met1
+shorts beside the supply rails in the north and middle bands, and every
+sign-off miss stands in `signoff/pending`. Runs R16 to R24 trace the
+routing faults to the floorplan: the two bands, 368.5 um high in all,
+carry the whole die's east-west traffic (920 nets cross one cut against
+541 met3 tracks), so no capacity setting routes and a lower placement
+density does not help (design review finding FR-5).
 
 ## Targets and results
 
@@ -30,20 +35,20 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +2.134 ns | R12 |
 | Kit update's wire capacitance at placement | measured cost | 0.290 ns of WNS (+1.843 ns) | R12 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 22.9 um, 6.23 fF at most | R12 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 22.9 um, 6.23 fF at placement; 27.7 um, 7.17 fF on the final database | R12, R23 |
 | Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
-| North band local density | at most 65% | 75.2% in the densest 50 um bin (open) | R12 |
-| Global routing | no overflow | 0 overflowing tracks after the tree | R14 |
-| Detailed routing | no violation | 74,985 violations after two iterations (open) | R15 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.164 ns at the slow corner in func | `signoff`, R15 (estimate: unfinished routing) |
-| Hold and removal at sign-off | no negative slack | hold -0.639 ns on COMMIT addr1[0], removal -0.054 ns in shift (open) | `signoff`, R15 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.558 ns at u_push.write_row[0] (open) | `signoff`, R15 |
-| Clock-pin slew at the typical corner | at most 150 ps | 148.65 ps | `signoff`, R15 |
-| Equivalence, gate-level simulation, crossings, power | pass | not judged: the final netlist does not read (open) | `signoff`, R15 |
-| DRC, LVS, antennas | clean | 16 DRC rules fail (m1.2 7,913), 1,678 LVS shorts, 437 antenna nets (open) | `signoff`, R15 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.39% (own script, R15's final database, 96.8 mW) | `scripts/ir_drop.tcl`, R15 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R15's final netlist | `scripts/scan_shift.sh`, R15 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R15 |
+| North band local density | at most 65% | 75.2% in the densest 50 um bin at placement, 88.6% on the final database (open) | R12, R23 |
+| Global routing | no overflow | 0 overflowing tracks after the tree with no capacity reduction; 16,502 overflowing cells at capacities that a detailed router can meet (open) | R23, R16 |
+| Detailed routing | no violation | 20,835 violations after four iterations (open) | R23 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.008 ns at the slow corner | `signoff`, R23 (estimate: unfinished routing) |
+| Hold and removal at sign-off | no negative slack | hold -0.177 ns at the typical corner into u_update.accumulator_in[22] (2 to 55 endpoints a corner); removal passes (open) | `signoff`, R23 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.160 ns at the slow corner | `signoff` and `scripts/report_clock_skew.tcl`, R23 |
+| Clock-pin slew at the typical corner | at most 150 ps | 763.03 ps at u_combine.update_acc[69], 2,688 of 4,990 pins over (open; R15 read 148.65 ps) | `signoff`, R23 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 |
+| DRC, LVS, antennas | clean | 14 of 17 DRC items fail (m1.2 3,255), 768 LVS shorts, 380 antenna nets (open) | `signoff`, R23 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.46% VDD, 0.39% VSS (own script, 96.8 mW); the sign-off ir check passes | `scripts/ir_drop.tcl` and `signoff`, R23 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R23's final netlist | `scripts/scan_shift.sh`, R23 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R23 |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -90,6 +95,8 @@ make place          # global and detailed placement, scan stitching
 make cts            # clock trees and repair
 make trial-route    # global routing of the placement, to judge a floorplan
 make global-route   # global routing
+make route          # detailed routing, four iterations
+make route-repair   # detailed routing continued on the routed database, fill cells
 make signoff        # every stage to GDS, the sign-off command and the own scripts
 make ci             # the CI checks (the test command)
 ```
@@ -97,30 +104,39 @@ make ci             # the CI checks (the test command)
 Each stage saves its database under `build/` and runs again only when the
 content of its inputs changes. `make ci` runs `scripts/ci.sh`: the sign-off
 groups lock, design, bench, coverage and mutants, the four-state reset
-simulation, the flow through global placement with the floorplan check and
-early sign-off, and the negative tests of the project's own checks.
+simulation, the analysis scripts' negative test, the flow through global
+placement with the floorplan check and early sign-off, and the negative
+tests of the project's own checks.
 
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Detailed routing does not converge. Global routing needs its capacity
-  reduction back, and the placement more routing room in the north band
-  and the west column, whose densest bins reach 75.2% and 90.5% (R12).
-- `flow/post_cts.tcl` names each leaf delay buffer after the net it
-  drives, so the final netlist does not read in Yosys and the sign-off
-  checks on it (gatesim, equiv, rtl, structure, crossings, power, ir) did
-  not run.
-- Hold at the COMMIT address pins, removal in shift, one port register's
-  clock arrival and 2,357 slew misses at the slow corner (R15).
-- No `make signoff` from a clean checkout has run yet, the hand-off views
-  are not built, and the met5 VDD and VSS block pins still span the lower
-  macro row, where the core straps are cleared.
+- Routing. Four detailed-route iterations leave 20,835 violations (R23),
+  most on met1 in the north and middle bands. The bands, 368.5 um high in
+  all, carry every east-west net past the macro rows, and met3 alone
+  cannot hold them (runs R16 to R24, design review FR-5). Clock nets on
+  all four layers cut the global overflow eightfold but are not yet in
+  the flow. The floorplan must shorten or reroute that traffic; no
+  capacity or density setting tried so far routes.
+- The antenna, slew, clock-pin slew, hold, DRC and LVS misses of R23 sit
+  on the unfinished routing and are judged again once it routes.
+- The supply grid at the top of the lower macro row breaks met5 and via4
+  spacing: the met5 block pins of the cleared core straps still span the
+  row, and the cleared straps' vias stay behind. A trial that trimmed the
+  pins failed the grid check (PSM-0069), so the fix is open.
+- The north band's densest bin is 75.2% at placement against 65%.
+- The hand-off views (timing views, ECO netlist) are not built, and the
+  kit update is not taken.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
 `scripts/ir_drop.tcl`, `scripts/report_clock_skew.tcl`,
 `scripts/check_floorplan.tcl`, `scripts/report_bands.tcl` and the SRAM
 dout-net check in `scripts/report_placed_timing.tcl`. Each has a negative
-test in `tests/`.
+test in `tests/`. The routing-capacity analysis of runs R16 to R24 uses
+`scripts/capacity_route.tcl`, `scripts/cut_crossings.tcl` and
+`scripts/congestion_bands.py`, whose failures on bad input
+`tests/analysis_negative.sh` shows in CI. `runs/signoff.csv` is written
+by `signoff run --record` in `make signoff`.
