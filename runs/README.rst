@@ -42,6 +42,7 @@ R19    f16fddf*  global route      --         --          --         5,281     -
 R20    f16fddf*  global route      --         --          --         190       --       --              global_route_capacity.rst
 R21    f16fddf*  global route      --         --          --         4,308     --       --              global_route_capacity.rst
 R22    f16fddf*  global route      --         --          --         139       --       --              global_route_capacity.rst
+R23    1dbae5c   sign-off          +0.008     0.000       -0.177     0         20,835   428,644         route_r23.rst
 R24    1dbae5c*  detailed place    +1.848     0.000       +0.314     934       --       392,525         global_route_capacity.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
@@ -72,6 +73,11 @@ four), and their overflow is the count of overflowing routing cells in the
 router's report after 25 extra iterations (R20 and R22: overflowing
 tracks at the end). R24 places with a density of 0.50 and the north
 band's blockage at 70%, at three threads, and its overflow is that of a
-trial global route without the clock nets, as for R10 to R13. R15's
+trial global route without the clock nets, as for R10 to R13. R23 is
+``make signoff`` from a clean clone at 12 threads; its slack and hold are
+the sign-off command's (hold at the worst corner, typical), its DRC
+figure is the detailed router's count after four iterations, and its cell
+area is the sign-off figure of the final netlist, repair buffers, diodes
+and clock trees included. R25 continues R23's detailed routing. R15's
 slack is the sign-off command's, with parasitics extracted from its
 unfinished routing.
