@@ -44,6 +44,7 @@ R21    f16fddf*  global route      --         --          --         4,308     -
 R22    f16fddf*  global route      --         --          --         139       --       --              global_route_capacity.rst
 R23    1dbae5c   sign-off          +0.008     0.000       -0.177     0         20,835   428,644         route_r23.rst
 R24    1dbae5c*  detailed place    +1.848     0.000       +0.314     934       --       392,525         global_route_capacity.rst
+R25    1dbae5c*  detailed route    --         --          --         --        3,557    --              route_r23.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
