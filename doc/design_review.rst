@@ -121,11 +121,11 @@ FR-4   medium    A 150 um dout net carries 22 to 34 fF, so   The 15 fF bound app
                  the two dout bounds disagree, and 15 fF     bound and binds first. Capture registers
                  allows only 56 to 90 um                     stand beside the pins: longest net
                                                              31.9 um, largest load 8.01 fF
-FR-5   high      The north and middle bands, 368.5 um in     None found yet (open). Clock nets on all    capacity runs R16 to R22 and R24,
-                 all, carry every east-west net past the     four layers cut the global overflow         cut_crossings, detailed routing of R15
-                 macro rows: 920 nets cross x = 1,000 um     eightfold, but no capacity that a           and R23
-                 against 541 met3 tracks, so met1 must take  detailed router can meet routes, and a
-                 380 or more between rails and pin landings  lower density does not shorten the traffic
+FR-5   high      The north and middle bands, 368.5 um in     Open. No capacity that a detailed router    capacity runs R16 to R22 and R24,
+                 all, carry every east-west net past the     can meet routes globally, and a lower       cut_crossings, detailed routing of R15,
+                 macro rows: 920 nets cross x = 1,000 um     density does not shorten the traffic. The   R23, R25 and R26
+                 against 541 met3 tracks, so met1 must take  detailed router, continued, falls to 3,557
+                 380 or more between rails and pin landings  violations in six more iterations (R25)
 =====  ========  ==========================================  ==========================================  ===========================================
 
 FR-5 was found after the table's first four findings, on the clock-tree

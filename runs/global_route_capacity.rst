@@ -96,9 +96,10 @@ x = 1,000 um, 920 nets cross the line, and the bands leave it 368.5 um
 met3 alone holds 541 of the 920 crossings, so at least 380 of them must
 run on met1 between the rails and the cells' pin landings, besides every
 local horizontal net in the two bands. East-west spans make two thirds of the
-half-perimeter wire length (1.50 of 2.28 m, clock nets included). That is the cause of the met1 shorts: the two bands carry the
-whole die's east-west traffic, and the detailed router cannot fit it on
-met1 where the cells stand at 70 to 90% density.
+half-perimeter wire length (1.50 of 2.28 m, clock nets included). That is why met1 carries the faults: the two bands carry the
+whole die's east-west traffic, and the detailed router has to fit much of
+it on met1 where the cells stand at 70 to 90% density, which takes it
+many iterations (R25).
 
 Density. R24 places the design again with a target density of 0.50
 instead of 0.55 and the north band's partial blockage at 70% instead of
@@ -127,8 +128,13 @@ the reports named above and the bands of ``scripts/report_bands.tcl``.
   change waits for a run that also judges the clock slew at sign-off
   (148.65 ps at the typical corner against 150 in R15), since met1 and
   met2 have more resistance.
-- No capacity setting makes this placement routable. The east-west
-  traffic must be shortened (the placement of the lanes, the combine and
-  the update along the bands) or given more horizontal room; the outline
-  and the macro count fix the bands' height at 368.5 um. This stays open
-  in ``signoff/pending`` under ``detailed_route``.
+- No capacity setting that a detailed router can meet makes the global
+  route clean, and the bands stay the tightest part of the die. The
+  detailed router, given iterations, does better than the global router's
+  model: continued on R23's routing it fell from 21,892 to 3,557
+  violations in six iterations (R25, ``runs/route_r23.rst``), where R14 and
+  R15 had been stopped after two. Whether it clears the rest, or the
+  east-west traffic must be shortened (the placement of the lanes, the
+  combine and the update along the bands), stays open in
+  ``signoff/pending`` under ``detailed_route``; the outline and the macro
+  count fix the bands' height at 368.5 um.
