@@ -132,9 +132,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
 
-# Detailed routing does not converge on this floorplan (run records R14
-# and R15: 92,635 violations after the first iteration, 74,985 after the
-# second). Four iterations bound a whole make signoff to one working
+# The route stage stops the detailed router after four iterations (R23:
+# 92,635, 74,985, 70,993 and 20,835 violations), and the route_repair
+# stage continues it on the routed database (flow/route_repair.tcl, R26:
+# 3,557 after six more), so that a whole make signoff fits one working
 # session; the violations left stand in the sign-off routing and DRC
 # results. Antenna repair after detailed routing would start the router
 # again, so the diodes come from the global-route stage only.

@@ -45,6 +45,7 @@ R22    f16fddf*  global route      --         --          --         139       -
 R23    1dbae5c   sign-off          +0.008     0.000       -0.177     0         20,835   428,644         route_r23.rst
 R24    1dbae5c*  detailed place    +1.848     0.000       +0.314     934       --       392,525         global_route_capacity.rst
 R25    1dbae5c*  detailed route    --         --          --         --        3,557    --              route_r23.rst
+R26    45c7d87   sign-off          -0.002     --          -0.189     0         3,557    428,644         route_r26.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -79,6 +80,7 @@ trial global route without the clock nets, as for R10 to R13. R23 is
 the sign-off command's (hold at the worst corner, typical), its DRC
 figure is the detailed router's count after four iterations, and its cell
 area is the sign-off figure of the final netlist, repair buffers, diodes
-and clock trees included. R25 continues R23's detailed routing. R15's
+and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
+with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
 unfinished routing.

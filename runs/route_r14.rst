@@ -140,7 +140,9 @@ densest bin reached 88.6% with the tree, repair buffers and diodes.
 7 Open items
 ============
 
-- Detailed routing does not converge. The reduction must return to the
+- Detailed routing does not converge. (Runs R25 and R26 later found the
+  count falling by half an iteration from the fourth iteration on, when
+  continued; see ``runs/route_r23.rst``.) The reduction must return to the
   global route, which then needs more routing room: a lower density in
   the north band and the west column, fewer repair and hold buffers, or
   a taller middle band.

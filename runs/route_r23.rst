@@ -171,7 +171,7 @@ sign-off runs. Its iterations::
 It was stopped in its seventh iteration, to free the cores for R26. The
 first three iterations repeat what the router does in its first passes
 and change little; from the fourth on the count falls by half or more an
-iteration. Detailed routing therefore converges on this placement given
-iterations, which R15 and R23 had cut short: R14 and R15 had been judged
+iteration. Detailed routing therefore keeps improving on this placement
+given iterations, which R15 and R23 had cut short: R14 and R15 had been judged
 not to converge after two. The route_repair stage of commit 8dd4623 runs
 the same continuation inside the flow (R26).

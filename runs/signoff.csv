@@ -19,11 +19,11 @@ shimoda_ade,core_area_um2,2.33002e+06
 shimoda_ade,die_area_um2,2.39637e+06
 shimoda_ade,excepted_endpoints,324
 shimoda_ade,exceptions,8
-shimoda_ade,hold_slack_ns,-0.177463
+shimoda_ade,hold_slack_ns,-0.188548
 shimoda_ade,max_delays_ns,73.333
 shimoda_ade,period_ns,13.333
-shimoda_ade,power_mw,106.119
-shimoda_ade,setup_slack_ns,0.008064
+shimoda_ade,power_mw,106.133
+shimoda_ade,setup_slack_ns,-0.002433
 shimoda_ade,synth_cells,37152
 shimoda_ade,timed_endpoints,23076
-shimoda_ade,wire_length_um,2.76539e+06
+shimoda_ade,wire_length_um,2.76743e+06

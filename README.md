@@ -8,19 +8,22 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R23), metals in colour, SRAMs in outline](runs/route_r23.png)
+![Routed layout of shimoda_ade (R26), metals in colour, SRAMs in outline](runs/route_r26.png)
 
 The block is **not signed off**. R23 is the first `make signoff` from a
 clean checkout (commit 1dbae5c): synthesis, floorplan, placement, scan,
 clock trees, global routing with no overflow, four detailed-route
-iterations, GDS, the whole sign-off command and the project's own
-scripts. Detailed routing ends with 20,835 violations, most of them met1
-shorts beside the supply rails in the north and middle bands, and every
-sign-off miss stands in `signoff/pending`. Runs R16 to R24 trace the
-routing faults to the floorplan: the two bands, 368.5 um high in all,
-carry the whole die's east-west traffic (920 nets cross one cut against
-541 met3 tracks), so no capacity setting routes and a lower placement
-density does not help (design review finding FR-5).
+iterations (20,835 violations), GDS, the whole sign-off command and the
+project's own scripts. R26 (commit 45c7d87) adds the route_repair stage,
+which continues the detailed router on the routed database, and leaves
+3,557 violations, 2,414 of them in the middle band. The sign-off command
+ends SIGNOFF OPEN on both: 22 groups pass, among them every netlist
+check, and routing, antenna, DRC, LVS, slack, clocks and electrical stay
+open in `signoff/pending`. Runs R16 to R24 trace the routing faults to
+the floorplan: the two bands, 368.5 um high in all, carry the whole die's
+east-west traffic (920 nets cross one cut against 541 met3 tracks), so
+no capacity setting routes globally, and the detailed router needs many
+iterations there (design review finding FR-5).
 
 ## Targets and results
 
@@ -39,16 +42,16 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
 | North band local density | at most 65% | 75.2% in the densest 50 um bin at placement, 88.6% on the final database (open) | R12, R23 |
 | Global routing | no overflow | 0 overflowing tracks after the tree with no capacity reduction; 16,502 overflowing cells at capacities that a detailed router can meet (open) | R23, R16 |
-| Detailed routing | no violation | 20,835 violations after four iterations (open) | R23 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.008 ns at the slow corner | `signoff`, R23 (estimate: unfinished routing) |
-| Hold and removal at sign-off | no negative slack | hold -0.177 ns at the typical corner into u_update.accumulator_in[22] (2 to 55 endpoints a corner); removal passes (open) | `signoff`, R23 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.160 ns at the slow corner | `signoff` and `scripts/report_clock_skew.tcl`, R23 |
-| Clock-pin slew at the typical corner | at most 150 ps | 763.03 ps at u_combine.update_acc[69], 2,688 of 4,990 pins over (open; R15 read 148.65 ps) | `signoff`, R23 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 |
-| DRC, LVS, antennas | clean | 14 of 17 DRC items fail (m1.2 3,255), 768 LVS shorts, 380 antenna nets (open) | `signoff`, R23 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.46% VDD, 0.39% VSS (own script, 96.8 mW); the sign-off ir check passes | `scripts/ir_drop.tcl` and `signoff`, R23 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R23's final netlist | `scripts/scan_shift.sh`, R23 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R23 |
+| Detailed routing | no violation | 3,557 violations after four and six more iterations (open; R23: 20,835 after four) | R26 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
+| Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.160 ns at the slow corner | `signoff` and `scripts/report_clock_skew.tcl`, R26 |
+| Clock-pin slew at the typical corner | at most 150 ps | 755.97 ps at u_combine.update_acc[69], 2,688 of 4,990 pins over (open; R15's 148.65 ps lacked the leaf delay nets' parasitics) | `signoff`, R26 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
+| DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.46% VDD, 0.39% VSS (own script, 96.8 mW); the sign-off ir check passes | `scripts/ir_drop.tcl` and `signoff`, R26 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R26's final netlist | `scripts/scan_shift.sh`, R26 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R26 |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -113,15 +116,20 @@ tests of the project's own checks.
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Routing. Four detailed-route iterations leave 20,835 violations (R23),
-  most on met1 in the north and middle bands. The bands, 368.5 um high in
-  all, carry every east-west net past the macro rows, and met3 alone
-  cannot hold them (runs R16 to R24, design review FR-5). Clock nets on
-  all four layers cut the global overflow eightfold but are not yet in
-  the flow. The floorplan must shorten or reroute that traffic; no
-  capacity or density setting tried so far routes.
-- The antenna, slew, clock-pin slew, hold, DRC and LVS misses of R23 sit
-  on the unfinished routing and are judged again once it routes.
+- Routing. The route and route_repair stages leave 3,557 violations
+  (R26), most on met1 and met2 in the middle band. The bands, 368.5 um
+  high in all, carry every east-west net past the macro rows, and met3
+  alone cannot hold them (runs R16 to R24, design review FR-5). The
+  router still halved its count an iteration when it was stopped; more
+  repair iterations, clock nets on all four layers in global routing
+  (an eightfold cut of the global overflow, not yet in the flow) and a
+  shorter east-west traffic are the next steps.
+- Clock-pin slew at the typical corner reaches 755.97 ps on 2,688 of
+  4,990 clock pins; the 740 leaf delay buffers of `flow/post_cts.tcl` are
+  the first suspect. R15's passing figure lacked their nets' parasitics.
+- The antenna, slew, hold, setup (2 ps on the reset input), DRC and LVS
+  misses of R26 sit on the unfinished routing and are judged again once
+  it routes.
 - The supply grid at the top of the lower macro row breaks met5 and via4
   spacing: the met5 block pins of the cleared core straps still span the
   row, and the cleared straps' vias stay behind. A trial that trimmed the
