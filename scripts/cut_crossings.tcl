@@ -11,6 +11,10 @@
 # instances' centres, and an SRAM pin its own position. The half-perimeter
 # wire length of the same points is split into its east-west and
 # north-south parts.
+#
+# With CUT_DUMP=FILE the script also writes the core, the macros, every
+# instance and every net's pins to FILE, which scripts/cut_buses.py
+# groups by bus for each band and cut.
 if {![info exists ::env(CUT_DB)]} {
     puts stderr "cut_crossings.tcl: CUT_DB is not set"
     exit 1
@@ -19,6 +23,39 @@ read_db $::env(CUT_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------
+# Netlist dump for the bus report
+# ----------------------------------------------------------------------
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+if {[info exists ::env(CUT_DUMP)]} {
+    set dump [open $::env(CUT_DUMP) w]
+    puts $dump "CORE [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            puts $dump "MACRO [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+        }
+        puts $dump "I [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] [[$inst getMaster] getName]"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set line "N [$net getName] [$net getSigType]"
+        foreach iterm [$net getITerms] {
+            append line " [[$iterm getInst] getName]:[[$iterm getMTerm] getName]:[$iterm isOutputSignal]"
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            append line " PIN:[$bterm getName]:[um [expr {([$box xMin] + [$box xMax]) / 2}]],[um [expr {([$box yMin] + [$box yMax]) / 2}]]"
+        }
+        puts $dump $line
+    }
+    close $dump
+}
 set cuts  {400 600 818 1000 1200 1359 1600}
 foreach cut $cuts { set crossing($cut) 0 }
 set nets 0
