@@ -16,6 +16,7 @@
 # are written into the database here.
 
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set met4  [$tech findLayer met4]
@@ -102,9 +103,11 @@ foreach inst $macros {
 }
 
 # A margin of 2 um keeps the remaining core straps at met5 spacing from
-# the straps over the outer bars, which lie 1.36 um inside the macro.
+# the straps over the outer bars, which lie 1.36 um inside the macro. A
+# cleared strap goes from edge to edge, with its vias to met4, so that no
+# stub or orphan via is left beside the straps over the bars.
 set margin [expr {round(2.0 * $dbu)}]
-set cleared 0
+set cleared {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set boxes {}
@@ -116,20 +119,41 @@ foreach net_name {VDD VSS} {
         foreach box $boxes {
             foreach {key row} $rows {
                 lassign $row x0 y0 x1 y1
-                set x0 [expr {$x0 - $reach}]
-                set x1 [expr {$x1 + $reach}]
                 set y0 [expr {$y0 - $margin}]
                 set y1 [expr {$y1 + $margin}]
-                if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-                set pieces {}
-                if {[$box xMin] < $x0} { lappend pieces [$box xMin] $x0 }
-                if {[$box xMax] > $x1} { lappend pieces $x1 [$box xMax] }
-                foreach {left right} $pieces {
-                    odb::dbSBox_create $swire $met5 $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
-                }
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 odb::dbSBox_destroy $box
-                incr cleared
                 break
+            }
+        }
+    }
+}
+
+proc in_cleared {x y} {
+    global cleared
+    foreach rect $cleared {
+        lassign $rect x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set orphan_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set cut [$box getTechVia]
+            if {$cut eq "NULL"} {
+                set cut [$box getBlockVia]
+            }
+            if {[[$cut getTopLayer] getName] ne "met5"} continue
+            if {[in_cleared [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+                odb::dbSBox_destroy $box
+                incr orphan_vias
             }
         }
     }
@@ -160,6 +184,8 @@ foreach inst $macros {
         set swire [odb::dbSWire_create $net ROUTED]
         set x0 [expr {[$box xMin] - $reach}]
         set x1 [expr {[$box xMax] + $reach}]
+        if {$x0 - $reach < [$core xMin]} { set x0 [$core xMin] }
+        if {$x1 + $reach > [$core xMax]} { set x1 [$core xMax] }
         odb::dbSBox_create $swire $met5 $x0 $y0 $x1 $y1 STRIPE
         incr strap_count
 
@@ -206,7 +232,45 @@ foreach inst $upright {
     }
 }
 
-utl::info FLW 932 "pdn_macros.tcl: $cleared core straps cleared, $strap_count straps and $via_count vias over [llength $macros] turned SRAMs, $crossing_count vias into [llength $upright] upright SRAMs"
+# ----------------------------------------------------------------------
+# Supply pins at the strap ends
+# ----------------------------------------------------------------------
+# The chip's grid joins the block at the ends of the met5 straps on the
+# west and east edges, so the pins are only there. Full-length pins would
+# also mark the cleared straps over the turned row.
+set pin_length [expr {round(10.0 * $dbu)}]
+set pin_count 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    if {$bterm eq ""} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" || [$box getDX] <= [$box getDY]} continue
+            if {[$box xMin] <= [$core xMin]} {
+                odb::dbBox_create $bpin $met5 [$box xMin] [$box yMin] [expr {[$box xMin] + $pin_length}] [$box yMax]
+                incr pin_count
+            }
+            if {[$box xMax] >= [$core xMax]} {
+                odb::dbBox_create $bpin $met5 [expr {[$box xMax] - $pin_length}] [$box yMin] [$box xMax] [$box yMax]
+                incr pin_count
+            }
+        }
+    }
+}
+
+utl::info FLW 932 "pdn_macros.tcl: [llength $cleared] core straps and $orphan_vias of their vias cleared, $strap_count straps and $via_count vias over [llength $macros] turned SRAMs, $crossing_count vias into [llength $upright] upright SRAMs, $pin_count supply pins"
 
 # ----------------------------------------------------------------------
 # Grid check
