@@ -115,8 +115,8 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 # Leaves of at most 20 sinks within 50 um, from clkbuf_4 to clkbuf_16, to
 # keep the clock slew at the registers low. pre_cts.tcl adds a root buffer
-# at each clock port and -balance_levels, and post_cts.tcl delays the
-# registers that the tree clocks early.
+# at each clock port and gives the tree builder its options with their
+# reasons; nothing is added to the trees after it.
 export CTS_BUF_LIST         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 50
@@ -126,9 +126,9 @@ export CTS_CLUSTER_DIAMETER = 50
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 
-# A few hundred overflowing tracks are left to the detailed router, which
-# the sign-off routing and DRC checks judge.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# No overflow is left to the detailed router (the specification's gate
+# before detailed routing).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
 

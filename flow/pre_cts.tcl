@@ -38,10 +38,22 @@ detailed_placement
 # ----------------------------------------------------------------------
 # Tree builder options
 # ----------------------------------------------------------------------
-# The flow has no setting for -balance_levels, which keeps the number of
-# levels alike on both sides of the 103 clock gates, so the whole
-# argument list is given here from the flow's settings.
+# The trees are built and balanced here alone, and nothing is added after
+# them. Each option and its reason:
+#   -sink_clustering_enable, size 20, diameter 50 um
+#       leaf nets of at most 20 sinks within 50 um, so that a clkbuf_4
+#       leaf meets the 150 ps clock-pin slew at the typical corner
+#   -balance_levels
+#       the same number of levels on both sides of every clock gate, so
+#       the registers behind a gate arrive with the ungated ones
+#   -repair_clock_nets
+#       buffers the long trunk wires between the regions
+#   -root_buf clkbuf_16, -buf_list clkbuf_4 to clkbuf_16
+#       the clock buffers of the library; the root drives the trunks
+# The tree builder balances the SRAMs by their insertion delay and adds
+# its own delay buffers where a subtree is early.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list $::env(CTS_BUF_LIST)]
