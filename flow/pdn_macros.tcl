@@ -130,9 +130,8 @@ foreach net_name {VDD VSS} {
     }
 }
 
-proc in_cleared {x y} {
-    global cleared
-    foreach rect $cleared {
+proc in_cleared {rects x y} {
+    foreach rect $rects {
         lassign $rect x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
             return 1
@@ -151,7 +150,7 @@ foreach net_name {VDD VSS} {
                 set cut [$box getBlockVia]
             }
             if {[[$cut getTopLayer] getName] ne "met5"} continue
-            if {[in_cleared [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+            if {[in_cleared $cleared [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
                 odb::dbSBox_destroy $box
                 incr orphan_vias
             }

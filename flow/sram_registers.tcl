@@ -19,8 +19,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round(10.0 * $dbu)}]
 set reach [expr {round(40.0 * $dbu)}]
 
-# The unit that owns the registers of each group
-set owners {u_acc u_combine u_coef u_update u_commit u_push}
+# Units that may own the registers on each group's pins, by name prefix;
+# a unit kept as its own module separates its cells' names with a slash.
+set owners {
+    u_acc    {^(u_combine|u_slice[0-3])[./]}
+    u_coef   {^(u_update|u_slice[0-3])[./]}
+    u_commit {^u_push[./]}
+}
 
 # ----------------------------------------------------------------------
 # Registers found by connection
@@ -68,7 +73,7 @@ foreach macro [$block getInsts] {
             continue
         }
         foreach inst $found {
-            if {![string match $owner.* [$inst getName]]} {
+            if {![regexp $owner [$inst getName]]} {
                 utl::error FLW 951 "sram_registers.tcl: [$inst getName] on [$macro getName]/$name is outside $owner"
             }
             dict lappend pins_of [$inst getName] $iterm

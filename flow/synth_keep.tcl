@@ -9,3 +9,11 @@
 select -assert-min 1 ade_lane*
 setattr -mod -set keep_hierarchy 1 ade_lane*
 select -clear
+
+# The push unit, the register file and the APB bridge keep their names
+# too, so that their cells can be found by name in placement.
+foreach unit {ade_push ade_regs ade_apb} {
+    select -assert-min 1 ${unit}*
+    setattr -mod -set keep_hierarchy 1 ${unit}*
+    select -clear
+}
