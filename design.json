@@ -7,6 +7,7 @@
     "rtl/ade_sram.sv",
     "rtl/ade_lane.sv",
     "rtl/ade_intake.sv",
+    "rtl/ade_chain.sv",
     "rtl/ade_combine.sv",
     "rtl/ade_update.sv",
     "rtl/ade_push.sv",

@@ -1,13 +1,14 @@
 // ----------------------------------------------------------------------
 // ade_combine.sv
-// Partial-sum holding, row select and accumulator add
+// Chain load, row capture and accumulator add
 // ----------------------------------------------------------------------
 
 module ade_combine (
     input  logic          clk,
     input  logic          rst_n,
     input  logic          scan_en,
-    input  logic [550:0]  partial_sums,
+    output logic          chain_load,
+    input  logic [75:0]   chain_rows,
     input  logic          command_valid,
     input  logic [7:0]    command_address,
     input  logic          command_pass,
@@ -116,32 +117,24 @@ module ade_combine (
     assign write_busy = write_pass;
 
     // ------------------------------------------------------------------
-    // Holding registers
+    // Chain load and row capture
     // ------------------------------------------------------------------
-    // The lanes take the next burst's first product at the same edge, so
-    // the sums are caught in the one cycle in which row 0 is at the pins.
-    logic         hold_clk;
-    logic [550:0] holding;
+    // The chains load in the one cycle in which the pass's first row (row
+    // 2) is at the pins, because the lanes take the next burst's first
+    // product at that edge. The strobe is registered here, so that it
+    // leaves a flip-flop on its way to the four chains.
+    localparam logic [2:0] FIRST_ROW = 3'd2;
 
-    ade_clock_gate u_hold_gate (
-        .clk     (clk),
-        .enable  (read_pass & (acc_addr1[2:0] == 3'd0)),
-        .scan_en (scan_en),
-        .gclk    (hold_clk)
-    );
+    logic        select_clk;
+    logic [75:0] row_sums;
 
-    always_ff @(posedge hold_clk) begin
-        holding <= partial_sums;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_load <= 1'b0;
+        end else begin
+            chain_load <= command_pass & (command_address[2:0] == FIRST_ROW);
+        end
     end
-
-    // ------------------------------------------------------------------
-    // Row select
-    // ------------------------------------------------------------------
-    logic         select_clk;
-    logic [607:0] padded;
-    logic [75:0]  row_sums;
-
-    assign padded = {57'd0, holding};
 
     ade_clock_gate u_select_gate (
         .clk     (clk),
@@ -151,7 +144,7 @@ module ade_combine (
     );
 
     always_ff @(posedge select_clk) begin
-        row_sums <= padded[76*capture_address[2:0] +: 76];
+        row_sums <= chain_rows;
     end
 
     // ------------------------------------------------------------------

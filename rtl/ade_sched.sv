@@ -98,6 +98,19 @@ module ade_sched (
     // ------------------------------------------------------------------
     // Pass over the track's eight rows
     // ------------------------------------------------------------------
+    // Rows go 2, 1, 0, 3, 4, 5, 6, 7, the one order that every sum chain
+    // gives from its two ends. Row 7 stays last.
+    localparam logic [2:0] FIRST_ROW = 3'd2;
+
+    function automatic logic [2:0] next_row(input logic [2:0] row);
+        case (row)
+            3'd2:    return 3'd1;
+            3'd1:    return 3'd0;
+            3'd0:    return 3'd3;
+            default: return row + 3'd1;
+        endcase
+    endfunction
+
     logic       pass_active;
     logic [2:0] pass_row;
     logic [4:0] pass_track;
@@ -109,7 +122,7 @@ module ade_sched (
     logic       pass_command_update;
 
     assign pass_command        = burst_done | pass_active;
-    assign pass_address        = burst_done ? {burst_track, 3'd0} : {pass_track, pass_row};
+    assign pass_address        = burst_done ? {burst_track, FIRST_ROW} : {pass_track, pass_row};
     assign pass_command_update = burst_done ? update_now : pass_update;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -122,14 +135,14 @@ module ade_sched (
             pass_buffer <= 2'd0;
         end else if (burst_done) begin
             pass_active <= 1'b1;
-            pass_row    <= 3'd1;
+            pass_row    <= next_row(FIRST_ROW);
             pass_track  <= burst_track;
             pass_clear  <= clear_now;
             pass_update <= update_now;
             pass_buffer <= claim_buffer;
         end else if (pass_active) begin
             pass_active <= pass_row != 3'd7;
-            pass_row    <= pass_row + 3'd1;
+            pass_row    <= next_row(pass_row);
         end
     end
 

@@ -136,9 +136,10 @@ module ade_update (
     // ------------------------------------------------------------------
     // Steps and leaks
     // ------------------------------------------------------------------
-    // Sampled at the decision, then copied when row 0 enters the update.
-    // The next decision can come while rows 3 to 7 are still to be
-    // updated, so the copy keeps every row of one update on one set.
+    // Sampled at the decision, then copied when the pass's first row (row
+    // 2) enters the update. The next decision can come while rows 3 to 7
+    // are still to be updated, so the copy keeps every row of one update
+    // on one set.
     logic        sample_clk;
     logic        active_clk;
     logic [62:0] sampled_steps;
@@ -153,7 +154,7 @@ module ade_update (
 
     ade_clock_gate u_active_gate (
         .clk     (clk),
-        .enable  (stage_valid[6] & (stage_address[6][2:0] == 3'd0)),
+        .enable  (stage_valid[6] & (stage_address[6][2:0] == 3'd2)),
         .scan_en (scan_en),
         .gclk    (active_clk)
     );

@@ -215,6 +215,73 @@ module shimoda_ade #(
     end
 
     // ------------------------------------------------------------------
+    // Sum chains
+    // ------------------------------------------------------------------
+    // Chain v holds sums v, v + 4, ..., v + 28 and is tapped above value
+    // slot v's adders. Chain 1 splits after row 1, the others after row 2.
+    logic          chain_load;
+    logic [75:0]   chain_rows;
+    logic [151:0]  chain_sums [4];
+
+    for (genvar v = 0; v < 4; v++) begin : g_chain
+        for (genvar r = 0; r < 8; r++) begin : g_row
+            if (4*r + v <= 28) begin : g_sum
+                assign chain_sums[v][19*r +: 19] = partial_sums[19*(4*r+v) +: 19];
+            end else begin : g_none
+                assign chain_sums[v][19*r +: 19] = 19'd0;
+            end
+        end
+    end
+
+    ade_chain #(
+        .SLOT  (0),
+        .SPLIT (3)
+    ) u_chain0 (
+        .clk     (core_clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (chain_load),
+        .sums    (chain_sums[0]),
+        .row_sum (chain_rows[18:0])
+    );
+
+    ade_chain #(
+        .SLOT  (1),
+        .SPLIT (2)
+    ) u_chain1 (
+        .clk     (core_clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (chain_load),
+        .sums    (chain_sums[1]),
+        .row_sum (chain_rows[37:19])
+    );
+
+    ade_chain #(
+        .SLOT  (2),
+        .SPLIT (3)
+    ) u_chain2 (
+        .clk     (core_clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (chain_load),
+        .sums    (chain_sums[2]),
+        .row_sum (chain_rows[56:38])
+    );
+
+    ade_chain #(
+        .SLOT  (3),
+        .SPLIT (3)
+    ) u_chain3 (
+        .clk     (core_clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (chain_load),
+        .sums    (chain_sums[3]),
+        .row_sum (chain_rows[75:57])
+    );
+
+    // ------------------------------------------------------------------
     // Scheduler
     // ------------------------------------------------------------------
     logic          buffer_available;
@@ -313,7 +380,8 @@ module shimoda_ade #(
         .clk                (core_clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
-        .partial_sums       (partial_sums),
+        .chain_load         (chain_load),
+        .chain_rows         (chain_rows),
         .command_valid      (command_valid),
         .command_address    (command_address),
         .command_pass       (command_pass),
