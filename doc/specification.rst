@@ -197,8 +197,9 @@ core's ready status stay low until the sweep ends.
 ---------------
 
 The table gives each step of the last burst of an interval, counted from
-cycle t, in which the burst's last snapshot is accepted. Row r runs from 0 to
-7, one row per cycle.
+cycle t, in which the burst's last snapshot is accepted. A pass takes one row
+per cycle in the order 2, 1, 0, 3, 4, 5, 6, 7, and r is the position in that
+order, from 0 to 7 (design review FR-5).
 
 ==============  =============  =========================================================
 Step            Cycle          Action
@@ -207,9 +208,10 @@ Operands        t+1            the lanes' operand registers hold the snapshot, f
                                control decided
 Multiply-add    t+1            products added, partial sums final at the end of t+1
 Decision        t+1            interval end, freeze, deferral and set buffer decided
-Hold            t+2            holding registers take the 29 sums at the end of t+2
-Read            t+2+r          ACC and COEF row r addressed on port 1
-Row select      t+3+r          sum row r selected and registered
+Chain load      t+2            the four sum chains take the 29 sums at the end of t+2,
+                               while row 2 is at the pins
+Read            t+2+r          ACC and COEF row at position r addressed on port 1
+Chain tap       t+3+r          each chain gives its sum of the row at its tap, registered
 Capture         t+3+r          read data captured beside the macros at the end of t+3+r
 Add             t+5+r          accumulator row plus sum row, saturated
 Write-back      t+7+r          ACC row written, or zero at an interval end
@@ -219,10 +221,28 @@ Beats           t+18..t+21     beats 0 to 3 from the set buffer, commit beat at 
 COMMIT write    t+22..t+29     rows 0 to 7 written to COMMIT, set buffer freed
 ==============  =============  =========================================================
 
-The holding registers take a burst's sums at the edge at which the lanes take
-the first product of the next burst, and all eight rows leave them in the
-eight cycles that follow. The next burst's sums arrive 8 cycles later at the
-earliest, so bursts back to back need no gap (design review DR-1).
+The chains take a burst's sums at the edge at which the lanes take the first
+product of the next burst, and all eight rows leave them in the eight cycles
+that follow. The next burst's sums arrive 8 cycles later at the earliest, so
+bursts back to back need no gap (design review DR-1).
+
+Chain v holds sums v, v + 4 to v + 28 in its rows 0 to 7, and the rows of
+sums 29 to 31 are zero. All twelve predictor sums are loaded, whatever
+condition the lanes hold at the load edge, because a burst can mix
+conditions and the next burst's first snapshot has already set the
+condition (design review DR-12). Each chain shifts from both ends toward its
+tap above the adders of value slot v, and only the part that gives the row
+shifts (design review FR-5). The west part gives its rows in descending order
+and the east part in ascending order, so the pass order above is the one that
+both splits give. The parts are these.
+
+=====  ============  ==============
+Chain  West part     East part
+=====  ============  ==============
+0      rows 0 to 2   rows 3 to 7
+1      rows 0 and 1  rows 2 to 7
+2, 3   rows 0 to 2   rows 3 to 7
+=====  ============  ==============
 
 With push_ready high the commit beat is accepted 21 cycles after the last
 snapshot. The specification's bound is 26 cycles, so 5 cycles are left for
@@ -569,7 +589,17 @@ because the operand registers sit inside the lanes.
 
 The RTL is frozen at commit 8cec6ab, the last change to ``rtl/``. Later RTL
 changes need a reason from a report, a review or a failing test, and each
-one is listed here with that reason. None has been made.
+one is listed here with that reason.
+
+==============================================  ==========================================================
+Change                                          Reason
+==============================================  ==========================================================
+Sum chains in place of holding and row select   design review FR-5, the row select's gather of 551 held
+                                                bits pulled about 300 nets along the north band
+Pass row order 2, 1, 0, 3 to 7                  design review FR-5, the one order that both chain splits
+                                                give
+Chain load and step copy key on row 2           design review FR-5, row 2 is the pass's first row
+==============================================  ==========================================================
 
 The outline follows from the standard-cell area that placement measures,
 because that area holds the scan flip-flops, taps, tie cells and port

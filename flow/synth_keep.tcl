@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # synth_keep.tcl
-# Keeps the multiply lanes as their own modules
+# Keeps the multiply lanes and sum chains as modules
 # ----------------------------------------------------------------------
 
 # Flat synthesis merges equal registers across the lanes, which would undo
@@ -8,4 +8,11 @@
 # as a module of its own (ade_lane$...), so they are found by prefix.
 select -assert-min 1 ade_lane*
 setattr -mod -set keep_hierarchy 1 ade_lane*
+select -clear
+
+# Each sum chain is placed beside its own lanes and tap, so its cells keep
+# the prefix u_chainN/ for the floorplan to find them. The count is of the
+# four instances in the top, because a module selection counts every cell.
+select -assert-count 4 shimoda_ade/t:ade_chain*
+setattr -mod -set keep_hierarchy 1 ade_chain*
 select -clear
