@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # synth_keep.tcl
-# Keeps the multiply lanes as their own modules
+# Units kept as modules through synthesis
 # ----------------------------------------------------------------------
 
 # Flat synthesis merges equal registers across the lanes, which would undo
@@ -17,3 +17,10 @@ foreach unit {ade_push ade_regs ade_apb} {
     setattr -mod -set keep_hierarchy 1 ${unit}*
     select -clear
 }
+
+# Each sum chain is placed beside its own lanes and tap, so its cells keep
+# the prefix u_chainN/ for the floorplan to find them. The count is of the
+# four instances in the top, because a module selection counts every cell.
+select -assert-count 4 shimoda_ade/t:ade_chain*
+setattr -mod -set keep_hierarchy 1 ade_chain*
+select -clear
