@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=interval2",
       "+test=random +seed=1",
-      "+test=malformed",
+      "+test=malformed +then=replay",
       "+test=window",
       "+test=config",
       "+test=saturate",
@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=defer",
-      "+test=replay"
+      "+test=conditions +then=random_b2b +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

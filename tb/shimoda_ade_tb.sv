@@ -227,6 +227,7 @@ module shimoda_ade_tb;
   bit           snap_queue_empty = 1'b1;
   int           offered_cycles = 0;
   int           accepted_count = 0;
+  int           withheld_cycles = 0;
   int           ready_low_cycles = 0;
   int           acc_pending_edge = -1;
   int           last_low_edge = -1000;
@@ -538,6 +539,7 @@ module shimoda_ade_tb;
         presenting = 1'b1;
       end
     end
+    if (!presenting && snap_queue.size() > 0) withheld_cycles++;
     presenting_completer = presenting && model.completes_burst(snap_queue[0].word);
     snap_valid <= presenting;
     snap_data  <= presenting ? snap_queue[0].word : {rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
@@ -1436,18 +1438,13 @@ module shimoda_ade_tb;
   // ====================================================================
   `include "shimoda_ade_tests.svh"
 
-  initial begin
-    #0.2;
-    random = new(seed);
-    for (int t = 0; t < TRACKS; t++) begin
-      last_burst_edge[t]  = -1000;
-    end
-    ride_applied_edge = -1;
-    power_on();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":   test_workload();
       "interval2":  test_interval2();
       "random":     test_random();
+      "random_b2b": test_random_b2b();
+      "conditions": test_conditions();
       "malformed":  test_malformed();
       "window":     test_window();
       "config":     test_config();
@@ -1457,8 +1454,27 @@ module shimoda_ade_tb;
       "apb_reset":  test_apb_reset();
       "defer":      test_defer();
       "replay":     test_replay();
-      default: check("known test", 0, {"unknown test ", test_name});
+      default: check("known test", 0, {"unknown test ", name});
     endcase
+  endtask
+
+  // A run may hold a second test after a fresh power-on (+then=NAME),
+  // because sign-off allows twelve runs.
+  initial begin
+    string then_name;
+    #0.2;
+    random = new(seed);
+    for (int t = 0; t < TRACKS; t++) begin
+      last_burst_edge[t]  = -1000;
+    end
+    ride_applied_edge = -1;
+    power_on();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      wait_quiet();
+      power_on();
+      run_test(then_name);
+    end
     finish_run();
   end
 

@@ -209,6 +209,249 @@ task automatic test_random();
 endtask
 
 // ======================================================================
+// Predictor conditions across bursts back to back
+// ======================================================================
+localparam int CONDITION_PATTERNS = 8;
+
+// Conditions of the eight snapshots of a burst, snapshot 0 in bits 1:0
+localparam logic [15:0] PATTERN_MIXED   = 16'b11_11_10_10_01_01_00_00;
+localparam logic [15:0] PATTERN_ALL0    = 16'b00_00_00_00_00_00_00_00;
+localparam logic [15:0] PATTERN_ALL2    = 16'b10_10_10_10_10_10_10_10;
+localparam logic [15:0] PATTERN_START0  = 16'b11_11_11_11_01_01_00_00;
+localparam logic [15:0] PATTERN_REVERSE = 16'b00_00_01_01_10_10_11_11;
+localparam logic [15:0] PATTERN_ALL3    = 16'b11_11_11_11_11_11_11_11;
+localparam logic [15:0] PATTERN_ROTATE  = 16'b11_10_01_00_11_10_01_00;
+localparam logic [15:0] PATTERN_ALL1    = 16'b01_01_01_01_01_01_01_01;
+
+function automatic logic [15:0] condition_pattern(int number);
+  case (number % CONDITION_PATTERNS)
+    0:       return PATTERN_MIXED;
+    1:       return PATTERN_ALL0;
+    2:       return PATTERN_ALL2;
+    3:       return PATTERN_START0;
+    4:       return PATTERN_REVERSE;
+    5:       return PATTERN_ALL3;
+    6:       return PATTERN_ROTATE;
+    default: return PATTERN_ALL1;
+  endcase
+endfunction
+
+// A full-scale snapshot has p = -128 and every n[j] in -128..-65, so each
+// predictor product is 8,320 to 16,384 and every sum moves its byte.
+function automatic logic [183:0] condition_snapshot(int track, bit start, int condition, bit full_scale);
+  logic [183:0] word;
+  word = make_snapshot(track, start, STYLE_RANDOM);
+  word[169:168] = 2'(condition);
+  if (full_scale) begin
+    word[167:160] = 8'h80;
+    for (int j = 0; j < 3; j++) word[136 + 8*j +: 8] = 8'(rand_range(-128, -65));
+  end
+  return word;
+endfunction
+
+// Predictor sums of the last burst queued, for the stimulus check
+int queued_predictor_sums[12];
+
+task automatic queue_condition_burst(int track, logic [15:0] pattern, bit full_scale);
+  logic [183:0] word;
+  int           condition;
+  foreach (queued_predictor_sums[k]) queued_predictor_sums[k] = 0;
+  for (int k = 0; k < 8; k++) begin
+    condition = int'(pattern[2*k +: 2]);
+    word      = condition_snapshot(track, k == 0, condition, full_scale);
+    for (int j = 0; j < 3; j++)
+      queued_predictor_sums[3*condition + j] += signed8(word[167:160]) * signed8(word[136 + 8*j +: 8]);
+    queue_snapshot(word, 0);
+  end
+endtask
+
+function automatic int rounded_byte(int value);
+  int rounded;
+  rounded = (value + (1 << 15)) >>> 16;
+  if (rounded > 127) return 127;
+  if (rounded < -128) return -128;
+  return rounded;
+endfunction
+
+// Every COEF value and COMMIT row of a track read through the window, and
+// the set the detector holds, against the model
+task automatic check_track_coefficients(string prefix, int track);
+  logic [31:0] data;
+  logic [31:0] expect_value;
+  string       name;
+  for (int i = 0; i < VALUES; i++) begin
+    name = (i >= 16 && i < 28) ? {prefix, " predictor coefficients match model"} :
+                                 {prefix, " other coefficients match model"};
+    expect_value = 32'(model.coef[track][i]);
+    window_read(GROUP_COEF, track, i, data);
+    check(name, data == expect_value,
+          $sformatf("track %0d COEF %0d read %h, model %h", track, i, data, expect_value));
+    check(name, detector[track][8*i +: 8] == 8'(rounded_byte(model.coef[track][i])),
+          $sformatf("track %0d byte %0d pushed %h, model %h", track, i, detector[track][8*i +: 8],
+                    8'(rounded_byte(model.coef[track][i]))));
+  end
+  for (int row = 0; row < 8; row++) begin
+    window_read(GROUP_COMMIT, track, 4 * row, data);
+    check({prefix, " COMMIT rows match model"}, data == model.commit_mem[8*track + row] &&
+          data == detector[track][32*row +: 32],
+          $sformatf("track %0d COMMIT row %0d read %h, model %h, detector %h", track, row, data,
+                    model.commit_mem[8*track + row], detector[track][32*row +: 32]));
+  end
+endtask
+
+task automatic test_conditions();
+  int          order[8];
+  int          updates_before[TRACKS];
+  int          handovers;
+  int          full_bursts;
+  int          nonzero;
+  int          track;
+  int          last_condition;
+  logic [15:0] pattern;
+  require("DR-12 predictor coefficients match model");
+  require("DR-12 other coefficients match model");
+  require("DR-12 COMMIT rows match model");
+  require("DR-12 bursts back to back change condition");
+  require("DR-12 every track updated and pushed");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+
+  // Predictor taps take the whole accumulator, so a lost sum shows in
+  // the pushed byte as well as in COEF
+  set_steps(default_step_eq, step_word(1, 0, 1, 3, 1, 20), default_step_gain);
+  all_intervals(2);
+  for (int t = 4; t < 12; t++) load_coefficients(t, 4);
+  release_tracks(32'hFFFF_F00F);
+  for (int t = 0; t < TRACKS; t++) updates_before[t] = updates_of[t];
+
+  // Rounds over tracks 4 to 11, each burst straight after the last. The
+  // first two rounds give the review's cases in a fixed order: the mixed
+  // burst of track 4 is followed by all condition 0, and the all
+  // condition 2 burst of track 6 by one that starts with condition 0.
+  handovers      = 0;
+  full_bursts    = 0;
+  last_condition = -1;
+  for (int round = 0; round < 8; round++) begin
+    for (int k = 0; k < 8; k++) order[k] = 4 + k;
+    if (round >= 2)
+      for (int k = 7; k > 0; k--) begin
+        int pick;
+        int swap;
+        pick        = rand_range(0, k);
+        swap        = order[k];
+        order[k]    = order[pick];
+        order[pick] = swap;
+      end
+    for (int k = 0; k < 8; k++) begin
+      track   = order[k];
+      pattern = condition_pattern(round < 2 ? track - 4 : track + round);
+      queue_condition_burst(track, pattern, round % 2 == 0 || round >= 6);
+      if (last_condition >= 0 && int'(pattern[1:0]) != last_condition) handovers++;
+      last_condition = int'(pattern[15:14]);
+      nonzero = 0;
+      foreach (queued_predictor_sums[j]) nonzero += queued_predictor_sums[j] != 0;
+      if (nonzero == 12) full_bursts++;
+    end
+  end
+
+  // Two bursts of one track back to back, mixed then all condition 0
+  queue_condition_burst(5, PATTERN_MIXED, 1'b1);
+  queue_condition_burst(5, PATTERN_ALL0, 1'b1);
+  handovers++;
+  wait_snapshots();
+  wait_quiet();
+
+  check("DR-12 bursts back to back change condition", handovers >= 40 && full_bursts >= 10 &&
+        withheld_cycles == 0,
+        $sformatf("%0d condition changes between bursts, %0d bursts with all twelve predictor sums, %0d idle cycles",
+                  handovers, full_bursts, withheld_cycles));
+  for (int t = 4; t < 12; t++)
+    check("DR-12 every track updated and pushed", updates_of[t] - updates_before[t] == (t == 5 ? 5 : 4) &&
+          detector_valid[t] && set_mismatches == 0,
+          $sformatf("track %0d: %0d updates, %0d mismatching beats", t, updates_of[t] - updates_before[t],
+                    set_mismatches));
+  for (int t = 4; t < 12; t++) check_track_coefficients("DR-12", t);
+  $display("FIGURE conditions_updates %0d", updates_total);
+endtask
+
+// ======================================================================
+// Random traffic with bursts back to back
+// ======================================================================
+task automatic test_random_b2b();
+  int          interval_of[TRACKS];
+  int          track;
+  int          style;
+  int          updates_before;
+  int          deferrals_before;
+  int          low_before;
+  logic [31:0] data;
+  require("DR-12 back-to-back random predictor coefficients match model");
+  require("DR-12 back-to-back random other coefficients match model");
+  require("DR-12 back-to-back random COMMIT rows match model");
+  require("DR-12 back-to-back random traffic has no idle cycles");
+  require("DR-12 back-to-back random exercised deferral and updates");
+
+  latency_bound_run = 1'b0;
+  push_mode         = PUSH_RANDOM;
+  push_high_percent = 60;
+  push_flip_percent = 4;
+  set_steps(step_word(1, rand_range(2, 8), rand_range(0, 3), rand_range(4, 15), 1, rand_range(8, 23)),
+            step_word(1, rand_range(0, 4), 3, rand_range(4, 15), chance(50), rand_range(8, 23)),
+            step_word(3, rand_range(2, 10), 0, 0, 1, 8));
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = rand_range(2, 4);
+  set_intervals(interval_of);
+  for (int t = 0; t < 12; t += 2) load_coefficients(t, 3);
+  release_tracks(32'hFFFF_F000);
+  updates_before   = updates_total;
+  deferrals_before = deferrals_total;
+  low_before       = ready_low_cycles;
+  withheld_cycles  = 0;
+
+  // Twelve tracks in random order with no gap, conditions random per
+  // snapshot. Only reads run alongside, because a guarded write would
+  // hold bursts back.
+  for (int b = 0; b < 600; b++) begin
+    track = rand_range(0, 11);
+    style = rand_range(0, 19);
+    if (style < 2) queue_burst(track, STYLE_POSITIVE, 0);
+    else if (style < 4) queue_burst(track, STYLE_NEGATIVE, 0);
+    else if (style < 7) queue_burst(track, STYLE_SMALL, 0);
+    else if (style < 10) queue_condition_burst(track, condition_pattern(rand_range(0, 7)), chance(50));
+    else queue_burst(track, STYLE_RANDOM, 0);
+  end
+  measure_rate   = 1'b1;
+  offered_cycles = 0;
+  accepted_count = 0;
+  while (snap_queue.size() > 200) begin
+    wait_core(rand_range(100, 300));
+    case (rand_range(0, 2))
+      0:       window_read(GROUP_COEF, rand_range(0, 11), rand_range(0, 31), data);
+      1:       window_read(GROUP_COMMIT, rand_range(0, 11), 4 * rand_range(0, 7), data);
+      default: apb_read(ADDR_STATUS, data);
+    endcase
+  end
+  wait_snapshots();
+  measure_rate = 1'b0;
+  push_mode    = PUSH_HIGH;
+  wait_quiet();
+
+  print_rate("b2b_snapshot_rate_pct");
+  $display("FIGURE b2b_updates %0d", updates_total - updates_before);
+  $display("FIGURE b2b_deferrals %0d", deferrals_total - deferrals_before);
+  check("DR-12 back-to-back random traffic has no idle cycles",
+        withheld_cycles == 0 && ready_low_cycles == low_before && accepted_count == offered_cycles &&
+        accepted_count == 4800,
+        $sformatf("%0d cycles withheld, %0d cycles of snap_ready low, %0d of %0d offered cycles accepted",
+                  withheld_cycles, ready_low_cycles - low_before, accepted_count, offered_cycles));
+  check("DR-12 back-to-back random exercised deferral and updates",
+        updates_total - updates_before > 100 && deferrals_total - deferrals_before > 5 && set_mismatches == 0,
+        $sformatf("%0d updates, %0d deferrals, %0d mismatching beats", updates_total - updates_before,
+                  deferrals_total - deferrals_before, set_mismatches));
+  for (int t = 0; t < 12; t++) check_track_coefficients("DR-12 back-to-back random", t);
+endtask
+
+// ======================================================================
 // Malformed bursts and bursts of one track back to back
 // ======================================================================
 task automatic test_malformed();
