@@ -16,7 +16,9 @@ against the area, routing, timing and power budgets. Each finding below gives
 the failing case, its severity, the fix now in the specification and the
 testbench run or flow run that covers it. Testbench runs are named by their
 plusargs (``+test=NAME``), and each run prints a named check for every row
-that it covers. DR-6, DR-7, DR-8 and DR-10 are layout findings, which no
+that it covers. Sign-off allows twelve runs, so a run can hold a second
+test after a fresh power-on (``+then=NAME``), and that test counts as a run
+here. DR-6, DR-7, DR-8 and DR-10 are layout findings, which no
 testbench can see.
 
 2 First review
@@ -131,3 +133,24 @@ FR-5   high      The north and middle bands, 368.5 um in     Open. No capacity t
 FR-5 was found after the table's first four findings, on the clock-tree
 database of run R14, and is judged on the global routes R16 to R22 and
 the placement R24 (``runs/global_route_capacity.rst``).
+
+5 Review of revision 2
+======================
+
+Revision 2 rebuilds the held partial sums as four value-slot chains, and the
+rows of an ACC pass are taken in the order 2, 1, 0, 3, 4, 5, 6, 7. The review
+of the revision found the fault in the table below.
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+DR-12  high      A burst with conditions 0, 0, 1, 1, 2, 2,   All twelve predictor sums loaded at the     runs conditions and random_b2b
+                 3, 3 leaves four sums in each predictor     hold edge into row i div 4 of chain         (``+test=conditions +then=random_b2b``):
+                 lane. Chains that loaded only the present   i mod 4, whatever the condition registers   mixed conditions followed at once by
+                 condition's positions would take the        hold                                        another track's condition, random traffic
+                 condition set by the next burst's first                                                 with no idle cycle, every COEF value,
+                 snapshot and drop 9 of the 12 sums. An                                                  COMMIT row and pushed byte compared with
+                 all-condition-2 burst followed by one                                                   the model
+                 starting with condition 0 would drop sums
+                 22 to 24
+=====  ========  ==========================================  ==========================================  ===========================================
