@@ -418,13 +418,15 @@ below these buffers from clkbuf_4, clkbuf_8 and clkbuf_16, with leaves of at
 most 20 sinks within 50 um and the same number of levels on both sides of the
 clock gates. The SRAMs are sinks of the core_clk tree.
 
-The tree builder balances the clock pins of the gates against the ungated
-registers, which leaves the registers behind a gate up to 1.3 ns later than
-the others. After the tree is built, each clock net whose registers and
-SRAMs all arrive at least 0.25 ns before the late tenth of its clock's
-leaves gets clock buffers in front of those sinks, in at most six rounds.
-The constraints are then read again, because port budgets count from the
-mean register arrival, and timing is repaired.
+The trees are built and balanced by the tree builder alone, and no cell is
+added to them afterwards (design review FR-5). Each enable of a unit that is
+spread over several places (a chain's west and east parts and its tap, each
+value slice, the set buffers) drives a clock gate of its own in each place,
+so no gated branch spans the die and each gated tree stays local. The
+constraints are read again after the tree, because port budgets count from
+the mean register arrival, and timing is repaired. Clock-pin slew must meet
+150 ps at the typical corner, and every port register must lie within
+0.5 ns of the mean arrival.
 
 8 Timing budgets
 ================
@@ -491,19 +493,20 @@ The table gives the bands from north to south.
 ========================  ==========  ===============================================================
 Band                      Height um   Contents
 ========================  ==========  ===============================================================
-North band                200.1       operand registers and the twenty lanes in pin order, holding
-                                      registers and row select, push output registers, ACC din0
-                                      launch registers along the upper row; local density 65% or less
+North band                200.1       operand registers and the twenty lanes in pin order, the four
+                                      sum chains, push output registers, ACC din0 launch registers
+                                      along the upper row; local density 65% or less
 Upper macro row           397.5       ACC0, ACC1 and ACC2 with 60 um channels, ACC2 one halo from
-                                      the east edge; register file, APB bridge and push formatter in
-                                      the 291 um west column beside the APB, clock and reset pins
-Middle band               168.3       ACC dout1 capture registers along the upper row, combine
-                                      adders, update and scheduler
+                                      the east edge; register file and APB bridge alone in the
+                                      291 um west column beside the APB, clock and reset pins
+Middle band               168.3       ACC dout1 capture registers along the upper row, the four
+                                      value slices (section 9.1), set buffers and COMMIT write
+                                      queue at the west end, scheduler
 Lower macro row           479.8       COMMIT, COEF0, COEF1 and COEF2 on the south edge, write port
                                       east, with their port registers in the channels
 ========================  ==========  ===============================================================
 
-The upper channels hold no logic. They carry the four sums (76 bits) down
+The upper channels hold no logic. They carry the four chain rows (76 bits) down
 from the north band and the write data, masks and addresses of the ACC
 macros up to the north faces, each macro's through the channel nearest its
 din0 pins. The update sits between its ACC sums above and its COEF ports
@@ -523,6 +526,84 @@ band that leaves it 85% of the band's sites. Soft blockages keep it out of
 the upper channels and out of the lower channels beyond their pins. None of
 these is seen by legalization, the resizer or the tree builder.
 
+9.1 Placement by position
+-------------------------
+
+The first full pass left 911 nets across the cut at x = 1,000 um, against
+541 met3 tracks in both bands, and most of them were the update's 96-bit
+rows and steps and the gather of 551 held sums (run record of the baseline
+cut report, design review FR-5). The logic is therefore built and placed by
+position, so that each band carries only the traffic that must cross it.
+
+The four sum chains stand in the north band, each beside its own lanes. A
+chain's west part shifts east and its east part shifts west, toward a tap
+in the channel nearest the value slice it feeds, from where one 19-bit row
+a cycle runs down to the middle band.
+
+=====  ======================  ===========  ================================
+Chain  Lanes, west to east     Split        Tap
+=====  ======================  ===========  ================================
+0      0, 4, 8, 12, 16 to 19   rows 0 to 2  ACC0/ACC1 channel, x = 821 um
+1      1, 5, 9, 13, 16 to 18   rows 0, 1    ACC0/ACC1 channel, x = 821 um
+2      2, 6, 10, 14, 16 to 18  rows 0 to 2  ACC1/ACC2 channel, x = 1,361 um
+3      3, 7, 11, 15, 16 to 18  rows 0 to 2  ACC1/ACC2 channel, x = 1,361 um
+=====  ======================  ===========  ================================
+
+The combine add and the coefficient update are four value slices in the
+middle band. Slot v holds bits 24v + 23 to 24v of the ACC and COEF rows,
+so each slice stands under the ACC read pins of its bits and above its COEF
+macro's faces. Each keeps its own copy of the row address, valid and step
+controls, so only a few control bits run along the band. The ACC read and
+COEF read registers of each slice are fixed beside their pins, which holds
+the slice in place. A window read selects its value in each slice, so one
+24-bit value a group runs to the register file.
+
+======  ===================  =========================  ======================
+Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
+======  ===================  =========================  ======================
+0       452 to 597 um        COEF0, 517 and 914 um      about 450 to 920 um
+1       597 to 646, 992 to   COEF0 and COEF1, 517 to    about 900 to 1,000 um
+        1,089 um             1,369 um
+2       1,089 to 1,186,      COEF1 and COEF2, 972 to    about 1,090 to
+        1,532 to 1,580 um    1,825 um                   1,580 um
+3       1,580 to 1,725 um    COEF2, 1,428 and 1,825 um  about 1,430 to
+                                                        1,825 um
+======  ===================  =========================  ======================
+
+The set buffers, the COMMIT write queue and the re-push stand at the west
+end of the middle band above COMMIT, and only the 64-bit beat with its
+controls runs to the push output registers, which are fixed beside the
+north pins. The register file and the APB bridge stand in the west column
+beside their pins, and the reset synchronizers are fixed beside the
+west-edge reset pins.
+
+Each band's crossing budget is 60% of its met3 tracks, and its density
+limit applies to its densest 50 um bin at placement and on the final
+database. The estimate at x = 1,000 um is the revision's, by bus, before
+scan, clock and reset nets.
+
+===========  ==========  ===========  ==========  ===================================
+Band         Height um   Budget nets  Density     Estimate at x = 1,000 um
+===========  ==========  ===========  ==========  ===================================
+North        200.1       176          65%         chains 76, error 8, push beat 56,
+                                                  ACC write and controls 25
+Middle       168.3       148          70%         COEF1 row 32, split value 10,
+                                                  window 48, controls 25
+West column  291 wide    not a cut    70%         register file and APB bridge only
+===========  ==========  ===========  ==========  ===================================
+
+Cuts are reported every 200 um by ``scripts/cut_buses.py``, by bus. Nets
+inside one lane cross a cut wherever it runs through that lane, and they
+are reported apart from the buses.
+
+Detailed routing starts only when four gates hold, each with a run record:
+the crossing budget at every cut of both bands; a global route of the
+clock-tree database with its clock nets, at capacity reductions of 0.45 on
+met1, 0.35 on met2 and 0.10 on met3 and met4, with no overflow and without
+``-allow_congestion``; the densest bin within each band's limit at
+placement; and setup at the slow corner, with propagated clocks, within 5%
+of the period.
+
 10 Power grid
 =============
 
@@ -532,8 +613,11 @@ straps are joined to them by vias where they cross. Turned R90, a macro's
 bars run east and west, parallel to the met5 straps, so each turned macro
 gets met5 straps laid over its four bars and joined to the core's met4
 straps in the channels, and the core's met5 straps are cleared over the
-lower row (design review DR-6). The supply enters at the ends of the met5 straps on the west and east
-edges, where the chip's grid joins the block. Static IR drop is computed
+lower row (design review DR-6). A cleared strap is removed from edge to edge
+with its vias to met4, and the straps over the outer macros' bars reach the
+core edges. The supply enters at the ends of the met5 straps on the west and
+east edges, where the chip's grid joins the block, and the block's met5
+supply pins are 10 um long at those ends only. Static IR drop is computed
 from those points, at most 3% per rail with 6 mW per SRAM. Signals use met1
 to met4.
 
