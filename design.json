@@ -9,6 +9,7 @@
     "rtl/ade_intake.sv",
     "rtl/ade_combine.sv",
     "rtl/ade_update.sv",
+    "rtl/ade_slice.sv",
     "rtl/ade_push.sv",
     "rtl/ade_sched.sv",
     "rtl/ade_regs.sv",

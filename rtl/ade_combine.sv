@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // ade_combine.sv
-// Partial-sum holding, row select and accumulator add
+// Partial-sum holding, row select and ACC ports
 // ----------------------------------------------------------------------
 
 module ade_combine (
@@ -13,8 +13,6 @@ module ade_combine (
     input  logic          command_pass,
     input  logic          command_clear,
     input  logic          command_ride_write,
-    input  logic [1:0]    window_value,
-    input  logic [23:0]   window_wdata,
     input  logic          port0_write,
     input  logic [7:0]    port0_address,
     input  logic [11:0]   port0_mask,
@@ -29,7 +27,10 @@ module ade_combine (
     output logic [95:0]   read_data,
     output logic          write_busy,
     output logic [7:0]    write_address,
-    output logic [95:0]   update_acc
+    output logic          slice_pass,
+    output logic          slice_ride_write,
+    output logic [75:0]   slice_sums,
+    input  logic [95:0]   update_acc
 );
 
     // ------------------------------------------------------------------
@@ -69,7 +70,6 @@ module ade_combine (
     logic [7:0] capture_address;
     logic       transport_pass;
     logic       transport_clear;
-    logic       transport_ride_write;
     logic [7:0] transport_address;
     logic       add_pass;
     logic       add_clear;
@@ -86,7 +86,6 @@ module ade_combine (
             capture_address      <= 8'd0;
             transport_pass       <= 1'b0;
             transport_clear      <= 1'b0;
-            transport_ride_write <= 1'b0;
             transport_address    <= 8'd0;
             add_pass             <= 1'b0;
             add_clear            <= 1'b0;
@@ -102,7 +101,6 @@ module ade_combine (
             capture_address      <= acc_addr1;
             transport_pass       <= capture_pass;
             transport_clear      <= capture_clear;
-            transport_ride_write <= capture_ride_write;
             transport_address    <= capture_address;
             add_pass             <= transport_pass;
             add_clear            <= transport_clear;
@@ -157,124 +155,87 @@ module ade_combine (
     // ------------------------------------------------------------------
     // Read data capture
     // ------------------------------------------------------------------
-    logic capture_clk;
+    // One gate for each macro, so that no gated branch spans the row
+    for (genvar m = 0; m < 3; m++) begin : g_capture
+        logic        capture_clk;
+        logic [31:0] captured;
 
-    ade_clock_gate u_capture_gate (
-        .clk     (clk),
-        .enable  (capture_read),
-        .scan_en (scan_en),
-        .gclk    (capture_clk)
-    );
+        ade_clock_gate u_capture_gate (
+            .clk     (clk),
+            .enable  (capture_read),
+            .scan_en (scan_en),
+            .gclk    (capture_clk)
+        );
 
-    always_ff @(posedge capture_clk) begin
-        read_data <= acc_dout1;
-    end
-
-    // ------------------------------------------------------------------
-    // Transport to the adders
-    // ------------------------------------------------------------------
-    // A window write riding this pass replaces the value read, so the
-    // burst's sums are added to the written value.
-    logic        transport_clk;
-    logic [95:0] accumulators;
-    logic [75:0] sums;
-
-    ade_clock_gate u_transport_gate (
-        .clk     (clk),
-        .enable  (transport_pass),
-        .scan_en (scan_en),
-        .gclk    (transport_clk)
-    );
-
-    always_ff @(posedge transport_clk) begin
-        for (int v = 0; v < 4; v++) begin
-            if (transport_ride_write && (window_value == 2'(v))) begin
-                accumulators[24*v +: 24] <= window_wdata;
-            end else begin
-                accumulators[24*v +: 24] <= read_data[24*v +: 24];
-            end
+        always_ff @(posedge capture_clk) begin
+            captured <= acc_dout1[32*m +: 32];
         end
-        sums <= row_sums;
+
+        assign read_data[32*m +: 32] = captured;
     end
 
     // ------------------------------------------------------------------
-    // Accumulator add
+    // Slice strobes
     // ------------------------------------------------------------------
-    // Kogge-Stone, because a ripple or Brent-Kung adder of this width
-    // leaves too little of the cycle at the slow corner
-    function automatic logic [24:0] fast_sum(input logic [24:0] x, input logic [24:0] y);
-        logic [24:0] bit_propagate;
-        logic [24:0] group_generate;
-        logic [24:0] group_propagate;
-
-        bit_propagate   = x ^ y;
-        group_generate  = x & y;
-        group_propagate = bit_propagate;
-        for (int level = 0; level < 5; level++) begin
-            for (int i = 24; i >= (1 << level); i--) begin
-                group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
-                group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
-            end
-        end
-        return bit_propagate ^ {group_generate[23:0], 1'b0};
-    endfunction
-
-    logic        add_clk;
-    logic [95:0] saturated;
-    logic [24:0] total [4];
-
-    always_comb begin
-        for (int v = 0; v < 4; v++) begin
-            total[v] = fast_sum({accumulators[24*v+23], accumulators[24*v +: 24]}, {{6{sums[19*v+18]}}, sums[19*v +: 19]});
-            if (total[v][24] != total[v][23]) begin
-                saturated[24*v +: 24] = total[v][24] ? 24'h800000 : 24'h7FFFFF;
-            end else begin
-                saturated[24*v +: 24] = total[v][23:0];
-            end
-        end
-    end
-
-    ade_clock_gate u_add_gate (
-        .clk     (clk),
-        .enable  (add_pass),
-        .scan_en (scan_en),
-        .gclk    (add_clk)
-    );
-
-    always_ff @(posedge add_clk) begin
-        update_acc <= saturated;
-    end
+    // The slices take the transport, the add and the ride write. Each one
+    // registers its own copy of these strobes.
+    assign slice_pass       = capture_pass;
+    assign slice_ride_write = capture_ride_write;
+    assign slice_sums       = row_sums;
 
     // ------------------------------------------------------------------
     // Port 0 launch
     // ------------------------------------------------------------------
-    logic port0_clk;
+    logic        port0_enable;
+    logic        port0_clk;
+    logic [95:0] port0_row;
+
+    assign port0_enable = write_pass | port0_write;
+    assign port0_row    = {4{port0_data}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_csb0 <= 1'b1;
         end else begin
-            acc_csb0 <= ~(write_pass | port0_write);
+            acc_csb0 <= ~port0_enable;
         end
     end
 
     ade_clock_gate u_port0_gate (
         .clk     (clk),
-        .enable  (write_pass | port0_write),
+        .enable  (port0_enable),
         .scan_en (scan_en),
         .gclk    (port0_clk)
     );
 
     always_ff @(posedge port0_clk) begin
-        if (write_pass) begin
-            acc_addr0  <= write_address;
-            acc_wmask0 <= 12'hFFF;
-            acc_din0   <= write_clear ? 96'd0 : update_acc;
-        end else begin
-            acc_addr0  <= port0_address;
-            acc_wmask0 <= port0_mask;
-            acc_din0   <= {4{port0_data}};
+        acc_addr0 <= write_pass ? write_address : port0_address;
+    end
+
+    for (genvar m = 0; m < 3; m++) begin : g_port0
+        logic        data_clk;
+        logic [3:0]  mask;
+        logic [31:0] data;
+
+        ade_clock_gate u_data_gate (
+            .clk     (clk),
+            .enable  (port0_enable),
+            .scan_en (scan_en),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge data_clk) begin
+            if (write_pass) begin
+                mask <= 4'hF;
+                data <= write_clear ? 32'd0 : update_acc[32*m +: 32];
+            end else begin
+                mask <= port0_mask[4*m +: 4];
+                data <= port0_row[32*m +: 32];
+            end
         end
+
+        assign acc_wmask0[4*m +: 4] = mask;
+        assign acc_din0[32*m +: 32] = data;
     end
 
 endmodule

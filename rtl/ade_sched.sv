@@ -37,8 +37,8 @@ module ade_sched (
     input  logic          commit_window_wait,
     input  logic          commit_port0_busy,
     input  logic          commit_port1_busy,
-    input  logic [95:0]   acc_read_data,
-    input  logic [95:0]   coef_read_data,
+    input  logic [23:0]   acc_read_value,
+    input  logic [23:0]   coef_read_value,
     input  logic [31:0]   commit_read_data,
     input  logic          win_req,
     input  logic [1:0]    win_group,
@@ -295,19 +295,15 @@ module ade_sched (
     // Window acknowledge
     // ------------------------------------------------------------------
     // Read data is in the capture registers three cycles after the
-    // access is issued, for a ride as for a free port cycle.
+    // access is issued, for a ride as for a free port cycle. The value is
+    // selected beside the capture registers, by win_value.
     logic [2:0]  ack_stage;
-    logic [23:0] acc_value;
-    logic [23:0] coef_value;
     logic [31:0] read_value;
-
-    assign acc_value  = acc_read_data[24*win_value +: 24];
-    assign coef_value = coef_read_data[24*win_value +: 24];
 
     always_comb begin
         case (win_group)
-            GROUP_ACC:  read_value = {{8{acc_value[23]}}, acc_value};
-            GROUP_COEF: read_value = {{8{coef_value[23]}}, coef_value};
+            GROUP_ACC:  read_value = {{8{acc_read_value[23]}}, acc_read_value};
+            GROUP_COEF: read_value = {{8{coef_read_value[23]}}, coef_read_value};
             default:    read_value = commit_read_data;
         endcase
     end

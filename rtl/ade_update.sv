@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // ade_update.sv
-// Coefficient update, saturation, rounding and clamp
+// COEF ports, update row control and steps
 // ----------------------------------------------------------------------
 
 module ade_update (
@@ -14,7 +14,6 @@ module ade_update (
     input  logic          prefetch_valid,
     input  logic [7:0]    prefetch_address,
     input  logic [1:0]    prefetch_buffer,
-    input  logic [95:0]   update_acc,
     input  logic          port0_read,
     input  logic          port0_write,
     input  logic [7:0]    port0_address,
@@ -31,18 +30,24 @@ module ade_update (
     input  logic [95:0]   coef_dout1,
     output logic [95:0]   window_data,
     output logic          write_busy,
+    output logic          slice_valid,
+    output logic          slice_last,
+    output logic [20:0]   slice_step,
+    output logic [95:0]   slice_data,
+    input  logic [95:0]   updated,
     output logic          set_row_write,
     output logic [2:0]    set_row,
-    output logic [1:0]    set_row_buffer,
-    output logic [31:0]   set_row_bytes
+    output logic [1:0]    set_row_buffer
 );
 
     // ------------------------------------------------------------------
     // Row control, prefetch read to COEF write
     // ------------------------------------------------------------------
     // Stage k holds row r in cycle t+k+r. Stage 2 is the read at the
-    // pins and stage 9 launches the COEF write.
+    // pins and stage 9 launches the COEF write. The slices run stages 4
+    // to 9 of the data.
     logic       stage_valid   [3:9];
+    logic       stage_first   [2:6];
     logic [7:0] stage_address [2:9];
     logic [1:0] stage_buffer  [2:9];
 
@@ -53,6 +58,9 @@ module ade_update (
                 stage_address[k] <= 8'd0;
                 stage_buffer[k]  <= 2'd0;
             end
+            for (int k = 2; k <= 6; k++) begin
+                stage_first[k] <= 1'b0;
+            end
             for (int k = 3; k <= 9; k++) begin
                 stage_valid[k] <= 1'b0;
             end
@@ -61,11 +69,15 @@ module ade_update (
             if (prefetch_valid) begin
                 stage_address[2] <= prefetch_address;
                 stage_buffer[2]  <= prefetch_buffer;
+                stage_first[2]   <= decision_update;
             end
             stage_valid[3] <= ~coef_csb1;
             for (int k = 3; k <= 9; k++) begin
                 stage_address[k] <= stage_address[k-1];
                 stage_buffer[k]  <= stage_buffer[k-1];
+            end
+            for (int k = 3; k <= 6; k++) begin
+                stage_first[k] <= stage_first[k-1];
             end
             for (int k = 4; k <= 9; k++) begin
                 stage_valid[k] <= stage_valid[k-1];
@@ -73,76 +85,44 @@ module ade_update (
         end
     end
 
-    assign coef_addr1 = stage_address[2];
+    assign coef_addr1  = stage_address[2];
+    assign slice_valid = stage_valid[3];
+    assign slice_last  = stage_address[3][2:0] == 3'd7;
 
     // ------------------------------------------------------------------
-    // Prefetch capture and delay to the update
+    // Prefetch capture
     // ------------------------------------------------------------------
-    logic        capture_clk;
-    logic        delay_clk;
-    logic        late_clk;
-    logic        input_clk;
-    logic [95:0] coefficient_capture;
-    logic [95:0] coefficient_delay;
-    logic [95:0] coefficient_late;
-    logic [95:0] coefficient_in;
-    logic [95:0] accumulator_in;
+    for (genvar m = 0; m < 3; m++) begin : g_capture
+        logic        capture_clk;
+        logic [31:0] captured;
 
-    ade_clock_gate u_capture_gate (
-        .clk     (clk),
-        .enable  (stage_valid[3]),
-        .scan_en (scan_en),
-        .gclk    (capture_clk)
-    );
+        ade_clock_gate u_capture_gate (
+            .clk     (clk),
+            .enable  (stage_valid[3]),
+            .scan_en (scan_en),
+            .gclk    (capture_clk)
+        );
 
-    ade_clock_gate u_delay_gate (
-        .clk     (clk),
-        .enable  (stage_valid[4]),
-        .scan_en (scan_en),
-        .gclk    (delay_clk)
-    );
+        always_ff @(posedge capture_clk) begin
+            captured <= coef_dout1[32*m +: 32];
+        end
 
-    ade_clock_gate u_late_gate (
-        .clk     (clk),
-        .enable  (stage_valid[5]),
-        .scan_en (scan_en),
-        .gclk    (late_clk)
-    );
-
-    ade_clock_gate u_input_gate (
-        .clk     (clk),
-        .enable  (stage_valid[6]),
-        .scan_en (scan_en),
-        .gclk    (input_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-        coefficient_capture <= coef_dout1;
-    end
-
-    always_ff @(posedge delay_clk) begin
-        coefficient_delay <= coefficient_capture;
-    end
-
-    always_ff @(posedge late_clk) begin
-        coefficient_late <= coefficient_delay;
-    end
-
-    always_ff @(posedge input_clk) begin
-        coefficient_in <= coefficient_late;
-        accumulator_in <= update_acc;
+        assign slice_data[32*m +: 32] = captured;
     end
 
     // ------------------------------------------------------------------
     // Steps and leaks
     // ------------------------------------------------------------------
-    // Sampled at the decision, then copied when row 0 enters the update.
-    // The next decision can come while rows 3 to 7 are still to be
-    // updated, so the copy keeps every row of one update on one set.
+    // Sampled at the decision, then copied when the first row of the
+    // update enters stage 6. The next decision can come while later rows
+    // are still to be updated, so the copy keeps every row of one update
+    // on one set. The first row is marked by the decision itself, so the
+    // copy does not depend on the row order of a pass.
     logic        sample_clk;
     logic        active_clk;
     logic [62:0] sampled_steps;
     logic [62:0] active_steps;
+    logic [62:0] row_steps;
 
     ade_clock_gate u_sample_gate (
         .clk     (clk),
@@ -153,7 +133,7 @@ module ade_update (
 
     ade_clock_gate u_active_gate (
         .clk     (clk),
-        .enable  (stage_valid[6] & (stage_address[6][2:0] == 3'd0)),
+        .enable  (stage_valid[6] & stage_first[6]),
         .scan_en (scan_en),
         .gclk    (active_clk)
     );
@@ -166,157 +146,21 @@ module ade_update (
         active_steps <= sampled_steps;
     end
 
-    // ------------------------------------------------------------------
-    // Terms, leak and carry-save sum
-    // ------------------------------------------------------------------
-    logic [20:0]        step;
-    logic               term0_on;
-    logic               term0_minus;
-    logic               term1_on;
-    logic               term1_minus;
-    logic               leak_on;
-    logic signed [23:0] accumulator [4];
-    logic signed [23:0] coefficient [4];
-    logic signed [23:0] shifted0 [4];
-    logic signed [23:0] shifted1 [4];
-    logic signed [23:0] leaked [4];
-    logic [26:0]        operand_w [4];
-    logic [26:0]        operand_t0 [4];
-    logic [26:0]        operand_t1 [4];
-    logic [26:0]        operand_leak [4];
-    logic [26:0]        first_sum [4];
-    logic [26:0]        first_carry [4];
-    logic [26:0]        csa_sum [4];
-    logic [26:0]        csa_carry [4];
-    logic [26:0]        majority1 [4];
-    logic [26:0]        majority2 [4];
+    // The class of coefficient 4r+v depends on the row alone, so one step
+    // serves all four slices. Each slice registers it with stage 6.
+    assign row_steps = stage_first[6] ? sampled_steps : active_steps;
 
     always_comb begin
-        case (stage_address[7][2:0])
-            3'd0, 3'd1, 3'd2, 3'd3: step = active_steps[20:0];
-            3'd4, 3'd5, 3'd6:       step = active_steps[41:21];
-            default:                step = active_steps[62:42];
+        case (stage_address[6][2:0])
+            3'd0, 3'd1, 3'd2, 3'd3: slice_step = row_steps[20:0];
+            3'd4, 3'd5, 3'd6:       slice_step = row_steps[41:21];
+            default:                slice_step = row_steps[62:42];
         endcase
     end
 
-    assign term0_on    = step[4];
-    assign term0_minus = step[5];
-    assign term1_on    = step[12];
-    assign term1_minus = step[13];
-    assign leak_on     = step[20];
-
-    // The negative terms enter as ones' complements. Their +1s go into
-    // the empty low bits of the two carry rows and the carry input of the
-    // final add, so four rows need only two levels.
-    always_comb begin
-        for (int v = 0; v < 4; v++) begin
-            accumulator[v]  = accumulator_in[24*v +: 24];
-            coefficient[v]  = coefficient_in[24*v +: 24];
-            shifted0[v]     = accumulator[v] >>> step[3:0];
-            shifted1[v]     = accumulator[v] >>> step[11:8];
-            leaked[v]       = (coefficient[v] >>> 8) >>> step[19:16];
-            operand_w[v]    = {{3{coefficient[v][23]}}, coefficient[v]};
-            operand_t0[v]   = term0_on ? ({{3{shifted0[v][23]}}, shifted0[v]} ^ {27{term0_minus}}) : 27'd0;
-            operand_t1[v]   = term1_on ? ({{3{shifted1[v][23]}}, shifted1[v]} ^ {27{term1_minus}}) : 27'd0;
-            operand_leak[v] = leak_on ? ~{{3{leaked[v][23]}}, leaked[v]} : 27'd0;
-
-            first_sum[v]    = operand_w[v] ^ operand_t0[v] ^ operand_t1[v];
-            majority1[v]    = (operand_w[v] & operand_t0[v]) | (operand_w[v] & operand_t1[v]) | (operand_t0[v] & operand_t1[v]);
-            first_carry[v]  = {majority1[v][25:0], term0_on & term0_minus};
-
-            csa_sum[v]      = first_sum[v] ^ first_carry[v] ^ operand_leak[v];
-            majority2[v]    = (first_sum[v] & first_carry[v]) | (first_sum[v] & operand_leak[v]) | (first_carry[v] & operand_leak[v]);
-            csa_carry[v]    = {majority2[v][25:0], term1_on & term1_minus};
-        end
-    end
-
-    logic        terms_clk;
-    logic [26:0] held_sum [4];
-    logic [26:0] held_carry [4];
-    logic        held_leak;
-
-    ade_clock_gate u_terms_gate (
-        .clk     (clk),
-        .enable  (stage_valid[7]),
-        .scan_en (scan_en),
-        .gclk    (terms_clk)
-    );
-
-    always_ff @(posedge terms_clk) begin
-        for (int v = 0; v < 4; v++) begin
-            held_sum[v]   <= csa_sum[v];
-            held_carry[v] <= csa_carry[v];
-        end
-        held_leak <= leak_on;
-    end
-
     // ------------------------------------------------------------------
-    // Final add
+    // Set buffer row
     // ------------------------------------------------------------------
-    // Kogge-Stone, because a ripple or Brent-Kung adder of this width
-    // leaves too little of the cycle at the slow corner
-    function automatic logic [26:0] fast_sum(input logic [26:0] x, input logic [26:0] y, input logic carry);
-        logic [26:0] bit_propagate;
-        logic [26:0] group_generate;
-        logic [26:0] group_propagate;
-
-        bit_propagate     = x ^ y;
-        group_generate    = x & y;
-        group_generate[0] = group_generate[0] | (bit_propagate[0] & carry);
-        group_propagate   = bit_propagate;
-        for (int level = 0; level < 5; level++) begin
-            for (int i = 26; i >= (1 << level); i--) begin
-                group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
-                group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
-            end
-        end
-        return bit_propagate ^ {group_generate[25:0], carry};
-    endfunction
-
-    logic        total_clk;
-    logic [26:0] total [4];
-
-    ade_clock_gate u_total_gate (
-        .clk     (clk),
-        .enable  (stage_valid[8]),
-        .scan_en (scan_en),
-        .gclk    (total_clk)
-    );
-
-    always_ff @(posedge total_clk) begin
-        for (int v = 0; v < 4; v++) begin
-            total[v] <= fast_sum(held_sum[v], held_carry[v], held_leak);
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Saturate, round and clamp
-    // ------------------------------------------------------------------
-    // The clamp follows the rounding because 0x7F8000 and above would
-    // round to -128.
-    logic [95:0] updated;
-    logic [23:0] saturated [4];
-    logic [7:0]  rounded [4];
-    logic        absent [4];
-
-    always_comb begin
-        for (int v = 0; v < 4; v++) begin
-            absent[v] = (stage_address[9][2:0] == 3'd7) && (v != 0);
-            if (total[v][26:23] != {4{total[v][23]}}) begin
-                saturated[v] = total[v][26] ? 24'h800000 : 24'h7FFFFF;
-            end else begin
-                saturated[v] = total[v][23:0];
-            end
-            if (saturated[v][23:15] == 9'h0FF) begin
-                rounded[v] = 8'h7F;
-            end else begin
-                rounded[v] = saturated[v][23:16] + 8'(saturated[v][15]);
-            end
-            updated[24*v +: 24]   = absent[v] ? 24'd0 : saturated[v];
-            set_row_bytes[8*v +: 8] = absent[v] ? 8'd0 : rounded[v];
-        end
-    end
-
     assign set_row_write  = stage_valid[9];
     assign set_row        = stage_address[9][2:0];
     assign set_row_buffer = stage_buffer[9];
@@ -325,35 +169,58 @@ module ade_update (
     // ------------------------------------------------------------------
     // Port 0 launch
     // ------------------------------------------------------------------
-    logic port0_clk;
+    logic        port0_enable;
+    logic        port0_clk;
+    logic [95:0] port0_row;
+
+    assign port0_enable = stage_valid[9] | port0_read | port0_write;
+    assign port0_row    = {4{port0_data}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_csb0 <= 1'b1;
             coef_web0 <= 1'b1;
         end else begin
-            coef_csb0 <= ~(stage_valid[9] | port0_read | port0_write);
+            coef_csb0 <= ~port0_enable;
             coef_web0 <= ~(stage_valid[9] | port0_write);
         end
     end
 
     ade_clock_gate u_port0_gate (
         .clk     (clk),
-        .enable  (stage_valid[9] | port0_read | port0_write),
+        .enable  (port0_enable),
         .scan_en (scan_en),
         .gclk    (port0_clk)
     );
 
     always_ff @(posedge port0_clk) begin
-        if (stage_valid[9]) begin
-            coef_addr0  <= stage_address[9];
-            coef_wmask0 <= 12'hFFF;
-            coef_din0   <= updated;
-        end else begin
-            coef_addr0  <= port0_address;
-            coef_wmask0 <= port0_mask;
-            coef_din0   <= {4{port0_data}};
+        coef_addr0 <= stage_valid[9] ? stage_address[9] : port0_address;
+    end
+
+    for (genvar m = 0; m < 3; m++) begin : g_port0
+        logic        data_clk;
+        logic [3:0]  mask;
+        logic [31:0] data;
+
+        ade_clock_gate u_data_gate (
+            .clk     (clk),
+            .enable  (port0_enable),
+            .scan_en (scan_en),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge data_clk) begin
+            if (stage_valid[9]) begin
+                mask <= 4'hF;
+                data <= updated[32*m +: 32];
+            end else begin
+                mask <= port0_mask[4*m +: 4];
+                data <= port0_row[32*m +: 32];
+            end
         end
+
+        assign coef_wmask0[4*m +: 4] = mask;
+        assign coef_din0[32*m +: 32] = data;
     end
 
     // ------------------------------------------------------------------
@@ -361,7 +228,6 @@ module ade_update (
     // ------------------------------------------------------------------
     logic window_pins;
     logic window_capture;
-    logic window_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -373,15 +239,22 @@ module ade_update (
         end
     end
 
-    ade_clock_gate u_window_gate (
-        .clk     (clk),
-        .enable  (window_capture),
-        .scan_en (scan_en),
-        .gclk    (window_clk)
-    );
+    for (genvar m = 0; m < 3; m++) begin : g_window
+        logic        window_clk;
+        logic [31:0] captured;
 
-    always_ff @(posedge window_clk) begin
-        window_data <= coef_dout0;
+        ade_clock_gate u_window_gate (
+            .clk     (clk),
+            .enable  (window_capture),
+            .scan_en (scan_en),
+            .gclk    (window_clk)
+        );
+
+        always_ff @(posedge window_clk) begin
+            captured <= coef_dout0[32*m +: 32];
+        end
+
+        assign window_data[32*m +: 32] = captured;
     end
 
 endmodule

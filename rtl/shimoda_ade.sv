@@ -243,8 +243,8 @@ module shimoda_ade #(
     logic          commit_window_wait;
     logic          commit_port0_busy;
     logic          commit_port1_busy;
-    logic [95:0]   acc_read_data;
-    logic [95:0]   coef_read_data;
+    logic [23:0]   acc_read_value;
+    logic [23:0]   coef_read_value;
     logic [31:0]   commit_read_data;
 
     ade_sched u_sched (
@@ -281,8 +281,8 @@ module shimoda_ade #(
         .commit_window_wait (commit_window_wait),
         .commit_port0_busy  (commit_port0_busy),
         .commit_port1_busy  (commit_port1_busy),
-        .acc_read_data      (acc_read_data),
-        .coef_read_data     (coef_read_data),
+        .acc_read_value     (acc_read_value),
+        .coef_read_value    (coef_read_value),
         .commit_read_data   (commit_read_data),
         .win_req            (win_req),
         .win_group          (win_group),
@@ -307,6 +307,10 @@ module shimoda_ade #(
     logic [7:0]    acc_addr1;
     logic [95:0]   acc_dout0;
     logic [95:0]   acc_dout1;
+    logic [95:0]   acc_read_data;
+    logic          slice_pass;
+    logic          slice_ride_write;
+    logic [75:0]   slice_sums;
     logic [95:0]   update_acc;
 
     ade_combine u_combine (
@@ -319,8 +323,6 @@ module shimoda_ade #(
         .command_pass       (command_pass),
         .command_clear      (command_clear),
         .command_ride_write (command_ride_write),
-        .window_value       (win_value),
-        .window_wdata       (win_wdata[23:0]),
         .port0_write        (acc_port0_write),
         .port0_address      (port0_address),
         .port0_mask         (port0_mask),
@@ -335,6 +337,9 @@ module shimoda_ade #(
         .read_data          (acc_read_data),
         .write_busy         (acc_write_busy),
         .write_address      (acc_write_address),
+        .slice_pass         (slice_pass),
+        .slice_ride_write   (slice_ride_write),
+        .slice_sums         (slice_sums),
         .update_acc         (update_acc)
     );
 
@@ -389,6 +394,12 @@ module shimoda_ade #(
     logic          coef_csb1;
     logic [7:0]    coef_addr1;
     logic [95:0]   coef_dout1;
+    logic [95:0]   coef_window_data;
+    logic          slice_valid;
+    logic          slice_last;
+    logic [20:0]   slice_step;
+    logic [95:0]   slice_coef_data;
+    logic [95:0]   coef_updated;
     logic          set_row_write;
     logic [2:0]    set_row;
     logic [1:0]    set_row_buffer;
@@ -405,7 +416,6 @@ module shimoda_ade #(
         .prefetch_valid   (prefetch_valid),
         .prefetch_address (prefetch_address),
         .prefetch_buffer  (prefetch_buffer),
-        .update_acc       (update_acc),
         .port0_read       (coef_port0_read),
         .port0_write      (coef_port0_write),
         .port0_address    (port0_address),
@@ -420,12 +430,16 @@ module shimoda_ade #(
         .coef_csb1        (coef_csb1),
         .coef_addr1       (coef_addr1),
         .coef_dout1       (coef_dout1),
-        .window_data      (coef_read_data),
+        .window_data      (coef_window_data),
         .write_busy       (coef_write_busy),
+        .slice_valid      (slice_valid),
+        .slice_last       (slice_last),
+        .slice_step       (slice_step),
+        .slice_data       (slice_coef_data),
+        .updated          (coef_updated),
         .set_row_write    (set_row_write),
         .set_row          (set_row),
-        .set_row_buffer   (set_row_buffer),
-        .set_row_bytes    (set_row_bytes)
+        .set_row_buffer   (set_row_buffer)
     );
 
     ade_sram u_coef0 (
@@ -466,6 +480,114 @@ module shimoda_ade #(
         .addr1  (coef_addr1),
         .dout1  (coef_dout1[95:64])
     );
+
+    // ------------------------------------------------------------------
+    // Value slices
+    // ------------------------------------------------------------------
+    // Slot v is bits 24v+23:24v of the ACC and COEF rows. Each slice keeps
+    // its own hierarchy, so that its cells can be placed by region.
+    logic [23:0] acc_window_value [4];
+    logic [23:0] coef_window_value [4];
+
+    ade_slice #(
+        .SLOT (0)
+    ) u_slice0 (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .capture_pass       (slice_pass),
+        .capture_ride_write (slice_ride_write),
+        .window_value       (win_value),
+        .window_wdata       (win_wdata[23:0]),
+        .acc_data           (acc_read_data[23:0]),
+        .row_sum            (slice_sums[18:0]),
+        .update_acc         (update_acc[23:0]),
+        .row_valid          (slice_valid),
+        .row_last           (slice_last),
+        .row_step           (slice_step),
+        .coef_data          (slice_coef_data[23:0]),
+        .coef_row           (coef_updated[23:0]),
+        .row_byte           (set_row_bytes[7:0]),
+        .coef_window        (coef_window_data[23:0]),
+        .acc_window_value   (acc_window_value[0]),
+        .coef_window_value  (coef_window_value[0])
+    );
+
+    ade_slice #(
+        .SLOT (1)
+    ) u_slice1 (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .capture_pass       (slice_pass),
+        .capture_ride_write (slice_ride_write),
+        .window_value       (win_value),
+        .window_wdata       (win_wdata[23:0]),
+        .acc_data           (acc_read_data[47:24]),
+        .row_sum            (slice_sums[37:19]),
+        .update_acc         (update_acc[47:24]),
+        .row_valid          (slice_valid),
+        .row_last           (slice_last),
+        .row_step           (slice_step),
+        .coef_data          (slice_coef_data[47:24]),
+        .coef_row           (coef_updated[47:24]),
+        .row_byte           (set_row_bytes[15:8]),
+        .coef_window        (coef_window_data[47:24]),
+        .acc_window_value   (acc_window_value[1]),
+        .coef_window_value  (coef_window_value[1])
+    );
+
+    ade_slice #(
+        .SLOT (2)
+    ) u_slice2 (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .capture_pass       (slice_pass),
+        .capture_ride_write (slice_ride_write),
+        .window_value       (win_value),
+        .window_wdata       (win_wdata[23:0]),
+        .acc_data           (acc_read_data[71:48]),
+        .row_sum            (slice_sums[56:38]),
+        .update_acc         (update_acc[71:48]),
+        .row_valid          (slice_valid),
+        .row_last           (slice_last),
+        .row_step           (slice_step),
+        .coef_data          (slice_coef_data[71:48]),
+        .coef_row           (coef_updated[71:48]),
+        .row_byte           (set_row_bytes[23:16]),
+        .coef_window        (coef_window_data[71:48]),
+        .acc_window_value   (acc_window_value[2]),
+        .coef_window_value  (coef_window_value[2])
+    );
+
+    ade_slice #(
+        .SLOT (3)
+    ) u_slice3 (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .capture_pass       (slice_pass),
+        .capture_ride_write (slice_ride_write),
+        .window_value       (win_value),
+        .window_wdata       (win_wdata[23:0]),
+        .acc_data           (acc_read_data[95:72]),
+        .row_sum            (slice_sums[75:57]),
+        .update_acc         (update_acc[95:72]),
+        .row_valid          (slice_valid),
+        .row_last           (slice_last),
+        .row_step           (slice_step),
+        .coef_data          (slice_coef_data[95:72]),
+        .coef_row           (coef_updated[95:72]),
+        .row_byte           (set_row_bytes[31:24]),
+        .coef_window        (coef_window_data[95:72]),
+        .acc_window_value   (acc_window_value[3]),
+        .coef_window_value  (coef_window_value[3])
+    );
+
+    // Only the selected slice gives a nonzero window value
+    assign acc_read_value  = acc_window_value[0] | acc_window_value[1] | acc_window_value[2] | acc_window_value[3];
+    assign coef_read_value = coef_window_value[0] | coef_window_value[1] | coef_window_value[2] | coef_window_value[3];
 
     // ------------------------------------------------------------------
     // Push formatter and COMMIT memory
