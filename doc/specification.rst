@@ -41,8 +41,9 @@ Unit                  Module           Function                                 
 Top                   shimoda_ade      ports, memories, wiring                             --
 Intake                ade_intake       handshake, burst framing, lane operand registers    1,000
 Lanes (20)            ade_lane         8x8 signed multiply and 19-bit partial-sum add      20 x 900
-Combine               ade_combine      holding registers, row select, accumulator add      3,000
-Update                ade_update       step, leak, saturate, round and clamp               5,000
+Combine               ade_combine      holding registers, row select, ACC port registers   3,000
+Update                ade_update       COEF port registers, update row control, steps      5,000
+Value slices (4)      ade_slice        one value slot's accumulator add and update         --
 Push formatter        ade_push         three set buffers, beats, COMMIT write, re-push     2,500
 Scheduler             ade_sched        burst counts, interval ends, port and window slots  2,000
 Registers             ade_regs         configuration, status, window requests              2,500
@@ -62,7 +63,25 @@ Instance                              Contents
 ``u_coef0`` .. ``u_coef2``            COEF macros
 ``u_commit``                          COMMIT macro
 ``g_lane[k].u_lane``                  lane k, k = 0 to 19
+``u_slice0`` .. ``u_slice3``          value slice v, v = 0 to 3
 ====================================  ===========================================
+
+The accumulator add and the coefficient update are built as four value
+slices, one for each value slot v of a row (bits ``24v + 23 : 24v``, section
+5.1), so that each slice can be placed beside its own bits of the ACC and
+COEF macros (design review FR-5). The plan's estimates for combine and update
+include them. A slice holds its slot's accumulator transport, add and
+saturation, the COEF delay, the terms, leak, saturation, rounding and clamp,
+and its rounded byte for the set buffer. It registers its own copy of the
+pass and update strobes and is clocked through its own clock gates. The SRAM
+port registers stay in ``ade_combine`` and ``ade_update`` beside the pins,
+with one clock gate for each macro. The update unit chooses the step and
+leak of each row once, because the class of coefficient ``4r + v`` depends on
+the row alone, and every slice registers that choice. For a window read each
+slice gives its value when ``win_value`` selects its slot and zero otherwise,
+and the four are OR-ed, so one 24-bit path for each group runs to the
+scheduler. The synthesis flow keeps the slices' hierarchy, so that their
+cells keep the prefixes ``u_slice0/`` to ``u_slice3/``.
 
 3 Lanes and partial sums
 ========================
@@ -569,7 +588,22 @@ because the operand registers sit inside the lanes.
 
 The RTL is frozen at commit 8cec6ab, the last change to ``rtl/``. Later RTL
 changes need a reason from a report, a review or a failing test, and each
-one is listed here with that reason. None has been made.
+one is listed here with that reason. The function, the interface and the
+cycle table are unchanged by every change in the table below.
+
+========================================================  =====================================
+Change                                                    Reason
+========================================================  =====================================
+Accumulator add and coefficient update split into four    design review FR-5, wide ACC and COEF
+value slices (``ade_slice``), each with its own copy of   rows gathered in one place
+the pipeline control and its own clock gates
+Window read value selected in each slice, one 24-bit      design review FR-5, 96-bit window
+path for each group to the scheduler                      rows sent to the scheduler
+ACC and COEF port registers on one clock gate for each    design review FR-5, gated branches
+macro                                                     across the die
+Step copy taken with the first row of an update, marked   design review FR-5, the row order
+by the decision, instead of with row 0                    within a pass may change
+========================================================  =====================================
 
 The outline follows from the standard-cell area that placement measures,
 because that area holds the scan flip-flops, taps, tie cells and port
