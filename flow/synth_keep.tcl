@@ -10,9 +10,9 @@ select -assert-min 1 ade_lane*
 setattr -mod -set keep_hierarchy 1 ade_lane*
 select -clear
 
-# Each value slice keeps its own copy of the pipeline control, which flat
-# synthesis would merge into one, and the floorplan places each slice's
-# cells by their prefix (u_slice0/ to u_slice3/).
-select -assert-count 4 ade_slice*
+# Flat synthesis would merge the slices' copies of the pipeline control
+# into one. Kept as modules, the slices also keep the prefixes u_slice0/
+# to u_slice3/, by which the floorplan can place them.
+select -assert-mod-count 4 ade_slice*
 setattr -mod -set keep_hierarchy 1 ade_slice*
 select -clear
