@@ -24,3 +24,10 @@ foreach unit {ade_push ade_regs ade_apb} {
 select -assert-count 4 shimoda_ade/t:ade_chain*
 setattr -mod -set keep_hierarchy 1 ade_chain*
 select -clear
+
+# Flat synthesis would merge the slices' copies of the pipeline control
+# into one. Kept as modules, the slices also keep the prefixes u_slice0/
+# to u_slice3/, by which the floorplan can place them.
+select -assert-mod-count 4 ade_slice*
+setattr -mod -set keep_hierarchy 1 ade_slice*
+select -clear
