@@ -103,7 +103,7 @@ synth-run:
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands trial-route ir clock-report clean
+.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands cut-report trial-route ir clock-report clean
 
 ci:
 	scripts/ci.sh
@@ -148,6 +148,16 @@ bands: place
 	openroad -threads 1 -exit -no_splash scripts/report_bands.tcl
 	klayout -zz -r scripts/layout_picture.py -rd rects=$(BUILD)/reports/layout_rects.txt \
 	  -rd image=$(BUILD)/reports/layout.png
+
+# Nets across each band's cut lines by bus, against the crossing budgets
+# of the specification (60% of each band's met3 tracks)
+CUT_DB ?= $(BUILD)/place/3_place.odb
+cut-report: place
+	mkdir -p $(BUILD)/reports
+	CUT_DB=$(CUT_DB) CUT_DUMP=$(BUILD)/reports/cut.dump openroad -threads 1 -exit -no_splash scripts/cut_crossings.tcl
+	python3 scripts/cut_buses.py $(BUILD)/reports/cut.dump --csv $(BUILD)/reports/cut_buses.csv \
+	  --budget north=176 --budget middle=148 > $(BUILD)/reports/cut_buses.txt; status=$$?; \
+	  cat $(BUILD)/reports/cut_buses.txt; exit $$status
 
 # Global routing of the placement alone, with the flow's layer settings
 trial-route: place

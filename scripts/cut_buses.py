@@ -3,7 +3,7 @@
 # cut_buses.py
 # Nets across each band's cut lines, grouped by bus
 # ----------------------------------------------------------------------
-"""usage: cut_buses.py DUMP [--step 200] [--csv FILE]
+"""usage: cut_buses.py DUMP [--step 200] [--csv FILE] [--budget BAND=NETS ...]
 
 DUMP is written by scripts/cut_crossings.tcl with CUT_DUMP set. A bus is
 named by the register groups at its two ends: a net driven or read by
@@ -82,7 +82,14 @@ def main():
     parser.add_argument("--step", type=float, default=200.0)
     parser.add_argument("--csv")
     parser.add_argument("--top", type=int, default=12)
+    parser.add_argument("--budget", action="append", default=[])
     args = parser.parse_args()
+    budgets = {}
+    for item in args.budget:
+        band, _, nets = item.partition("=")
+        if not nets.isdigit():
+            sys.exit(f"cut_buses.py: unreadable budget {item}")
+        budgets[band] = int(nets)
     core, macros, insts, nets = read_dump(args.dump)
 
     # Netlist graph through gates
@@ -184,11 +191,15 @@ def main():
             totals[(where, cut)] += 1
 
     rows = []
+    over = []
     for where in ("north", "middle", "west", "upper row", "lower row"):
         for cut in cuts:
             if totals[(where, cut)] == 0:
                 continue
-            print(f"{where} band, x = {cut:.0f} um: {totals[(where, cut)]} nets")
+            buses = totals[(where, cut)] - table[(where, cut)]["inside one lane"]
+            print(f"{where} band, x = {cut:.0f} um: {totals[(where, cut)]} nets, {buses} of them buses")
+            if where in budgets and buses > budgets[where]:
+                over.append(f"{where} band at x = {cut:.0f} um: {buses} bus nets, budget {budgets[where]}")
             for bus, count in table[(where, cut)].most_common(args.top):
                 print(f"    {count:5d}  {bus}")
             for bus, count in table[(where, cut)].items():
@@ -198,6 +209,15 @@ def main():
             handle.write("band,cut_um,bus,nets\n")
             for where, cut, bus, count in rows:
                 handle.write(f"{where},{cut:.0f},\"{bus}\",{count}\n")
+    for band in budgets:
+        if not any(where == band for where, _ in totals):
+            sys.exit(f"cut_buses.py: no cut of the {band} band to judge")
+    for line in over:
+        print("OVER " + line)
+    if budgets:
+        print(("FAIL " if over else "PASS ") + f"crossing budget, {len(over)} cuts over")
+        if over:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

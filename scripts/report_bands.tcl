@@ -15,6 +15,7 @@ file mkdir $out_dir
 set halo          10.0
 set bin           50.0
 set north_limit   65.0
+set band_limit    70.0
 
 read_db $db_file
 set block [ord::get_db_block]
@@ -104,7 +105,7 @@ foreach inst [$block getInsts] {
     } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
         set kind tap
     } else {
-        set kind [lindex [split $name .] 0]
+        set kind [lindex [split $name ./] 0]
     }
     puts $picture "$kind $x0 $y0 $x1 $y1"
 
@@ -177,12 +178,14 @@ foreach band $bands {
     }
     out [format "%-16s %9.1f %9.1f %10.0f %10.0f %7.1f%% %9.1f%% %9.1f%%" $label \
         [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($x1 - $x0) * ($y1 - $y0)}] $free $density $p95 $peak]
-    if {$label eq "North band" && $peak > $north_limit} {
+    set limit [expr {$label eq "North band" ? $north_limit : $band_limit}]
+    if {$peak > $limit} {
+        out [format "FAIL %s densest bin %.1f%% above %.0f%%" $label $peak $limit]
         incr failures
     }
     incr index
 }
 out ""
-out [expr {$failures ? "FAIL north band local density above $north_limit%" : "PASS north band local density at or under $north_limit%"}]
+out [expr {$failures ? "FAIL $failures bands above their local density limit" : "PASS every band at or under its local density limit ($north_limit% north, $band_limit% others)"}]
 close $report
 exit [expr {$failures ? 1 : 0}]

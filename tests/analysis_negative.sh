@@ -7,7 +7,8 @@
 # and must fail on a report with an unreadable cell and on an empty one.
 # scripts/cut_crossings.tcl and scripts/capacity_route.tcl must fail
 # without their database or settings. scripts/cut_buses.py must group a
-# small dump by bus, and fail on an unparsed line and on an empty dump.
+# small dump by bus, and fail on an unparsed line, on an empty dump, on a
+# cut over its band's budget and on a budget for a band with no cut.
 set -uo pipefail
 
 build=${BUILD:-build}
@@ -67,11 +68,14 @@ DUMP
 sed 's/^N n2 /X n2 /' "$scratch/good.dump" > "$scratch/bad.dump"
 : > "$scratch/empty.dump"
 expect buses_good pass python3 scripts/cut_buses.py "$scratch/good.dump" --step 100
-if ! grep -q "^north band, x = 100 um: 1 nets" "$scratch/buses_good.log" \
+if ! grep -q "^north band, x = 100 um: 1 nets, 1 of them buses" "$scratch/buses_good.log" \
    || ! grep -q "1  u_a.first -> u_b.second" "$scratch/buses_good.log"; then
     echo "FAIL buses_good: wrong grouping, see $scratch/buses_good.log"
     failed=$((failed + 1))
 fi
+expect buses_within pass python3 scripts/cut_buses.py "$scratch/good.dump" --step 100 --budget north=1
+expect buses_over fail python3 scripts/cut_buses.py "$scratch/good.dump" --step 100 --budget north=0
+expect buses_no_band fail python3 scripts/cut_buses.py "$scratch/good.dump" --step 100 --budget middle=5
 expect buses_unparsed fail python3 scripts/cut_buses.py "$scratch/bad.dump"
 expect buses_empty fail python3 scripts/cut_buses.py "$scratch/empty.dump"
 
