@@ -101,9 +101,40 @@ synth-run:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# The views are written from the ECO stage's database, or from any other
+# final database named on the command line (HANDOFF_DB=...). The netlist
+# and GDS lie beside it under the same name. Each tool run takes one
+# thread, and HANDOFF_THREADS of them run at a time.
+HANDOFF_DB      ?= $(BUILD)/eco/6_eco.odb
+HANDOFF_NETLIST ?= $(HANDOFF_DB:.odb=.v)
+HANDOFF_GDS     ?= $(HANDOFF_DB:.odb=.gds)
+HANDOFF_KIT     ?= $(BUILD)/kit
+HANDOFF_RULES   ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_THREADS ?= 3
+PDK_ROOT        ?= /opt/pdk
+export HANDOFF_DB HANDOFF_NETLIST HANDOFF_GDS HANDOFF_KIT HANDOFF_RULES HANDOFF_THREADS
+
+HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_KIT) \
+                 $(HANDOFF_RULES).max.calibre $(HANDOFF_RULES).nom.calibre $(HANDOFF_RULES).min.calibre \
+                 $(CONSTRAINTS) handoff/run.sh handoff/extract.tcl handoff/timing_model.tcl \
+                 handoff/abstract.tcl handoff/mode_sdc.tcl
+
+.PHONY: handoff handoff-check
+handoff:
+	$(STAGE) handoff - $(BUILD)/handoff/work/shimoda_ade.sha256 -- $(HANDOFF_INPUTS) -- \
+	  handoff/run.sh $(BUILD)/handoff/work/shimoda_ade.sha256
+
+# Each view against the database that made it: the LEF's pins and feed
+# points, and the Liberty views' port slacks against flat timing.
+handoff-check: handoff
+	handoff/check.sh
+
+# ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands trial-route ir clock-report clean
+.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts test-handoff reports bands trial-route ir clock-report clean
 
 ci:
 	scripts/ci.sh
@@ -140,6 +171,9 @@ test: place
 
 test-cts: cts
 	tests/clock_skew_negative.sh
+
+test-handoff: handoff
+	tests/handoff_lef_negative.sh
 
 reports: place
 	openroad -threads $(NUM_CORES) -exit -no_splash scripts/report_placed_timing.tcl
