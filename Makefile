@@ -172,8 +172,8 @@ test: place
 test-cts: cts
 	tests/clock_skew_negative.sh
 
-test-handoff: handoff
-	tests/handoff_lef_negative.sh
+test-handoff: handoff-check
+	tests/handoff_negative.sh
 
 reports: place
 	openroad -threads $(NUM_CORES) -exit -no_splash scripts/report_placed_timing.tcl
