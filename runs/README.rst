@@ -84,3 +84,7 @@ and clock trees included. R25 continues R23's detailed routing by hand, and R26 
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
 unfinished routing.
+
+The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
+handoff`` from copies of R26's final database, netlist and GDS, and are
+no run of their own in the table.

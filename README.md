@@ -78,7 +78,8 @@ um2), as the specification derives in section 13.
 | `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks (floorplan, macros, pins, grid, scan, placement) |
 | `scripts/` | stage runner, run-time kit views, own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `handoff/` | scripts that write and check the views for the chip's top |
+| `doc/` | specification, interface, design review, integration datasheet |
 | `runs/` | table of runs and their records |
 
 ## Tools
@@ -101,6 +102,8 @@ make global-route   # global routing
 make route          # detailed routing, four iterations
 make route-repair   # detailed routing continued on the routed database, fill cells
 make signoff        # every stage to GDS, the sign-off command and the own scripts
+make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip's top (HANDOFF_DB=...)
+make handoff-check  # the hand-off LEF and Liberty views against their database
 make ci             # the CI checks (the test command)
 ```
 
@@ -135,14 +138,17 @@ The main ones are these.
   row, and the cleared straps' vias stay behind. A trial that trimmed the
   pins failed the grid check (PSM-0069), so the fix is open.
 - The north band's densest bin is 75.2% at placement against 65%.
-- The hand-off views (timing views, ECO netlist) are not built, and the
-  kit update is not taken.
+- The hand-off views are built by `make handoff`, so far only from R26's
+  final database on the released kit (`runs/handoff_r26.rst`). The ECO
+  stage that takes the kit update is not in place, so no ECO netlist or
+  view exists.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
 `scripts/ir_drop.tcl`, `scripts/report_clock_skew.tcl`,
 `scripts/check_floorplan.tcl`, `scripts/report_bands.tcl` and the SRAM
-dout-net check in `scripts/report_placed_timing.tcl`. Each has a negative
+dout-net check in `scripts/report_placed_timing.tcl`, and the hand-off
+checks `handoff/check_lef.py` and `handoff/compare_views.py`. Each has a negative
 test in `tests/`. The routing-capacity analysis of runs R16 to R24 uses
 `scripts/capacity_route.tcl`, `scripts/cut_crossings.tcl` and
 `scripts/congestion_bands.py`, whose failures on bad input
