@@ -138,8 +138,9 @@ the placement R24 (``runs/global_route_capacity.rst``).
 ======================
 
 Revision 2 rebuilds the held partial sums as four value-slot chains, and the
-rows of an ACC pass are taken in the order 2, 1, 0, 3, 4, 5, 6, 7. The review
-of the revision found the fault in the table below.
+rows of an ACC pass are taken in the order 2, 1, 0, 3, 4, 5, 6, 7. The combine
+add and the update become four value slices, and the set buffers stay beside
+COMMIT. The review of the revision found the faults in the table below.
 
 =====  ========  ==========================================  ==========================================  ===========================================
 ID     Severity  Failing case                                Fix                                         Covered by
@@ -153,4 +154,68 @@ DR-12  high      A burst with conditions 0, 0, 1, 1, 2, 2,   All twelve predicto
                  all-condition-2 burst followed by one                                                   the model
                  starting with condition 0 would drop sums
                  22 to 24
+DR-13  medium    Chain v starts at lane v and must end       Each chain shifts from both ends toward     cut report by bus at every cut of the
+                 above slot v's adders. A one-ended chain    its tap, and a multiplexer there takes the  north band, baseline (R26 placement) and
+                 crosses the band twice (133 nets at         west rows, then the east rows. ACC0's       the revision's placement (R27)
+                 x = 600 um), and with the error broadcast   write port is fed from the west side
+                 and ACC0's write pins fed up the ACC0/ACC1
+                 channel the count reaches 178 against 176
+DR-14  high      Turned COEF macros have their read and      Slices placed in the middle band across     trial global route of the clock-tree
+                 write ports on opposite faces, 397 um       their macros; the lower channels keep only  database with its clock nets at the
+                 apart. A slice in the lower channels        the fixed port registers, and each COEF     capacity reductions, overflow map over the
+                 writes into the next channel by a legal     macro's 32 bits are budgeted along the      lower row (R27)
+                 path of about 980 um, and the straight      band
+                 path runs over the macro
+DR-15  high      Push byte i carries slot i mod 4, so set    The set buffers, the COMMIT write queue     cut report at x = 1,000 um and band
+                 buffers beside the pins would carry 64      and the re-push stay beside COMMIT; only    density of the west column and the middle
+                 bits across the die at every commit and     the beat runs to the push output           band's west end (R27); bench runs repush
+                 re-push, 333 nets at x = 1,000 um against   registers at the north pins; the west       and workload
+                 325 tracks                                  column keeps only the register file and
+                                                             the APB bridge
+=====  ========  ==========================================  ==========================================  ===========================================
+
+6 Review of the placement by position
+=====================================
+
+The change of section 9.1 of the specification (sum chains, value slices,
+set buffers beside COMMIT, crossing budgets, gates before detailed routing)
+was reviewed from the requirements, the specification and the interface
+alone. The findings are in the table below. Each figure under "covered by"
+names the run that measured it.
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+RV2-1  high      The middle band's estimate at x = 1,000 um  Open. The cut report decides; the merged    cut report by bus at placement, R27:
+                 leaves out the rounded bytes of slices 2    read path and a window write in 8-bit       366 bus nets in the middle band at
+                 and 3 to the set buffers (16 nets) and the  beats are the first remedies, because a     x = 1,000 um, 130 of them window paths
+                 24-bit window write value, which gives 155  window access serves one value at a time    (miss)
+                 nets against 148 before scan, clock and
+                 reset
+RV2-2  medium    The north band's estimate at x = 1,000 um   Open. The cut report decides; north-south   cut report by bus at placement, R27:
+                 is 165 of 176 nets. Eight east-west scan    scan lanes and a position count in each     272 bus nets in the north band at
+                 lanes, clock, reset and the lane and chain  chain part are the remedies                 x = 1,000 um (miss)
+                 strobes bring it to at least 182
+RV2-3  high      Opposite port faces of a macro are 397.5    None in the floorplan. R14 to R26 routed    trial global route of the clock-tree
+                 um apart, 57.6 routing cells, so only one   the ACC read faces and the COEF and COMMIT  database at the capacity reductions, R27
+                 face can lie 0.8 um inside a cell. The      write faces, 3.4 um inside their cells,
+                 others lie 3.4 um inside, which the         with no overflow at those faces; the
+                 specification's rule says the router        specification's rule is stated for the
+                 cannot reach                                west faces, where 2.5 and 3.6 um failed
+RV2-4  medium    About 127 port-register nets leave each     Open; judged by the global route's          trial global route of the clock-tree
+                 lower channel's north end against about     overflow at the channel ends                database, R27
+                 137 vertical tracks at the gate's
+                 reductions, before the scan lanes
+RV2-5  low       The chain splits hold only if the taps      The lane order and the tap positions are    cut report by bus, R27; specification,
+                 fall between given lanes, and no document   given in the specification, section 9.1     section 9.1
+                 gave the lane positions
+RV2-6  low       Each macro's port registers share one       Open. The clock report measures the skew    clock report at the slow and fast
+                 clock gate, whose branch runs from one      of the port registers; a gate for each      corners, R27
+                 port face to the other, 417 to 455 um       port face is the remedy if it misses
+RV2-7  low       The port rules said the burst count         The port rules are restated from the        bench run defer
+                 restarts at a deferred update, while the    outcome table of section 6.3
+                 outcome table increments it
+RV2-8  low       Text left behind by the revision: the set   Corrected in the specification, sections    reading of the specification
+                 buffer's fill order, taps "in the           5.2, 6.2 and 9.1
+                 channel", the window path's end
 =====  ========  ==========================================  ==========================================  ===========================================

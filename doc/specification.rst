@@ -197,10 +197,12 @@ n + 1. The rules are these.
   the same track reads the row 8 cycles after the first read at the earliest,
   so it sees the written row and no forwarding is needed.
 * A COEF row is written 8 cycles after it is read. Updates of one track are
-  at least two bursts (16 cycles) apart, because the burst count restarts at
-  every update, including a deferred one (section 6.3). The next update's
-  read of the row therefore comes at least 8 cycles after the write.
-* A window access never breaks a row in flight (section 7).
+  at least two bursts (16 cycles) apart. Only an update or a frozen interval
+  end clears the burst count, and a deferral writes no COEF row (section
+  6.3), so an update is always preceded by at least one burst of the track
+  after the previous COEF write. The next update's read of the row therefore
+  comes at least 8 cycles after the write.
+* A window access never breaks a row in flight (section 6.5).
 
 5.3 Sweep
 ---------
@@ -271,7 +273,8 @@ register stages that placement may still call for.
 ---------------
 
 The push formatter has three set buffers of 32 bytes. A buffer is claimed at
-the decision, filled with rows 0 to 7 at t+10 to t+17, sent as four beats
+the decision, filled at t+10 to t+17 with the rows in the pass order 2, 1, 0,
+3 to 7, each row at its own place, sent as four beats
 once it holds a whole set, and freed after its eight COMMIT rows are written.
 Buffers are sent in the order in which they were claimed, and the four beats
 of one set are sent with no other set's beat between them.
@@ -556,8 +559,12 @@ position, so that each band carries only the traffic that must cross it.
 
 The four sum chains stand in the north band, each beside its own lanes. A
 chain's west part shifts east and its east part shifts west, toward a tap
-in the channel nearest the value slice it feeds, from where one 19-bit row
-a cycle runs down to the middle band.
+in the north band above the channel nearest the value slice it feeds, from
+where one 19-bit row a cycle runs down the channel to the middle band. The
+upper channels themselves hold no logic. The lanes stand in pin order under
+their snapshot bytes, lane k under byte k for the equalizer lanes and lanes
+16 to 18 under the noise bytes, east of lane 15, so the taps fall between
+lanes 8 and 9 (x = 821 um) and between lanes 11 and 14 (x = 1,361 um).
 
 =====  ======================  ===========  ================================
 Chain  Lanes, west to east     Split        Tap
@@ -575,7 +582,7 @@ macro's faces. Each keeps its own copy of the row address, valid and step
 controls, so only a few control bits run along the band. The ACC read and
 COEF read registers of each slice are fixed beside their pins, which holds
 the slice in place. A window read selects its value in each slice, so one
-24-bit value a group runs to the register file.
+24-bit value a group runs to the scheduler's read data register.
 
 ======  ===================  =========================  ======================
 Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
