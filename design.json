@@ -62,10 +62,10 @@
       "+test=random +seed=1",
       "+test=malformed +then=replay",
       "+test=window",
-      "+test=config",
+      "+test=config +then=step_span",
       "+test=saturate",
       "+test=repush",
-      "+test=core_reset",
+      "+test=core_reset +then=ack_reset",
       "+test=apb_reset",
       "+test=defer",
       "+test=conditions +then=random_b2b +seed=2"

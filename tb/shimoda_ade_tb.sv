@@ -152,6 +152,8 @@ module shimoda_ade_tb;
     bit           old_updates;
     bit           new_updates;
     logic [255:0] new_bytes;
+    bit           spanned;
+    int           new_coef[VALUES];
   } set_t;
 
   set_t         expected[$];
@@ -388,6 +390,7 @@ module shimoda_ade_tb;
         current.repush    = 1'b1;
         current.ready_low = 1'b0;
         current.raced     = 1'b0;
+        current.spanned   = 1'b0;
         repush_pending[sample_push_track] = 1'b0;
         repush_claimed[sample_push_track] = 1'b0;
       end else begin
@@ -400,6 +403,7 @@ module shimoda_ade_tb;
         current.repush    = 1'b0;
         current.ready_low = 1'b1;
         current.raced     = 1'b0;
+        current.spanned   = 1'b0;
       end
       if (current.raced) race_started = 1'b1;
       current_active = 1'b1;
@@ -414,7 +418,7 @@ module shimoda_ade_tb;
 
     expect_bytes = current.bytes;
     received[64*next_beat +: 64] = sample_push_data;
-    if (!current.raced) begin
+    if (!current.raced && !current.spanned) begin
       if (sample_push_data === expect_bytes[64*next_beat +: 64]) begin
         pass("set matches model");
       end else begin
@@ -432,6 +436,7 @@ module shimoda_ade_tb;
 
     // Commit beat
     if (current.raced) resolve_race_set();
+    if (current.spanned) resolve_span_set();
     current_active    = 1'b0;
     commit_write_edge = (core_edge + 1 > commit_write_free) ? core_edge + 1 : commit_write_free;
     commit_write_free = commit_write_edge + 8;
@@ -464,7 +469,9 @@ module shimoda_ade_tb;
     bit       defer;
     outcome_t outcome;
     outcome_t new_outcome;
+    outcome_t span_outcome;
     bit       racing;
+    bit       spanning;
     set_t     entry;
 
     if (measure_rate && sample_snap_valid) begin
@@ -494,8 +501,15 @@ module shimoda_ade_tb;
       racing = 1'b1;
     end
 
+    spanning = completes && span_open;
+    if (spanning) begin
+      span_world = new model;
+      span_world.write_register(span_request.address, span_request.data);
+    end
+
     outcome = model.snapshot(sample_snap_data, defer);
     if (race_forked) new_outcome = race_world.snapshot(sample_snap_data, defer);
+    if (spanning) span_outcome = span_world.snapshot(sample_snap_data, defer);
     if (completes && acc_read_active && track == acc_read_track) begin
       acc_read_values.push_back(model.acc_before[track][acc_read_index]);
       acc_read_passes++;
@@ -513,6 +527,9 @@ module shimoda_ade_tb;
       race_decision(track, outcome, new_outcome);
       return;
     end
+    if (spanning && span_outcome != outcome)
+      check("bench span is decidable", 0,
+            $sformatf("track %0d outcome %s or %s", track, outcome.name(), span_outcome.name()));
     if (outcome == OUTCOME_UPDATE) begin
       updates_total++;
       updates_of[track]++;
@@ -522,6 +539,16 @@ module shimoda_ade_tb;
       entry.repush    = 1'b0;
       entry.ready_low = 1'b0;
       entry.raced     = 1'b0;
+      entry.spanned   = spanning;
+      if (spanning) begin
+        foreach (expected[k])
+          if (expected[k].spanned && expected[k].track == track)
+            check("bench span is decidable", 0, $sformatf("two updates of track %0d in one span", track));
+        for (int i = 0; i < VALUES; i++) begin
+          entry.new_bytes[8*i +: 8] = span_world.last_set[i];
+          entry.new_coef[i]         = span_world.coef[track][i];
+        end
+      end
       expected.push_back(entry);
     end
   endtask
@@ -711,6 +738,7 @@ module shimoda_ade_tb;
     acc_pending_edge = -1;
     race_forked      = 1'b0;
     race_open        = 1'b0;
+    span_open        = 1'b0;
     acc_read_active  = 1'b0;
   endfunction
 
@@ -884,6 +912,52 @@ module shimoda_ade_tb;
     end
   endfunction
 
+  // ====================================================================
+  // Writes spanning several decisions
+  // ====================================================================
+  // A test marks one configuration write that leaves every outcome as it
+  // is (a step write). Each update decided while it is in flight is
+  // expected with the write landed before its decision or after it, and
+  // its set tells which. The write lands once, so no update may take the
+  // old value after an earlier one took the new.
+  bit           span_write = 1'b0;
+  bit           span_open = 1'b0;
+  bit           span_landed = 1'b0;
+  bit           span_seen_old = 1'b0;
+  apb_request_t span_request;
+  ade_model     span_world;
+  int           span_old_total = 0;
+  int           span_new_total = 0;
+  int           span_split_total = 0;
+
+  function automatic void resolve_span_set();
+    bit old_match;
+    bit new_match;
+    old_match = received === current.bytes;
+    new_match = received === current.new_bytes;
+    if (old_match && new_match)
+      check("bench span is decidable", 0, $sformatf("track %0d set equal with both step values", current.track));
+    if (old_match || new_match) pass("step write across updates gives each set one step value");
+    else check("step write across updates gives each set one step value", 0,
+               $sformatf("track %0d set %h matches neither %h (before the write) nor %h (after it)",
+                         current.track, received, current.bytes, current.new_bytes));
+    if (!(old_match || new_match)) set_mismatches++;
+    if (new_match && !old_match) begin
+      current.bytes = current.new_bytes;
+      for (int i = 0; i < VALUES; i++) model.coef[current.track][i] = current.new_coef[i];
+      span_new_total++;
+      if (span_seen_old && !span_landed) span_split_total++;
+      span_landed = 1'b1;
+    end else if (old_match) begin
+      span_old_total++;
+      span_seen_old = 1'b1;
+      if (span_landed) check("step write lands once across updates", 0,
+                             $sformatf("track %0d took the old step value after an earlier update took the new",
+                                       current.track));
+      else pass("step write lands once across updates");
+    end
+  endfunction
+
   function automatic bit is_config(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
@@ -952,8 +1026,15 @@ module shimoda_ade_tb;
       race_resolution = -1;
       race_write      = 1'b0;
     end
+    if (span_write && apb_active.write) begin
+      span_open     = 1'b1;
+      span_request  = apb_active;
+      span_landed   = 1'b0;
+      span_seen_old = 1'b0;
+      span_write    = 1'b0;
+    end
     config_decisions = 0;
-    config_watch     = apb_active.write && !race_open && (is_config(apb_active.address) ||
+    config_watch     = apb_active.write && !race_open && !span_open && (is_config(apb_active.address) ||
                        (word == ADDR_WIN_DATA && model.window_group() == GROUP_COEF));
     config_track     = (word == ADDR_WIN_DATA) ? model.window_track() : -1;
     if (apb_active.write && word == ADDR_REPUSH) begin
@@ -982,6 +1063,7 @@ module shimoda_ade_tb;
     acc_read_active = 1'b0;
     raced           = race_open;
     race_open       = 1'b0;
+    span_open       = 1'b0;
 
     straddles  = fall_time >= apb_start_time && fall_time <= $realtime;
     must_error = (!model.mapped(apb_active.address)) ||
@@ -1101,7 +1183,7 @@ module shimoda_ade_tb;
   // until no burst can complete, and holds bursts back until it is done.
   task automatic apb_next();
     apb_active  = apb_requests.pop_front();
-    apb_guarded = auto_guard && !race_write && apb_active.write && (snap_queue.size() > 0 || presenting) &&
+    apb_guarded = auto_guard && !race_write && !span_write && apb_active.write && (snap_queue.size() > 0 || presenting) &&
                   decision_sensitive(apb_active.address);
     if (apb_guarded) begin
       hold_count++;
@@ -1454,6 +1536,8 @@ module shimoda_ade_tb;
       "apb_reset":  test_apb_reset();
       "defer":      test_defer();
       "replay":     test_replay();
+      "step_span":  test_step_span();
+      "ack_reset":  test_ack_reset();
       default: check("known test", 0, {"unknown test ", name});
     endcase
   endtask

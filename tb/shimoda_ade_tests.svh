@@ -1492,3 +1492,131 @@ task automatic test_replay();
           $sformatf("set %0d: track %0d %h, vectors track %0d %h", k, commit_log_track[first + k],
                     commit_log_bytes[first + k], replay_sets[k][260:256], replay_sets[k][255:0]));
 endtask
+
+// ======================================================================
+// Step writes across two updates back to back
+// ======================================================================
+// Full-scale predictor samples of one condition and a full-scale gain
+// product, so that rows 5 to 7 of the set move with the step
+localparam int SPAN_FIRST  = 4;
+localparam int SPAN_SECOND = 5;
+
+task automatic queue_span_burst(int track, int condition);
+  logic [183:0] word;
+  for (int k = 0; k < 8; k++) begin
+    word          = condition_snapshot(track, k == 0, condition, 1'b1);
+    word[135:128] = 8'h80;
+    word[177:170] = 8'(rand_range(-128, -100));
+    queue_snapshot(word, 0);
+  end
+endtask
+
+// Both completing snapshots are held and then offered back to back, a
+// set number of cycles after the write's setup, so the two decisions
+// come 8 cycles apart and the write lands before, between or after them.
+task automatic span_bursts(logic [11:0] address, logic [31:0] data, int offset);
+  hold_count++;
+  queue_span_burst(SPAN_FIRST, 2);
+  queue_span_burst(SPAN_SECOND, 3);
+  wait_core(12);
+  span_write = 1'b1;
+  fork
+    apb_write(address, data);
+    begin
+      wait_setup(0.0);
+      wait_core(offset);
+      hold_count--;
+    end
+  join
+  wait_quiet();
+endtask
+
+task automatic test_step_span();
+  logic [31:0] plus_step;
+  logic [31:0] minus_step;
+  logic [11:0] address;
+  require("step write across updates gives each set one step value");
+  require("step write lands between two updates");
+  require("step span predictor coefficients match model");
+  require("step span other coefficients match model");
+  require("step span COMMIT rows match model");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+  plus_step         = step_word(1, 0, 1, 1, 1, 12);
+  minus_step        = step_word(3, 0, 3, 1, 0, 8);
+  set_steps(default_step_eq, plus_step, plus_step);
+  all_intervals(2);
+  load_coefficients(SPAN_FIRST, 6);
+  load_coefficients(SPAN_SECOND, 6);
+  release_tracks(~((32'h1 << SPAN_FIRST) | (32'h1 << SPAN_SECOND)));
+
+  // STEP_PRED steers rows 4 to 6 and STEP_GAIN row 7. Each write turns
+  // both terms and the leak around, so consecutive writes keep the
+  // coefficients away from saturation.
+  for (int kind = 0; kind < 2; kind++) begin
+    address = (kind == 0) ? ADDR_STEP_PRED : ADDR_STEP_GAIN;
+    for (int offset = 0; offset < 12; offset++) begin
+      prime_track(SPAN_FIRST, 1);
+      prime_track(SPAN_SECOND, 1);
+      span_bursts(address, offset[0] ? plus_step : minus_step, offset);
+    end
+  end
+
+  $display("FIGURE span_outcomes_old %0d", span_old_total);
+  $display("FIGURE span_outcomes_new %0d", span_new_total);
+  $display("FIGURE span_splits %0d", span_split_total);
+  check("step write lands between two updates", span_split_total >= 2 && set_mismatches == 0,
+        $sformatf("%0d spans with the write between the two decisions, %0d mismatching beats", span_split_total,
+                  set_mismatches));
+  check_track_coefficients("step span", SPAN_FIRST);
+  check_track_coefficients("step span", SPAN_SECOND);
+endtask
+
+// ======================================================================
+// Core reset held across the end of a read
+// ======================================================================
+// A long core reset falls at a sweep of times into a register read, some
+// of them while the core's acknowledge is high. A second read is issued
+// while the reset is still held. The bridge answers it without crossing,
+// so it completes with an error before the reset is released.
+task automatic test_ack_reset();
+  logic [31:0] data;
+  logic [31:0] second_data;
+  bit          error;
+  bit          second_error;
+  realtime     release_time;
+  realtime     done_time;
+  realtime     delay;
+  require("read across a held core reset");
+  require("transfer during a held core reset answered before release");
+
+  for (int n = 0; n < 12; n++) begin
+    delay = 60.0 + 12.5 * n;
+    apb_write(ADDR_STEP_EQ, 32'h0012_3456);
+    fork
+      apb_transfer(1'b0, ADDR_STEP_EQ, '0, data, error);
+      begin
+        wait_setup(delay);
+        core_rst_n = 1'b0;
+        wait_core(48);
+        #(0.9);
+        core_rst_n   = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        @(negedge core_rst_n);
+        wait_apb(12);
+        apb_transfer(1'b0, ADDR_ID, '0, second_data, second_error);
+        done_time = $realtime;
+      end
+    join
+    check("read across a held core reset", (error && data == 0) || (!error && data == (32'h0012_3456 & STEP_MASK)),
+          $sformatf("reset %0.1f ns into the read: data %h, pslverr %0b", delay, data, error));
+    check("transfer during a held core reset answered before release",
+          second_error && second_data == 0 && done_time < release_time,
+          $sformatf("reset %0.1f ns into the first read: second read %h, pslverr %0b, completed %0.1f ns after release",
+                    delay, second_data, second_error, done_time - release_time));
+    wait_sweep();
+  end
+endtask
