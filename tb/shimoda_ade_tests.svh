@@ -1577,29 +1577,43 @@ endtask
 // Core reset held across the end of a read
 // ======================================================================
 // A long core reset falls at a sweep of times into a register read, some
-// of them while the core's acknowledge is high. A second read is issued
-// while the reset is still held. The bridge answers it without crossing,
-// so it completes with an error before the reset is released.
+// of them just before or at the core's acknowledge. The bridge answers
+// two apb_pclk edges after its first synchronizer stage takes the
+// acknowledge, and the bench sees the answer one edge later, so a read
+// answered with data had its acknowledge taken three edges before the
+// bench saw it. That edge must not come after the core's reset edge. A
+// second read, issued while the reset is still held, does not cross and
+// completes with an error before the reset is released.
 task automatic test_ack_reset();
   logic [31:0] data;
   logic [31:0] second_data;
   bit          error;
   bit          second_error;
+  realtime     reset_edge_time;
   realtime     release_time;
+  realtime     first_time;
   realtime     done_time;
   realtime     delay;
+  int          answered;
   require("read across a held core reset");
+  require("read answered with data only if acknowledged before the reset edge");
   require("transfer during a held core reset answered before release");
 
-  for (int n = 0; n < 12; n++) begin
-    delay = 60.0 + 12.5 * n;
+  answered = 0;
+  for (int n = 0; n < 24; n++) begin
+    delay = 60.0 + 6.25 * n;
     apb_write(ADDR_STEP_EQ, 32'h0012_3456);
     fork
-      apb_transfer(1'b0, ADDR_STEP_EQ, '0, data, error);
+      begin
+        apb_transfer(1'b0, ADDR_STEP_EQ, '0, data, error);
+        first_time = $realtime;
+      end
       begin
         wait_setup(delay);
         core_rst_n = 1'b0;
-        wait_core(48);
+        repeat (2) @(posedge core_clk);
+        reset_edge_time = $realtime;
+        wait_core(46);
         #(0.9);
         core_rst_n   = 1'b1;
         release_time = $realtime;
@@ -1612,11 +1626,19 @@ task automatic test_ack_reset();
       end
     join
     check("read across a held core reset", (error && data == 0) || (!error && data == (32'h0012_3456 & STEP_MASK)),
-          $sformatf("reset %0.1f ns into the read: data %h, pslverr %0b", delay, data, error));
+          $sformatf("reset %0.2f ns into the read: data %h, pslverr %0b", delay, data, error));
+    if (!error) begin
+      answered++;
+      check("read answered with data only if acknowledged before the reset edge",
+            first_time - 3.0 * APB_PERIOD_NS <= reset_edge_time,
+            $sformatf("reset %0.2f ns into the read: acknowledge taken %0.2f ns after the reset edge", delay,
+                      first_time - 3.0 * APB_PERIOD_NS - reset_edge_time));
+    end
     check("transfer during a held core reset answered before release",
           second_error && second_data == 0 && done_time < release_time,
-          $sformatf("reset %0.1f ns into the first read: second read %h, pslverr %0b, completed %0.1f ns after release",
+          $sformatf("reset %0.2f ns into the first read: second read %h, pslverr %0b, completed %0.1f ns after release",
                     delay, second_data, second_error, done_time - release_time));
     wait_sweep();
   end
+  $display("FIGURE ack_reset_reads_answered %0d", answered);
 endtask
