@@ -154,3 +154,75 @@ DR-12  high      A burst with conditions 0, 0, 1, 1, 2, 2,   All twelve predicto
                  starting with condition 0 would drop sums
                  22 to 24
 =====  ========  ==========================================  ==========================================  ===========================================
+
+6 Mutation survivors
+====================
+
+The sign-off mutation check left three mutants alive on the bench of
+section 5. Each was answered with a new test, chained after an existing run
+so that the bench keeps twelve runs, or, where no test at the ports can tell
+the mutant from the design, with the reason. The table gives the three.
+
+=====  ==========================================  ==========================================  ===========================================
+Draw   Mutant and failing case                     Test or reason                              Result
+=====  ==========================================  ==========================================  ===========================================
+100    The step copy's clock gate in ade_update    Run step_span (``+test=config               caught by step_span
+       opens for every row of an update, not       +then=step_span``). Tracks 4 and 5 end
+       only the first. When another update's       intervals of 2 with bursts back to back
+       decision follows 8 to 10 cycles later and   while a STEP_PRED or STEP_GAIN write, which
+       a step write lands between the two, rows    turns both terms and the leak around, is
+       5 to 7 of the first update take the         released at 12 offsets. Every set must
+       second one's step and leak (specification,  match the model with the write either
+       section 4.3)                                before or after its decision, no update may
+                                                   take the old value after an earlier one
+                                                   took the new, and the write must land
+                                                   between the two decisions at least twice.
+                                                   Every COEF value, pushed byte and COMMIT
+                                                   row of both tracks is then compared
+103    core_ack in ade_regs is not reset, so it    Run ack_reset (``+test=core_reset           caught by ack_reset
+       is cleared one core_clk edge after the      +then=ack_reset``). A core reset held for
+       reset edge. An acknowledge that rises at    48 cycles falls at 24 times from 60 to
+       the reset edge, or one cycle before it      203.75 ns into a STEP_EQ read. A read
+       between two apb_pclk edges, then reaches    answered with data must have had its
+       the bridge after the reset, and the read    acknowledge taken by the bridge's first
+       completes with data where the interface,    synchronizer stage no later than the reset
+       section 6.1, calls for apb_pslverr          edge, three apb_pclk edges before the
+                                                   answer is seen. A second read issued during
+                                                   the reset must end with apb_pslverr before
+                                                   the reset is released
+24     The third comparison of the COMMIT write    None possible. The queue never holds three  survivor, left listed
+       queue in ade_push (``2 < write_count``)     sets, so the mutant changes nothing at the
+       never holds, so a third queued set would    ports. See below
+       not count as committing
+=====  ==========================================  ==========================================  ===========================================
+
+Mutant 24 needs three sets in the COMMIT write queue at once. Commit beats
+are at least 4 cycles apart, because each set has four beats, and a set's
+eight COMMIT rows take 8 cycles. They start at its commit beat, one cycle
+later when a COMMIT window access takes port 0 in that cycle, or straight
+after the rows of the set ahead of it. Take the first cycle at which a set
+C joins a queue that holds A and B, with A being written. A started at
+least 2 cycles after its own commit beat, because B and C committed at
+least 4 and 8 cycles after A and A's rows are not finished, so A waited
+behind a set Z. When A committed, the three buffers held Z, A and B, so C
+took Z's buffer. A re-push takes only a free buffer, and Z's buffer is free
+once A's rows start, which leaves A's rows done before a re-push set can
+commit. An update can claim Z's buffer while Z's rows are written (section
+6.2 of the specification), but its commit beat comes at least 20 cycles
+after its decision. If Z's rows start at cycle s, C commits at s + 20 or
+later, while A's rows run from s + 8 to s + 15. So A has left the queue
+before C arrives, and the queue never holds three sets.
+
+The argument rests on the update pipeline's 20 cycles from decision to
+commit beat. A proof on ade_push alone, with free inputs, does not hold: it
+fills a claimed buffer within a cycle and reaches three queued sets with
+commit beats 4 cycles apart. No proof on the whole block was run, so the
+bound is shown by the argument above only. The mutant stays a survivor,
+and the draw over all modules still passes with 29 of 30 caught.
+
+Each new check was seen to fail once. step_span fails on mutant 100, and
+ack_reset on mutant 103 and on an acknowledge held for the whole reset.
+Temporary corruptions of the bench, which were not kept, failed the checks
+that no mutant reaches: a span marked as landed from its start, a span
+model without the write, a wrong expected read value and a release time
+taken at the reset edge.
