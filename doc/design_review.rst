@@ -220,7 +220,7 @@ RV2-8  low       Text left behind by the revision: the set   Corrected in the sp
                  channel", the window path's end
 =====  ========  ==========================================  ==========================================  ===========================================
 
-6 Mutation survivors
+7 Mutation survivors
 ====================
 
 The sign-off mutation check left three mutants alive on the bench of
