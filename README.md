@@ -34,7 +34,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 |---|---|---|---|
 | Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 6da01a9 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 20 of 20 (survivor 24 cannot be reached, design review section 6) | `signoff --only coverage,mutants`, commit 00350f2 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 20 of 20 (survivor 24 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 00350f2 |
 | Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +2.134 ns | R12 |
 | Kit update's wire capacitance at placement | measured cost | 0.290 ns of WNS (+1.843 ns) | R12 |
