@@ -477,7 +477,8 @@ snap_data pin to operand reg   13.333 - 5.3 - 0.4 = 7.6 ns            pins above
 multiply-add                   13.333 - 0.4 = 12.9 ns, less OCV       Booth radix-4, one 19-bit adder
 SRAM dout to capture register  half period less 0.48 ns x 1.1,        capture registers in the channels beside
                                about 5.5 ns                           the pins, dout nets at most 150 um, 15 fF
-register to push_data pin      13.333 - 6.0 - 0.4 = 6.9 ns            output registers at the pins
+register to push_data pin      13.333 - 6.0 - 0.4 = 6.9 ns            output registers placed by the placer,
+                                                                      at most about 2.5 mm of buffered wire
 =============================  =====================================  ==========================================
 
 9 Floorplan
@@ -543,8 +544,10 @@ review DR-10).
 
 The placer's timing mode raises its target density to between 0.65 and
 0.73 after its repairs, which packed parts of the north band above its
-limit. The global placer therefore sees a partial blockage over the north
-band that leaves it 85% of the band's sites. Soft blockages keep it out of
+limit. The global placer therefore sees partial blockages over the north
+band, the west column and the middle band that leave it 80% of their
+sites (85% over the north band alone left it 68.9% in R27, and the west
+column and the middle band reached 84.6% and 79.3%). Soft blockages keep it out of
 the upper channels and out of the lower channels beyond their pins. None of
 these is seen by legalization, the resizer or the tree builder.
 
@@ -598,8 +601,10 @@ Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
 
 The set buffers, the COMMIT write queue and the re-push stand at the west
 end of the middle band above COMMIT, and only the 64-bit beat with its
-controls runs to the push output registers, which are fixed beside the
-north pins. The register file and the APB bridge stand in the west column
+controls runs to the north pins from the push output registers, which the
+placer places between the set buffers and the pins. Fixed beside the pins
+in R27, those registers drew a quarter of the set buffers into the north
+band. The register file and the APB bridge stand in the west column
 beside their pins, and the reset synchronizers are fixed beside the
 west-edge reset pins.
 
@@ -720,6 +725,12 @@ ACC and COEF port registers on one clock gate for each    design review FR-5, ga
 macro                                                     the die
 Step copy taken with the first row of an update, marked   design review FR-5, the row order within a
 by the decision, instead of with row 0                    pass changes
+Row register at each chain's tap instead of in the        design review FR-5, R27 cut report: 20
+combine                                                   nets of each chain ran to the combine's
+                                                          register
+ACC and COEF window values on one 24-bit path from the    design review RV2-1, R27 cut report: 130
+slices, since one window access is served at a time      window nets across the middle band at
+                                                          x = 1,000 um
 ========================================================  ==========================================
 
 The outline follows from the standard-cell area that placement measures,

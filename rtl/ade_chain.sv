@@ -102,6 +102,20 @@ module ade_chain #(
     // ------------------------------------------------------------------
     // Tap
     // ------------------------------------------------------------------
-    assign row_sum = take_west ? rows[SPLIT-1] : rows[SPLIT];
+    // The tap register stands at the tap, so that one registered row a
+    // cycle runs down to the slice (FR-5). It loads in the eight cycles
+    // in which the combine's capture stage holds the pass.
+    logic tap_clk;
+
+    ade_clock_gate u_tap_gate (
+        .clk     (clk),
+        .enable  (unloading),
+        .scan_en (scan_en),
+        .gclk    (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+        row_sum <= take_west ? rows[SPLIT-1] : rows[SPLIT];
+    end
 
 endmodule

@@ -123,26 +123,12 @@ module ade_combine (
     // leaves a flip-flop on its way to the four chains.
     localparam logic [2:0] FIRST_ROW = 3'd2;
 
-    logic        select_clk;
-    logic [75:0] row_sums;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chain_load <= 1'b0;
         end else begin
             chain_load <= command_pass & (command_address[2:0] == FIRST_ROW);
         end
-    end
-
-    ade_clock_gate u_select_gate (
-        .clk     (clk),
-        .enable  (capture_pass),
-        .scan_en (scan_en),
-        .gclk    (select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
-        row_sums <= chain_rows;
     end
 
     // ------------------------------------------------------------------
@@ -174,7 +160,7 @@ module ade_combine (
     // registers its own copy of these strobes.
     assign slice_pass       = capture_pass;
     assign slice_ride_write = capture_ride_write;
-    assign slice_sums       = row_sums;
+    assign slice_sums       = chain_rows;
 
     // ------------------------------------------------------------------
     // Port 0 launch

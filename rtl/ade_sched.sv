@@ -37,8 +37,7 @@ module ade_sched (
     input  logic          commit_window_wait,
     input  logic          commit_port0_busy,
     input  logic          commit_port1_busy,
-    input  logic [23:0]   acc_read_value,
-    input  logic [23:0]   coef_read_value,
+    input  logic [23:0]   slice_read_value,
     input  logic [31:0]   commit_read_data,
     input  logic          win_req,
     input  logic [1:0]    win_group,
@@ -315,9 +314,8 @@ module ade_sched (
 
     always_comb begin
         case (win_group)
-            GROUP_ACC:  read_value = {{8{acc_read_value[23]}}, acc_read_value};
-            GROUP_COEF: read_value = {{8{coef_read_value[23]}}, coef_read_value};
-            default:    read_value = commit_read_data;
+            GROUP_ACC, GROUP_COEF: read_value = {{8{slice_read_value[23]}}, slice_read_value};
+            default:               read_value = commit_read_data;
         endcase
     end
 

@@ -22,9 +22,9 @@ module ade_slice #(
     input  logic [23:0]   coef_data,
     output logic [23:0]   coef_row,
     output logic [7:0]    row_byte,
+    input  logic          window_coef,
     input  logic [23:0]   coef_window,
-    output logic [23:0]   acc_window_value,
-    output logic [23:0]   coef_window_value
+    output logic [23:0]   window_read_value
 );
 
     // ------------------------------------------------------------------
@@ -67,11 +67,12 @@ module ade_slice #(
     // ------------------------------------------------------------------
     // Window read value
     // ------------------------------------------------------------------
+    // One window access is served at a time, so the ACC and COEF values
+    // share one path to the scheduler (FR-5).
     logic window_selected;
 
     assign window_selected   = window_value == 2'(SLOT);
-    assign acc_window_value  = window_selected ? acc_data : 24'd0;
-    assign coef_window_value = window_selected ? coef_window : 24'd0;
+    assign window_read_value = !window_selected ? 24'd0 : (window_coef ? coef_window : acc_data);
 
     // ------------------------------------------------------------------
     // Transport to the adder

@@ -310,8 +310,7 @@ module shimoda_ade #(
     logic          commit_window_wait;
     logic          commit_port0_busy;
     logic          commit_port1_busy;
-    logic [23:0]   acc_read_value;
-    logic [23:0]   coef_read_value;
+    logic [23:0]   slice_read_value;
     logic [31:0]   commit_read_data;
 
     ade_sched u_sched (
@@ -348,8 +347,7 @@ module shimoda_ade #(
         .commit_window_wait (commit_window_wait),
         .commit_port0_busy  (commit_port0_busy),
         .commit_port1_busy  (commit_port1_busy),
-        .acc_read_value     (acc_read_value),
-        .coef_read_value    (coef_read_value),
+        .slice_read_value   (slice_read_value),
         .commit_read_data   (commit_read_data),
         .win_req            (win_req),
         .win_group          (win_group),
@@ -554,8 +552,10 @@ module shimoda_ade #(
     // ------------------------------------------------------------------
     // Slot v is bits 24v+23:24v of the ACC and COEF rows. Each slice keeps
     // its own hierarchy, so that its cells can be placed by region.
-    logic [23:0] acc_window_value [4];
-    logic [23:0] coef_window_value [4];
+    logic        window_coef;
+    logic [23:0] window_read_value [4];
+
+    assign window_coef = win_group == 2'd1;
 
     ade_slice #(
         .SLOT (0)
@@ -577,8 +577,8 @@ module shimoda_ade #(
         .coef_row           (coef_updated[23:0]),
         .row_byte           (set_row_bytes[7:0]),
         .coef_window        (coef_window_data[23:0]),
-        .acc_window_value   (acc_window_value[0]),
-        .coef_window_value  (coef_window_value[0])
+        .window_coef        (window_coef),
+        .window_read_value  (window_read_value[0])
     );
 
     ade_slice #(
@@ -601,8 +601,8 @@ module shimoda_ade #(
         .coef_row           (coef_updated[47:24]),
         .row_byte           (set_row_bytes[15:8]),
         .coef_window        (coef_window_data[47:24]),
-        .acc_window_value   (acc_window_value[1]),
-        .coef_window_value  (coef_window_value[1])
+        .window_coef        (window_coef),
+        .window_read_value  (window_read_value[1])
     );
 
     ade_slice #(
@@ -625,8 +625,8 @@ module shimoda_ade #(
         .coef_row           (coef_updated[71:48]),
         .row_byte           (set_row_bytes[23:16]),
         .coef_window        (coef_window_data[71:48]),
-        .acc_window_value   (acc_window_value[2]),
-        .coef_window_value  (coef_window_value[2])
+        .window_coef        (window_coef),
+        .window_read_value  (window_read_value[2])
     );
 
     ade_slice #(
@@ -649,13 +649,12 @@ module shimoda_ade #(
         .coef_row           (coef_updated[95:72]),
         .row_byte           (set_row_bytes[31:24]),
         .coef_window        (coef_window_data[95:72]),
-        .acc_window_value   (acc_window_value[3]),
-        .coef_window_value  (coef_window_value[3])
+        .window_coef        (window_coef),
+        .window_read_value  (window_read_value[3])
     );
 
     // Only the selected slice gives a nonzero window value
-    assign acc_read_value  = acc_window_value[0] | acc_window_value[1] | acc_window_value[2] | acc_window_value[3];
-    assign coef_read_value = coef_window_value[0] | coef_window_value[1] | coef_window_value[2] | coef_window_value[3];
+    assign slice_read_value = window_read_value[0] | window_read_value[1] | window_read_value[2] | window_read_value[3];
 
     // ------------------------------------------------------------------
     // Push formatter and COMMIT memory
