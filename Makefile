@@ -28,7 +28,7 @@ SYNTH_INPUTS     = rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts
 FLOORPLAN_INPUTS = flow/config.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
-PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/post_global_place.tcl \
+PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/band_density.tcl flow/post_global_place.tcl \
                    flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl

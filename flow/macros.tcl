@@ -156,30 +156,3 @@ foreach row [list $upper $lower] {
         soft_blockage $x0 [$first yMin] $x1 [$first yMax]
     }
 }
-
-# ----------------------------------------------------------------------
-# Band densities
-# ----------------------------------------------------------------------
-# After its repairs, the placer's timing mode raises its target density
-# to between 0.65 and 0.73. With 85% of the north band's sites open, its
-# densest 50 um bin still reached 68.9% at placement in R27, and the west
-# column and the middle band, with no cap, reached 84.6% and 79.3%, against
-# the specification's 65% and 70%. Partial blockages open 80% of the sites
-# of each band to the global placer, which holds a band between
-# 0.80 x 0.65 = 52% and 0.80 x 0.73 = 58% before legalization. They are
-# soft, so legalization, the resizer and the tree builder ignore them.
-set band_keep 80.0
-set acc0_box [[$block findInst u_acc0.u_macro] getBBox]
-set coef0_box [[$block findInst u_coef0.u_macro] getBBox]
-set north_y0 [expr {[$acc0_box yMax] + $halo_dbu}]
-set bands [list \
-    north       [list [$core xMin] $north_y0 [$core xMax] [$core yMax]] \
-    west_column [list [$core xMin] [$acc0_box yMin] [expr {[$acc0_box xMin] - $halo_dbu}] [$acc0_box yMax]] \
-    middle      [list [$core xMin] [expr {[$coef0_box yMax] + $halo_dbu}] [$core xMax] [expr {[$acc0_box yMin] - $halo_dbu}]]]
-foreach {name box} $bands {
-    set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setSoft
-    $blockage setMaxDensity $band_keep
-}
-utl::info FLW 917 [format "macros.tcl: north band from %.2f um; the placer fills at most %.0f%% of the sites of the north band, the west column and the middle band" \
-    [expr {double($north_y0) / $dbu}] $band_keep]

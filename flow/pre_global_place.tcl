@@ -6,3 +6,4 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/sram_registers.tcl
 source $flow_dir/regions.tcl
+source $flow_dir/band_density.tcl
