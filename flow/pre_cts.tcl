@@ -43,16 +43,18 @@ detailed_placement
 #   -sink_clustering_enable, size 20, diameter 50 um
 #       leaf nets of at most 20 sinks within 50 um, so that a clkbuf_4
 #       leaf meets the 150 ps clock-pin slew at the typical corner
-#   -balance_levels
-#       the same number of levels on both sides of every clock gate, so
-#       the registers behind a gate arrive with the ungated ones
 #   -repair_clock_nets
 #       buffers the long trunk wires between the regions
 #   -root_buf clkbuf_16, -buf_list clkbuf_4 to clkbuf_16
 #       the clock buffers of the library; the root drives the trunks
+#   -apply_ndr none
+#       no wide-spacing rule on the clock nets: with the builder's rule on
+#       300 clock nets, the trial global route of R27 overflowed by 53,342,
+#       and without it by 9,376, while the clock-pin slew stays within its
+#       limit
 # The tree builder balances the SRAMs by their insertion delay and adds
 # its own delay buffers where a subtree is early.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \

@@ -35,3 +35,41 @@ foreach {sync port} {u_core_reset_sync core_rst_n u_apb_reset_sync apb_presetn} 
     }
 }
 utl::info FLW 968 "regions.tcl: $pinned registers fixed beside block pins"
+
+# ----------------------------------------------------------------------
+# Accumulator results below their ACC columns
+# ----------------------------------------------------------------------
+# A slice's update_acc register feeds both its own update, in the middle
+# band, and the ACC write register fixed at the macro's north face. Left
+# to the placer in R27, many drifted into the channels and the north band,
+# so the row crossed the macro row twice. Each is fixed 30 um below the
+# macro's south face, under the read pin of the same bit, where its slice
+# stands.
+set below [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+set anchored 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_slice([0-3])/update_acc\\?\[(\d+)\\?\]} [$inst getName] -> slot bit]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    set row_bit [expr {24 * $slot + $bit}]
+    set macro [$block findInst u_acc[expr {$row_bit / 32}].u_macro]
+    set pin [$macro findITerm dout1\[[expr {$row_bit % 32}]\]]
+    if {$macro eq "NULL" || $pin eq "NULL"} {
+        utl::error FLW 969 "regions.tcl: no ACC read pin for [$inst getName]"
+    }
+    lassign [$pin getAvgXY] found x y
+    set width [[$inst getMaster] getWidth]
+    set spot [nearest_spot $x [expr {[[$macro getBBox] yMin] - $below}] $width]
+    if {$spot eq ""} {
+        utl::error FLW 970 "regions.tcl: no free site below [$macro getName]/dout1 for [$inst getName]"
+    }
+    lassign $spot sx sy orient
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus FIRM
+    dict lappend used $sy [list $sx [expr {$sx + $width}]]
+    incr anchored
+}
+if {$anchored != 96} {
+    utl::error FLW 971 "regions.tcl: $anchored accumulator result registers found, 96 expected"
+}
+utl::info FLW 972 "regions.tcl: $anchored accumulator result registers fixed below their ACC columns"
