@@ -1,0 +1,116 @@
+Gate runs of the revised datapath, R27 to R29
+=============================================
+
+R27 is the first placement and clock tree of the datapath rebuilt by
+position (sum chains, value slices, design review FR-5), at commit
+a60ccb5, from a clean clone (``make NUM_CORES=8 cts``). R28 adds the second round taken from R27's cut report (tap
+register in each chain, one window read path, band density caps, push
+output registers left to the placer), at commit cdcdcdc, at 6 threads.
+R29 adds the third round taken from R27's congestion map (no
+wide-spacing rule on the clock nets, accumulator result registers fixed
+below their ACC columns), at commit 221acd7, at 6 threads. Each run was judged at placement and after the
+clock tree against the four gates of the specification, section 9.1.
+None started detailed routing, because no run held all four gates.
+
+1. Gate figures
+---------------
+
+The table gives each gate's figure for each run. The crossing figures are
+bus nets (every net but those inside one lane) from ``scripts/cut_buses.py``
+on the placed database; the global-route figures are the congestion report
+after the 20th extra iteration of ``scripts/capacity_route.tcl`` on the
+clock-tree database, clock nets included, at reductions of 0.45, 0.35,
+0.10 and 0.10 on met1 to met4; setup is at the slow corner with
+propagated clocks and placement parasitics.
+
+==================================  ===========  ===========  ===========  ===========
+Gate                                R26 (base)   R27          R28          R29
+==================================  ===========  ===========  ===========  ===========
+North band buses, worst cut (176)   447 (all)    317          288          see 4
+Middle band buses, worst cut (148)  447 (all)    475          382          see 4
+Nets across x = 1,000 um, all       859          742          694          see 4
+Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       see 4
+Global route, overflowing cells     --           8,167        --           see 4
+Global route, overflow              --           9,376        --           see 4
+North band densest bin (65%)        75.2%        68.9%        70.6%        see 4
+West column densest bin (70%)       90.5%        84.6%        82.9%        see 4
+Middle band densest bin (70%)       --           79.3%        71.8%        see 4
+Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     see 4
+==================================  ===========  ===========  ===========  ===========
+
+R26's cut figures count all nets (its placement predates the bus report's
+lane split). R27's global route is that of the same placement with the
+tree rebuilt without the wide-spacing rule (run ``ctsB`` below); with the
+rule, as the flow built it, the overflow at the same iteration was 53,342
+in 11,611 cells, 39,807 of it in cells used only by clock nets whose rule
+counted 200 tracks. R28's clock tree still carried the rule, so its global
+route was not run.
+
+2. What the figures show
+------------------------
+
+The chains and slices removed the sum gather and the update's 96-bit rows
+from the bands (R26 baseline: 490 of 911 nets at x = 1,000 um), but the
+bands are still well over budget. At x = 1,000 um in R27 the north band
+carries 100 nets inside lanes, 32 nets of the push beat, 24 nets of the
+ACC write select, 20 to 30 nets of each chain's tap and a long tail of
+controls; the middle band carries 130 window nets (reduced in R28 to one
+24-bit read path), 26 nets of the COEF write select, the window write data
+to every slice, and the nets inside slice 1, whose COEF bits lie in two
+macros 850 um apart.
+
+R27's overflow lies over the macros (6,021 of 8,167 cells). The map
+(``congestion_r27.png``) shows three causes. Traffic between the west
+column and the middle band runs over ACC0. The lower channels are full:
+the COEF port registers, fixed beside their pins there, and the slices
+above exchange more nets than the channels' north ends carry (design
+review RV2-4), so routes cross over COEF0 and COEF1. The ACC write rows
+climbed twice over the upper row, because the slices' accumulator result
+registers drifted north toward the ACC write registers at the north faces
+(R29 fixes them in the middle band).
+
+The set buffers left the north band once the push output registers were
+no longer fixed at the pins (R27: 23,886 um2 of the push unit in the north
+band; R28: none), but they then spread along the middle band (46,842 um2
+there in R28). The density caps of R28 lowered the middle band's densest
+bin from 79.3% to 71.8% and left the north band and the west column above
+their limits. The densest bins follow legalization and the resizer, which
+the caps do not bind.
+
+3. Clock trees
+--------------
+
+The trees are built by the tree builder alone (the leaf delay pass is
+removed). Port registers at the slow corner miss the 0.5 ns window: R27
+has 161 of 535 outside it, worst +0.948 ns (skew over all registers
+2.013 ns); R28 has 242 outside, worst +1.025 ns. At the fast corner every
+port register is within it (R27 +0.369 ns, R28 +0.404 ns). The miss is by
+position: the lanes 0 to 6 at the west end arrive at 5.7 to 6.1 ns, and
+lanes 7 to 19 at 4.8 to 5.2 ns, while the registers behind each lane's
+clock gates lie within 0.02 ns of each other. The tree builder's latency
+balancing inserts 145 to 150 delay buffers. Setting
+``-delay_buffer_derate 0`` (run ``ctsC``) changed nothing, and smaller
+clusters of gates (``-macro_clustering_max_diameter 100``, run ``ctsA``)
+gave +0.757 ns. The cause in the tree is not yet found.
+
+4. R29
+------
+
+R29's figures are added below when its run ends.
+
+5. Not run or not met
+---------------------
+
+No detailed routing was started, because the crossing, density and
+global-route gates did not hold in any run. The crossing budget is missed
+at every cut by 1.6 to 2.6 times; the revision's estimate left out the
+nets inside slices, the write selects and the window broadcasts, and the
+remedies still open are in design review section 6 (RV2-1, RV2-2,
+RV2-4). The global placer's hard regions, tried for the set buffers and
+the west column, did not converge (region overflow fixed at 2.68 and
+1.98 from the first iteration, wire length rising to 4.1e7), so the units
+are steered by fixed registers instead.
+
+The pictures are ``placement_r27.png`` and ``placement_r28.png`` (lanes
+green, push unit cyan, register file gold) and ``congestion_r27.png``
+(overflowing cells red).
