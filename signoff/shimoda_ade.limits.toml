@@ -104,3 +104,13 @@ min    = 100.0
 [[goal]]
 figure = "bench_commit_latency_cycles"
 max    = 26
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+# 45% utilization of the area that macros and halos leave, at 3:2 with
+# the long side north: die 1,890.60 x 1,267.52 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 2396300
+max    = 2396400
