@@ -101,6 +101,76 @@ synth-run:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # ----------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------
+# The update is derived from the installed kit, and the ECO runs on the
+# block's final database. The frozen stages above stay as they are.
+PDK_ROOT  ?= /opt/pdk
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM       = sky130_sram_1kbyte_1rw1r_32x256_8
+
+ECO_DIR = $(BUILD)/eco
+ECO_KIT = $(ECO_DIR)/kit
+ECO_OUT = $(ECO_DIR)/results
+ECO_DB  = $(ECO_OUT)/shimoda_ade_eco.odb
+ECO_GDS = $(ECO_OUT)/shimoda_ade_eco.gds
+
+KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+              $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+              $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+              $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+              $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl $(ECO_KIT)
+
+.PHONY: eco-kit eco eco-run eco-gds eco-checks eco-test eco-signoff
+eco-kit:
+	$(STAGE) eco_kit - $(ECO_KIT)/banned_cells.txt -- eco/derive_update.py $(KIT_SOURCES) -- \
+	  python3 eco/derive_update.py $(ECO_KIT)
+
+eco: final eco-kit
+	$(STAGE) eco final $(ECO_GDS) -- $(ECO_INPUTS) -- \
+	  $(MAKE) --no-print-directory eco-run eco-gds
+
+eco-run:
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_OUT)
+	ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow ECO_SC_LIB_DIR=$(SC_LIB_DIR) \
+	ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
+
+# GDS as the flow's final stage writes it: KLayout merges the DEF with
+# the cells' and the SRAM's GDS, by the platform's layer map. The LEF
+# paths in the technology file count from the DEF's folder.
+eco-gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(ECO_OUT)/klayout.lyt --reference-dir $(ECO_OUT) \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/kit/$(SRAM).lef
+	klayout -zz -rd design_name=shimoda_ade -rd in_def=$(ECO_OUT)/shimoda_ade_eco.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$(ECO_GDS) -rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_OUT)/gds.log 2>&1
+
+# Own checks of the ECO, each run before the verdict
+eco-checks: eco
+	status=0; \
+	openroad -python -no_splash -exit scripts/count_banned.py $(ECO_KIT)/banned_cells.txt $(ECO_OUT)/shimoda_ade_eco.v $(ECO_DB) || status=1; \
+	openroad -python -no_splash -exit scripts/area_growth.py $(FINAL_DB) $(ECO_DB) || status=1; \
+	exit $$status
+
+eco-test: eco
+	tests/eco_update_negative.sh
+	BUILD=$(BUILD) tests/eco_checks_negative.sh
+
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/shimoda_ade_eco
+
+eco-signoff: eco
+	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	signoff run signoff/shimoda_ade_eco.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit \
+	  -D start=$(FINAL_DB) -D eco=$(ECO_OUT) -D update=$(ECO_KIT) --record --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_SIGNOFF_OUT).txt 2>&1; status=$$?; cat $(ECO_SIGNOFF_OUT).txt; exit $$status
+
+# ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
 .PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts reports bands trial-route ir clock-report clean
@@ -169,10 +239,10 @@ clock-report: cts
 # Sign-off
 # ----------------------------------------------------------------------
 # Rebuilds every stage to GDS, runs the sign-off command in full and the
-# project's own scripts on the final database. Utilization is judged on
-# the placed database, where the specification defines it. A miss of any
-# of them fails the target after all have run, so one run lists every
-# open item.
+# project's own scripts on the final database, then the kit-update ECO,
+# its own checks and its sign-off. Utilization is judged on the placed
+# database, where the specification defines it. A miss of any of them
+# fails the target after all have run, so one run lists every open item.
 FINAL_DB = $(BUILD)/final/6_final.odb
 
 .PHONY: signoff
@@ -187,6 +257,9 @@ signoff: final
 	for target in check-floorplan bands ir clock-report reports scan-shift; do \
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
 	    PLACED_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
+	done; \
+	for target in eco eco-checks eco-signoff; do \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status
 

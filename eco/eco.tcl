@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Kit-update ECO on the final database
+# ----------------------------------------------------------------------
+set kit     $::env(ECO_KIT)
+set out     $::env(ECO_OUT)
+set flow    $::env(ECO_FLOW_DIR)
+set cells   $::env(ECO_SC_LIB_DIR)/sky130_fd_sc_hd
+set sram    $::env(ECO_SRAM_LIB)
+set design  shimoda_ade_eco
+file mkdir $out
+
+proc lines {path} {
+    set file [open $path]
+    set text [string trim [read $file]]
+    close $file
+    split $text \n
+}
+
+# ----------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------
+# Corners and Liberty as the flow's configuration gives them, with the
+# SRAM's typical view at both.
+define_corners slow fast
+read_liberty -corner slow ${cells}__ss_100C_1v60.lib
+read_liberty -corner slow $sram
+read_liberty -corner fast ${cells}__ff_n40C_1v95.lib
+read_liberty -corner fast $sram
+
+read_db $::env(ECO_INPUT_DB)
+read_sdc $::env(ECO_INPUT_SDC)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set banned [lines $kit/banned_cells.txt]
+set_dont_use [concat $banned {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}]
+
+# ----------------------------------------------------------------------
+# Snapshot of the input placement
+# ----------------------------------------------------------------------
+proc place_of {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+remove_fillers
+
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [place_of $inst]
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        puts "eco: $label, $corner corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+    }
+}
+
+# ----------------------------------------------------------------------
+# Timing before the ECO
+# ----------------------------------------------------------------------
+# Parasitics are extracted as sign-off does, maximum RC at the slow corner
+# and minimum at the fast one, first with the installed rules and then
+# with the updated ones, which the repair starts from.
+define_process_corner -ext_model_index 0 X
+
+proc extract {label rules_dir} {
+    foreach {corner rc} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+        write_spef $::out/input_${label}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::out/input_${label}_$corner.spef
+    }
+}
+
+extract released $::env(ECO_RULES_DIR)
+report_slack "input, released kit"
+extract updated $kit
+report_slack "input, updated kit"
+
+global_route -start_incremental -allow_congestion
+
+# ----------------------------------------------------------------------
+# Swap of banned cells
+# ----------------------------------------------------------------------
+array set swap {}
+foreach line [lines $kit/swap_cells.txt] {
+    lassign $line old new
+    set swap($old) $new
+}
+
+set swapped {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists swap($master)]} continue
+    replace_cell [$inst getName] $swap($master)
+    lappend swapped "[$inst getName] $master $swap($master)"
+}
+set file [open $out/swapped.txt w]
+puts $file [join $swapped \n]
+close $file
+puts "eco: [llength $swapped] banned instances swapped"
+report_slack "swapped"
+
+# ----------------------------------------------------------------------
+# Repair under the updated RC
+# ----------------------------------------------------------------------
+repair_design -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+report_slack "repaired"
+
+# ----------------------------------------------------------------------
+# Legalization of the touched cells
+# ----------------------------------------------------------------------
+# Every cell that the ECO left as it was is locked, so that the legalizer
+# moves only swapped, resized and new cells. Macros, taps and pins are
+# fixed already.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[info exists before($name)] && $before($name) eq [place_of $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source $flow/padding.tcl
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------
+set touched {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [place_of $inst]} continue
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        incr moved
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] touched nets, $destroyed wires removed, $moved cells moved unchanged"
+
+# The input's guides overflow where its routing is unfinished, so the
+# incremental route is allowed congestion, as the flow's global route is.
+source $flow/routing_layers.tcl
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $out/congestion_eco.rpt
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+# The router keeps the wires of untouched nets. Its iterations are bounded
+# like the flow's route stage, so that the ECO fits a working session.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 0}]
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations -verbose 1
+
+# Antennas are checked on the routed result only. Diode insertion from the
+# global routes found 694 nets over the ratio, nearly all of them the
+# input's, put 1,760 diodes and then stopped the global router with
+# GRT-0183 on a clock net (delaynet_133_core_clk), as the flow's own
+# antenna repair after detailed routing is skipped too.
+check_antennas -report_file $out/eco_antennas.rpt
+
+# ----------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+check_placement
+global_connect
+
+write_db $out/$design.odb
+write_sdc $out/$design.sdc
+set physical {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/$design.v
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $out/$design.def
+report_design_area
