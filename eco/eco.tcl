@@ -155,6 +155,43 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# The router reads a wire wrongly where a turn is followed by a point with
+# a wire extension: it joins the corner to the next point and stops with
+# DRT-1010 (non-orthogonal wire), on nets that the ECO did not touch. Such
+# nets are rerouted too.
+proc extended_turn {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    set found 0
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$op == $::odb::dbWireDecoder_POINT_EXT && $last ne {} && $last ne $point} {
+                set found 1
+                break
+            }
+            set last $point
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        }
+    }
+    rename $decoder ""
+    return $found
+}
+
+set extended 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [extended_turn $wire]} {
+        dict set touched [$net getName] $net
+        incr extended
+    }
+}
+puts "eco: $extended untouched nets with an extended turn rerouted"
+
 set destroyed 0
 dict for {name net} $touched {
     set wire [$net getWire]
