@@ -46,6 +46,7 @@ R23    1dbae5c   sign-off          +0.008     0.000       -0.177     0         2
 R24    1dbae5c*  detailed place    +1.848     0.000       +0.314     934       --       392,525         global_route_capacity.rst
 R25    1dbae5c*  detailed route    --         --          --         --        3,557    --              route_r23.rst
 R26    45c7d87   sign-off          -0.002     --          -0.189     0         3,557    428,644         route_r26.rst
+R27    d58af9e   ECO sign-off      -4.711     -784.200    -0.570     --        619,552  436,262         eco_r26.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -83,4 +84,8 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing.
+unfinished routing. R27 is the kit-update ECO on R26's final
+database at four threads (``make eco`` and ``make eco-signoff``); its
+figures are the ECO sign-off's with the updated rules (hold at the worst
+corner, slow), and its DRC figure is the detailed router's count after
+the ECO's one iteration.

@@ -47,7 +47,7 @@ rcx  = "$update/rules.openrcx.sky130A.min.calibre"
 # shapes and order, the die and core their outline, and the met5 straps
 # and their vias stay as they are. The grid's lower layers carry signal
 # wires too and are left to the grid check. The exceptions are the names
-# of the standard cells that the legalizer moved in ECO R26, with digits
+# of the standard cells that the legalizer moved in run R27, with digits
 # as wildcards.
 [frozen]
 start  = "$start"
