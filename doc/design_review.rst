@@ -168,10 +168,9 @@ DR-14  high      Turned COEF macros have their read and      Slices placed in th
                  path runs over the macro
 DR-15  high      Push byte i carries slot i mod 4, so set    The set buffers, the COMMIT write queue     cut report at x = 1,000 um and band
                  buffers beside the pins would carry 64      and the re-push stay beside COMMIT; only    density of the west column and the middle
-                 bits across the die at every commit and     the beat runs to the push output           band's west end (R27); bench runs repush
-                 re-push, 333 nets at x = 1,000 um against   registers at the north pins; the west       and workload
-                 325 tracks                                  column keeps only the register file and
-                                                             the APB bridge
+                 bits across the die at every commit and     the beat runs to the push output            band's west end (R27); bench runs repush
+                 re-push, 333 nets at x = 1,000 um against   registers; the west column keeps only the   and workload
+                 325 tracks                                  register file and the APB bridge
 =====  ========  ==========================================  ==========================================  ===========================================
 
 6 Review of the placement by position
@@ -186,31 +185,31 @@ names the run that measured it.
 =====  ========  ==========================================  ==========================================  ===========================================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ===========================================
-RV2-1  high      The middle band's estimate at x = 1,000 um  Open. The cut report decides; the merged    cut report by bus at placement, R27:
-                 leaves out the rounded bytes of slices 2    read path and a window write in 8-bit       366 bus nets in the middle band at
-                 and 3 to the set buffers (16 nets) and the  beats are the first remedies, because a     x = 1,000 um, 130 of them window paths
-                 24-bit window write value, which gives 155  window access serves one value at a time    (miss)
+RV2-1  high      The middle band's estimate at x = 1,000 um  Open. The read paths were merged into one   cut report by bus at placement, R27:
+                 leaves out the rounded bytes of slices 2    (R28); a window write in 8-bit beats is     366 bus nets in the middle band at
+                 and 3 to the set buffers (16 nets) and the  the next remedy, because a window access    x = 1,000 um, 130 of them window paths;
+                 24-bit window write value, which gives 155  serves one value at a time                  R29: 388 (miss)
                  nets against 148 before scan, clock and
                  reset
 RV2-2  medium    The north band's estimate at x = 1,000 um   Open. The cut report decides; north-south   cut report by bus at placement, R27:
                  is 165 of 176 nets. Eight east-west scan    scan lanes and a position count in each     272 bus nets in the north band at
-                 lanes, clock, reset and the lane and chain  chain part are the remedies                 x = 1,000 um (miss)
+                 lanes, clock, reset and the lane and chain  chain part are the remedies                 x = 1,000 um; R29: 232 (miss)
                  strobes bring it to at least 182
-RV2-3  high      Opposite port faces of a macro are 397.5    None in the floorplan. R14 to R26 routed    trial global route of the clock-tree
-                 um apart, 57.6 routing cells, so only one   the ACC read faces and the COEF and COMMIT  database at the capacity reductions, R27
+RV2-3  high      Opposite port faces of a macro are 397.5    None in the floorplan. R14 to R26 routed    global route of the clock-tree database
+                 um apart, 57.6 routing cells, so only one   the ACC read faces and the COEF and COMMIT  at the capacity reductions, R27 to R29
                  face can lie 0.8 um inside a cell. The      write faces, 3.4 um inside their cells,
                  others lie 3.4 um inside, which the         with no overflow at those faces; the
                  specification's rule says the router        specification's rule is stated for the
                  cannot reach                                west faces, where 2.5 and 3.6 um failed
-RV2-4  medium    About 127 port-register nets leave each     Open; judged by the global route's          trial global route of the clock-tree
-                 lower channel's north end against about     overflow at the channel ends                database, R27
-                 137 vertical tracks at the gate's
+RV2-4  medium    About 127 port-register nets leave each     Open. COEF window reads on the read port    global route of the clock-tree database,
+                 lower channel's north end against about     would free 32 nets in every lower channel   R29: 1,966 overflowing cells over the
+                 137 vertical tracks at the gate's                                                       lower row (miss)
                  reductions, before the scan lanes
 RV2-5  low       The chain splits hold only if the taps      The lane order and the tap positions are    cut report by bus, R27; specification,
                  fall between given lanes, and no document   given in the specification, section 9.1     section 9.1
                  gave the lane positions
 RV2-6  low       Each macro's port registers share one       Open. The clock report measures the skew    clock report at the slow and fast
-                 clock gate, whose branch runs from one      of the port registers; a gate for each      corners, R27
+                 clock gate, whose branch runs from one      of the port registers; a gate for each      corners, R27 to R29
                  port face to the other, 417 to 455 um       port face is the remedy if it misses
 RV2-7  low       The port rules said the burst count         The port rules are restated from the        bench run defer
                  restarts at a deferred update, while the    outcome table of section 6.3
@@ -234,12 +233,13 @@ Draw   Mutant and failing case                     Test or reason               
 100    The step copy's clock gate in ade_update    Run step_span (``+test=config               caught by step_span
        opens for every row of an update, not       +then=step_span``). Tracks 4 and 5 end
        only the first. When another update's       intervals of 2 with bursts back to back
-       decision follows 8 to 10 cycles later and   while a STEP_PRED or STEP_GAIN write, which
-       a step write lands between the two, rows    turns both terms and the leak around, is
-       5 to 7 of the first update take the         released at 12 offsets. Every set must
-       second one's step and leak (specification,  match the model with the write either
-       section 4.3)                                before or after its decision, no update may
-                                                   take the old value after an earlier one
+       decision follows 8 to 10 cycles later and   while a STEP_PRED or STEP_GAIN write,
+       a step write lands between the two, rows    which turns both terms and the leak
+       5 to 7 of the first update take the         around, is released at 12 offsets. Every
+       second one's step and leak (specification,  set must match the model with the write
+       section 4.3)                                either before or after its decision, no
+                                                   update may take the old value after an
+                                                   earlier one
                                                    took the new, and the write must land
                                                    between the two decisions at least twice.
                                                    Every COEF value, pushed byte and COMMIT
@@ -252,8 +252,9 @@ Draw   Mutant and failing case                     Test or reason               
        the bridge after the reset, and the read    acknowledge taken by the bridge's first
        completes with data where the interface,    synchronizer stage no later than the reset
        section 6.1, calls for apb_pslverr          edge, three apb_pclk edges before the
-                                                   answer is seen. A second read issued during
-                                                   the reset must end with apb_pslverr before
+                                                   answer is seen. A second read issued
+                                                   during the reset must end with apb_pslverr
+                                                   before
                                                    the reset is released
 24     The third comparison of the COMMIT write    None possible. The queue never holds three  survivor, left listed
        queue in ade_push (``2 < write_count``)     sets, so the mutant changes nothing at the

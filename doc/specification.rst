@@ -729,7 +729,7 @@ Row register at each chain's tap instead of in the        design review FR-5, R2
 combine                                                   nets of each chain ran to the combine's
                                                           register
 ACC and COEF window values on one 24-bit path from the    design review RV2-1, R27 cut report: 130
-slices, since one window access is served at a time      window nets across the middle band at
+slices, because one window access is served at a time     window nets across the middle band at
                                                           x = 1,000 um
 ========================================================  ==========================================
 

@@ -48,6 +48,7 @@ R25    1dbae5c*  detailed route    --         --          --         --        3
 R26    45c7d87   sign-off          -0.002     --          -0.189     0         3,557    428,644         route_r26.rst
 R27    a60ccb5   clock tree        +0.29*     0.000       +0.13*     9,376**   --       --              gates_r27.rst
 R28    cdcdcdc   clock tree        +0.18*     0.000       -0.02*     --        --       --              gates_r27.rst
+R29    221acd7   clock tree        +0.47*     0.000       +0.08*     8,518**   --       --              gates_r27.rst
 R30    d58af9e   ECO sign-off      -4.711     -784.200    -0.570     --        619,552  436,262         eco_r26.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
@@ -86,13 +87,13 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing. R27 and R28 are the gate runs of the datapath rebuilt
-by position, to the clock tree, from clean clones at eight and six
+unfinished routing. R27 to R29 are the gate runs of the datapath rebuilt
+by position, to the clock tree, from clean clones at eight (R27) and six
 threads; their slack and hold (marked ``*``) are at the slow corner with
-propagated clocks on placement parasitics, and R27's overflow (``**``) is
-the overflow of its placement's global route after 20 extra iterations at
-the gate's capacity reductions, with the tree rebuilt without the clock
-nets' wide-spacing rule. R30 is the kit-update ECO on R26's final
+propagated clocks on placement parasitics, and their overflow (``**``) is
+that of the global route of the clock-tree database after 20 extra
+iterations at the gate's capacity reductions (R27's with its tree rebuilt
+without the clock nets' wide-spacing rule). R30 is the kit-update ECO on R26's final
 database at four threads (``make eco`` and ``make eco-signoff``); its
 figures are the ECO sign-off's with the updated rules (hold at the worst
 corner, slow), and its DRC figure is the detailed router's count after

@@ -8,8 +8,9 @@ register in each chain, one window read path, band density caps, push
 output registers left to the placer), at commit cdcdcdc, at 6 threads.
 R29 adds the third round taken from R27's congestion map (no
 wide-spacing rule on the clock nets, accumulator result registers fixed
-below their ACC columns), at commit 221acd7, at 6 threads. Each run was judged at placement and after the
-clock tree against the four gates of the specification, section 9.1.
+below their ACC columns), at commit 221acd7, at 6 threads. Each run was
+judged at placement and after the clock tree against the four gates of
+the specification, section 9.1.
 None started detailed routing, because no run held all four gates.
 
 1. Gate figures
@@ -26,16 +27,16 @@ propagated clocks and placement parasitics.
 ==================================  ===========  ===========  ===========  ===========
 Gate                                R26 (base)   R27          R28          R29
 ==================================  ===========  ===========  ===========  ===========
-North band buses, worst cut (176)   447 (all)    317          288          see 4
-Middle band buses, worst cut (148)  447 (all)    475          382          see 4
-Nets across x = 1,000 um, all       859          742          694          see 4
-Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       see 4
-Global route, overflowing cells     --           8,167        --           see 4
-Global route, overflow              --           9,376        --           see 4
-North band densest bin (65%)        75.2%        68.9%        70.6%        see 4
-West column densest bin (70%)       90.5%        84.6%        82.9%        see 4
-Middle band densest bin (70%)       --           79.3%        71.8%        see 4
-Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     see 4
+North band buses, worst cut (176)   447 (all)    317          288          319
+Middle band buses, worst cut (148)  447 (all)    475          382          444
+Nets across x = 1,000 um, all       859          742          694          705
+Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       1.32 m
+Global route, overflowing cells     --           8,167        --           7,535
+Global route, overflow              --           9,376        --           8,518
+North band densest bin (65%)        75.2%        68.9%        70.6%        67.9%
+West column densest bin (70%)       90.5%        84.6%        82.9%        74.5%
+Middle band densest bin (70%)       --           79.3%        71.8%        70.2%
+Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47 ns
 ==================================  ===========  ===========  ===========  ===========
 
 R26's cut figures count all nets (its placement predates the bus report's
@@ -96,7 +97,29 @@ gave +0.757 ns. The cause in the tree is not yet found.
 4. R29
 ------
 
-R29's figures are added below when its run ends.
+R29 builds its tree without the wide-spacing rule, so its global route is
+the flow's own. Its overflow after the 20th extra iteration is 8,518 in
+7,535 cells, 5,869 of them over a macro: 2,839 cells of vertical and
+1,266 of horizontal overflow over the upper row, 1,966 over the lower row
+and 1,232 cells of horizontal overflow in the middle band
+(``congestion_r29.png``). The accumulator result registers held the ACC
+rows in the middle band, but slice 0 moved into the west column (13,242
+um2 of its cells there) and part of the register file and the scheduler
+into the north band, so the band figures moved little. The densest bins
+came down to 67.9%, 74.5% and 70.2%. Port registers at the slow corner
+improved to 68 of 535 outside the window, worst +0.770 ns (skew over all
+registers 1.417 ns), and setup is +0.47 ns. Synthesis gives 40,828 cells,
+against 37,159 before the revision.
+
+The three rounds show what the floorplan leaves. Most of the overflow is
+over the macros, where the capacity is zero: the north band and the
+middle band exchange more nets than the two upper channels and the west
+column carry, and the lower channels carry the COEF port registers of
+two macros each. The next steps are the remedies of design review
+RV2-1, RV2-2 and RV2-4 (COEF window reads on the read port, which frees
+32 nets in every lower channel, window writes in 8-bit beats, north-south
+scan lanes), per-macro copies of the shared SRAM address and select
+registers, and the tree's position-dependent latency.
 
 5. Not run or not met
 ---------------------
@@ -111,6 +134,7 @@ the west column, did not converge (region overflow fixed at 2.68 and
 1.98 from the first iteration, wire length rising to 4.1e7), so the units
 are steered by fixed registers instead.
 
-The pictures are ``placement_r27.png`` and ``placement_r28.png`` (lanes
-green, push unit cyan, register file gold) and ``congestion_r27.png``
-(overflowing cells red).
+The pictures are ``placement_r27.png``, ``placement_r28.png`` and
+``placement_r29.png`` (lanes green, push unit cyan, register file gold)
+and ``congestion_r27.png`` and ``congestion_r29.png`` (overflowing cells
+red).
