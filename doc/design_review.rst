@@ -223,9 +223,10 @@ RV2-8  low       Text left behind by the revision: the set   Corrected in the sp
 ====================
 
 The sign-off mutation check left three mutants alive on the bench of
-section 5. Each was answered with a new test, chained after an existing run
+section 5, and a fourth (104) on the RTL of the second round (commit
+019f8d8, the tap register in each chain). Each was answered with a new test, chained after an existing run
 so that the bench keeps twelve runs, or, where no test at the ports can tell
-the mutant from the design, with the reason. The table gives the three.
+the mutant from the design, with the reason. The table gives the four.
 
 =====  ==========================================  ==========================================  ===========================================
 Draw   Mutant and failing case                     Test or reason                              Result
@@ -260,6 +261,9 @@ Draw   Mutant and failing case                     Test or reason               
        queue in ade_push (``2 < write_count``)     sets, so the mutant changes nothing at the
        never holds, so a third queued set would    ports. See below
        not count as committing
+104    The chain load strobe in ade_combine        None possible. See below                    survivor, left listed
+       (``chain_load``) is not reset, so it
+       keeps its last value into a core reset
 =====  ==========================================  ==========================================  ===========================================
 
 Mutant 24 needs three sets in the COMMIT write queue at once. Commit beats
@@ -285,6 +289,17 @@ fills a claimed buffer within a cycle and reaches three queued sets with
 commit beats 4 cycles apart. No proof on the whole block was run, so the
 bound is shown by the argument above only. The mutant stays a survivor,
 and the draw over all modules still passes with 29 of 30 caught.
+
+Mutant 104 leaves chain_load at its value from before a core reset. The
+strobe is a register of command_pass and the row address, and the
+scheduler holds command_pass low from the reset edge, so at the first clock
+edge inside the reset the strobe is low again, whatever it held. A load
+that it starts in that cycle fills a chain and runs its tap for eight
+cycles, but the slices take a chain's row only while the combine's capture
+stage holds a pass, which the reset has cleared and the sweep of 256
+cycles keeps clear. So nothing reaches ACC, COEF, COMMIT or a port, and
+no test at the ports can tell the mutant from the design. The argument
+was not checked by a proof. The draw over control logic still passes.
 
 Each new check was seen to fail once. step_span fails on mutant 100, and
 ack_reset on mutant 103 and on an acknowledge held for the whole reset.

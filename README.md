@@ -10,20 +10,21 @@ seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 ![Routed layout of shimoda_ade (R26), metals in colour, SRAMs in outline](runs/route_r26.png)
 
-The block is **not signed off**. R23 is the first `make signoff` from a
-clean checkout (commit 1dbae5c): synthesis, floorplan, placement, scan,
-clock trees, global routing with no overflow, four detailed-route
-iterations (20,835 violations), GDS, the whole sign-off command and the
-project's own scripts. R26 (commit 45c7d87) adds the route_repair stage,
-which continues the detailed router on the routed database, and leaves
-3,557 violations, 2,414 of them in the middle band. The sign-off command
-ends SIGNOFF OPEN on both: 22 groups pass, among them every netlist
-check, and routing, antenna, DRC, LVS, slack, clocks and electrical stay
-open in `signoff/pending`. Runs R16 to R24 trace the routing faults to
-the floorplan: the two bands, 368.5 um high in all, carry the whole die's
-east-west traffic (920 nets cross one cut against 541 met3 tracks), so
-no capacity setting routes globally, and the detailed router needs many
-iterations there (design review finding FR-5).
+The block is **not signed off**. The last routed and signed-off attempt
+is R26 (commit 45c7d87): `make signoff` ended SIGNOFF OPEN with 22 groups
+passing and routing, antenna, DRC, LVS, slack, clocks and electrical open,
+because its two bands could not carry the die's east-west traffic (design
+review FR-5). The datapath has since been rebuilt by position (the
+specification, section 9.1): four two-ended sum chains replace the
+551-bit gather, the combine add and the update are four value slices
+under their macros, and window values share one path. The bench, coverage
+and mutants pass on it. Its gate runs R27 to R29 (`runs/gates_r27.rst`)
+cut the nets across x = 1,000 um from 859 to 694 to 705, but none holds
+the four gates before detailed routing (crossing budget, global route
+without overflow at realistic capacities, band density, setup), so the
+revised block has not been routed yet. The kit-update ECO (R30) and the
+hand-off views run on R26's database, and the ECO's reroute is not yet
+clean.
 
 ## Targets and results
 
@@ -32,26 +33,30 @@ figures. Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 6da01a9 |
+| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 019f8d8 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 20 of 20 (survivor 24 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 00350f2 |
-| Cells | about 34,000 (ceiling 68,000) | 37,159 after synthesis | `make synth`, commit 92b66a6 |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +2.134 ns | R12 |
-| Kit update's wire capacitance at placement | measured cost | 0.290 ns of WNS (+1.843 ns) | R12 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 22.9 um, 6.23 fF at placement; 27.7 um, 7.17 fF on the final database | R12, R23 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 24 and 104 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 019f8d8 |
+| Cells | about 34,000 (ceiling 68,000) | 40,828 after synthesis (37,159 before the chains and slices) | `make synth`, R29 |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +1.101 ns; +0.47 ns with propagated clocks after the tree | R29 |
+| Kit update's wire capacitance at placement | measured cost | 0.356 ns of WNS (+0.744 ns) | R29 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 23.2 um, 6.29 fF at placement (R29); 27.7 um, 7.17 fF on R23's final database | R29, R23 |
 | Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
-| North band local density | at most 65% | 75.2% in the densest 50 um bin at placement, 88.6% on the final database (open) | R12, R23 |
-| Global routing | no overflow | 0 overflowing tracks after the tree with no capacity reduction; 16,502 overflowing cells at capacities that a detailed router can meet (open) | R23, R16 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 67.9% north, 74.5% west column, 70.2% middle band (open) | R29 |
+| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 319 and 444 bus nets at the worst cuts (open) | `make cut-report`, R29 |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 8,518 in 7,535 cells after 20 extra iterations, 5,869 cells over macros (open) | R29 |
 | Detailed routing | no violation | 3,557 violations after four and six more iterations (open; R23: 20,835 after four) | R26 |
 | Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.160 ns at the slow corner | `signoff` and `scripts/report_clock_skew.tcl`, R26 |
-| Clock-pin slew at the typical corner | at most 150 ps | 755.97 ps at u_combine.update_acc[69], 2,688 of 4,990 pins over (open; R15's 148.65 ps lacked the leaf delay nets' parasitics) | `signoff`, R26 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.770 ns at the slow corner, 68 of 535 outside, with trees from the tree builder alone; +0.299 ns at the fast corner (open; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R29 |
+| Clock-pin slew at the typical corner | at most 150 ps | 755.97 ps with the leaf delay pass (open); not yet measured on the trees without it | `signoff`, R26 |
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
 | DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.46% VDD, 0.39% VSS (own script, 96.8 mW); the sign-off ir check passes | `scripts/ir_drop.tcl` and `signoff`, R26 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R26's final netlist | `scripts/scan_shift.sh`, R26 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R26 |
+| Kit update: banned cells | none | 0 in the ECO netlist and database (349 swapped) | `make eco-checks`, R30 |
+| Kit update: cell area growth | at most 3% | +1.777% | `make eco-checks`, R30 |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL: the ECO's reroute left 619,552 router violations and 27,572 open nets (open) | `make eco-signoff`, R30 |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -59,7 +64,9 @@ estimates.
 ## RTL freeze and outline
 
 The RTL is frozen as of commit 8cec6ab. Later RTL changes need a reason
-from a report, a review or a failing test. The outline follows from R12's
+from a report, a review or a failing test; the changes for FR-5 (sum
+chains, value slices, row order, one window path) are listed with their
+reasons in the specification, section 13. The outline follows from R12's
 standard-cell area at placement, 390,981 um2. At 45% utilization it needs
 868,847 um2 free, and with the macros and halos (1,443,907 um2) a 3:2 core
 of 1,862.6 x 1,241.7 um. The lower macro row needs 1,870.4 um, so the core
@@ -78,6 +85,7 @@ um2), as the specification derives in section 13.
 | `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks (floorplan, macros, pins, grid, scan, placement) |
 | `scripts/` | stage runner, run-time kit views, own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | kit-update derivation and the ECO stage on the final database |
 | `handoff/` | scripts that write and check the views for the chip's top |
 | `doc/` | specification, interface, design review, integration datasheet |
 | `runs/` | table of runs and their records |
@@ -97,58 +105,66 @@ make synth          # synthesis
 make floorplan      # floorplan, macros, pins, grid, scan flops
 make place          # global and detailed placement, scan stitching
 make cts            # clock trees and repair
+make cut-report     # nets across each band's cut lines by bus, against the crossing budget
 make trial-route    # global routing of the placement, to judge a floorplan
-make global-route   # global routing
+make global-route   # global routing at the capacity reductions, stops on an overflow
 make route          # detailed routing, four iterations
 make route-repair   # detailed routing continued on the routed database, fill cells
-make signoff        # every stage to GDS, the sign-off command and the own scripts
-make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip's top (HANDOFF_DB=...)
+make eco            # kit-update ECO on the final database (eco/), with make eco-checks
+make eco-signoff    # sign-off of the ECO level, signoff/shimoda_ade_eco.toml
+make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip's top, from the ECO database
 make handoff-check  # the hand-off LEF and Liberty views against their database
+make signoff        # every stage to GDS, both sign-off levels, the ECO and the hand-off, and the own scripts
 make ci             # the CI checks (the test command)
 ```
 
 Each stage saves its database under `build/` and runs again only when the
 content of its inputs changes. `make ci` runs `scripts/ci.sh`: the sign-off
 groups lock, design, bench, coverage and mutants, the four-state reset
-simulation, the analysis scripts' negative test, the flow through global
-placement with the floorplan check and early sign-off, and the negative
-tests of the project's own checks.
+simulation, the analysis scripts' and the kit update's negative tests,
+the flow through global placement with the floorplan check and early
+sign-off, and the negative tests of the project's own checks.
 
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Routing. The route and route_repair stages leave 3,557 violations
-  (R26), most on met1 and met2 in the middle band. The bands, 368.5 um
-  high in all, carry every east-west net past the macro rows, and met3
-  alone cannot hold them (runs R16 to R24, design review FR-5). The
-  router still halved its count an iteration when it was stopped; more
-  repair iterations, clock nets on all four layers in global routing
-  (an eightfold cut of the global overflow, not yet in the flow) and a
-  shorter east-west traffic are the next steps.
-- Clock-pin slew at the typical corner reaches 755.97 ps on 2,688 of
-  4,990 clock pins; the 740 leaf delay buffers of `flow/post_cts.tcl` are
-  the first suspect. R15's passing figure lacked their nets' parasitics.
-- The antenna, slew, hold, setup (2 ps on the reset input), DRC and LVS
-  misses of R26 sit on the unfinished routing and are judged again once
-  it routes.
-- The supply grid at the top of the lower macro row breaks met5 and via4
-  spacing: the met5 block pins of the cleared core straps still span the
-  row, and the cleared straps' vias stay behind. A trial that trimmed the
-  pins failed the grid check (PSM-0069), so the fix is open.
-- The north band's densest bin is 75.2% at placement against 65%.
-- The hand-off views are built by `make handoff`, so far only from R26's
-  final database on the released kit (`runs/handoff_r26.rst`). The ECO
-  stage that takes the kit update is not in place, so no ECO netlist or
-  view exists.
+- Routability of the revised datapath. R27 to R29 miss the crossing
+  budget at every cut (north band 232 to 319 bus nets against 176, middle
+  band 276 to 444 against 148) and leave 8,518 of global-route overflow,
+  most of it over the macros: the upper channels and the west column
+  cannot carry the traffic between the north and middle bands, and the
+  lower channels hold the port registers of two COEF macros each. The
+  remedies still open are in design review section 6 (COEF window reads
+  on the read port, window writes in beats, north-south scan lanes) and
+  per-macro copies of the shared SRAM address and select registers.
+- Clock trees. Without the leaf delay pass the port registers miss the
+  0.5 ns window at the slow corner (R29: +0.770 ns, 68 of 535); the lanes
+  at the west end arrive about 0.9 ns after the others, and the cause in
+  the tree builder's result is not yet found. The typical-corner clock-pin
+  slew is not yet measured on these trees.
+- R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
+  released routing until the revised block routes. The supply grid's met5
+  and via4 faults at the top of the lower row are fixed in
+  `flow/pdn_macros.tcl` (cleared straps removed with their vias, supply
+  pins at the strap ends, check_power_grid clean) but not yet judged by a
+  sign-off DRC run.
+- The kit-update ECO (R30) swaps every banned cell within +1.777% of cell
+  area, but its reroute re-laid 35,538 nets and left 619,552 router
+  violations, so its sign-off fails. The hand-off views are built from the
+  ECO database by `make handoff`; the checked set (`runs/handoff_r26.rst`)
+  is R26's on the released kit.
+- Release 1.0 and its tag wait for a signed-off block.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
 `scripts/ir_drop.tcl`, `scripts/report_clock_skew.tcl`,
-`scripts/check_floorplan.tcl`, `scripts/report_bands.tcl` and the SRAM
-dout-net check in `scripts/report_placed_timing.tcl`, and the hand-off
-checks `handoff/check_lef.py` and `handoff/compare_views.py`. Each has a negative
+`scripts/check_floorplan.tcl`, `scripts/report_bands.tcl`, the SRAM
+dout-net check in `scripts/report_placed_timing.tcl`, the crossing budget
+in `scripts/cut_buses.py`, the ECO's `scripts/count_banned.py` and
+`scripts/area_growth.py`, and the hand-off checks `handoff/check_lef.py`
+and `handoff/compare_views.py`. Each has a negative
 test in `tests/`. The routing-capacity analysis of runs R16 to R24 uses
 `scripts/capacity_route.tcl`, `scripts/cut_crossings.tcl` and
 `scripts/congestion_bands.py`, whose failures on bad input
