@@ -20,8 +20,10 @@ north or west edge.
 The block is not signed off. Its latest sign-off run, R26, ended SIGNOFF
 OPEN with routing, DRC, LVS, antenna, slack, clock and electrical misses
 (section 10). The hand-off views described here were written from R26's
-final database on the released kit, and the ECO that takes the kit update
-is not yet in place (section 9). Every timing figure rests on the SRAM's
+final database on the released kit. The ECO that takes the kit update
+runs on R26's database (run R30) but its reroute is not yet clean
+(section 9), and the datapath rebuilt by position for routability is not
+yet routed (section 10). Every timing figure rests on the SRAM's
 typical-only view and is an estimate. Run numbers refer to the
 *Shimoda-ADE run table*, and the figures marked as the hand-off run come
 from the run record *Hand-off views of R26*.
@@ -296,15 +298,17 @@ database, with its netlist and GDS beside it under the same name, and
 ==============================================  ===========================================================
 Command                                         Result
 ==============================================  ===========================================================
-``make handoff``                                views from ``build/eco/6_eco.odb``, rerun when an input's content changes
+``make handoff``                                views from the ECO database, rerun when an input's content changes
 ``make handoff HANDOFF_DB=PATH``                views from another final database
 ``make handoff-check``                          LEF against the database, views against flat timing
 ``make test-handoff``                           both checks on wrong inputs, which must fail
 ==============================================  ===========================================================
 
-The default database name is the one that the ECO stage is expected to
-write. Until that stage exists, the views are built from a copy of a
-final database, as in the hand-off run on R26.
+The default database is the ECO stage's
+(``build/eco/results/shimoda_ade_eco.odb``), and the default rules are the
+updated copies that the ECO derives (``build/eco/kit``). The checked views
+of the hand-off run on R26 were built from a copy of R26's final database
+on the released kit.
 
 9 Kit update and ECO
 ====================
@@ -315,15 +319,18 @@ wire capacitance by 15% on met1 and met2 and by 10% on met3 to met5. The
 ECO swaps the banned cells, repairs timing and reroutes, while macros,
 pins, outline and grid stay as they are.
 
-The ECO stage and its sign-off configuration are not yet in the
-repository, so no ECO database, netlist or GDS exists. The hand-off
-files of the run on R26 reflect the released kit, and their parasitics
-come from the kit's own extraction rules. Once the ECO stage writes its
-database under ``build/eco``, ``make handoff`` builds the views from it,
-with ``HANDOFF_RULES`` pointed at the updated extraction rules. Because
-pins, outline and grid do not change, the LEF and the feed points are
-expected to stay as they are, and ``make handoff-check`` checks them
-again.
+The update is derived at build time from the installed kit
+(``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
+block's final database (``make eco``), with its own sign-off level,
+shimoda_ade_eco (``make eco-signoff``). On R26's database (run R30) it
+swapped 349 banned instances to their _2 drives, left none in the netlist
+or the database, and grew the cell area by 1.777%. Its reroute re-laid
+35,538 nets and left 619,552 router violations and 27,572 open nets, so
+its sign-off fails and its database is not yet a hand-off. ``make
+handoff`` builds the views from the ECO database with the updated
+extraction rules; pins, outline and grid do not change, so the LEF and
+the feed points are expected to stay as they are, and ``make
+handoff-check`` checks them again.
 
 10 Known limitations
 ====================
@@ -346,6 +353,9 @@ Clock-pin slew             755.97 ps at tt against 150 ps, 2,688 of 4,990 pins o
 Slew and capacitance       3,293 pins over the slew limit at ss (worst 3.972 ns), one       R26
                            output at 663.3 fF against 495.3 fF
 North band density         88.6% in the densest 50 um bin against 65%                       R26
+Kit-update ECO             reroute left 619,552 router violations and 27,572 open nets      R30
+Revised datapath           not routed; global route leaves 8,518 of overflow and the port   R29
+                           registers miss the clock window by 0.27 ns at ss
 =========================  ==============================================================  ======
 
 The hand-off itself has these limits (hand-off run on R26):

@@ -92,7 +92,13 @@ clock gates lie within 0.02 ns of each other. The tree builder's latency
 balancing inserts 145 to 150 delay buffers. Setting
 ``-delay_buffer_derate 0`` (run ``ctsC``) changed nothing, and smaller
 clusters of gates (``-macro_clustering_max_diameter 100``, run ``ctsA``)
-gave +0.757 ns. The cause in the tree is not yet found.
+gave +0.757 ns. In R29 the late port registers are the lanes 0 to 3 at the
+west end (5.35 to 5.62 ns against a mean of 4.75 ns); their branch of the
+gate tree drives 0.30 pF wires at a slew of 0.46 to 0.48 ns and carries
+four of the builder's delay buffers. Buffers every 200 um on long clock
+wires (``-distance_between_buffers 200``, run ``ctsD`` on R29's placement)
+made it worse, 149 outside the window. The cause in the tree is not yet
+found.
 
 4. R29
 ------
