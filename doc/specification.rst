@@ -695,6 +695,13 @@ Intake              --                57              1,000
 Total               37,152            30,985          34,000
 ==================  ================  ==============  ==============
 
+After the datapath was rebuilt by position (section 9.1, design review
+FR-5), the flow's synthesis gives 40,828 cells (run R29), 10% above the
+figures above. The four sum chains take about 2,500 cells, mostly the
+load-or-shift multiplexer in front of each held bit, and each value slice
+about 2,450 with its own copies of the pipeline control. The table above
+gives the units as they were before that change.
+
 The push formatter is twice the plan's estimate, because it holds three set
 buffers of 256 bits and a queue of COMMIT writes. The intake is small,
 because the operand registers sit inside the lanes.
