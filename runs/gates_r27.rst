@@ -117,6 +117,13 @@ improved to 68 of 535 outside the window, worst +0.770 ns (skew over all
 registers 1.417 ns), and setup is +0.47 ns. Synthesis gives 40,828 cells,
 against 37,159 before the revision.
 
+A trial global route of R29 with met5 open to signals (not the flow's
+setting: the specification keeps met5 for the supply grid and the chip's
+top) ended after 30 extra iterations with 7,277 of overflow in 6,924
+cells. It took the middle band's horizontal overflow from 1,232 cells to
+329, but 6,174 cells still overflow over the macros, where met5 gives no
+vertical track.
+
 The three rounds show what the floorplan leaves. Most of the overflow is
 over the macros, where the capacity is zero: the north band and the
 middle band exchange more nets than the two upper channels and the west
