@@ -180,9 +180,16 @@ COMMIT is one macro. Its row ``8T + r`` holds the four rounded bytes ``4r`` to
 Group       Macros        Port 1 (read)                Port 0 (read and write)
 ==========  ============  ===========================  ==========================================
 ACC         acc0 to acc2  combine read, window read    combine write, sweep, window write
-COEF        coef0..coef2  update prefetch              update write, sweep, window read and write
+COEF        coef0..coef2  update prefetch, window read update write, sweep, window write
 COMMIT      commit        re-push read, window read    COMMIT write after commit, sweep, window write
 ==========  ============  ===========================  ==========================================
+
+Port 0 of the ACC and COEF macros only writes, so their web0 pins are tied
+low. Each macro of a group has its own chip-select and address registers
+on both ports and its own copy of the port 0 write select and sweep
+strobe, all loaded from the same sources in the same cycle, so that each
+copy can be placed beside its own macro's pins. Synthesis keeps the
+copies apart (keep attribute).
 
 5.2 Port rules
 --------------
@@ -354,7 +361,28 @@ the access is served.
 
 A COEF access waits in the decision cycle of any burst of its track and
 while an update of its track is between its decision and its last COEF
-write, then takes a cycle in which port 0 is free. A COMMIT
+write. A COEF read then takes port 1 in a cycle in which the update issues
+no prefetch, and a COEF write takes port 0 in a cycle without an update's
+COEF write. The update's prefetch holds port 1 for the 8 rows of each
+update, and every update follows a burst of its track that issues none, so
+port 1 is busy for at most half of the cycles on average. The longest
+wait, behind 32 updates back to back, is 256 cycles. Because the track has
+no update in flight and the sweep is over, no port 0 write of the
+addressed row can fall into the read's cycle (section 5.2). The read has
+the timing of a prefetch, as the table below shows.
+
+=====  ==========================================================
+Cycle  COEF window read
+=====  ==========================================================
+n      read issued, chip select and address registered
+n+1    row at the port 1 pins
+n+2    row captured at the end of the cycle by the update's port 1
+       capture registers, which the slices read
+n+3    value selected in its slice and registered as read data
+n+4    window acknowledge
+=====  ==========================================================
+
+A COMMIT
 access waits while a COMMIT write or a re-push read of its track is in
 progress, then takes a free cycle of the port it needs. Neither waits for
 push_ready. A window write to COMMIT while a set of the same track waits in a
@@ -731,6 +759,14 @@ combine                                                   nets of each chain ran
 ACC and COEF window values on one 24-bit path from the    design review RV2-1, R27 cut report: 130
 slices, because one window access is served at a time     window nets across the middle band at
                                                           x = 1,000 um
+COEF window reads on port 1, captured by the prefetch's   design review RV2-4, R29 global route:
+capture registers, in place of port 0 and 32 capture      1,966 overflowing cells over the lower
+registers for each COEF macro                             row, 127 nets out of each lower channel
+                                                          against about 137 tracks
+Own chip-select, address, write select and sweep          R27 cut report: the shared address and
+registers for each ACC and COEF macro, kept apart         select nets crossed the bands 20 to 30
+through synthesis                                         times each, from registers beside one
+                                                          macro
 ========================================================  ==========================================
 
 The outline follows from the standard-cell area that placement measures,

@@ -15,15 +15,16 @@ module ade_combine (
     input  logic          command_clear,
     input  logic          command_ride_write,
     input  logic          port0_write,
+    input  logic          sweep_next,
     input  logic [7:0]    port0_address,
     input  logic [11:0]   port0_mask,
     input  logic [23:0]   port0_data,
-    output logic          acc_csb0,
+    output logic [2:0]    acc_csb0,
     output logic [11:0]   acc_wmask0,
-    output logic [7:0]    acc_addr0,
+    output logic [23:0]   acc_addr0,
     output logic [95:0]   acc_din0,
-    output logic          acc_csb1,
-    output logic [7:0]    acc_addr1,
+    output logic [2:0]    acc_csb1,
+    output logic [23:0]   acc_addr1,
     input  logic [95:0]   acc_dout1,
     output logic [95:0]   read_data,
     output logic          write_busy,
@@ -37,18 +38,20 @@ module ade_combine (
     // ------------------------------------------------------------------
     // Port 1 launch
     // ------------------------------------------------------------------
-    logic read_pass;
-    logic read_clear;
-    logic read_ride_write;
+    logic       read_valid;
+    logic [7:0] read_address;
+    logic       read_pass;
+    logic       read_clear;
+    logic       read_ride_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc_csb1        <= 1'b1;
+            read_valid      <= 1'b0;
             read_pass       <= 1'b0;
             read_clear      <= 1'b0;
             read_ride_write <= 1'b0;
         end else begin
-            acc_csb1        <= ~command_valid;
+            read_valid      <= command_valid;
             read_pass       <= command_pass;
             read_clear      <= command_clear;
             read_ride_write <= command_ride_write;
@@ -57,8 +60,34 @@ module ade_combine (
 
     always_ff @(posedge clk) begin
         if (command_valid) begin
-            acc_addr1 <= command_address;
+            read_address <= command_address;
         end
+    end
+
+    // Every macro has its own chip select and address, placed beside its
+    // pins. The keep attribute stops synthesis from merging the copies.
+    for (genvar m = 0; m < 3; m++) begin : g_port1
+        logic       csb;
+        logic [7:0] address;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                csb <= 1'b1;
+            end else begin
+                csb <= ~command_valid;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (command_valid) begin
+                address <= command_address;
+            end
+        end
+
+        assign acc_csb1[m]         = csb;
+        assign acc_addr1[8*m +: 8] = address;
     end
 
     // ------------------------------------------------------------------
@@ -76,7 +105,6 @@ module ade_combine (
     logic       add_clear;
     logic [7:0] add_address;
     logic       write_pass;
-    logic       write_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -92,14 +120,13 @@ module ade_combine (
             add_clear            <= 1'b0;
             add_address          <= 8'd0;
             write_pass           <= 1'b0;
-            write_clear          <= 1'b0;
             write_address        <= 8'd0;
         end else begin
-            capture_read         <= ~acc_csb1;
+            capture_read         <= read_valid;
             capture_pass         <= read_pass;
             capture_clear        <= read_clear;
             capture_ride_write   <= read_ride_write;
-            capture_address      <= acc_addr1;
+            capture_address      <= read_address;
             transport_pass       <= capture_pass;
             transport_clear      <= capture_clear;
             transport_address    <= capture_address;
@@ -107,7 +134,6 @@ module ade_combine (
             add_clear            <= transport_clear;
             add_address          <= transport_address;
             write_pass           <= add_pass;
-            write_clear          <= add_clear;
             write_address        <= add_address;
         end
     end
@@ -165,54 +191,65 @@ module ade_combine (
     // ------------------------------------------------------------------
     // Port 0 launch
     // ------------------------------------------------------------------
-    logic        port0_enable;
-    logic        port0_clk;
+    // Every macro has its own copies of the write pass, the clear, the
+    // sweep strobe, the chip select and the address, each registered from
+    // the same source as the shared register it replaces.
     logic [95:0] port0_row;
 
-    assign port0_enable = write_pass | port0_write;
-    assign port0_row    = {4{port0_data}};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            acc_csb0 <= 1'b1;
-        end else begin
-            acc_csb0 <= ~port0_enable;
-        end
-    end
-
-    ade_clock_gate u_port0_gate (
-        .clk     (clk),
-        .enable  (port0_enable),
-        .scan_en (scan_en),
-        .gclk    (port0_clk)
-    );
-
-    always_ff @(posedge port0_clk) begin
-        acc_addr0 <= write_pass ? write_address : port0_address;
-    end
+    assign port0_row = {4{port0_data}};
 
     for (genvar m = 0; m < 3; m++) begin : g_port0
+        logic        select;
+        logic        clear;
+        logic        sweep;
+        logic        csb;
+        logic        enable;
         logic        data_clk;
+        logic [7:0]  address;
         logic [3:0]  mask;
         logic [31:0] data;
 
+        assign enable = select | sweep | port0_write;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                select <= 1'b0;
+                clear  <= 1'b0;
+                sweep  <= 1'b1;
+                csb    <= 1'b1;
+            end else begin
+                select <= add_pass;
+                clear  <= add_clear;
+                sweep  <= sweep_next;
+                csb    <= ~enable;
+            end
+        end
+
         ade_clock_gate u_data_gate (
             .clk     (clk),
-            .enable  (port0_enable),
+            .enable  (enable),
             .scan_en (scan_en),
             .gclk    (data_clk)
         );
 
+        (* keep *)
         always_ff @(posedge data_clk) begin
-            if (write_pass) begin
+            address <= select ? write_address : port0_address;
+        end
+
+        always_ff @(posedge data_clk) begin
+            if (select) begin
                 mask <= 4'hF;
-                data <= write_clear ? 32'd0 : update_acc[32*m +: 32];
+                data <= clear ? 32'd0 : update_acc[32*m +: 32];
             end else begin
                 mask <= port0_mask[4*m +: 4];
                 data <= port0_row[32*m +: 32];
             end
         end
 
+        assign acc_csb0[m]          = csb;
+        assign acc_addr0[8*m +: 8]  = address;
         assign acc_wmask0[4*m +: 4] = mask;
         assign acc_din0[32*m +: 32] = data;
     end

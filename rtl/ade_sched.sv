@@ -27,7 +27,7 @@ module ade_sched (
     output logic [11:0]   port0_mask,
     output logic [31:0]   port0_data,
     output logic          acc_port0_write,
-    output logic          coef_port0_read,
+    output logic          coef_port1_read,
     output logic          coef_port0_write,
     output logic          commit_port0_write,
     output logic          commit_port1_read,
@@ -48,7 +48,8 @@ module ade_sched (
     output logic          win_ack,
     output logic [31:0]   win_rdata,
     output logic          snap_hold,
-    output logic          sweep_done
+    output logic          sweep_done,
+    output logic          sweep_next
 );
 
     localparam logic [1:0] GROUP_ACC    = 2'd0;
@@ -165,7 +166,8 @@ module ade_sched (
         end
     end
 
-    assign sweeping = ~sweep_done;
+    assign sweeping   = ~sweep_done;
+    assign sweep_next = ~sweep_done & (sweep_row != 8'd255);
 
     // ------------------------------------------------------------------
     // Window request
@@ -241,11 +243,14 @@ module ade_sched (
     // ------------------------------------------------------------------
     // Two slots cover the rows of an update from the cycle after its
     // decision to its last COEF write, 15 cycles. Updates come at least
-    // 8 cycles apart.
+    // 8 cycles apart. A read takes port 1 in a cycle without a prefetch,
+    // and a write takes port 0 in a cycle without an update's write.
     logic [3:0] update_timer [2];
     logic [4:0] update_track [2];
     logic       update_match;
-    logic       coef_go;
+    logic       coef_free;
+    logic       coef_go_read;
+    logic       coef_go_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -278,7 +283,9 @@ module ade_sched (
         end
     end
 
-    assign coef_go = pending_coef & ~update_match & ~coef_write_busy;
+    assign coef_free     = pending_coef & ~update_match;
+    assign coef_go_read  = coef_free & ~win_write & ~prefetch_valid;
+    assign coef_go_write = coef_free & win_write & ~coef_write_busy;
 
     // ------------------------------------------------------------------
     // COMMIT window slot
@@ -292,16 +299,19 @@ module ade_sched (
     // ------------------------------------------------------------------
     // Port commands
     // ------------------------------------------------------------------
+    // The ACC and COEF port registers keep their own copies of the sweep
+    // strobe, registered from sweep_next, so their write strobes carry
+    // only the window's writes.
     assign port0_address      = sweeping ? sweep_row : win_row;
     assign port0_mask         = sweeping ? 12'hFFF : (12'h007 << (3 * win_value));
     assign port0_data         = sweeping ? 32'd0 : win_wdata;
-    assign acc_port0_write    = sweeping | acc_idle_write;
-    assign coef_port0_read    = coef_go & ~win_write;
-    assign coef_port0_write   = sweeping | (coef_go & win_write);
+    assign acc_port0_write    = acc_idle_write;
+    assign coef_port1_read    = coef_go_read;
+    assign coef_port0_write   = coef_go_write;
     assign commit_port0_write = sweeping | commit_go_write;
     assign commit_port1_read  = commit_go_read;
 
-    assign issue = ride | acc_idle_read | acc_idle_write | coef_go | commit_go_read | commit_go_write;
+    assign issue = ride | acc_idle_read | acc_idle_write | coef_go_read | coef_go_write | commit_go_read | commit_go_write;
 
     // ------------------------------------------------------------------
     // Window acknowledge

@@ -23,7 +23,6 @@ module ade_slice #(
     output logic [23:0]   coef_row,
     output logic [7:0]    row_byte,
     input  logic          window_coef,
-    input  logic [23:0]   coef_window,
     output logic [23:0]   window_read_value
 );
 
@@ -68,11 +67,12 @@ module ade_slice #(
     // Window read value
     // ------------------------------------------------------------------
     // One window access is served at a time, so the ACC and COEF values
-    // share one path to the scheduler (FR-5).
+    // share one path to the scheduler (FR-5). Both are read on port 1 and
+    // held in the read capture registers.
     logic window_selected;
 
     assign window_selected   = window_value == 2'(SLOT);
-    assign window_read_value = !window_selected ? 24'd0 : (window_coef ? coef_window : acc_data);
+    assign window_read_value = !window_selected ? 24'd0 : (window_coef ? coef_data : acc_data);
 
     // ------------------------------------------------------------------
     // Transport to the adder

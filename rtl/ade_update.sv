@@ -14,21 +14,19 @@ module ade_update (
     input  logic          prefetch_valid,
     input  logic [7:0]    prefetch_address,
     input  logic [1:0]    prefetch_buffer,
-    input  logic          port0_read,
+    input  logic          window_read,
     input  logic          port0_write,
+    input  logic          sweep_next,
     input  logic [7:0]    port0_address,
     input  logic [11:0]   port0_mask,
     input  logic [23:0]   port0_data,
-    output logic          coef_csb0,
-    output logic          coef_web0,
+    output logic [2:0]    coef_csb0,
     output logic [11:0]   coef_wmask0,
-    output logic [7:0]    coef_addr0,
+    output logic [23:0]   coef_addr0,
     output logic [95:0]   coef_din0,
-    input  logic [95:0]   coef_dout0,
-    output logic          coef_csb1,
-    output logic [7:0]    coef_addr1,
+    output logic [2:0]    coef_csb1,
+    output logic [23:0]   coef_addr1,
     input  logic [95:0]   coef_dout1,
-    output logic [95:0]   window_data,
     output logic          write_busy,
     output logic          slice_valid,
     output logic          slice_last,
@@ -46,59 +44,93 @@ module ade_update (
     // Stage k holds row r in cycle t+k+r. Stage 2 is the read at the
     // pins and stage 9 launches the COEF write. The slices run stages 4
     // to 9 of the data.
-    logic       stage_valid   [3:9];
+    logic       stage_valid   [2:9];
     logic       stage_first   [2:6];
     logic [7:0] stage_address [2:9];
     logic [1:0] stage_buffer  [2:9];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            coef_csb1 <= 1'b1;
             for (int k = 2; k <= 9; k++) begin
+                stage_valid[k]   <= 1'b0;
                 stage_address[k] <= 8'd0;
                 stage_buffer[k]  <= 2'd0;
             end
             for (int k = 2; k <= 6; k++) begin
                 stage_first[k] <= 1'b0;
             end
-            for (int k = 3; k <= 9; k++) begin
-                stage_valid[k] <= 1'b0;
-            end
         end else begin
-            coef_csb1 <= ~prefetch_valid;
+            stage_valid[2] <= prefetch_valid;
             if (prefetch_valid) begin
                 stage_address[2] <= prefetch_address;
                 stage_buffer[2]  <= prefetch_buffer;
                 stage_first[2]   <= decision_update;
             end
-            stage_valid[3] <= ~coef_csb1;
             for (int k = 3; k <= 9; k++) begin
+                stage_valid[k]   <= stage_valid[k-1];
                 stage_address[k] <= stage_address[k-1];
                 stage_buffer[k]  <= stage_buffer[k-1];
             end
             for (int k = 3; k <= 6; k++) begin
                 stage_first[k] <= stage_first[k-1];
             end
-            for (int k = 4; k <= 9; k++) begin
-                stage_valid[k] <= stage_valid[k-1];
-            end
         end
     end
 
-    assign coef_addr1  = stage_address[2];
     assign slice_valid = stage_valid[3];
     assign slice_last  = stage_address[3][2:0] == 3'd7;
 
     // ------------------------------------------------------------------
-    // Prefetch capture
+    // Port 1 launch and capture
     // ------------------------------------------------------------------
-    for (genvar m = 0; m < 3; m++) begin : g_capture
+    // A window read takes port 1 in a cycle without a prefetch and is
+    // captured by the same registers, two cycles after it is issued. Its
+    // row is on port0_address, which holds the window row after the sweep.
+    logic       read_enable;
+    logic [7:0] read_address;
+    logic       read_pins;
+    logic       read_capture;
+
+    assign read_enable  = prefetch_valid | window_read;
+    assign read_address = prefetch_valid ? prefetch_address : port0_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pins    <= 1'b0;
+            read_capture <= 1'b0;
+        end else begin
+            read_pins    <= read_enable;
+            read_capture <= read_pins;
+        end
+    end
+
+    // Every macro has its own chip select and address, placed beside its
+    // pins. The keep attribute stops synthesis from merging the copies.
+    for (genvar m = 0; m < 3; m++) begin : g_port1
+        logic        csb;
+        logic [7:0]  address;
         logic        capture_clk;
         logic [31:0] captured;
 
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                csb <= 1'b1;
+            end else begin
+                csb <= ~read_enable;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (read_enable) begin
+                address <= read_address;
+            end
+        end
+
         ade_clock_gate u_capture_gate (
             .clk     (clk),
-            .enable  (stage_valid[3]),
+            .enable  (read_capture),
             .scan_en (scan_en),
             .gclk    (capture_clk)
         );
@@ -107,6 +139,8 @@ module ade_update (
             captured <= coef_dout1[32*m +: 32];
         end
 
+        assign coef_csb1[m]           = csb;
+        assign coef_addr1[8*m +: 8]   = address;
         assign slice_data[32*m +: 32] = captured;
     end
 
@@ -169,48 +203,53 @@ module ade_update (
     // ------------------------------------------------------------------
     // Port 0 launch
     // ------------------------------------------------------------------
-    logic        port0_enable;
-    logic        port0_clk;
+    // Port 0 only writes, so web0 is tied low at the macros. Every macro
+    // has its own copies of the write select, the sweep strobe, the chip
+    // select and the address, each registered from the same source as the
+    // shared register it replaces.
     logic [95:0] port0_row;
 
-    assign port0_enable = stage_valid[9] | port0_read | port0_write;
-    assign port0_row    = {4{port0_data}};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            coef_csb0 <= 1'b1;
-            coef_web0 <= 1'b1;
-        end else begin
-            coef_csb0 <= ~port0_enable;
-            coef_web0 <= ~(stage_valid[9] | port0_write);
-        end
-    end
-
-    ade_clock_gate u_port0_gate (
-        .clk     (clk),
-        .enable  (port0_enable),
-        .scan_en (scan_en),
-        .gclk    (port0_clk)
-    );
-
-    always_ff @(posedge port0_clk) begin
-        coef_addr0 <= stage_valid[9] ? stage_address[9] : port0_address;
-    end
+    assign port0_row = {4{port0_data}};
 
     for (genvar m = 0; m < 3; m++) begin : g_port0
+        logic        select;
+        logic        sweep;
+        logic        csb;
+        logic        enable;
         logic        data_clk;
+        logic [7:0]  address;
         logic [3:0]  mask;
         logic [31:0] data;
 
+        assign enable = select | sweep | port0_write;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                select <= 1'b0;
+                sweep  <= 1'b1;
+                csb    <= 1'b1;
+            end else begin
+                select <= stage_valid[8];
+                sweep  <= sweep_next;
+                csb    <= ~enable;
+            end
+        end
+
         ade_clock_gate u_data_gate (
             .clk     (clk),
-            .enable  (port0_enable),
+            .enable  (enable),
             .scan_en (scan_en),
             .gclk    (data_clk)
         );
 
+        (* keep *)
         always_ff @(posedge data_clk) begin
-            if (stage_valid[9]) begin
+            address <= select ? stage_address[9] : port0_address;
+        end
+
+        always_ff @(posedge data_clk) begin
+            if (select) begin
                 mask <= 4'hF;
                 data <= updated[32*m +: 32];
             end else begin
@@ -219,42 +258,10 @@ module ade_update (
             end
         end
 
+        assign coef_csb0[m]          = csb;
+        assign coef_addr0[8*m +: 8]  = address;
         assign coef_wmask0[4*m +: 4] = mask;
         assign coef_din0[32*m +: 32] = data;
-    end
-
-    // ------------------------------------------------------------------
-    // Port 0 read capture for the window
-    // ------------------------------------------------------------------
-    logic window_pins;
-    logic window_capture;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            window_pins    <= 1'b0;
-            window_capture <= 1'b0;
-        end else begin
-            window_pins    <= port0_read;
-            window_capture <= window_pins;
-        end
-    end
-
-    for (genvar m = 0; m < 3; m++) begin : g_window
-        logic        window_clk;
-        logic [31:0] captured;
-
-        ade_clock_gate u_window_gate (
-            .clk     (clk),
-            .enable  (window_capture),
-            .scan_en (scan_en),
-            .gclk    (window_clk)
-        );
-
-        always_ff @(posedge window_clk) begin
-            captured <= coef_dout0[32*m +: 32];
-        end
-
-        assign window_data[32*m +: 32] = captured;
     end
 
 endmodule

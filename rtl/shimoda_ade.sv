@@ -69,6 +69,7 @@ module shimoda_ade #(
     logic [31:0]   core_rdata;
     logic          core_err;
     logic          sweep_done;
+    logic          sweep_next;
     logic [20:0]   step_eq;
     logic [20:0]   step_pred;
     logic [20:0]   step_gain;
@@ -300,7 +301,7 @@ module shimoda_ade #(
     logic [11:0]   port0_mask;
     logic [31:0]   port0_data;
     logic          acc_port0_write;
-    logic          coef_port0_read;
+    logic          coef_port1_read;
     logic          coef_port0_write;
     logic          commit_port0_write;
     logic          commit_port1_read;
@@ -337,7 +338,7 @@ module shimoda_ade #(
         .port0_mask         (port0_mask),
         .port0_data         (port0_data),
         .acc_port0_write    (acc_port0_write),
-        .coef_port0_read    (coef_port0_read),
+        .coef_port1_read    (coef_port1_read),
         .coef_port0_write   (coef_port0_write),
         .commit_port0_write (commit_port0_write),
         .commit_port1_read  (commit_port1_read),
@@ -358,18 +359,19 @@ module shimoda_ade #(
         .win_ack            (win_ack),
         .win_rdata          (win_rdata),
         .snap_hold          (snap_hold),
-        .sweep_done         (sweep_done)
+        .sweep_done         (sweep_done),
+        .sweep_next         (sweep_next)
     );
 
     // ------------------------------------------------------------------
     // Combine and ACC memories
     // ------------------------------------------------------------------
-    logic          acc_csb0;
+    logic [2:0]    acc_csb0;
     logic [11:0]   acc_wmask0;
-    logic [7:0]    acc_addr0;
+    logic [23:0]   acc_addr0;
     logic [95:0]   acc_din0;
-    logic          acc_csb1;
-    logic [7:0]    acc_addr1;
+    logic [2:0]    acc_csb1;
+    logic [23:0]   acc_addr1;
     logic [95:0]   acc_dout0;
     logic [95:0]   acc_dout1;
     logic [95:0]   acc_read_data;
@@ -390,6 +392,7 @@ module shimoda_ade #(
         .command_clear      (command_clear),
         .command_ride_write (command_ride_write),
         .port0_write        (acc_port0_write),
+        .sweep_next         (sweep_next),
         .port0_address      (port0_address),
         .port0_mask         (port0_mask),
         .port0_data         (port0_data[23:0]),
@@ -411,56 +414,54 @@ module shimoda_ade #(
 
     ade_sram u_acc0 (
         .clk    (core_clk),
-        .csb0   (acc_csb0),
+        .csb0   (acc_csb0[0]),
         .web0   (1'b0),
         .wmask0 (acc_wmask0[3:0]),
-        .addr0  (acc_addr0),
+        .addr0  (acc_addr0[7:0]),
         .din0   (acc_din0[31:0]),
         .dout0  (acc_dout0[31:0]),
-        .csb1   (acc_csb1),
-        .addr1  (acc_addr1),
+        .csb1   (acc_csb1[0]),
+        .addr1  (acc_addr1[7:0]),
         .dout1  (acc_dout1[31:0])
     );
 
     ade_sram u_acc1 (
         .clk    (core_clk),
-        .csb0   (acc_csb0),
+        .csb0   (acc_csb0[1]),
         .web0   (1'b0),
         .wmask0 (acc_wmask0[7:4]),
-        .addr0  (acc_addr0),
+        .addr0  (acc_addr0[15:8]),
         .din0   (acc_din0[63:32]),
         .dout0  (acc_dout0[63:32]),
-        .csb1   (acc_csb1),
-        .addr1  (acc_addr1),
+        .csb1   (acc_csb1[1]),
+        .addr1  (acc_addr1[15:8]),
         .dout1  (acc_dout1[63:32])
     );
 
     ade_sram u_acc2 (
         .clk    (core_clk),
-        .csb0   (acc_csb0),
+        .csb0   (acc_csb0[2]),
         .web0   (1'b0),
         .wmask0 (acc_wmask0[11:8]),
-        .addr0  (acc_addr0),
+        .addr0  (acc_addr0[23:16]),
         .din0   (acc_din0[95:64]),
         .dout0  (acc_dout0[95:64]),
-        .csb1   (acc_csb1),
-        .addr1  (acc_addr1),
+        .csb1   (acc_csb1[2]),
+        .addr1  (acc_addr1[23:16]),
         .dout1  (acc_dout1[95:64])
     );
 
     // ------------------------------------------------------------------
     // Update and COEF memories
     // ------------------------------------------------------------------
-    logic          coef_csb0;
-    logic          coef_web0;
+    logic [2:0]    coef_csb0;
     logic [11:0]   coef_wmask0;
-    logic [7:0]    coef_addr0;
+    logic [23:0]   coef_addr0;
     logic [95:0]   coef_din0;
     logic [95:0]   coef_dout0;
-    logic          coef_csb1;
-    logic [7:0]    coef_addr1;
+    logic [2:0]    coef_csb1;
+    logic [23:0]   coef_addr1;
     logic [95:0]   coef_dout1;
-    logic [95:0]   coef_window_data;
     logic          slice_valid;
     logic          slice_last;
     logic [20:0]   slice_step;
@@ -482,21 +483,19 @@ module shimoda_ade #(
         .prefetch_valid   (prefetch_valid),
         .prefetch_address (prefetch_address),
         .prefetch_buffer  (prefetch_buffer),
-        .port0_read       (coef_port0_read),
+        .window_read      (coef_port1_read),
         .port0_write      (coef_port0_write),
+        .sweep_next       (sweep_next),
         .port0_address    (port0_address),
         .port0_mask       (port0_mask),
         .port0_data       (port0_data[23:0]),
         .coef_csb0        (coef_csb0),
-        .coef_web0        (coef_web0),
         .coef_wmask0      (coef_wmask0),
         .coef_addr0       (coef_addr0),
         .coef_din0        (coef_din0),
-        .coef_dout0       (coef_dout0),
         .coef_csb1        (coef_csb1),
         .coef_addr1       (coef_addr1),
         .coef_dout1       (coef_dout1),
-        .window_data      (coef_window_data),
         .write_busy       (coef_write_busy),
         .slice_valid      (slice_valid),
         .slice_last       (slice_last),
@@ -510,40 +509,40 @@ module shimoda_ade #(
 
     ade_sram u_coef0 (
         .clk    (core_clk),
-        .csb0   (coef_csb0),
-        .web0   (coef_web0),
+        .csb0   (coef_csb0[0]),
+        .web0   (1'b0),
         .wmask0 (coef_wmask0[3:0]),
-        .addr0  (coef_addr0),
+        .addr0  (coef_addr0[7:0]),
         .din0   (coef_din0[31:0]),
         .dout0  (coef_dout0[31:0]),
-        .csb1   (coef_csb1),
-        .addr1  (coef_addr1),
+        .csb1   (coef_csb1[0]),
+        .addr1  (coef_addr1[7:0]),
         .dout1  (coef_dout1[31:0])
     );
 
     ade_sram u_coef1 (
         .clk    (core_clk),
-        .csb0   (coef_csb0),
-        .web0   (coef_web0),
+        .csb0   (coef_csb0[1]),
+        .web0   (1'b0),
         .wmask0 (coef_wmask0[7:4]),
-        .addr0  (coef_addr0),
+        .addr0  (coef_addr0[15:8]),
         .din0   (coef_din0[63:32]),
         .dout0  (coef_dout0[63:32]),
-        .csb1   (coef_csb1),
-        .addr1  (coef_addr1),
+        .csb1   (coef_csb1[1]),
+        .addr1  (coef_addr1[15:8]),
         .dout1  (coef_dout1[63:32])
     );
 
     ade_sram u_coef2 (
         .clk    (core_clk),
-        .csb0   (coef_csb0),
-        .web0   (coef_web0),
+        .csb0   (coef_csb0[2]),
+        .web0   (1'b0),
         .wmask0 (coef_wmask0[11:8]),
-        .addr0  (coef_addr0),
+        .addr0  (coef_addr0[23:16]),
         .din0   (coef_din0[95:64]),
         .dout0  (coef_dout0[95:64]),
-        .csb1   (coef_csb1),
-        .addr1  (coef_addr1),
+        .csb1   (coef_csb1[2]),
+        .addr1  (coef_addr1[23:16]),
         .dout1  (coef_dout1[95:64])
     );
 
@@ -576,7 +575,6 @@ module shimoda_ade #(
         .coef_data          (slice_coef_data[23:0]),
         .coef_row           (coef_updated[23:0]),
         .row_byte           (set_row_bytes[7:0]),
-        .coef_window        (coef_window_data[23:0]),
         .window_coef        (window_coef),
         .window_read_value  (window_read_value[0])
     );
@@ -600,7 +598,6 @@ module shimoda_ade #(
         .coef_data          (slice_coef_data[47:24]),
         .coef_row           (coef_updated[47:24]),
         .row_byte           (set_row_bytes[15:8]),
-        .coef_window        (coef_window_data[47:24]),
         .window_coef        (window_coef),
         .window_read_value  (window_read_value[1])
     );
@@ -624,7 +621,6 @@ module shimoda_ade #(
         .coef_data          (slice_coef_data[71:48]),
         .coef_row           (coef_updated[71:48]),
         .row_byte           (set_row_bytes[23:16]),
-        .coef_window        (coef_window_data[71:48]),
         .window_coef        (window_coef),
         .window_read_value  (window_read_value[2])
     );
@@ -648,7 +644,6 @@ module shimoda_ade #(
         .coef_data          (slice_coef_data[95:72]),
         .coef_row           (coef_updated[95:72]),
         .row_byte           (set_row_bytes[31:24]),
-        .coef_window        (coef_window_data[95:72]),
         .window_coef        (window_coef),
         .window_read_value  (window_read_value[3])
     );
