@@ -201,10 +201,11 @@ RV2-3  high      Opposite port faces of a macro are 397.5    None in the floorpl
                  others lie 3.4 um inside, which the         with no overflow at those faces; the
                  specification's rule says the router        specification's rule is stated for the
                  cannot reach                                west faces, where 2.5 and 3.6 um failed
-RV2-4  medium    About 127 port-register nets leave each     Open. COEF window reads on the read port    global route of the clock-tree database,
-                 lower channel's north end against about     would free 32 nets in every lower channel   R29: 1,966 overflowing cells over the
-                 137 vertical tracks at the gate's                                                       lower row (miss)
-                 reductions, before the scan lanes
+RV2-4  medium    About 127 port-register nets leave each     COEF window reads on the read port,         global route of the clock-tree database,
+                 lower channel's north end against about     captured by the prefetch's registers        R29: 1,966 overflowing cells over the
+                 137 vertical tracks at the gate's           (specification, section 6.5), which         lower row (miss); the RTL change is not
+                 reductions, before the scan lanes           removes 32 capture registers and 96 nets    yet placed and routed; bench runs window
+                                                             from every lower channel                    and random for the read value
 RV2-5  low       The chain splits hold only if the taps      The lane order and the tap positions are    cut report by bus, R27; specification,
                  fall between given lanes, and no document   given in the specification, section 9.1     section 9.1
                  gave the lane positions
@@ -300,6 +301,10 @@ stage holds a pass, which the reset has cleared and the sweep of 256
 cycles keeps clear. So nothing reaches ACC, COEF, COMMIT or a port, and
 no test at the ports can tell the mutant from the design. The argument
 was not checked by a proof. The draw over control logic still passes.
+
+The RTL with COEF window reads on port 1 and its own port registers for
+each macro draws the same two survivors as 26 (``2 < write_count``) and
+105 (``chain_load`` not reset). The change itself leaves no survivor.
 
 Each new check was seen to fail once. step_span fails on mutant 100, and
 ack_reset on mutant 103 and on an acknowledge held for the whole reset.

@@ -176,13 +176,13 @@ COMMIT is one macro. Its row ``8T + r`` holds the four rounded bytes ``4r`` to
 ``4r + 3`` of track T's last committed set, byte ``4r + v`` at bits
 ``8v + 7 : 8v``.
 
-==========  ============  ===========================  ==========================================
-Group       Macros        Port 1 (read)                Port 0 (read and write)
-==========  ============  ===========================  ==========================================
-ACC         acc0 to acc2  combine read, window read    combine write, sweep, window write
-COEF        coef0..coef2  update prefetch, window read update write, sweep, window write
-COMMIT      commit        re-push read, window read    COMMIT write after commit, sweep, window write
-==========  ============  ===========================  ==========================================
+==========  ============  ============================  ==============================================
+Group       Macros        Port 1 (read)                 Port 0 (read and write)
+==========  ============  ============================  ==============================================
+ACC         acc0 to acc2  combine read, window read     combine write, sweep, window write
+COEF        coef0..coef2  update prefetch, window read  update write, sweep, window write
+COMMIT      commit        re-push read, window read     COMMIT write after commit, sweep, window write
+==========  ============  ============================  ==============================================
 
 Port 0 of the ACC and COEF macros only writes, so their web0 pins are tied
 low. Each macro of a group has its own chip-select and address registers

@@ -36,7 +36,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 019f8d8 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 24 and 104 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 019f8d8 |
-| Cells | about 34,000 (ceiling 68,000) | 40,828 after synthesis (37,159 before the chains and slices) | `make synth`, R29 |
+| Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (R29: 40,828; 37,159 before the chains and slices) | `make synth` |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +1.101 ns; +0.47 ns with propagated clocks after the tree | R29 |
 | Kit update's wire capacitance at placement | measured cost | 0.356 ns of WNS (+0.744 ns) | R29 |
 | SRAM dout nets | at most 150 um and 15 fF with the update | 23.2 um, 6.29 fF at placement (R29); 27.7 um, 7.17 fF on R23's final database | R29, R23 |
