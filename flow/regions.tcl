@@ -73,3 +73,40 @@ if {$anchored != 96} {
     utl::error FLW 971 "regions.tcl: $anchored accumulator result registers found, 96 expected"
 }
 utl::info FLW 972 "regions.tcl: $anchored accumulator result registers fixed below their ACC columns"
+
+# ----------------------------------------------------------------------
+# Per-macro port controls beside their macro
+# ----------------------------------------------------------------------
+# Each ACC and COEF macro has its own write select, clear and sweep
+# registers and its own clock gate for each port. They drive the port
+# registers fixed at that macro's face but no macro pin, so the placer put
+# them in the middle band in R31, and their fanout crossed the macro row.
+# Each is fixed beside its macro's address pin of the same port.
+set controls 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(combine|update)\.g_port([01])\\?\[(\d)\\?\]\.} [$inst getName] -> unit port macro_index]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] eq "NULL"} continue
+    set group [expr {$unit eq "combine" ? "u_acc" : "u_coef"}]
+    set macro [$block findInst $group$macro_index.u_macro]
+    set pin [$macro findITerm addr${port}\[0\]]
+    if {$macro eq "NULL" || $pin eq "NULL"} {
+        utl::error FLW 973 "regions.tcl: no address pin for [$inst getName]"
+    }
+    lassign [pin_target $pin [$master getWidth] [$master getHeight]] x y
+    set spot [nearest_spot $x $y [$master getWidth]]
+    if {$spot eq ""} {
+        utl::error FLW 974 "regions.tcl: no free site beside [$macro getName] for [$inst getName]"
+    }
+    lassign $spot sx sy orient
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus FIRM
+    dict lappend used $sy [list $sx [expr {$sx + [$master getWidth]}]]
+    incr controls
+}
+if {$controls == 0} {
+    utl::error FLW 975 "regions.tcl: no per-macro port control found"
+}
+utl::info FLW 976 "regions.tcl: $controls per-macro port controls fixed beside their macros"
