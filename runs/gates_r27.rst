@@ -1,4 +1,4 @@
-Gate runs of the revised datapath, R27 to R29
+Gate runs of the revised datapath, R27 to R29                                      R31
 =============================================
 
 R27 is the first placement and clock tree of the datapath rebuilt by
@@ -10,7 +10,9 @@ R29 adds the third round taken from R27's congestion map (no
 wide-spacing rule on the clock nets, accumulator result registers fixed
 below their ACC columns), at commit 221acd7, at 6 threads. Each run was
 judged at placement and after the clock tree against the four gates of
-the specification, section 9.1.
+the specification, section 9.1. R31 adds the fourth round (COEF window
+reads on the read port, per-macro copies of the SRAM address, select and
+sweep registers), at commit 0306546, at 6 threads.
 None started detailed routing, because no run held all four gates.
 
 1. Gate figures
@@ -24,20 +26,20 @@ clock-tree database, clock nets included, at reductions of 0.45, 0.35,
 0.10 and 0.10 on met1 to met4; setup is at the slow corner with
 propagated clocks and placement parasitics.
 
-==================================  ===========  ===========  ===========  ===========
-Gate                                R26 (base)   R27          R28          R29
-==================================  ===========  ===========  ===========  ===========
-North band buses, worst cut (176)   447 (all)    317          288          319
-Middle band buses, worst cut (148)  447 (all)    475          382          444
-Nets across x = 1,000 um, all       859          742          694          705
-Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       1.32 m
-Global route, overflowing cells     --           8,167        --           7,535
-Global route, overflow              --           9,376        --           8,518
-North band densest bin (65%)        75.2%        68.9%        70.6%        67.9%
-West column densest bin (70%)       90.5%        84.6%        82.9%        74.5%
-Middle band densest bin (70%)       --           79.3%        71.8%        70.2%
-Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47 ns
-==================================  ===========  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========  ===========
+Gate                                R26 (base)   R27          R28          R29          R31
+==================================  ===========  ===========  ===========  ===========  ===========
+North band buses, worst cut (176)   447 (all)    317          288          319          368
+Middle band buses, worst cut (148)  447 (all)    475          382          444          447
+Nets across x = 1,000 um, all       859          742          694          705          822
+Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       1.32 m       1.35 m
+Global route, overflowing cells     --           8,167        --           7,535        11,044
+Global route, overflow              --           9,376        --           8,518        13,016
+North band densest bin (65%)        75.2%        68.9%        70.6%        67.9%        77.8%
+West column densest bin (70%)       90.5%        84.6%        82.9%        74.5%        80.3%
+Middle band densest bin (70%)       --           79.3%        71.8%        70.2%        74.2%
+Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47 ns     +1.27 ns
+==================================  ===========  ===========  ===========  ===========  ===========
 
 R26's cut figures count all nets (its placement predates the bus report's
 lane split). R27's global route is that of the same placement with the
@@ -124,7 +126,18 @@ cells. It took the middle band's horizontal overflow from 1,232 cells to
 329, but 6,174 cells still overflow over the macros, where met5 gives no
 vertical track.
 
-The three rounds show what the floorplan leaves. Most of the overflow is
+R31 (``placement_r31.png``, ``congestion_r31.png``) emptied the lower
+channels: with the COEF window read on the read port the dout0 capture
+registers are gone, the channels' densest bin fell from 45.3% to 29.9%
+and the lower row's overflowing cells from 1,966 to 1,152. But the upper
+row's vertical overflow rose from 2,839 to 6,951 cells. The per-macro
+write select, clear and sweep registers and the per-macro port clock
+gates drive the write registers fixed at each ACC macro's north face but
+no macro pin, so the placer left them in the middle band and their fanout
+(3,076 net-cells of the overflow) crossed the macro row. They are now
+fixed beside their macro's address pin as well (run R32, below).
+
+The rounds show what the floorplan leaves. Most of the overflow is
 over the macros, where the capacity is zero: the north band and the
 middle band exchange more nets than the two upper channels and the west
 column carry, and the lower channels carry the COEF port registers of
