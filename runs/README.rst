@@ -50,6 +50,7 @@ R27    a60ccb5   clock tree        +0.29*     0.000       +0.13*     9,376**   -
 R28    cdcdcdc   clock tree        +0.18*     0.000       -0.02*     --        --       --              gates_r27.rst
 R29    221acd7   clock tree        +0.47*     0.000       +0.08*     8,518**   --       --              gates_r27.rst
 R31    0306546   clock tree        +1.27*     0.000       -0.10*     13,016**  --       --              gates_r27.rst
+R32    02e174c   clock tree        +1.04*     0.000       +0.02*     12,224**  --       --              gates_r27.rst
 R30    d58af9e   ECO sign-off      -4.711     -784.200    -0.570     --        619,552  436,262         eco_r26.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
@@ -88,7 +89,7 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing. R27 to R29 and R31 are the gate runs of the datapath rebuilt
+unfinished routing. R27 to R29, R31 and R32 are the gate runs of the datapath rebuilt
 by position, to the clock tree, from clean clones at eight (R27) and six
 threads; their slack and hold (marked ``*``) are at the slow corner with
 propagated clocks on placement parasitics, and their overflow (``**``) is

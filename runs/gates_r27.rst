@@ -12,7 +12,9 @@ below their ACC columns), at commit 221acd7, at 6 threads. Each run was
 judged at placement and after the clock tree against the four gates of
 the specification, section 9.1. R31 adds the fourth round (COEF window
 reads on the read port, per-macro copies of the SRAM address, select and
-sweep registers), at commit 0306546, at 6 threads.
+sweep registers), at commit 0306546, at 6 threads, and R32 fixes the
+per-macro port controls beside their macros, at commit 02e174c, at 8
+threads.
 None started detailed routing, because no run held all four gates.
 
 1. Gate figures
@@ -26,20 +28,20 @@ clock-tree database, clock nets included, at reductions of 0.45, 0.35,
 0.10 and 0.10 on met1 to met4; setup is at the slow corner with
 propagated clocks and placement parasitics.
 
-==================================  ===========  ===========  ===========  ===========  ===========
-Gate                                R26 (base)   R27          R28          R29          R31
-==================================  ===========  ===========  ===========  ===========  ===========
-North band buses, worst cut (176)   447 (all)    317          288          319          368
-Middle band buses, worst cut (148)  447 (all)    475          382          444          447
-Nets across x = 1,000 um, all       859          742          694          705          822
-Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       1.32 m       1.35 m
-Global route, overflowing cells     --           8,167        --           7,535        11,044
-Global route, overflow              --           9,376        --           8,518        13,016
-North band densest bin (65%)        75.2%        68.9%        70.6%        67.9%        77.8%
-West column densest bin (70%)       90.5%        84.6%        82.9%        74.5%        80.3%
-Middle band densest bin (70%)       --           79.3%        71.8%        70.2%        74.2%
-Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47 ns     +1.27 ns
-==================================  ===========  ===========  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+Gate                                R26 (base)   R27          R28          R29          R31          R32
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+North band buses, worst cut (176)   447 (all)    317          288          319          368          314
+Middle band buses, worst cut (148)  447 (all)    475          382          444          447          440
+Nets across x = 1,000 um, all       859          742          694          705          822          786
+Half-perimeter wire, east-west      1.39 m       1.37 m       1.27 m       1.32 m       1.35 m       1.33 m
+Global route, overflowing cells     --           8,167        --           7,535        11,044       10,468
+Global route, overflow              --           9,376        --           8,518        13,016       12,224
+North band densest bin (65%)        75.2%        68.9%        70.6%        67.9%        77.8%        76.6%
+West column densest bin (70%)       90.5%        84.6%        82.9%        74.5%        80.3%        83.1%
+Middle band densest bin (70%)       --           79.3%        71.8%        70.2%        74.2%        76.0%
+Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47 ns     +1.27 ns     +1.04 ns
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 R26's cut figures count all nets (its placement predates the bus report's
 lane split). R27's global route is that of the same placement with the
@@ -135,7 +137,20 @@ write select, clear and sweep registers and the per-macro port clock
 gates drive the write registers fixed at each ACC macro's north face but
 no macro pin, so the placer left them in the middle band and their fanout
 (3,076 net-cells of the overflow) crossed the macro row. They are now
-fixed beside their macro's address pin as well (run R32, below).
+fixed beside their macro's address pin as well (R32).
+
+R32 (``placement_r32.png``, ``congestion_r32.png``) still overflows over
+the upper row by 6,493 cells. The overflowing cells there hold 576 nets,
+most of them two-pin nets between a buffer in the north band and a buffer
+in the middle band at the same x (for example ``_2560_`` from x = 472 to
+477 um, ``net17502`` from 576 to 561 um), which the router takes straight
+over the macro, where the capacity is zero, rather than round through a
+channel. They are the ACC write rows, the chain rows, the push beat, the
+window broadcasts and the resizer's buffers on them: more than the two
+upper channels and the west column carry once the west column is full of
+the register file, the set buffers and slice 0 (62,887 um2 of cells
+there in R31). Port registers at the slow corner: 160 of 535 outside the
+window, worst +0.622 ns; fast corner +0.269 ns.
 
 The rounds show what the floorplan leaves. Most of the overflow is
 over the macros, where the capacity is zero: the north band and the
@@ -160,7 +175,7 @@ the west column, did not converge (region overflow fixed at 2.68 and
 1.98 from the first iteration, wire length rising to 4.1e7), so the units
 are steered by fixed registers instead.
 
-The pictures are ``placement_r27.png``, ``placement_r28.png`` and
-``placement_r29.png`` (lanes green, push unit cyan, register file gold)
-and ``congestion_r27.png`` and ``congestion_r29.png`` (overflowing cells
-red).
+The pictures are ``placement_r27.png`` to ``placement_r32.png`` (lanes
+green, push unit cyan, register file gold) and ``congestion_r27.png``,
+``congestion_r29.png``, ``congestion_r31.png`` and ``congestion_r32.png``
+(overflowing cells red).
