@@ -17,12 +17,14 @@ because its two bands could not carry the die's east-west traffic (design
 review FR-5). The datapath has since been rebuilt by position (the
 specification, section 9.1): four two-ended sum chains replace the
 551-bit gather, the combine add and the update are four value slices
-under their macros, and window values share one path. The bench, coverage
-and mutants pass on it. Its gate runs R27 to R29 (`runs/gates_r27.rst`)
-cut the nets across x = 1,000 um from 859 to 694 to 705, but none holds
-the four gates before detailed routing (crossing budget, global route
-without overflow at realistic capacities, band density, setup), so the
-revised block has not been routed yet. The kit-update ECO (R30) and the
+under their macros, and window values share one path; COEF window reads use the read port
+and every ACC and COEF macro has its own port controls. The bench,
+coverage and mutants pass on it. Its gate runs R27 to R32
+(`runs/gates_r27.rst`) cut the nets across x = 1,000 um from 859 to
+between 694 and 822, but none holds the four gates before detailed
+routing (crossing budget, global route without overflow at realistic
+capacities, band density, setup), so the revised block has not been
+routed yet. The kit-update ECO (R30) and the
 hand-off views run on R26's database, and the ECO's reroute is not yet
 clean.
 
@@ -36,18 +38,18 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 019f8d8 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 24 and 104 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 019f8d8 |
-| Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (R29: 40,828; 37,159 before the chains and slices) | `make synth` |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +1.101 ns; +0.47 ns with propagated clocks after the tree | R29 |
-| Kit update's wire capacitance at placement | measured cost | 0.356 ns of WNS (+0.744 ns) | R29 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 23.2 um, 6.29 fF at placement (R29); 27.7 um, 7.17 fF on R23's final database | R29, R23 |
+| Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +1.899 ns; +1.04 ns with propagated clocks after the tree | R32 |
+| Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 23.5 um, 6.34 fF at placement (R32); 27.7 um, 7.17 fF on R23's final database | R32, R23 |
 | Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 67.9% north, 74.5% west column, 70.2% middle band (open) | R29 |
-| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 319 and 444 bus nets at the worst cuts (open) | `make cut-report`, R29 |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 8,518 in 7,535 cells after 20 extra iterations, 5,869 cells over macros (open) | R29 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 76.6% north, 83.1% west column, 76.0% middle band (open; best R29: 67.9%, 74.5%, 70.2%) | R32 |
+| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 314 and 440 bus nets at the worst cuts (open) | `make cut-report`, R32 |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 12,224 in 10,468 cells after 20 extra iterations, 8,680 cells over macros (open; lowest R29: 8,518) | R32 |
 | Detailed routing | no violation | 3,557 violations after four and six more iterations (open; R23: 20,835 after four) | R26 |
 | Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.770 ns at the slow corner, 68 of 535 outside, with trees from the tree builder alone; +0.299 ns at the fast corner (open; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R29 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.622 ns at the slow corner, 160 of 535 outside, with trees from the tree builder alone; +0.269 ns at the fast corner (open; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R32 |
 | Clock-pin slew at the typical corner | at most 150 ps | 755.97 ps with the leaf delay pass (open); not yet measured on the trees without it | `signoff`, R26 |
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
 | DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
@@ -130,19 +132,21 @@ sign-off, and the negative tests of the project's own checks.
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Routability of the revised datapath. R27 to R29 miss the crossing
-  budget at every cut (north band 232 to 319 bus nets against 176, middle
-  band 276 to 444 against 148) and leave 8,518 of global-route overflow,
-  most of it over the macros: the upper channels and the west column
-  cannot carry the traffic between the north and middle bands, and the
-  lower channels hold the port registers of two COEF macros each. The
-  remedies still open are in design review section 6 (COEF window reads
-  on the read port, window writes in beats, north-south scan lanes) and
-  per-macro copies of the shared SRAM address and select registers.
+- Routability of the revised datapath. R27 to R32 miss the crossing
+  budget (worst north-band cut 288 to 368 bus nets against 176, middle
+  band 382 to 475 against 148) and leave 8,518 to 13,016 of global-route
+  overflow, most of it over the macros: the two upper channels and the
+  west column cannot carry the traffic between the north and middle
+  bands, and the router takes the rest straight over the ACC macros.
+  COEF window reads on the read port (R31) emptied the lower channels.
+  Window writes in beats and north-south scan lanes (design review
+  section 6) and a west column kept to the register file and the bridge
+  are still open.
 - Clock trees. Without the leaf delay pass the port registers miss the
-  0.5 ns window at the slow corner (R29: +0.770 ns, 68 of 535); the lanes
-  at the west end arrive about 0.9 ns after the others, and the cause in
-  the tree builder's result is not yet found. The typical-corner clock-pin
+  0.5 ns window at the slow corner (R29: +0.770 ns, 68 of 535; R32:
+  +0.622 ns, 160 of 535); in R29 the lanes at the west end arrive about
+  0.9 ns after the others, and the cause in the tree builder's result is
+  not yet found. The typical-corner clock-pin
   slew is not yet measured on these trees.
 - R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
   released routing until the revised block routes. The supply grid's met5
