@@ -627,6 +627,16 @@ Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
                                                         1,825 um
 ======  ===================  =========================  ======================
 
+Besides the SRAM port registers, three groups of registers are fixed
+before global placement to hold their units in place: each slice's
+accumulator result registers 30 um below the ACC read pin of the same bit,
+each ACC and COEF macro's own write select, clear and sweep registers and
+port clock gates beside that macro's address pin of the same port, and
+the reset synchronizers beside the west-edge reset pins. All of them are
+released for legalization after global placement. The global placer's
+hard regions were tried for the set buffers and the west column and did
+not converge (run record of R27 to R32).
+
 The set buffers, the COMMIT write queue and the re-push stand at the west
 end of the middle band above COMMIT, and only the 64-bit beat with its
 controls runs to the north pins from the push output registers, which the

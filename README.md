@@ -35,9 +35,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 019f8d8 |
+| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit f0fd72b |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 24 and 104 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit 019f8d8 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 26 and 105 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit f0fd72b |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | +1.899 ns; +1.04 ns with propagated clocks after the tree | R32 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
