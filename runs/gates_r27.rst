@@ -104,6 +104,12 @@ wires (``-distance_between_buffers 200``, run ``ctsD`` on R29's placement)
 made it worse, 149 outside the window. The cause in the tree is not yet
 found.
 
+Clock-pin slew at the typical corner, on R32's clock-tree database with
+placement parasitics, is at most 374 ps (at u_push/repush_clear[1]), and
+41 of 5,277 clock pins are over 150 ps. R26, with the leaf delay pass,
+had 2,688 of 4,990 over at sign-off. The figure is an estimate before
+routing; sign-off judges it on extracted parasitics.
+
 4. R29
 ------
 

@@ -50,7 +50,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
 | Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.622 ns at the slow corner, 160 of 535 outside, with trees from the tree builder alone; +0.269 ns at the fast corner (open; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R32 |
-| Clock-pin slew at the typical corner | at most 150 ps | 755.97 ps with the leaf delay pass (open); not yet measured on the trees without it | `signoff`, R26 |
+| Clock-pin slew at the typical corner | at most 150 ps | 374 ps, 41 of 5,277 clock pins over, on placement parasitics with the trees from the tree builder alone (open; R26 at sign-off: 755.97 ps with the leaf delay pass) | STA of R32's clock-tree database, R26 |
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
 | DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.46% VDD, 0.39% VSS (own script, 96.8 mW); the sign-off ir check passes | `scripts/ir_drop.tcl` and `signoff`, R26 |
@@ -147,7 +147,8 @@ The main ones are these.
   +0.622 ns, 160 of 535); in R29 the lanes at the west end arrive about
   0.9 ns after the others, and the cause in the tree builder's result is
   not yet found. The typical-corner clock-pin
-  slew is not yet measured on these trees.
+  slew on placement parasitics is 374 ps, with 41 of 5,277 pins over
+  150 ps (R32).
 - R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
   released routing until the revised block routes. The supply grid's met5
   and via4 faults at the top of the lower row are fixed in
