@@ -45,7 +45,7 @@ Setup, slow, propagated clocks      --           +0.29 ns     +0.18 ns     +0.47
 
 R26's cut figures count all nets (its placement predates the bus report's
 lane split). R27's global route is that of the same placement with the
-tree rebuilt without the wide-spacing rule (run ``ctsB`` below); with the
+tree rebuilt without the wide-spacing rule (trial ``ctsB``, section 3); with the
 rule, as the flow built it, the overflow at the same iteration was 53,342
 in 11,611 cells, 39,807 of it in cells used only by clock nets whose rule
 counted 200 tracks. R28's clock tree still carried the rule, so its global
@@ -85,6 +85,10 @@ the caps do not bind.
 3. Clock trees
 --------------
 
+The clock-tree trials ``ctsA`` to ``ctsD`` rerun the flow's clock-tree
+step on a copy of a run's placed database with one tree-builder option
+changed, at four or three threads; they are not runs of the run table.
+
 The trees are built by the tree builder alone (the leaf delay pass is
 removed). Port registers at the slow corner miss the 0.5 ns window: R27
 has 161 of 535 outside it, worst +0.948 ns (skew over all registers
@@ -94,13 +98,13 @@ position: the lanes 0 to 6 at the west end arrive at 5.7 to 6.1 ns, and
 lanes 7 to 19 at 4.8 to 5.2 ns, while the registers behind each lane's
 clock gates lie within 0.02 ns of each other. The tree builder's latency
 balancing inserts 145 to 150 delay buffers. Setting
-``-delay_buffer_derate 0`` (run ``ctsC``) changed nothing, and smaller
-clusters of gates (``-macro_clustering_max_diameter 100``, run ``ctsA``)
+``-delay_buffer_derate 0`` (trial ``ctsC``) changed nothing, and smaller
+clusters of gates (``-macro_clustering_max_diameter 100``, trial ``ctsA``)
 gave +0.757 ns. In R29 the late port registers are the lanes 0 to 3 at the
 west end (5.35 to 5.62 ns against a mean of 4.75 ns); their branch of the
 gate tree drives 0.30 pF wires at a slew of 0.46 to 0.48 ns and carries
 four of the builder's delay buffers. Buffers every 200 um on long clock
-wires (``-distance_between_buffers 200``, run ``ctsD`` on R29's placement)
+wires (``-distance_between_buffers 200``, trial ``ctsD`` on R29's placement)
 made it worse, 149 outside the window. The cause in the tree is not yet
 found.
 
