@@ -53,6 +53,55 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [place_of $inst]
 }
 
+# Wire of a net as a sorted list of its points and vias, each with its
+# layer, so that a rewritten encoding of the same shapes compares equal.
+proc wire_text {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set text {}
+    set layer {}
+    set point {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            lappend text [list $layer {*}$point]
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend text [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            lappend text [list [[$decoder getVia] getName] {*}[lrange $point 0 1]]
+        }
+    }
+    rename $decoder ""
+    return [lsort -unique $text]
+}
+
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+array set wires {}
+set wired 0
+foreach net [signal_nets $block] {
+    set wires([$net getName]) [wire_text $net]
+    if {$wires([$net getName]) ne {}} {
+        incr wired
+    }
+}
+puts "eco: input, [array size wires] signal nets, $wired with wires"
+
 proc report_slack {label} {
     foreach corner {slow fast} {
         puts "eco: $label, $corner corner"
@@ -62,28 +111,16 @@ proc report_slack {label} {
 }
 
 # ----------------------------------------------------------------------
-# Timing before the ECO
+# Parasitics of the input
 # ----------------------------------------------------------------------
-# Parasitics are extracted as sign-off does, maximum RC at the slow corner
-# and minimum at the fast one, first with the installed rules and then
-# with the updated ones, which the repair starts from.
-define_process_corner -ext_model_index 0 X
-
-proc extract {label rules_dir} {
-    foreach {corner rc} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-        write_spef $::out/input_${label}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::out/input_${label}_$corner.spef
-    }
+# Extracted with the updated rules by eco/extract.tcl in a session of its
+# own, because extraction rewrites the wires of this database.
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/input_updated_$corner.spef
 }
-
-extract released $::env(ECO_RULES_DIR)
-report_slack "input, released kit"
-extract updated $kit
 report_slack "input, updated kit"
 
+source $flow/routing_layers.tcl
 global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------
@@ -155,43 +192,6 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-# The router reads a wire wrongly where a turn is followed by a point with
-# a wire extension: it joins the corner to the next point and stops with
-# DRT-1010 (non-orthogonal wire), on nets that the ECO did not touch. Such
-# nets are rerouted too.
-proc extended_turn {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last {}
-    set found 0
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$op == $::odb::dbWireDecoder_POINT_EXT && $last ne {} && $last ne $point} {
-                set found 1
-                break
-            }
-            set last $point
-        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set last {}
-        }
-    }
-    rename $decoder ""
-    return $found
-}
-
-set extended 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [extended_turn $wire]} {
-        dict set touched [$net getName] $net
-        incr extended
-    }
-}
-puts "eco: $extended untouched nets with an extended turn rerouted"
-
 set destroyed 0
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -204,23 +204,41 @@ puts "eco: [dict size $touched] touched nets, $destroyed wires removed, $moved c
 
 # The input's guides overflow where its routing is unfinished, so the
 # incremental route is allowed congestion, as the flow's global route is.
-source $flow/routing_layers.tcl
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $out/congestion_eco.rpt
 
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
-# The router keeps the wires of untouched nets. Its iterations are bounded
-# like the flow's route stage, so that the ECO fits a working session.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 0}]
+# The router keeps the wires that it reads: its first three iterations
+# route only the nets without wires, and the later ones repair around the
+# violations left, as the route_repair stage does.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 5}]
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations -verbose 1
 
-# Antennas are checked on the routed result only. Diode insertion from the
-# global routes found 694 nets over the ratio, nearly all of them the
-# input's, put 1,760 diodes and then stopped the global router with
-# GRT-0183 on a clock net (delaynet_133_core_clk), as the flow's own
-# antenna repair after detailed routing is skipped too.
+# Wires against the input
+set kept 0
+set rerouted {}
+set open {}
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    set text [wire_text $net]
+    if {$text eq {} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open $name
+    }
+    if {[dict exists $touched $name] || ![info exists wires($name)] || $wires($name) eq {}} continue
+    if {$text eq $wires($name)} {
+        incr kept
+    } else {
+        lappend rerouted $name
+    }
+}
+set file [open $out/rerouted_untouched.txt w]
+puts $file [join $rerouted \n]
+close $file
+puts "eco: untouched nets with wires, $kept kept and [llength $rerouted] rerouted"
+puts "eco: [llength $open] nets with more than one pin and no wire"
+
 check_antennas -report_file $out/eco_antennas.rpt
 
 # ----------------------------------------------------------------------
