@@ -52,6 +52,7 @@ R29    221acd7   clock tree        +0.47*     0.000       +0.08*     8,518**   -
 R31    0306546   clock tree        +1.27*     0.000       -0.10*     13,016**  --       --              gates_r27.rst
 R32    02e174c   clock tree        +1.04*     0.000       +0.02*     12,224**  --       --              gates_r27.rst
 R30    d58af9e   ECO sign-off      -4.711     -784.200    -0.570     --        619,552  436,262         eco_r26.rst
+R33    cb27a40   ECO sign-off      -6.815     --          -0.111     --        4,993    436,262         eco_r33.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -99,7 +100,11 @@ without the clock nets' wide-spacing rule). R30 is the kit-update ECO on R26's f
 database at four threads (``make eco`` and ``make eco-signoff``); its
 figures are the ECO sign-off's with the updated rules (hold at the worst
 corner, slow), and its DRC figure is the detailed router's count after
-the ECO's one iteration.
+the ECO's one iteration. R33 repeats it at six threads with the
+extraction in a session of its own and six router iterations; its DRC
+figure is the router's count after the sixth, and its hold figure is the
+fast corner's (the slow corner's hold and the setup TNS were not
+recorded, see its record, section 7).
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are
