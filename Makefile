@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/constraint_check.tcl flow/pins.tcl flow/s
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
 PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/band_density.tcl flow/post_global_place.tcl \
-                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl \
+                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl flow/channel_feedthrough.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl flow/detail_route.tcl
@@ -263,7 +263,7 @@ cut-report: place
 	mkdir -p $(BUILD)/reports
 	CUT_DB=$(CUT_DB) CUT_DUMP=$(BUILD)/reports/cut.dump openroad -threads 1 -exit -no_splash scripts/cut_crossings.tcl
 	python3 scripts/cut_buses.py $(BUILD)/reports/cut.dump --csv $(BUILD)/reports/cut_buses.csv \
-	  --budget north=176 --budget middle=148 > $(BUILD)/reports/cut_buses.txt; status=$$?; \
+	  --budget north=176 --budget middle=148 --rows > $(BUILD)/reports/cut_buses.txt; status=$$?; \
 	  cat $(BUILD)/reports/cut_buses.txt; exit $$status
 
 # Global routing of the placement alone, with the flow's layer settings

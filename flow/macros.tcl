@@ -16,6 +16,13 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # ----------------------------------------------------------------------
 set halo        10.0
 set channel     60.0
+# The upper row's channels and its east strip are wider than the lower
+# row's channels: every net between the north and the middle band passes
+# through them (flow/channel_feedthrough.tcl), since the macros block met1
+# to met4. R32 left 576 such nets routed straight over the macros, with 60
+# um channels, no east strip and a 291 um west column.
+set upper_channel 90.0
+set upper_east    90.0
 set edge_strip  50.0
 set north_band 190.0
 set gcell        6.9
@@ -57,10 +64,10 @@ set upper_y   [expr {$upper_top - $macro_h}]
 set lower_y   $core_y0
 
 set placements {}
-set x [expr {$core_x1 - $halo - $macro_w}]
+set x [expr {$core_x1 - $upper_east - $macro_w}]
 foreach name [lreverse $upper] {
     set placements [linsert $placements 0 $name MX $x $upper_y]
-    set x [expr {$x - $channel - $macro_w}]
+    set x [expr {$x - $upper_channel - $macro_w}]
 }
 set west_column [expr {[lindex $placements 2] - $halo - $core_x0}]
 

@@ -14,3 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
 }
 utl::info FLW 956 "release_registers.tcl: $released port registers released for legalization"
+
+# Nets across the upper row through its free columns
+source [file join [file dirname [info script]] channel_feedthrough.tcl]

@@ -36,6 +36,8 @@ proc run {name body} {
 set target_util   45.0
 set halo          10.0
 set channel       60.0
+set upper_channel 90.0
+set upper_east    90.0
 set upper_row     {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro}
 set lower_row     {u_commit.u_macro u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
 set orientations  {upper MX lower R90}
@@ -197,7 +199,7 @@ run macro_rows {
         }
         foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] name [lrange $row 1 end] {
             set gap [expr {double([$east xMin] - [$west xMax]) / $dbu}]
-            if {($label eq "upper" && abs($gap - $channel) > 0.005) || $gap < $channel - $gcell / 2 || $gap > $channel + $gcell} {
+            if {$label eq "upper" ? abs($gap - $upper_channel) > 0.005 : ($gap < $channel - $gcell / 2 || $gap > $channel + $gcell)} {
                 lappend wrong "channel west of $name [format %.2f $gap] um"
             }
         }
@@ -210,8 +212,8 @@ run macro_rows {
     if {[$lower_box yMin] != [$core yMin]} {
         lappend wrong "lower row not on the core's south edge"
     }
-    if {[$upper_box xMax] != [$core xMax] - round($halo * $dbu)} {
-        lappend wrong "ACC2 not one halo from the core's east edge"
+    if {[$upper_box xMax] != [$core xMax] - round($upper_east * $dbu)} {
+        lappend wrong "ACC2 not [format %.0f $upper_east] um from the core's east edge"
     }
     result [expr {[llength $wrong] == 0}] macro_rows \
         [expr {[llength $wrong] ? [join $wrong ", "] : "ACC0 ACC1 ACC2 above COMMIT COEF0 COEF1 COEF2, faces on the routing grid"}]

@@ -5,13 +5,14 @@
 # ----------------------------------------------------------------------
 """Sums the overflowing routing cells of a congestion report by band.
 
-    congestion_bands.py CONGESTION_RPT
+    congestion_bands.py CONGESTION_RPT [WEST_X]
 
 The bands are those of specification section 9 on the second floorplan:
 north band above y = 1,066.5 um, upper macro row and west column (west of
 x = 301 um) from y = 658 um, middle band from y = 490 um, lower macro row
-below. Cells with zero capacity lie over a macro. A report with no
-readable cell fails.
+below. WEST_X (default 301 um) is the west column's east edge: 161 um on
+the floorplan with the wider upper channels (R34 on). Cells with zero
+capacity lie over a macro. A report with no readable cell fails.
 """
 
 import collections
@@ -24,19 +25,28 @@ ENTRY = re.compile(
     r"\tbbox = \(([\d.]+), ([\d.]+)\)")
 
 
+WEST_X = 301.0
+
+
 def band(x, y):
     if y >= 1066.5:
         return "north band"
     if y >= 658.0:
-        return "west column" if x < 301.0 else "upper macro row"
+        return "west column" if x < WEST_X else "upper macro row"
     if y >= 490.0:
         return "middle band"
     return "lower macro row"
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: congestion_bands.py CONGESTION_RPT")
+    global WEST_X
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: congestion_bands.py CONGESTION_RPT [WEST_X]")
+    if len(sys.argv) == 3:
+        try:
+            WEST_X = float(sys.argv[2])
+        except ValueError:
+            sys.exit("congestion_bands: unreadable west edge %s" % sys.argv[2])
     with open(sys.argv[1]) as source:
         text = source.read()
     entries = ENTRY.findall(text)

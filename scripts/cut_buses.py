@@ -3,12 +3,16 @@
 # cut_buses.py
 # Nets across each band's cut lines, grouped by bus
 # ----------------------------------------------------------------------
-"""usage: cut_buses.py DUMP [--step 200] [--csv FILE] [--budget BAND=NETS ...]
+"""usage: cut_buses.py DUMP [--step 200] [--csv FILE] [--budget BAND=NETS ...] [--rows]
 
 DUMP is written by scripts/cut_crossings.tcl with CUT_DUMP set. A bus is
 named by the register groups at its two ends: a net driven or read by
 gates is traced back and forward through them to the nearest registers,
 memories or block pins.
+
+With --rows the report also gives the nets that cross each macro row from
+north to south (pins both north and south of the row), grouped by bus,
+with the free vertical width of the row that they have to pass through.
 """
 import argparse
 import collections
@@ -83,6 +87,7 @@ def main():
     parser.add_argument("--csv")
     parser.add_argument("--top", type=int, default=12)
     parser.add_argument("--budget", action="append", default=[])
+    parser.add_argument("--rows", action="store_true")
     args = parser.parse_args()
     budgets = {}
     for item in args.budget:
@@ -189,6 +194,54 @@ def main():
             where = "north" if "north" in bands else ("middle" if "middle" in bands else sorted(bands)[0])
             table[(where, cut)][bus] += 1
             totals[(where, cut)] += 1
+
+    if args.rows:
+        for row_name, boxes in (("upper", upper), ("lower", lower)):
+            y0 = min(b[1] for b in boxes)
+            y1 = max(b[3] for b in boxes)
+            covered = sorted((b[0], b[2]) for b in boxes)
+            free = 0.0
+            edge = core[0]
+            for x0, x1 in covered:
+                free += max(0.0, x0 - edge)
+                edge = max(edge, x1)
+            free += max(0.0, core[2] - edge)
+            spans = []
+            edge = core[0]
+            for x0, x1 in covered:
+                if x0 - 10.0 > edge:
+                    spans.append((edge, x0 - 10.0))
+                edge = max(edge, x1 + 10.0)
+            if core[2] > edge:
+                spans.append((edge, core[2]))
+            crossing = collections.Counter()
+            count = 0
+            through = 0
+            for index, (name, sigtype, driver, sinks, points) in enumerate(nets):
+                if len(points) < 2:
+                    continue
+                ys = [p[1] for p in points]
+                if not (min(ys) < y0 and max(ys) > y1):
+                    continue
+                count += 1
+                xs = [p[0] for p in points]
+                if any(a <= min(xs) and max(xs) <= b for a, b in spans):
+                    through += 1
+                    continue
+                if sigtype == "CLOCK":
+                    crossing["clock"] += 1
+                    continue
+                source = trace(index, True).most_common(1)
+                sink = trace(index, False).most_common(1)
+                source = source[0][0] if source else "?"
+                sink = sink[0][0] if sink else "?"
+                crossing[re.sub(r"lane\[\d+\]", "lanes", source) + " -> "
+                         + re.sub(r"lane\[\d+\]", "lanes", sink)] += 1
+            print(f"{row_name} macro row, y = {y0:.0f} to {y1:.0f} um, free width {free:.0f} um: "
+                  f"{count} nets cross north to south, {through} of them with every pin over one "
+                  f"free column; the {count - through} others by bus:")
+            for bus, number in crossing.most_common(max(args.top, 30)):
+                print(f"    {number:5d}  {bus}")
 
     rows = []
     over = []
