@@ -110,3 +110,56 @@ if {$controls == 0} {
     utl::error FLW 975 "regions.tcl: no per-macro port control found"
 }
 utl::info FLW 976 "regions.tcl: $controls per-macro port controls fixed beside their macros"
+
+# ----------------------------------------------------------------------
+# Set buffers at the west end of the middle band
+# ----------------------------------------------------------------------
+# Each byte of a set buffer is written from the one slice that makes its
+# value, so the placer spread the 768 set-buffer registers along the
+# middle band under the four slices (R34: from x = 200 to 1,600 um), and
+# the buffers' re-push data, COMMIT write data and push beat then ran
+# along the band, about 100 nets at each cut. Specification section 9.1
+# puts them at the band's west end above COMMIT, where only each slice's
+# byte arrives. They are fixed there in a raster before global placement,
+# in the order buffer, row, byte, and released after it like the port
+# registers.
+set commit_box [[$block findInst u_commit.u_macro] getBBox]
+set acc0_box   [[$block findInst u_acc0.u_macro] getBBox]
+set halo_dbu   [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set margin     [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set set_x0 [expr {[$core xMin] + $margin}]
+set set_x1 [expr {[$commit_box xMax] + $halo_dbu}]
+set set_y0 [expr {[$commit_box yMax] + $halo_dbu + $margin}]
+set set_y1 [expr {[$acc0_box yMin] - $halo_dbu - $margin}]
+set held {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_push/g_buffer\\?\[(\d)\\?\]\.g_row\\?\[(\d)\\?\]\.held\\?\[(\d+)\\?\]} [$inst getName] -> buffer row bit]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    lappend held [list [expr {($buffer * 8 + $row) * 32 + $bit}] $inst]
+}
+if {[llength $held] != 768} {
+    utl::error FLW 977 "regions.tcl: [llength $held] set-buffer registers found, 768 expected"
+}
+set columns_n 32
+set rows_n    [expr {(768 + $columns_n - 1) / $columns_n}]
+set step_x [expr {($set_x1 - $set_x0) / $columns_n}]
+set step_y [expr {($set_y1 - $set_y0) / $rows_n}]
+set fixed_set 0
+foreach entry [lsort -integer -index 0 $held] {
+    lassign $entry order inst
+    set x [expr {$set_x0 + ($order % $columns_n) * $step_x + $step_x / 2}]
+    set y [expr {$set_y0 + ($order / $columns_n) * $step_y + $step_y / 2}]
+    set width [[$inst getMaster] getWidth]
+    set spot [nearest_spot $x $y $width]
+    if {$spot eq ""} {
+        utl::error FLW 978 "regions.tcl: no free site at the middle band's west end for [$inst getName]"
+    }
+    lassign $spot sx sy orient
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus FIRM
+    dict lappend used $sy [list $sx [expr {$sx + $width}]]
+    incr fixed_set
+}
+utl::info FLW 979 [format "regions.tcl: %d set-buffer registers fixed at the middle band's west end, x = %.0f to %.0f um" \
+    $fixed_set [expr {double($set_x0) / [$block getDbUnitsPerMicron]}] [expr {double($set_x1) / [$block getDbUnitsPerMicron]}]]
