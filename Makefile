@@ -10,6 +10,7 @@ export FLOW_HOME NUM_CORES
 # The build folder is relative to the checkout, so that a second run can
 # work beside the main one (make BUILD=build/other ...).
 BUILD   ?= build
+include flow/floorplan.mk
 RESULTS := $(BUILD)/orfs/results/sky130hd/shimoda_ade/base
 STAGE   := scripts/run_stage.sh
 export BUILD
@@ -25,11 +26,11 @@ CONSTRAINTS = constraints/shimoda_ade.sdc constraints/shimoda_ade_scan.sdc
 # Stage inputs
 # ----------------------------------------------------------------------
 SYNTH_INPUTS     = rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts/make_kit_views.py
-FLOORPLAN_INPUTS = flow/config.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
-PLACE_INPUTS     = flow/config.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/band_density.tcl flow/post_global_place.tcl \
-                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl flow/channel_feedthrough.tcl \
+PLACE_INPUTS     = flow/config.mk flow/floorplan.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/band_density.tcl flow/post_global_place.tcl \
+                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl flow/channel_feedthrough.tcl flow/channel_feedthrough_round.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl flow/detail_route.tcl

@@ -12,13 +12,16 @@ set halo_dbu [expr {round(10.0 * $dbu)}]
 # to between 0.65 and 0.73. With 85% of the north band's sites open, its
 # densest 50 um bin still reached 68.9% at placement in R27, and the west
 # column and the middle band, with no cap, reached 84.6% and 79.3%, against
-# the specification's 65% and 70%. Partial blockages open 80% of the sites
-# of each band to the global placer, which holds a band between
-# 0.80 x 0.65 = 52% and 0.80 x 0.73 = 58% before legalization. They are
-# soft, so legalization, the resizer and the tree builder ignore them.
+# the specification's 65% and 70%. Partial blockages open a share of the
+# sites of each band to the global placer (ADE_BAND_KEEP of
+# flow/floorplan.mk): at 80% it holds a band between 0.80 x 0.65 = 52% and
+# 0.80 x 0.73 = 58% before legalization, at 70% between 46% and 51%. With
+# the column buffers, 70% took the global route's overflow from 11,637
+# (80%, R40) to 6,437 (R41). They are soft, so legalization, the resizer
+# and the tree builder ignore them.
 # They are laid just before global placement, because the macro placer of
 # the floorplan stage counts them against its area and stops.
-set band_keep 80.0
+set band_keep [expr {double($::env(ADE_BAND_KEEP))}]
 set acc0_box [[$block findInst u_acc0.u_macro] getBBox]
 set coef0_box [[$block findInst u_coef0.u_macro] getBBox]
 set north_y0 [expr {[$acc0_box yMax] + $halo_dbu}]

@@ -18,13 +18,17 @@
 # vertical tracks: one just beyond the column's end on the driver's side,
 # one just beyond its far end, which drives the pins beyond the row. Both
 # stand outside the row, so that the nets that the resizer buffers later
-# lie in one band each. The net between the
-# two lies in the column alone; it is marked do-not-touch, so that no
-# repair buffers it again along a straight line. The two buffers are
-# placed, not fixed, and legalized with the rest.
+# lie in one band each. The net between the two lies in the column
+# alone; it is marked do-not-touch, so that no repair buffers it again
+# along a straight line.
 #
-# Sourced from release_registers.tcl ahead of the resizer, so that the
-# resizer repairs the new nets in the bands. Buffers are logically
+# Sourced after global placement (post_global_place.tcl). The buffers
+# are fixed, and the placement is then run again incrementally, so that
+# the placer draws each net's cells toward the column that it passes
+# (in R35 the buffers were added after placement and the nets' cells
+# stayed where they were, far from their columns). release_registers.tcl
+# releases the buffers with the port registers before the resizer, which
+# then repairs the new nets in the bands. Buffers are logically
 # transparent: the netlist stays equivalent to the synthesized one.
 
 set block  [ord::get_db_block]
@@ -34,7 +38,7 @@ set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 if {$master eq "NULL"} {
     utl::error FLW 980 "channel_feedthrough.tcl: no sky130_fd_sc_hd__buf_4"
 }
-set halo [expr {round(10.0 * $dbu)}]
+set ft_halo [expr {round(10.0 * $dbu)}]
 
 # Vertical tracks a micrometre of free column gives to the nets that
 # cross it: met2 at a 0.46 um pitch with a 0.35 reduction and met4 at a
@@ -62,7 +66,7 @@ set row_y1 [[lindex $boxes 0] yMax]
 set columns {}
 set edges [list [$core xMin]]
 foreach box $boxes {
-    lappend edges [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]
+    lappend edges [expr {[$box xMin] - $ft_halo}] [expr {[$box xMax] + $ft_halo}]
 }
 lappend edges [$core xMax]
 set index 0
@@ -99,81 +103,41 @@ proc feedthrough_side {x y y0 y1 spans} {
     return [expr {2 * $y > $y0 + $y1 ? "N" : "S"}]
 }
 
-set crossing {}
-set in_column 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver [list $iterm $x $y]
-        } else {
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[$bterm getIoType] eq "INPUT"} {
-            set driver [list $bterm $x $y]
-        } else {
-            lappend loads [list $bterm $x $y]
-        }
-    }
-    if {$driver eq "" || [llength $loads] == 0} continue
-    set near [feedthrough_side [lindex $driver 1] [lindex $driver 2] $row_y0 $row_y1 $free_spans]
-    if {$near eq "R"} continue
-    set far {}
-    foreach load $loads {
-        set side [feedthrough_side [lindex $load 1] [lindex $load 2] $row_y0 $row_y1 $free_spans]
-        if {$side ne "R" && $side ne $near} {
-            lappend far $load
-        }
-    }
-    if {[llength $far] == 0} continue
-    # A net whose driver and far pins lie over one free column already
-    # runs through it.
-    set xs [list [lindex $driver 1]]
-    foreach load $far { lappend xs [lindex $load 1] }
-    set own ""
-    foreach column $columns {
-        lassign $column name x0 x1
-        if {[tcl::mathfunc::min {*}$xs] >= $x0 && [tcl::mathfunc::max {*}$xs] <= $x1} {
-            set own $name
-        }
-    }
-    if {$own ne ""} {
-        incr in_column
-        continue
-    }
-    set far_x 0.0
-    foreach load $far { set far_x [expr {$far_x + [lindex $load 1]}] }
-    set far_x [expr {$far_x / [llength $far]}]
-    set costs {}
-    foreach column $columns {
-        lassign $column name x0 x1
-        set cost 0.0
-        foreach x [list [lindex $driver 1] $far_x] {
-            if {$x < $x0} {
-                set cost [expr {$cost + $x0 - $x}]
-            } elseif {$x > $x1} {
-                set cost [expr {$cost + $x - $x1}]
+# The reset trees are left out: their recovery paths run from the west
+# edge to every register, and a column's detour took R35's recovery slack
+# from +1.04 ns (R32) to -0.80 ns. Their nets are followed from the reset
+# synchronizers through buffers, inverters and the test-mode muxes.
+set reset_nets [dict create]
+set frontier {}
+foreach sync {u_core_reset_sync u_apb_reset_sync} {
+    foreach inst [$block getInsts] {
+        if {![string match "${sync}.stage2*" [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
             }
         }
-        lappend costs [list $name [expr {$cost / $dbu}]]
     }
-    set costs [lsort -real -index 1 $costs]
-    set regret [expr {[lindex $costs 1 1] - [lindex $costs 0 1]}]
-    lappend crossing [list $net $near $driver $far $costs $regret]
+}
+if {[llength $frontier] < 2} {
+    utl::error FLW 988 "channel_feedthrough.tcl: reset synchronizer outputs not found"
+}
+while {[llength $frontier] > 0} {
+    set following {}
+    foreach net $frontier {
+        if {[dict exists $reset_nets [$net getName]]} continue
+        dict set reset_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![regexp {__(buf|inv|clkbuf|clkinv|mux2|mux2i|dlygate)} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend following [$out getNet]
+                }
+            }
+        }
+    }
+    set frontier $following
 }
 
 # ----------------------------------------------------------------------
@@ -181,99 +145,35 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------
 foreach column $columns {
     lassign $column name x0 x1 capacity
-    set left($name) $capacity
-    set used($name) 0
-    set span($name) [list $x0 $x1]
-}
-set extra 0.0
-set assigned {}
-foreach entry [lsort -real -decreasing -index 5 $crossing] {
-    lassign $entry net near driver far costs regret
-    set choice ""
-    foreach cost $costs {
-        lassign $cost name wire
-        if {$left($name) > 0} {
-            set choice $name
-            set extra [expr {$extra + $wire - [lindex $costs 0 1]}]
-            break
-        }
-    }
-    if {$choice eq ""} {
-        # Every column is at its share: the cheapest takes the rest.
-        set choice [lindex $costs 0 0]
-    }
-    incr left($choice) -1
-    lappend assigned [list $net $near $driver $far $choice]
+    set ft_left($name) $capacity
+    set ft_used($name) 0
+    set ft_span($name) [list $x0 $x1]
 }
 
 # ----------------------------------------------------------------------
-# Buffers at both ends of the column
+# Two rounds
 # ----------------------------------------------------------------------
-set site_w [expr {round(0.46 * $dbu)}]
-set row_h  [expr {round(2.72 * $dbu)}]
-set cell_w [$master getWidth]
-set count 0
-foreach entry $assigned {
-    lassign $entry net near driver far choice
-    lassign $span($choice) x0 x1
-    # Buffers stand in rows outwards from each end of the column, 1 um
-    # apart, over the column's width.
-    set slot $used($choice)
-    incr used($choice)
-    set pitch [expr {$cell_w + round(1.0 * $dbu)}]
-    set per_row [expr {max(1, ($x1 - $x0 - 2 * $site_w) / $pitch)}]
-    if {$choice eq "west"} {
-        # At most 60 um of the west column's width.
-        set per_row [expr {min($per_row, round(60.0 * $dbu) / $pitch)}]
-    }
-    # In the west column they stand at its east side, beside ACC0, away
-    # from the register file at the west pins.
-    if {$choice eq "west"} {
-        set x [expr {$x1 - $site_w - $cell_w - ($slot % $per_row) * $pitch}]
-    } else {
-        set x [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}]
-    }
-    set depth [expr {($slot / $per_row) * $row_h * 2}]
-    set top    [expr {$row_y1 + $depth}]
-    set bottom [expr {$row_y0 - $row_h - $depth}]
-    if {$near eq "N"} {
-        set near_y $top
-        set far_y  $bottom
-    } else {
-        set near_y $bottom
-        set far_y  $top
-    }
-    set name "feedthrough_$count"
-    set first  [odb::dbInst_create $block $master ${name}_near]
-    set second [odb::dbInst_create $block $master ${name}_far]
-    set column_net [odb::dbNet_create $block ${name}_column]
-    set far_net    [odb::dbNet_create $block ${name}_out]
-    if {$first eq "NULL" || $second eq "NULL" || $column_net eq "NULL" || $far_net eq "NULL"} {
-        utl::error FLW 983 "channel_feedthrough.tcl: could not create $name"
-    }
-    foreach load $far {
-        set term [lindex $load 0]
-        $term disconnect
-        $term connect $far_net
-    }
-    [$first findITerm A] connect $net
-    [$first findITerm X] connect $column_net
-    [$second findITerm A] connect $column_net
-    [$second findITerm X] connect $far_net
-    $column_net setDoNotTouch 1
-    foreach {inst y} [list $first $near_y $second $far_y] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    incr count
-}
+# The first round leads the nets of the first placement. The placement is
+# then run again with the column buffers fixed, so that the placer draws
+# each net's cells toward the column that it passes (in R35 the buffers
+# were added after placement and the cells stayed far from their columns;
+# an incremental placement places only unplaced cells and so moved
+# nothing, R37). The second round leads the nets that cross the row only
+# in the second placement, within what the columns have left.
+set ft_dir [file dirname [info script]]
+set ft_round 0
+source [file join $ft_dir channel_feedthrough_round.tcl]
 
-global_connect
-
-set report {}
-foreach column $columns {
-    set name [lindex $column 0]
-    lappend report [format "%s %d of %d" $name $used($name) [lindex $column 3]]
+# The flow's own density and padding; timing-driven mode is left out,
+# since its repairs are the resizer's next step.
+set placement_args [list -force_center_initial_place -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend placement_args -routability_driven
 }
-utl::info FLW 984 [format "channel_feedthrough.tcl: %d nets cross the upper row, %d of them within one column; %d led through columns (%s), %.0f um of detour over each net's cheapest column" \
-    [expr {[llength $crossing] + $in_column}] $in_column $count [join $report ", "] $extra]
+global_placement {*}$placement_args
+utl::info FLW 987 "channel_feedthrough.tcl: placement run again with the column buffers fixed"
+
+set ft_round 1
+source [file join $ft_dir channel_feedthrough_round.tcl]

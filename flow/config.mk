@@ -79,6 +79,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL     = $(FLOW_DIR)/routing_layers.tcl
 
+# Upper macro row and column buffers: flow/floorplan.mk
+include $(PROJECT_DIR)/flow/floorplan.mk
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -89,6 +92,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/release_registers.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+
 
 # The placement optimizer after legalization assigned cells to row
 # segments around the SRAMs hundreds of um away, then crashed (bad

@@ -21,8 +21,12 @@ set channel     60.0
 # through them (flow/channel_feedthrough.tcl), since the macros block met1
 # to met4. R32 left 576 such nets routed straight over the macros, with 60
 # um channels, no east strip and a 291 um west column.
-set upper_channel 90.0
-set upper_east    90.0
+set upper_orient  $::env(ADE_UPPER_ORIENT)
+set upper_channel $::env(ADE_UPPER_CHANNEL)
+set upper_east    $::env(ADE_UPPER_EAST)
+if {$upper_orient ni {R0 MX}} {
+    utl::error FLW 919 "macros.tcl: ADE_UPPER_ORIENT is $upper_orient, not R0 or MX"
+}
 set edge_strip  50.0
 set north_band 190.0
 set gcell        6.9
@@ -47,10 +51,13 @@ proc snap {value} {
 # ----------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------
-# Upper row: ACC0, ACC1 and ACC2 upright and mirrored (MX), so that the
-# write port faces the north band and the read port faces the middle
-# band, where the combine and the update read it. Their free column at
-# the west holds the registers, the bridge and the push formatter.
+# Upper row: ACC0, ACC1 and ACC2 upright, unmirrored (R0) by default, so
+# that the read port faces the north band, where the sum chains stand,
+# and the write port faces the middle band, where the slices' results and
+# the update are; mirrored (MX) the faces swap (R32 and earlier). The
+# orientation, the channels between the macros and the strip east of ACC2
+# come from flow/floorplan.mk. The free column at the west holds the
+# register file and the bridge.
 #
 # Lower row: COMMIT, COEF0, COEF1 and COEF2 turned R90 on the core's
 # south edge, write port east, read port west. Each turned macro's west
@@ -66,7 +73,7 @@ set lower_y   $core_y0
 set placements {}
 set x [expr {$core_x1 - $upper_east - $macro_w}]
 foreach name [lreverse $upper] {
-    set placements [linsert $placements 0 $name MX $x $upper_y]
+    set placements [linsert $placements 0 $name $upper_orient $x $upper_y]
     set x [expr {$x - $upper_channel - $macro_w}]
 }
 set west_column [expr {[lindex $placements 2] - $halo - $core_x0}]
@@ -118,7 +125,7 @@ foreach {name orient x y} $placements {
         utl::error FLW 916 "macros.tcl: $name landed at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
     set faces [list [face_of $inst din0\[0\]] [face_of $inst dout1\[0\]]]
-    set wanted [expr {$orient eq "MX" ? {north south} : {east west}}]
+    set wanted [dict get {MX {north south} R0 {south north} R90 {east west}} $orient]
     if {$faces ne $wanted} {
         utl::error FLW 918 "macros.tcl: $name has its write and read ports on $faces, not $wanted"
     }

@@ -31,11 +31,12 @@ set cut_pitch [expr {round(1.6 * $dbu)}]
 # {net x0 y0 x1 y1} for each met4 bar of an instance, in die coordinates.
 # Turning R90 maps the master's (x, y) to (H - y, x) from the lower left
 # corner, where H is the master's height.
-# coordinates. Mirroring an upright master (MX) maps (x, y) to (x, H - y).
+# coordinates. Mirroring an upright master (MX) maps (x, y) to (x, H - y),
+# and an upright master unmirrored (R0) keeps (x, y).
 proc supply_bars {inst} {
     set orient [$inst getOrient]
-    if {$orient ni {R90 MX}} {
-        utl::error FLW 933 "pdn_macros.tcl: [$inst getName] is $orient, neither turned R90 nor mirrored MX"
+    if {$orient ni {R90 MX R0}} {
+        utl::error FLW 933 "pdn_macros.tcl: [$inst getName] is $orient, not turned R90, upright R0 or mirrored MX"
     }
     set box    [$inst getBBox]
     set height [[$inst getMaster] getHeight]
@@ -51,6 +52,11 @@ proc supply_bars {inst} {
                     set x1 [expr {[$box xMin] + $height - [$shape yMin]}]
                     set y0 [expr {[$box yMin] + [$shape xMin]}]
                     set y1 [expr {[$box yMin] + [$shape xMax]}]
+                } elseif {$orient eq "R0"} {
+                    set x0 [expr {[$box xMin] + [$shape xMin]}]
+                    set x1 [expr {[$box xMin] + [$shape xMax]}]
+                    set y0 [expr {[$box yMin] + [$shape yMin]}]
+                    set y1 [expr {[$box yMin] + [$shape yMax]}]
                 } else {
                     set x0 [expr {[$box xMin] + [$shape xMin]}]
                     set x1 [expr {[$box xMin] + [$shape xMax]}]

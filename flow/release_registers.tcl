@@ -6,7 +6,8 @@
 # The port registers are fixed only to steer global placement. The
 # placer's timing mode resizes them in place, which can leave a wider cell
 # over a tap, so they are released here and legalized with the rest. Taps
-# stay LOCKED, so only the registers are FIRM standard cells.
+# stay LOCKED, so only the registers and the column buffers of
+# channel_feedthrough.tcl are FIRM standard cells.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
@@ -14,6 +15,3 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
 }
 utl::info FLW 956 "release_registers.tcl: $released port registers released for legalization"
-
-# Nets across the upper row through its free columns
-source [file join [file dirname [info script]] channel_feedthrough.tcl]

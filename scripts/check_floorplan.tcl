@@ -36,11 +36,19 @@ proc run {name body} {
 set target_util   45.0
 set halo          10.0
 set channel       60.0
-set upper_channel 90.0
-set upper_east    90.0
+# The upper row's settings of flow/floorplan.mk, which make exports
+foreach name {ADE_UPPER_ORIENT ADE_UPPER_CHANNEL ADE_UPPER_EAST} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL inputs $name is not set (run through make, which reads flow/floorplan.mk)"
+        exit 1
+    }
+}
+set upper_orient  $::env(ADE_UPPER_ORIENT)
+set upper_channel $::env(ADE_UPPER_CHANNEL)
+set upper_east    $::env(ADE_UPPER_EAST)
 set upper_row     {u_acc0.u_macro u_acc1.u_macro u_acc2.u_macro}
 set lower_row     {u_commit.u_macro u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro}
-set orientations  {upper MX lower R90}
+set orientations  [list upper $upper_orient lower R90]
 set gcell         6.9
 set signal_layers {met1 met2 met3 met4}
 
@@ -155,6 +163,10 @@ run halos {
 # ----------------------------------------------------------------------
 run macro_orientation {
     set wrong {}
+    # The specification keeps the ACC macros upright: R0 or mirrored MX.
+    if {$upper_orient ni {R0 MX}} {
+        lappend wrong "ACC orientation setting $upper_orient is not upright"
+    }
     foreach row [list $upper_row $lower_row] label {upper lower} {
         foreach name $row {
             if {![dict exists $macros $name]} {
@@ -168,7 +180,7 @@ run macro_orientation {
         lappend wrong "[dict size $macros] macros"
     }
     result [expr {[llength $wrong] == 0}] macro_orientation \
-        [expr {[llength $wrong] ? [join $wrong ", "] : "seven SRAMs, ACC upright and mirrored (MX), COMMIT and COEF turned R90"}]
+        [expr {[llength $wrong] ? [join $wrong ", "] : "seven SRAMs, ACC upright ($upper_orient), COMMIT and COEF turned R90"}]
 }
 
 # Offset of a face inside its routing cell, in um

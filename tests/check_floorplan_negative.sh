@@ -58,14 +58,14 @@ else
     failed=$((failed + 1))
 fi
 
-# ACC0 without its mirror, two north pins swapped, a row inside the halo east of
+# ACC0 turned R90, two north pins swapped, a row inside the halo east of
 # ACC1 and chain 0 cut at its first flip-flop
 cat > "$scratch/mutate.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
 set macro [\$block findInst u_acc0.u_macro]
 \$macro setPlacementStatus PLACED
-\$macro setOrient R0
+\$macro setOrient R90
 \$macro setPlacementStatus FIRM
 set first  [lindex [[\$block findBTerm {snap_data[0]}] getBPins] 0]
 set second [lindex [[\$block findBTerm {snap_data[1]}] getBPins] 0]
@@ -102,7 +102,7 @@ TCL
 openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
 CHECK_DB=$scratch/mutated.odb check "$scratch/mutated.log"
 status=$?
-expect_fail "macro not mirrored" macro_orientation "$scratch/mutated.log" $status
+expect_fail "ACC macro turned R90" macro_orientation "$scratch/mutated.log" $status
 expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
 expect_fail "row inside a halo" halos "$scratch/mutated.log" $status
 expect_fail "scan chain cut" scan_chains "$scratch/mutated.log" $status
