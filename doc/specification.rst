@@ -524,11 +524,15 @@ write port (din0) on one face and its read port (dout1) on the opposite
 face. Upright, the macro is 479.78 um wide and 397.5 um tall with the ports
 on its north and south faces. Turned R90, it is 397.5 um wide and 479.78 um
 tall with the ports on its east and west faces. The three ACC macros stand
-upright and mirrored (MX) in the upper row, so that their write ports face
-the north band and their read ports face the middle band, where the combine
-reads them and the update takes the sums. The other four stand turned in
-the lower row, where their port registers fill the channels. Halos are
-10 um on every face.
+upright and unmirrored (R0) in the upper row, so that their read ports face
+the north band, where the four sum chains deliver a burst's sums, and
+their write ports face the middle band, where the slices' results and the
+update are. The combine's row then crosses the upper row once, with the
+update's copy of it (runs R38 and R39: 352 nets across the row against
+443 with the macros mirrored). Until R38 they stood mirrored (MX), with the
+faces the other way round. The other four stand turned in the lower row,
+where their port registers fill the channels. Halos are 10 um on every
+face.
 
 The lower row sets the width. Four turned macros of 397.5 um, three channels
 of 57.9 um and edge strips of 51.2 and 55.5 um make 1,870.4 um, and the 3:2
@@ -545,22 +549,24 @@ The table gives the bands from north to south.
 Band                      Height um   Contents
 ========================  ==========  ===============================================================
 North band                200.1       operand registers and the twenty lanes in pin order, the four
-                                      sum chains, push output registers, ACC din0 launch registers
-                                      along the upper row; local density 65% or less
-Upper macro row           397.5       ACC0, ACC1 and ACC2 with 60 um channels, ACC2 one halo from
+                                      sum chains, push output registers, ACC dout1 capture
+                                      registers along the upper row; local density 65% or less
+Upper macro row           397.5       ACC0, ACC1 and ACC2 with 90 um channels, ACC2 one halo from
                                       the east edge; register file and APB bridge alone in the
-                                      291 um west column beside the APB, clock and reset pins
-Middle band               168.3       ACC dout1 capture registers along the upper row, the four
+                                      231 um west column beside the APB, clock and reset pins;
+                                      buffer pairs at the ends of the free columns (section 9.2)
+Middle band               168.3       ACC din0 launch registers along the upper row, the four
                                       value slices (section 9.1), set buffers and COMMIT write
                                       queue at the west end, scheduler
 Lower macro row           479.8       COMMIT, COEF0, COEF1 and COEF2 on the south edge, write port
                                       east, with their port registers in the channels
 ========================  ==========  ===============================================================
 
-The upper channels hold no logic. They carry the four chain rows (76 bits) down
-from the north band and the write data, masks and addresses of the ACC
-macros up to the north faces, each macro's through the channel nearest its
-din0 pins. The update sits between its ACC sums above and its COEF ports
+The upper channels hold no logic but the buffer pairs of section 9.2. They
+carry the combine's rows down from the north band, where the ACC read data
+and the chain sums meet, to the write registers at the ACC macros' south
+faces and to the update, and the window and control nets that join the
+two bands. The update sits between its ACC sums above and its COEF ports
 below, so its 96-bit rows run across the middle band and not along it.
 
 Every register that connects directly to an SRAM data, address or control
@@ -629,7 +635,8 @@ Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
 
 Besides the SRAM port registers, three groups of registers are fixed
 before global placement to hold their units in place: each slice's
-accumulator result registers 30 um below the ACC read pin of the same bit,
+accumulator result registers 30 um below the ACC macro's south face, under
+the read pin of the same bit,
 each ACC and COEF macro's own write select, clear and sweep registers and
 port clock gates beside that macro's address pin of the same port, and
 the reset synchronizers beside the west-edge reset pins. All of them are
@@ -646,6 +653,34 @@ band. The register file and the APB bridge stand in the west column
 beside their pins, and the reset synchronizers are fixed beside the
 west-edge reset pins.
 
+9.2 Nets across the upper row
+-----------------------------
+
+The ACC macros block met1 to met4, so a net with pins north and south of
+the upper row must pass through the west column, channel 1 or channel 2.
+The global placer does not see this: it puts such a net's pins at the same
+x above and below a macro, and the router, whose search stays near the
+net's box, then takes the net straight over the macro. R32 left 576 nets
+there. After global placement each net that crosses the row, and whose
+pins do not span a free column in x, gets a pair of buffers in the column
+that adds the least wire within that column's share of the vertical
+tracks: one just beyond the column's end on the driver's side, one just
+beyond its far end, which drives the pins on the other side. The net
+between the pair lies in the column alone and is kept from the repairs'
+buffering. The reset trees get no pair. The pairs are fixed and the
+global placement is run again, so that the placer draws each net's cells
+toward its column; a second round then leads what crosses only in the
+second placement. Nets between two of the lower row's channels get a
+buffer at each channel's north mouth in the same way, so that they run
+along the middle band rather than across a COEF macro. The pairs are
+buffers only; the netlist stays equivalent to the synthesized one
+(``flow/channel_feedthrough.tcl``, runs R34 to R41).
+
+The row's settings (orientation, channels, east strip), the pairs and the
+band density caps are make variables in ``flow/floorplan.mk``. The caps
+open 70% of each band's sites to the global placer; 80% left twice the
+global-route overflow (R40 and R41).
+
 Each band's crossing budget is 60% of its met3 tracks, and its density
 limit applies to its densest 50 um bin at placement and on the final
 database. The estimate at x = 1,000 um is the revision's, by bus, before
@@ -658,7 +693,7 @@ North        200.1       176          65%         chains 76, error 8, push beat 
                                                   ACC write and controls 25
 Middle       168.3       148          70%         COEF1 row 32, split value 10,
                                                   window 48, controls 25
-West column  291 wide    not a cut    70%         register file and APB bridge only
+West column  231 wide    not a cut    70%         register file and APB bridge only
 ===========  ==========  ===========  ==========  ===================================
 
 Cuts are reported every 200 um by ``scripts/cut_buses.py``, by bus. Nets

@@ -53,6 +53,14 @@ R31    0306546   clock tree        +1.27*     0.000       -0.10*     13,016**  -
 R32    02e174c   clock tree        +1.04*     0.000       +0.02*     12,224**  --       --              gates_r27.rst
 R30    d58af9e   ECO sign-off      -4.711     -784.200    -0.570     --        619,552  436,262         eco_r26.rst
 R33    cb27a40   ECO sign-off      -6.815     --          -0.111     --        4,993    436,262         eco_r33.rst
+R34    0668ffd*  clock tree        -0.80*     --          --         15,587**  --       --              gates_r34.rst
+R35    0668ffd   clock tree        -0.80*     --          --         18,190**  --       --              gates_r34.rst
+R36    f74f441   clock tree        -1.74*     --          --         42,959**  --       --              gates_r34.rst
+R37    20f8d92*  clock tree        -0.80*     --          --         18,952**  --       --              gates_r34.rst
+R38    016f074*  clock tree        -0.95*     --          --         16,321**  --       --              gates_r34.rst
+R39    016f074*  clock tree        -0.20*     --          --         13,260**  --       --              gates_r34.rst
+R40    016f074*  clock tree        -1.05*     --          --         11,637**  --       --              gates_r34.rst
+R41    016f074   clock tree        -0.37*     --          --         6,437**   --       --              gates_r34.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -90,7 +98,7 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing. R27 to R29, R31 and R32 are the gate runs of the datapath rebuilt
+unfinished routing. R27 to R29, R31 and R32 (and R34 to R41, below) are the gate runs of the datapath rebuilt
 by position, to the clock tree, from clean clones at eight (R27) and six
 threads; their slack and hold (marked ``*``) are at the slow corner with
 propagated clocks on placement parasitics, and their overflow (``**``) is
@@ -105,6 +113,16 @@ extraction in a session of its own and six router iterations; its DRC
 figure is the router's count after the sixth, and its hold figure is the
 fast corner's (the slow corner's hold and the setup TNS were not
 recorded, see its record, section 7).
+
+R34 to R41 are gate runs of the upper row's free columns and buffer pairs
+(``gates_r34.rst``), each from the synthesis of the present RTL to the
+clock tree, at the threads and settings that the record gives. Their
+slack (``*``) is the clock-tree stage's own report at the slow corner with
+propagated clocks, before the post-tree repair, and their overflow
+(``**``) is that of ``scripts/gate_report.sh``, the global route of the
+clock-tree database after 20 extra iterations at the gate's capacity
+reductions. Their hold is not given: the stage's report precedes hold
+repair.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are
