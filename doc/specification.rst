@@ -551,9 +551,9 @@ Band                      Height um   Contents
 North band                200.1       operand registers and the twenty lanes in pin order, the four
                                       sum chains, push output registers, ACC dout1 capture
                                       registers along the upper row; local density 65% or less
-Upper macro row           397.5       ACC0, ACC1 and ACC2 with 90 um channels, ACC2 one halo from
+Upper macro row           397.5       ACC0, ACC1 and ACC2 with 105 um channels, ACC2 one halo from
                                       the east edge; register file and APB bridge alone in the
-                                      231 um west column beside the APB, clock and reset pins;
+                                      201 um west column beside the APB, clock and reset pins;
                                       buffer pairs at the ends of the free columns (section 9.2)
 Middle band               168.3       ACC din0 launch registers along the upper row, the four
                                       value slices (section 9.1), set buffers and COMMIT write
@@ -674,12 +674,14 @@ second placement. Nets between two of the lower row's channels get a
 buffer at each channel's north mouth in the same way, so that they run
 along the middle band rather than across a COEF macro. The pairs are
 buffers only; the netlist stays equivalent to the synthesized one
-(``flow/channel_feedthrough.tcl``, runs R34 to R41).
+(``flow/channel_feedthrough.tcl``, runs R34 to R43).
 
 The row's settings (orientation, channels, east strip), the pairs and the
 band density caps are make variables in ``flow/floorplan.mk``. The caps
-open 70% of each band's sites to the global placer; 80% left twice the
-global-route overflow (R40 and R41).
+open 70% of the north band's and the west column's sites to the global
+placer and 60% of the middle band's; 80% everywhere left twice the
+global-route overflow (R40 against R41), and R43's 105 um channels with
+the middle band at 60% left 5,268 (runs R34 to R43).
 
 Each band's crossing budget is 60% of its met3 tracks, and its density
 limit applies to its densest 50 um bin at placement and on the final
@@ -693,7 +695,7 @@ North        200.1       176          65%         chains 76, error 8, push beat 
                                                   ACC write and controls 25
 Middle       168.3       148          70%         COEF1 row 32, split value 10,
                                                   window 48, controls 25
-West column  231 wide    not a cut    70%         register file and APB bridge only
+West column  201 wide    not a cut    70%         register file and APB bridge only
 ===========  ==========  ===========  ==========  ===================================
 
 Cuts are reported every 200 um by ``scripts/cut_buses.py``, by bus. Nets

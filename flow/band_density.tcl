@@ -17,11 +17,13 @@ set halo_dbu [expr {round(10.0 * $dbu)}]
 # flow/floorplan.mk): at 80% it holds a band between 0.80 x 0.65 = 52% and
 # 0.80 x 0.73 = 58% before legalization, at 70% between 46% and 51%. With
 # the column buffers, 70% took the global route's overflow from 11,637
-# (80%, R40) to 6,437 (R41). They are soft, so legalization, the resizer
-# and the tree builder ignore them.
+# (80%, R40) to 6,437 (R41), and 60% over the middle band alone (with
+# 105 um channels) to 5,268 (R43). They are soft, so legalization, the
+# resizer and the tree builder ignore them.
 # They are laid just before global placement, because the macro placer of
 # the floorplan stage counts them against its area and stops.
-set band_keep [expr {double($::env(ADE_BAND_KEEP))}]
+set band_keep   [expr {double($::env(ADE_BAND_KEEP))}]
+set middle_keep [expr {double($::env(ADE_MIDDLE_KEEP))}]
 set acc0_box [[$block findInst u_acc0.u_macro] getBBox]
 set coef0_box [[$block findInst u_coef0.u_macro] getBBox]
 set north_y0 [expr {[$acc0_box yMax] + $halo_dbu}]
@@ -32,7 +34,7 @@ set bands [list \
 foreach {name box} $bands {
     set blockage [odb::dbBlockage_create $block {*}$box]
     $blockage setSoft
-    $blockage setMaxDensity $band_keep
+    $blockage setMaxDensity [expr {$name eq "middle" ? $middle_keep : $band_keep}]
 }
-utl::info FLW 917 [format "band_density.tcl: north band from %.2f um; the placer fills at most %.0f%% of the sites of the north band, the west column and the middle band" \
-    [expr {double($north_y0) / $dbu}] $band_keep]
+utl::info FLW 917 [format "band_density.tcl: north band from %.2f um; the placer fills at most %.0f%% of the sites of the north band and the west column and %.0f%% of the middle band" \
+    [expr {double($north_y0) / $dbu}] $band_keep $middle_keep]

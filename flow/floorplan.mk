@@ -6,17 +6,19 @@
 # Upper macro row (flow/macros.tcl): the ACC macros' orientation, the
 # channels between them and the strip east of ACC2, in um. R0 puts the
 # read port on the north face and the write port on the south face, MX
-# the reverse (R32 and earlier: MX, 60 and 10). Runs R34 to R41 compare
+# the reverse (R32 and earlier: MX, 60 and 10). Runs R34 to R43 compare
 # them (runs/gates_r34.rst). They are make variables, so that a run can
 # set them on the command line; scripts/run_stage.sh counts them into
 # the stages' input hashes, and scripts/check_floorplan.tcl reads them.
 export ADE_UPPER_ORIENT  ?= R0
-export ADE_UPPER_CHANNEL ?= 90
+export ADE_UPPER_CHANNEL ?= 105
 export ADE_UPPER_EAST    ?= 10
 
 # Buffer pairs that lead the nets across the upper row through its free
 # columns (flow/channel_feedthrough.tcl, 1) or none (0, R32 and earlier),
 # and the share of each band's sites open to the global placer, in percent
-# (flow/band_density.tcl).
+# (flow/band_density.tcl): the north band and the west column, and the
+# middle band.
 export ADE_COLUMN_BUFFERS ?= 1
 export ADE_BAND_KEEP      ?= 70
+export ADE_MIDDLE_KEEP    ?= 60

@@ -61,6 +61,8 @@ R38    016f074*  clock tree        -0.95*     --          --         16,321**  -
 R39    016f074*  clock tree        -0.20*     --          --         13,260**  --       --              gates_r34.rst
 R40    016f074*  clock tree        -1.05*     --          --         11,637**  --       --              gates_r34.rst
 R41    016f074   clock tree        -0.37*     --          --         6,437**   --       --              gates_r34.rst
+R42    (note)    clock tree        -0.08*     --          --         7,795**   --       --              gates_r34.rst
+R43    (note)    clock tree        -0.58*     --          --         5,268**   --       --              gates_r34.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -98,7 +100,7 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing. R27 to R29, R31 and R32 (and R34 to R41, below) are the gate runs of the datapath rebuilt
+unfinished routing. R27 to R29, R31 and R32 (and R34 to R43, below) are the gate runs of the datapath rebuilt
 by position, to the clock tree, from clean clones at eight (R27) and six
 threads; their slack and hold (marked ``*``) are at the slow corner with
 propagated clocks on placement parasitics, and their overflow (``**``) is
@@ -114,10 +116,11 @@ figure is the router's count after the sixth, and its hold figure is the
 fast corner's (the slow corner's hold and the setup TNS were not
 recorded, see its record, section 7).
 
-R34 to R41 are gate runs of the upper row's free columns and buffer pairs
+R34 to R43 are gate runs of the upper row's free columns and buffer pairs
 (``gates_r34.rst``), each from the synthesis of the present RTL to the
-clock tree, at the threads and settings that the record gives. Their
-slack (``*``) is the clock-tree stage's own report at the slow corner with
+clock tree, at the threads and settings that the record gives (R42 and
+R43 from working trees whose settings became the defaults of the next
+commit, marked "(note)"). Their slack (``*``) is the clock-tree stage's own report at the slow corner with
 propagated clocks, before the post-tree repair, and their overflow
 (``**``) is that of ``scripts/gate_report.sh``, the global route of the
 clock-tree database after 20 extra iterations at the gate's capacity

@@ -50,8 +50,11 @@ R39    016f074*    6        R38 with the ACC macros upright unmirrored (R0): rea
                             (ADE_UPPER_EAST=90 ADE_BAND_KEEP=80)
 R40    016f074*    8        R39 with no east strip: ACC2 one halo from the east edge, west
                             column 231 um (ADE_BAND_KEEP=80)
-R41    016f074     6        R40 with the band density caps at 70% of the sites (80%); the
-                            defaults of flow/floorplan.mk
+R41    016f074     6        R40 with the band density caps at 70% of the sites (80%)
+R42    (note)      8        R41 with 105 um channels (west column 201 um) and the middle
+                            band's cap at 65%
+R43    (note)      6        R42 with the middle band's cap at 60%; the defaults of
+                            flow/floorplan.mk since the record's commit
 =====  ==========  =======  ==================================================================
 
 R34 ran from the working tree before commit 0668ffd, which differs from
@@ -101,6 +104,23 @@ Middle band densest bin (70%)               79.9%        79.7%        68.4%     
 Setup, slow, propagated clocks (ns)         -0.95        -0.20        -1.05        -0.37
 Port registers outside 0.5 ns, slow         46 of 535    59 of 535    34 of 535    86 of 535
 ==========================================  ===========  ===========  ===========  ===========
+
+==========================================  ===========  ===========
+Gate                                        R42          R43
+==========================================  ===========  ===========
+Nets over a macro across the upper row      18           11
+Nets across the upper row, all (placed)     271          270
+North band buses, worst cut (176)           301          313
+Middle band buses, worst cut (148)          451          428
+Global route, overflowing cells             6,663        4,707
+Global route, overflow                      7,795        5,268
+  of the cells, over a macro                4,595        3,143
+North band densest bin (65%)                73.9%        73.8%
+West column densest bin (70%)               76.8%        72.8%
+Middle band densest bin (70%)               70.6%        66.1%
+Setup, slow, propagated clocks (ns)         -0.08        -0.58
+Port registers outside 0.5 ns, slow         165 of 535   123 of 535
+==========================================  ===========  ===========
 
 The crossing figures are on the placed database. "Nets over a macro"
 counts the nets with pins north and south of the row that have no free
@@ -206,7 +226,26 @@ path was not kept. The port registers at the slow corner stay outside
 the 0.5 ns window by +0.515 to +0.671 ns; the fast corner holds (+0.19
 to +0.26 ns).
 
-6 Not run or not met
+6 R42 and R43
+=============
+
+Channel 1 had filled its share in both rounds of R41 and overflowed, and
+the middle band's west half overflowed horizontally where its cells were
+densest. R42 and R43 widen the channels to 105 um (the west column, whose
+overflow R41 had cleared, gives 30 um) and cap the middle band lower than
+the other bands, at 65% and 60% of its sites. R43 gives 5,268 of overflow
+in 4,707 cells, the lowest so far, with channel 1 clean and the middle
+band's densest bin within its limit (66.1%); what overflows is the middle
+band between x = 200 and 1,300 um and its spill over ACC0, COEF0 and
+COEF1 (``congestion_r43.png``). R42, with the cap between R41's and
+R43's, gave 7,795, more than R41: the runs differ by more than the
+setting alone explains, so a single run does not rank settings that lie
+close together. Setup before the post-tree repair is negative on output
+ports (``snap_ready`` in R42, ``push_valid`` in R43), and the port
+registers at the slow corner spread further (123 and 165 of 535 outside
+the window) than in R40 (34).
+
+7 Not run or not met
 ====================
 
 No run holds the four gates, so none started detailed routing. The
@@ -214,5 +253,7 @@ crossing budget (176 and 148 bus nets) is missed at every run by about
 twice; the global route overflows; the densest bins are above their
 limits in at least one band; setup before the post-tree repair is
 negative on output-port paths. The port-register skew at the slow corner
-is not met. R38 to R41 were judged from working trees at the settings
-given, not from clean clones.
+is not met. R38 to R43 were judged from working trees at the settings
+given, not from clean clones; R42 and R43 set their channel and caps in
+the working tree's scripts before the make variables of the middle band
+were committed.
