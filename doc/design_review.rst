@@ -312,3 +312,51 @@ Temporary corruptions of the bench, which were not kept, failed the checks
 that no mutant reaches: a span marked as landed from its start, a span
 model without the write, a wrong expected read value and a release time
 taken at the reset edge.
+
+8 Review of the upper row's columns
+===================================
+
+The change of sections 9 and 9.2 of the specification (ACC macros R0,
+wider channels, buffer pairs through the free columns with a second
+global placement, lower-row mouth buffers, band density caps of 70% and
+60%) was reviewed from the requirements, the specification, the interface,
+the flow scripts that build it and the run record of R34 to R43. Nothing
+was run for the review. The table gives the findings and what was done.
+
+======  ========  ==============================================  ==============================================
+ID      Severity  Finding                                         Disposition
+======  ========  ==============================================  ==============================================
+RV3-1   high      The chains were stitched before the second      Fixed: the pairs and the second placement come
+                  placement, so their order no longer followed    first, the chains are stitched after them, and
+                  the cells' positions                            a last round leads the chain nets that cross
+RV3-2   medium    The second placement runs without the timing    Partly fixed: parasitics are estimated again
+                  mode and left the first placement's parasitics  after it. Its timing mode is open; a run with
+                                                                  and one without it are to be compared
+RV3-3   high      Pairs are chosen by wire alone; about 0.9 ns    Open. The output-port paths (push_data,
+                  on port paths with a 6.9 ns budget              push_valid, snap_ready) are the worst paths
+                                                                  before the post-tree repair from R40 on
+RV3-4   high      Nets made after placement (tree, repairs, ECO)  Open. Most of R43's overflow over the macros
+                  get no pair, and most overflow is still over    is the middle band's spill (horizontal); the
+                  the macros                                      nets behind it are not yet listed by origin
+RV3-5   medium    The reset exclusion's comment cited the wrong   Comment corrected. Every run built its trees,
+                  path; clock nets may not be marked before the   but whether a pair lies on a gated clock net
+                  tree; the trace follows mux selects             was not checked
+RV3-6   medium    Capacity estimate, full columns, buffer sites   Fixed: buffers on rows and sites one row clear
+                  off the rows, mouth slots reset each round,     of the halos, mouth slots kept across rounds,
+                  unchecked creates                               creates checked. Capacity and full columns open
+RV3-7   medium    400 um column nets to one buffer input may      Open: no gate run reports antennas
+                  break the antenna rule
+RV3-8   medium    The pairs add area against the 45%              The floorplan check's utilization rule passes
+                  utilization target                              on CI's placed database with the pairs
+RV3-9   medium    Do-not-touch column nets stay through the ECO   Open: the ECO's repair and the hand-off SDC
+                  and the hand-off                                do not yet name them
+RV3-10  medium    Specification text not brought to R0 (slice    Partly fixed (density caps, channel width);
+                  table, tap positions, 80% caps)                 the slice table and tap positions of section
+                                                                  9.1 are still those of the mirrored row
+RV3-11  medium    The record ranks settings by single runs at     Corrected in the record; a repeat of the
+                  different thread counts, and misstates some     defaults from a clean clone, twice, is open
+                  figures
+RV3-12  low       The floorplan's make variables can be changed   Open: the macro positions are to go into the
+                  from the shell and the check reads the same     locked floorplan once chosen
+                  variables
+======  ========  ==============================================  ==============================================

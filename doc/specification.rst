@@ -551,10 +551,11 @@ Band                      Height um   Contents
 North band                200.1       operand registers and the twenty lanes in pin order, the four
                                       sum chains, push output registers, ACC dout1 capture
                                       registers along the upper row; local density 65% or less
-Upper macro row           397.5       ACC0, ACC1 and ACC2 with 105 um channels, ACC2 one halo from
-                                      the east edge; register file and APB bridge alone in the
-                                      201 um west column beside the APB, clock and reset pins;
-                                      buffer pairs at the ends of the free columns (section 9.2)
+Upper macro row           397.5       ACC0, ACC1 and ACC2 105 um apart (85 um free between the
+                                      halos), ACC2 one halo from the east edge; register file and
+                                      APB bridge alone in the 201 um west column beside the APB,
+                                      clock and reset pins; buffer pairs at the ends of the free
+                                      columns (section 9.2)
 Middle band               168.3       ACC din0 launch registers along the upper row, the four
                                       value slices (section 9.1), set buffers and COMMIT write
                                       queue at the west end, scheduler
@@ -579,9 +580,10 @@ review DR-10).
 The placer's timing mode raises its target density to between 0.65 and
 0.73 after its repairs, which packed parts of the north band above its
 limit. The global placer therefore sees partial blockages over the north
-band, the west column and the middle band that leave it 80% of their
-sites (85% over the north band alone left it 68.9% in R27, and the west
-column and the middle band reached 84.6% and 79.3%). Soft blockages keep it out of
+band and the west column that leave it 70% of their sites, and over the
+middle band that leave it 60% (section 9.2; 85% over the north band alone
+left it 68.9% in R27, and the west column and the middle band reached
+84.6% and 79.3%). Soft blockages keep it out of
 the upper channels and out of the lower channels beyond their pins. None of
 these is seen by legalization, the resizer or the tree builder.
 
@@ -593,6 +595,11 @@ The first full pass left 911 nets across the cut at x = 1,000 um, against
 rows and steps and the gather of 551 held sums (run record of the baseline
 cut report, design review FR-5). The logic is therefore built and placed by
 position, so that each band carries only the traffic that must cross it.
+
+The lane, tap and pin positions of this section were derived for the
+mirrored row of R32, with 60 um channels, and have not yet been derived
+again for the present row (section 9.2), whose channel centres lie about
+68 um (channel 1) and 23 um (channel 2) further west.
 
 The four sum chains stand in the north band, each beside its own lanes. A
 chain's west part shifts east and its east part shifts west, toward a tap
@@ -664,13 +671,15 @@ net's box, then takes the net straight over the macro. R32 left 576 nets
 there. After global placement each net that crosses the row, and whose
 pins do not span a free column in x, gets a pair of buffers in the column
 that adds the least wire within that column's share of the vertical
-tracks: one just beyond the column's end on the driver's side, one just
-beyond its far end, which drives the pins on the other side. The net
+tracks: one beyond the column's end on the driver's side, one beyond its
+far end, which drives the pins on the other side, each on a row one row
+clear of the macros' halos. The net
 between the pair lies in the column alone and is kept from the repairs'
 buffering. The reset trees get no pair. The pairs are fixed and the
 global placement is run again, so that the placer draws each net's cells
 toward its column; a second round then leads what crosses only in the
-second placement. Nets between two of the lower row's channels get a
+second placement. The scan chains are stitched after that, and a last
+round leads the chain nets that cross. Nets between two of the lower row's channels get a
 buffer at each channel's north mouth in the same way, so that they run
 along the middle band rather than across a COEF macro. The pairs are
 buffers only; the netlist stays equivalent to the synthesized one

@@ -104,9 +104,10 @@ proc feedthrough_side {x y y0 y1 spans} {
 }
 
 # The reset trees are left out: their recovery paths run from the west
-# edge to every register, and a column's detour took R35's recovery slack
-# from +1.04 ns (R32) to -0.80 ns. Their nets are followed from the reset
-# synchronizers through buffers, inverters and the test-mode muxes.
+# edge to every register, and a pair adds about 0.9 ns at the slow
+# corner on paths that the post-tree repair can only resize. Their nets
+# are followed from the reset synchronizers through buffers, inverters
+# and the test-mode muxes.
 set reset_nets [dict create]
 set frontier {}
 foreach sync {u_core_reset_sync u_apb_reset_sync} {
@@ -151,6 +152,43 @@ foreach column $columns {
 }
 
 # ----------------------------------------------------------------------
+# Sites for the buffers
+# ----------------------------------------------------------------------
+# Buffers stand on a row and a site, one row clear of the halos, with the
+# row's orientation, so that they meet the rails before legalization.
+set ft_rows [dict create]
+foreach row [$block getRows] {
+    dict set ft_rows [[$row getBBox] yMin] [$row getOrient]
+}
+proc feedthrough_place {inst x y} {
+    upvar 1 ft_rows ft_rows ft_core ft_core ft_site ft_site ft_row_pitch ft_row_pitch
+    set x [expr {[$ft_core xMin] + int(ceil(double($x - [$ft_core xMin]) / $ft_site)) * $ft_site}]
+    set y [expr {[$ft_core yMin] + int(round(double($y - [$ft_core yMin]) / $ft_row_pitch)) * $ft_row_pitch}]
+    if {![dict exists $ft_rows $y]} {
+        utl::error FLW 990 "channel_feedthrough.tcl: no row at [expr {double($y) / 1000}] um for [$inst getName]"
+    }
+    $inst setOrient [dict get $ft_rows $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+set ft_core      $core
+set ft_site      [expr {round(0.46 * $dbu)}]
+set ft_row_pitch [expr {round(2.72 * $dbu)}]
+proc feedthrough_row_up {y core pitch} {
+    return [expr {[$core yMin] + int(ceil(double($y - [$core yMin]) / $pitch)) * $pitch}]
+}
+proc feedthrough_row_down {y core pitch} {
+    return [expr {[$core yMin] + int(floor(double($y - [$core yMin]) / $pitch)) * $pitch}]
+}
+set ft_row_above [feedthrough_row_up [expr {$row_y1 + $ft_halo}] $core $ft_row_pitch]
+set ft_row_below [expr {[feedthrough_row_down [expr {$row_y0 - $ft_halo}] $core $ft_row_pitch] - $ft_row_pitch}]
+set lower_top 0
+foreach name {u_commit.u_macro u_coef0.u_macro u_coef1.u_macro u_coef2.u_macro} {
+    set lower_top [expr {max($lower_top, [[[$block findInst $name] getBBox] yMax])}]
+}
+set ft_lower_above [feedthrough_row_up [expr {$lower_top + $ft_halo}] $core $ft_row_pitch]
+
+# ----------------------------------------------------------------------
 # Two rounds
 # ----------------------------------------------------------------------
 # The first round leads the nets of the first placement. The placement is
@@ -173,6 +211,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend placement_args -routability_driven
 }
 global_placement {*}$placement_args
+estimate_parasitics -placement
 utl::info FLW 987 "channel_feedthrough.tcl: placement run again with the column buffers fixed"
 
 set ft_round 1

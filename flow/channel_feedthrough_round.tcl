@@ -136,8 +136,8 @@ foreach entry $assigned {
         set x [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}]
     }
     set depth [expr {($slot / $per_row) * $row_h * 2}]
-    set top    [expr {$row_y1 + $depth}]
-    set bottom [expr {$row_y0 - $row_h - $depth}]
+    set top    [expr {$ft_row_above + $depth}]
+    set bottom [expr {$ft_row_below - $depth}]
     if {$near eq "N"} {
         set near_y $top
         set far_y  $bottom
@@ -164,8 +164,7 @@ foreach entry $assigned {
     [$second findITerm X] connect $far_net
     $column_net setDoNotTouch 1
     foreach {inst y} [list $first $near_y $second $far_y] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
+        feedthrough_place $inst $x $y
     }
     incr count
 }
@@ -215,7 +214,9 @@ proc feedthrough_lower_column {x y y1 spans} {
 }
 set lower_count 0
 set lower_nets 0
-set mouth_used {}
+if {![info exists mouth_used]} {
+    set mouth_used {}
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} continue
     set driver ""
@@ -247,11 +248,13 @@ foreach net [$block getNets] {
         set per_row [expr {max(1, ($x1 - $x0 - 2 * $site_w) / $pitch)}]
         set inst [odb::dbInst_create $block $master "feedthrough_lower_${ft_round}_${lower_count}_near"]
         set source [odb::dbNet_create $block "feedthrough_lower_${ft_round}_${lower_count}_band"]
+        if {$inst eq "NULL" || $source eq "NULL"} {
+            utl::error FLW 989 "channel_feedthrough.tcl: could not create the mouth buffer of [$net getName]"
+        }
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $source
-        $inst setLocation [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}] \
-            [expr {$lower_y1 + ($slot / $per_row) * $row_h * 2}]
-        $inst setPlacementStatus FIRM
+        feedthrough_place $inst [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}] \
+            [expr {$ft_lower_above + ($slot / $per_row) * $row_h * 2}]
     }
     foreach column $far_columns {
         set slot [expr {[dict exists $mouth_used $column] ? [dict get $mouth_used $column] : 0}]
@@ -261,15 +264,17 @@ foreach net [$block getNets] {
         set per_row [expr {max(1, ($x1 - $x0 - 2 * $site_w) / $pitch)}]
         set inst [odb::dbInst_create $block $master "feedthrough_lower_${ft_round}_${lower_count}_far$column"]
         set out  [odb::dbNet_create $block "feedthrough_lower_${ft_round}_${lower_count}_out$column"]
+        if {$inst eq "NULL" || $out eq "NULL"} {
+            utl::error FLW 989 "channel_feedthrough.tcl: could not create the mouth buffer of [$net getName]"
+        }
         foreach term [dict get $groups $column] {
             $term disconnect
             $term connect $out
         }
         [$inst findITerm A] connect $source
         [$inst findITerm X] connect $out
-        $inst setLocation [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}] \
-            [expr {$lower_y1 + ($slot / $per_row) * $row_h * 2}]
-        $inst setPlacementStatus FIRM
+        feedthrough_place $inst [expr {$x0 + $site_w + ($slot % $per_row) * $pitch}] \
+            [expr {$ft_lower_above + ($slot / $per_row) * $row_h * 2}]
     }
     if {$own ne ""} {
         $source setDoNotTouch 1

@@ -5,8 +5,15 @@
 # ----------------------------------------------------------------------
 
 set flow_dir [file dirname [info script]]
-source $flow_dir/scan_chains.tcl
-source $flow_dir/place_check.tcl
+# The column buffers come first, since their second placement moves the
+# cells that the chains are stitched by; a last round then leads the
+# chain nets that cross the upper row.
 if {$::env(ADE_COLUMN_BUFFERS)} {
     source $flow_dir/channel_feedthrough.tcl
 }
+source $flow_dir/scan_chains.tcl
+if {$::env(ADE_COLUMN_BUFFERS)} {
+    set ft_round 2
+    source $flow_dir/channel_feedthrough_round.tcl
+}
+source $flow_dir/place_check.tcl

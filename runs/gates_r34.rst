@@ -130,9 +130,9 @@ figures are from its record.
 3 What the figures show
 =======================
 
-R34 took the nets over the macros at placement from 379 (global
-placement) to 98, and R35, with the buffers outside the row, to 14: the
-feedthrough pairs do what they are for. The global route did not follow.
+R34 took the nets over the macros at placement to 98, from 379 on the
+global placement of R32's settings rebuilt before R34, and R35, with the buffers outside the row, to 14. The global route did
+not follow.
 The east half is clean in R34 and R35 (``congestion_r34.png``,
 ``congestion_r35.png``): channel 2 and the east strip carry their share.
 The west half overflows: the west column, 151 um wide, holds the register
@@ -156,7 +156,8 @@ more than doubled (``congestion_r36.png``); it was reverted (20f8d92).
 Setup: the clock-tree stage's worst path in R34 and R35 (and in R37) is
 the scan-out path from ``u_push/commit_addr0[0]``, the last register of
 chain 7 in the middle band, to the west-edge port ``scan_out[7]`` at the
-north band's height, with its 6.0 ns output budget: the net took a column
+north band's height, with the 6.0 ns output budget that the flow's scan
+constraints give the scan ports (sign-off's shift mode gives 16 ns): the net took a column
 pair whose two buffers add 0.92 to 0.94 ns, where its straight route
 would have run up the west column anyway. The core reset's recovery path
 through a pair kept +5.97 ns. From R38 on, a net whose pins span a free
@@ -207,8 +208,11 @@ cells, below R32's 12,224 for the first time; the west column and the
 middle band met their density limits (69.1% and 68.4%).
 
 R41 lowers the band density caps from 80% to 70% of the sites. The
-overflow halved, to 6,437 in 5,722 cells, 3,845 of them over a macro;
-the north band and the west column are clean (``congestion_r41.png``).
+overflow halved (R40 ran at eight threads and R41 at six, so part of
+the difference may be the placement's own variation), to 6,437 in 5,722 cells, 3,845 of them over a macro;
+the north band and the west column have no overflow in the global route
+(``congestion_r41.png``), though their densest bins are above their
+limits.
 What overflows is the middle band's west half, between x = 250 and
 1,350 um, horizontally (1,439 cells), its spill over COEF0, COEF1 and
 the lower part of ACC0 and ACC1, and channel 1, whose 112 nets filled
@@ -242,7 +246,7 @@ R43's, gave 7,795, more than R41: the runs differ by more than the
 setting alone explains, so a single run does not rank settings that lie
 close together. Setup before the post-tree repair is negative on output
 ports (``snap_ready`` in R42, ``push_valid`` in R43), and the port
-registers at the slow corner spread further (123 and 165 of 535 outside
+registers at the slow corner spread further (165 and 123 of 535 outside
 the window) than in R40 (34).
 
 7 Not run or not met
