@@ -132,39 +132,48 @@ simulation, the analysis scripts' and the kit update's negative tests,
 the flow through global placement with the floorplan check and early
 sign-off, and the negative tests of the project's own checks.
 
+The upper macro row's orientation, channels and east strip, the column
+buffers and the band density caps are make variables in
+`flow/floorplan.mk` (for example `make BUILD=build/mx ADE_UPPER_ORIENT=MX
+cts`), and they count into the stages' input hashes. The gates before
+detailed routing are measured on a build's placed and clock-tree
+databases by `scripts/gate_report.sh BUILD OUT THREADS WEST_X`.
+
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Routability of the revised datapath. R27 to R32 miss the crossing
-  budget (worst north-band cut 288 to 368 bus nets against 176, middle
-  band 382 to 475 against 148) and leave 8,518 to 13,016 of global-route
-  overflow, most of it over the macros: the two upper channels and the
-  west column cannot carry the traffic between the north and middle
-  bands, and the router takes the rest straight over the ACC macros.
-  COEF window reads on the read port (R31) emptied the lower channels.
-  Window writes in beats and north-south scan lanes (design review
-  section 6) and a west column kept to the register file and the bridge
-  are still open.
+- Routability of the revised datapath. R27 to R32 left 8,518 to 13,016
+  of global-route overflow, most of it nets routed straight over the ACC
+  macros. R34 to R43 lead those nets through the free columns by buffer
+  pairs, turn the ACC macros R0 and lower the band caps, which takes the
+  overflow to 5,268 (R43), but the middle band's west half still
+  overflows horizontally and spills over ACC0, COEF0 and COEF1, and the
+  crossing budget is missed by about twice (R43: 313 and 428 bus nets
+  against 176 and 148). The middle band's own traffic (slice 1 spread over
+  two ACC macros, the window values along the band, the set buffers'
+  byte columns) is the next cause to remove. The review of the change
+  (design review section 8) leaves the pairs on output-port paths, the
+  second placement's timing mode, antennas of the column nets and a
+  repeat of the defaults from a clean clone open.
 - Clock trees. Without the leaf delay pass the port registers miss the
-  0.5 ns window at the slow corner (R29: +0.770 ns, 68 of 535; R32:
-  +0.622 ns, 160 of 535); in R29 the lanes at the west end arrive about
-  0.9 ns after the others, and the cause in the tree builder's result is
-  not yet found. The typical-corner clock-pin
-  slew on placement parasitics is 374 ps, with 41 of 5,277 pins over
-  150 ps (R32).
+  0.5 ns window at the slow corner (R43: +0.617 ns, 123 of 535; R40:
+  +0.515 ns, 34 of 535; R32: +0.622 ns, 160 of 535); the cause in the tree
+  builder's result is not yet found. The typical-corner clock-pin slew on
+  placement parasitics is 374 ps, with 41 of 5,277 pins over 150 ps (R32).
 - R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
   released routing until the revised block routes. The supply grid's met5
   and via4 faults at the top of the lower row are fixed in
   `flow/pdn_macros.tcl` (cleared straps removed with their vias, supply
   pins at the strap ends, check_power_grid clean) but not yet judged by a
   sign-off DRC run.
-- The kit-update ECO (R30) swaps every banned cell within +1.777% of cell
-  area, but its reroute re-laid 35,538 nets and left 619,552 router
-  violations, so its sign-off fails. The hand-off views are built from the
-  ECO database by `make handoff`; the checked set (`runs/handoff_r26.rst`)
-  is R26's on the released kit.
+- The kit-update ECO swaps every banned cell within +1.777% of cell
+  area. Its incremental reroute (R33) keeps the untouched nets' wires and
+  leaves 4,993 router violations and no open net, against the input's
+  3,557, so its sign-off fails. The hand-off views are built from the ECO
+  database by `make handoff`; the checked set (`runs/handoff_r26.rst`) is
+  R26's on the released kit.
 - Release 1.0 and its tag wait for a signed-off block.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
