@@ -346,8 +346,11 @@ RV3-6   medium    Capacity estimate, full columns, buffer sites   Fixed: buffers
                   unchecked creates                               creates checked. Capacity and full columns open
 RV3-7   medium    400 um column nets to one buffer input may      Open: no gate run reports antennas
                   break the antenna rule
-RV3-8   medium    The pairs add area against the 45%              The floorplan check's utilization rule passes
-                  utilization target                              on CI's placed database with the pairs
+RV3-8   medium    The pairs add area against the 45%              The floorplan check's rule passes on CI's
+                  utilization target                              placed database with the pairs (37.4%,
+                                                                  without the timing mode's repairs); R38's
+                                                                  timing-driven global placement measured
+                                                                  45.3%, over the target (open)
 RV3-9   medium    Do-not-touch column nets stay through the ECO   Open: the ECO's repair and the hand-off SDC
                   and the hand-off                                do not yet name them
 RV3-10  medium    Specification text not brought to R0 (slice    Partly fixed (density caps, channel width);
