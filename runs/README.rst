@@ -63,6 +63,7 @@ R40    016f074*  clock tree        -1.05*     --          --         11,637**  -
 R41    016f074   clock tree        -0.37*     --          --         6,437**   --       --              gates_r34.rst
 R42    (note)    clock tree        -0.08*     --          --         7,795**   --       --              gates_r34.rst
 R43    (note)    clock tree        -0.58*     --          --         5,268**   --       --              gates_r34.rst
+R44    458d2da   clock tree        -1.00*     --          --         5,803**   --       --              gates_r34.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -100,7 +101,7 @@ area is the sign-off figure of the final netlist, repair buffers, diodes
 and clock trees included. R25 continues R23's detailed routing by hand, and R26 is ``make signoff``
 with the route_repair stage on R23's build folder. R15's
 slack is the sign-off command's, with parasitics extracted from its
-unfinished routing. R27 to R29, R31 and R32 (and R34 to R43, below) are the gate runs of the datapath rebuilt
+unfinished routing. R27 to R29, R31 and R32 (and R34 to R44, below) are the gate runs of the datapath rebuilt
 by position, to the clock tree, from clean clones at eight (R27) and six
 threads; their slack and hold (marked ``*``) are at the slow corner with
 propagated clocks on placement parasitics, and their overflow (``**``) is
@@ -116,7 +117,7 @@ figure is the router's count after the sixth, and its hold figure is the
 fast corner's (the slow corner's hold and the setup TNS were not
 recorded, see its record, section 7).
 
-R34 to R43 are gate runs of the upper row's free columns and buffer pairs
+R34 to R44 are gate runs of the upper row's free columns and buffer pairs
 (``gates_r34.rst``), each from the synthesis of the present RTL to the
 clock tree, at the threads and settings that the record gives (R42 and
 R43 from working trees whose settings became the defaults of the next

@@ -1,10 +1,10 @@
 .. ======================================================================
 .. gates_r34.rst
-.. Gate runs R34 to R43: the upper row's columns and feedthrough buffers
+.. Gate runs R34 to R44: the upper row's columns and feedthrough buffers
 .. ======================================================================
 
 =====================================================================
-Gate runs R34 to R43: nets across the upper row through its columns
+Gate runs R34 to R44: nets across the upper row through its columns
 =====================================================================
 
 R32 (run record of R27 to R32) left 576 nets routed straight over the ACC
@@ -54,7 +54,10 @@ R41    016f074     6        R40 with the band density caps at 70% of the sites (
 R42    (note)      8        R41 with 105 um channels (west column 201 um) and the middle
                             band's cap at 65%
 R43    (note)      6        R42 with the middle band's cap at 60%; the defaults of
-                            flow/floorplan.mk since the record's commit
+                            flow/floorplan.mk since 87cec49
+R44    458d2da     8        the committed flow from a clean clone (``make NUM_CORES=8 cts``):
+                            R43's settings, buffers on rows clear of the halos, chains
+                            stitched after the second placement with a last round of pairs
 =====  ==========  =======  ==================================================================
 
 R34 ran from the working tree before commit 0668ffd, which differs from
@@ -105,22 +108,22 @@ Setup, slow, propagated clocks (ns)         -0.95        -0.20        -1.05     
 Port registers outside 0.5 ns, slow         46 of 535    59 of 535    34 of 535    86 of 535
 ==========================================  ===========  ===========  ===========  ===========
 
-==========================================  ===========  ===========
-Gate                                        R42          R43
-==========================================  ===========  ===========
-Nets over a macro across the upper row      18           11
-Nets across the upper row, all (placed)     271          270
-North band buses, worst cut (176)           301          313
-Middle band buses, worst cut (148)          451          428
-Global route, overflowing cells             6,663        4,707
-Global route, overflow                      7,795        5,268
-  of the cells, over a macro                4,595        3,143
-North band densest bin (65%)                73.9%        73.8%
-West column densest bin (70%)               76.8%        72.8%
-Middle band densest bin (70%)               70.6%        66.1%
-Setup, slow, propagated clocks (ns)         -0.08        -0.58
-Port registers outside 0.5 ns, slow         165 of 535   123 of 535
-==========================================  ===========  ===========
+==========================================  ===========  ===========  ===========
+Gate                                        R42          R43          R44
+==========================================  ===========  ===========  ===========
+Nets over a macro across the upper row      18           11           12
+Nets across the upper row, all (placed)     271          270          277
+North band buses, worst cut (176)           301          313          303
+Middle band buses, worst cut (148)          451          428          439
+Global route, overflowing cells             6,663        4,707        5,102
+Global route, overflow                      7,795        5,268        5,803
+  of the cells, over a macro                4,595        3,143        3,426
+North band densest bin (65%)                73.9%        73.8%        72.1%
+West column densest bin (70%)               76.8%        72.8%        78.6%
+Middle band densest bin (70%)               70.6%        66.1%        70.9%
+Setup, slow, propagated clocks (ns)         -0.08        -0.58        -1.00
+Port registers outside 0.5 ns, slow         165 of 535   123 of 535   91 of 535
+==========================================  ===========  ===========  ===========
 
 The crossing figures are on the placed database. "Nets over a macro"
 counts the nets with pins north and south of the row that have no free
@@ -249,7 +252,31 @@ ports (``snap_ready`` in R42, ``push_valid`` in R43), and the port
 registers at the slow corner spread further (165 and 123 of 535 outside
 the window) than in R40 (34).
 
-7 Not run or not met
+7 R44, the committed flow
+=========================
+
+R44 builds commit 458d2da from a clean clone at eight threads, with the
+defaults of ``flow/floorplan.mk``. Against R43 it places the pairs on rows
+one row clear of the halos (CI's placement check had found R43's pairs
+off the supply rails), stitches the chains after the second placement and
+leads their crossing nets in a last round (23 lower-row nets, no upper
+one), and estimates parasitics after the second placement. The router's
+summary::
+
+    5102 overflowing cells, overflow 5803, 3426 of them over a macro (capacity 0)
+    middle band        horizontal     1302      1698
+    lower macro row    horizontal      906       976
+    upper macro row    horizontal      965      1060
+
+The figures follow R43's within the spread that R41 to R43 showed
+(``congestion_r44.png``). The placed database's utilization of the area
+that the macros and halos leave is 45.8%, over the 45% target, with the
+timing mode's repairs and the pairs (the floorplan check at the placed
+stage). The worst path before the post-tree repair is ``push_valid``
+(-1.00 ns): its output register is launched from a late branch of the
+tree (5.12 ns) and drives 1.9 ns of buffers to the north pin.
+
+8 Not run or not met
 ====================
 
 No run holds the four gates, so none started detailed routing. The
@@ -257,7 +284,8 @@ crossing budget (176 and 148 bus nets) is missed at every run by about
 twice; the global route overflows; the densest bins are above their
 limits in at least one band; setup before the post-tree repair is
 negative on output-port paths. The port-register skew at the slow corner
-is not met. R38 to R43 were judged from working trees at the settings
-given, not from clean clones; R42 and R43 set their channel and caps in
+is not met, and the placed utilization (45.8%, R44) is over its target.
+R38 to R43 were judged from working trees at the settings given, not
+from clean clones; R42 and R43 set their channel and caps in
 the working tree's scripts before the make variables of the middle band
 were committed.

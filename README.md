@@ -21,12 +21,13 @@ under their macros, and window values share one path; COEF window reads use the 
 and every ACC and COEF macro has its own port controls. The bench,
 coverage and mutants pass on it. Its gate runs R27 to R32
 (`runs/gates_r27.rst`) left the global route overflowing over the ACC
-macros. Runs R34 to R43 (`runs/gates_r34.rst`) lead every net across the
+macros. Runs R34 to R44 (`runs/gates_r34.rst`) lead every net across the
 upper row through a free column by a pair of buffers, turn the ACC macros
 so that their read ports face the sum chains (R0), widen the channels and
 the west column and lower the band density caps (specification, section
-9.2). R43 takes the overflow from R32's 12,224 to 5,268 and leaves the north
-band, the west column and the channels clean, but no run yet holds the four
+9.2). R44, the committed flow from a clean clone, takes the overflow from
+R32's 12,224 to 5,803 (R43: 5,268) and leaves the north band, the west
+column and the channels without overflow, but no run yet holds the four
 gates before detailed routing (crossing budget, global route without
 overflow at realistic capacities, band density, setup), so the revised
 block has not been routed. The kit-update ECO (R30, R33) and the hand-off
@@ -44,17 +45,17 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 26 and 105 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit f0fd72b |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree with propagated clocks, before the post-tree repair, -0.58 ns on the output path to push_valid (R32: +1.899 ns and +1.04 ns) | R43 |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree with propagated clocks, before the post-tree repair, -1.00 ns on the output path to push_valid (R32: +1.899 ns and +1.04 ns) | R44 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
 | SRAM dout nets | at most 150 um and 15 fF with the update | 23.5 um, 6.34 fF at placement (R32); 27.7 um, 7.17 fF on R23's final database | R32, R23 |
-| Utilization of the area that macros and halos leave | 45% | 44.1% at placement | R12 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 73.8% north, 72.8% west column, 66.1% middle band (open; R40: 73.1%, 69.1%, 68.4%) | R43 |
-| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 313 and 428 bus nets at the worst cuts (open); 270 nets cross the upper row, 11 of them over a macro | `scripts/gate_report.sh`, R43 |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 5,268 in 4,707 cells after 20 extra iterations, 3,143 cells over macros, north band, west column and channels clean (open; R32: 12,224) | `scripts/gate_report.sh`, R43 |
+| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R12: 44.1%); 37.4% on CI's placement without the timing mode | R44, CI |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 72.1% north, 78.6% west column, 70.9% middle band (open; R43: 73.8%, 72.8%, 66.1%) | R44 |
+| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 303 and 439 bus nets at the worst cuts (open); 277 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R44 |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 5,803 in 5,102 cells after 20 extra iterations, 3,426 cells over macros, none in the north band and the channels (open; R43: 5,268; R32: 12,224) | `scripts/gate_report.sh`, R44 |
 | Detailed routing | no violation | 3,557 violations after four and six more iterations (open; R23: 20,835 after four) | R26 |
 | Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.617 ns at the slow corner, 123 of 535 outside; +0.244 ns at the fast corner (open; R40: +0.515 ns, 34 outside; R32: +0.622 ns, 160 outside; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R43 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.766 ns at the slow corner, 91 of 535 outside; +0.307 ns at the fast corner (open; R40: +0.515 ns, 34 outside; R32: +0.622 ns, 160 outside; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R44 |
 | Clock-pin slew at the typical corner | at most 150 ps | 374 ps, 41 of 5,277 clock pins over, on placement parasitics with the trees from the tree builder alone (open; R26 at sign-off: 755.97 ps with the leaf delay pass) | STA of R32's clock-tree database, R26 |
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
 | DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
@@ -148,9 +149,9 @@ The main ones are these.
   of global-route overflow, most of it nets routed straight over the ACC
   macros. R34 to R43 lead those nets through the free columns by buffer
   pairs, turn the ACC macros R0 and lower the band caps, which takes the
-  overflow to 5,268 (R43), but the middle band's west half still
+  overflow to 5,803 (R44; R43: 5,268), but the middle band's west half still
   overflows horizontally and spills over ACC0, COEF0 and COEF1, and the
-  crossing budget is missed by about twice (R43: 313 and 428 bus nets
+  crossing budget is missed by about twice (R44: 303 and 439 bus nets
   against 176 and 148). The middle band's own traffic (slice 1 spread over
   two ACC macros, the window values along the band, the set buffers'
   byte columns) is the next cause to remove. The review of the change
@@ -158,7 +159,7 @@ The main ones are these.
   second placement's timing mode, antennas of the column nets and a
   repeat of the defaults from a clean clone open.
 - Clock trees. Without the leaf delay pass the port registers miss the
-  0.5 ns window at the slow corner (R43: +0.617 ns, 123 of 535; R40:
+  0.5 ns window at the slow corner (R44: +0.766 ns, 91 of 535; R40:
   +0.515 ns, 34 of 535; R32: +0.622 ns, 160 of 535); the cause in the tree
   builder's result is not yet found. The typical-corner clock-pin slew on
   placement parasitics is 374 ps, with 41 of 5,277 pins over 150 ps (R32).
