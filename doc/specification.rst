@@ -79,8 +79,9 @@ with one clock gate for each macro. The update unit chooses the step and
 leak of each row once, because the class of coefficient ``4r + v`` depends on
 the row alone, and every slice registers that choice. For a window read each
 slice gives its value when ``win_value`` selects its slot and zero otherwise,
-and the four are OR-ed, so one 24-bit path for each group runs to the
-scheduler. The synthesis flow keeps the slices' hierarchy, so that their
+OR-ed with the value that the slice to its east passes on; slice 3 starts
+from zero and slice 0 passes the result to the scheduler, so one 24-bit
+path runs along the middle band. The synthesis flow keeps the slices' hierarchy, so that their
 cells keep the prefixes ``u_slice0/`` to ``u_slice3/``.
 
 3 Lanes and partial sums
@@ -625,8 +626,9 @@ so each slice stands under the ACC read pins of its bits and above its COEF
 macro's faces. Each keeps its own copy of the row address, valid and step
 controls, so only a few control bits run along the band. The ACC read and
 COEF read registers of each slice are fixed beside their pins, which holds
-the slice in place. A window read selects its value in each slice, so one
-24-bit value a group runs to the scheduler's read data register.
+the slice in place. A window read selects its value in each slice, and
+the slices pass one 24-bit value from east to west, each OR-ing in its
+own, to the scheduler's read data register.
 
 ======  ===================  =========================  ======================
 Slice   ACC read pins (x)    COEF macro faces (x)       Middle band span
@@ -830,6 +832,10 @@ Own chip-select, address, write select and sweep          R27 cut report: the sh
 registers for each ACC and COEF macro, kept apart         select nets crossed the bands 20 to 30
 through synthesis                                         times each, from registers beside one
                                                           macro
+Window value passed from slice 3 to slice 0, each slice   design review FR-5, R44 cut report: the
+adding its own with an OR, and from slice 0 to the        four slices' window values, 51 to 71 nets
+scheduler, in place of one path from each slice           across the middle band at x = 600 to
+                                                          1,000 um
 ========================================================  ==========================================
 
 The outline follows from the standard-cell area that placement measures,

@@ -23,6 +23,7 @@ module ade_slice #(
     output logic [23:0]   coef_row,
     output logic [7:0]    row_byte,
     input  logic          window_coef,
+    input  logic [23:0]   window_read_in,
     output logic [23:0]   window_read_value
 );
 
@@ -71,8 +72,12 @@ module ade_slice #(
     // held in the read capture registers.
     logic window_selected;
 
+    // The slices pass one 24-bit value from east to west, each adding its
+    // own with an OR, so that one path crosses the middle band instead of
+    // one for each slice (FR-5, R44 cut report). Only the selected slice
+    // adds a nonzero value.
     assign window_selected   = window_value == 2'(SLOT);
-    assign window_read_value = !window_selected ? 24'd0 : (window_coef ? coef_data : acc_data);
+    assign window_read_value = window_read_in | (!window_selected ? 24'd0 : (window_coef ? coef_data : acc_data));
 
     // ------------------------------------------------------------------
     // Transport to the adder

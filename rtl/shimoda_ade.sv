@@ -576,6 +576,7 @@ module shimoda_ade #(
         .coef_row           (coef_updated[23:0]),
         .row_byte           (set_row_bytes[7:0]),
         .window_coef        (window_coef),
+        .window_read_in     (window_read_value[1]),
         .window_read_value  (window_read_value[0])
     );
 
@@ -599,6 +600,7 @@ module shimoda_ade #(
         .coef_row           (coef_updated[47:24]),
         .row_byte           (set_row_bytes[15:8]),
         .window_coef        (window_coef),
+        .window_read_in     (window_read_value[2]),
         .window_read_value  (window_read_value[1])
     );
 
@@ -622,6 +624,7 @@ module shimoda_ade #(
         .coef_row           (coef_updated[71:48]),
         .row_byte           (set_row_bytes[23:16]),
         .window_coef        (window_coef),
+        .window_read_in     (window_read_value[3]),
         .window_read_value  (window_read_value[2])
     );
 
@@ -645,11 +648,14 @@ module shimoda_ade #(
         .coef_row           (coef_updated[95:72]),
         .row_byte           (set_row_bytes[31:24]),
         .window_coef        (window_coef),
+        .window_read_in     (24'd0),
         .window_read_value  (window_read_value[3])
     );
 
-    // Only the selected slice gives a nonzero window value
-    assign slice_read_value = window_read_value[0] | window_read_value[1] | window_read_value[2] | window_read_value[3];
+    // Only the selected slice gives a nonzero window value. The value
+    // passes from slice 3 in the east to slice 0 in the west, each slice
+    // adding its own, and leaves slice 0 for the scheduler (FR-5).
+    assign slice_read_value = window_read_value[0];
 
     // ------------------------------------------------------------------
     // Push formatter and COMMIT memory
