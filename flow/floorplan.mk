@@ -14,6 +14,11 @@ export ADE_UPPER_ORIENT  ?= R0
 export ADE_UPPER_CHANNEL ?= 105
 export ADE_UPPER_EAST    ?= 10
 
+# Height of the north band in um, from the core's top to the upper row's
+# halo; the upper row's top face is then set 0.8 um inside a routing cell
+# below it, and what the north band gives up the middle band gains.
+export ADE_NORTH_BAND    ?= 190
+
 # Buffer pairs that lead the nets across the upper row through its free
 # columns (flow/channel_feedthrough.tcl, 1) or none (0, R32 and earlier),
 # and the share of each band's sites open to the global placer, in percent
@@ -22,3 +27,4 @@ export ADE_UPPER_EAST    ?= 10
 export ADE_COLUMN_BUFFERS ?= 1
 export ADE_BAND_KEEP      ?= 70
 export ADE_MIDDLE_KEEP    ?= 60
+

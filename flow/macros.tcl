@@ -28,7 +28,8 @@ if {$upper_orient ni {R0 MX}} {
     utl::error FLW 919 "macros.tcl: ADE_UPPER_ORIENT is $upper_orient, not R0 or MX"
 }
 set edge_strip  50.0
-set north_band 190.0
+# The north band's height above the upper row's halo (flow/floorplan.mk).
+set north_band [expr {double($::env(ADE_NORTH_BAND))}]
 set gcell        6.9
 
 set master [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------
 """Sums the overflowing routing cells of a congestion report by band.
 
-    congestion_bands.py CONGESTION_RPT [WEST_X]
+    congestion_bands.py CONGESTION_RPT [WEST_X [NORTH_Y UPPER_Y]]
 
 The bands are those of specification section 9 on the second floorplan:
 north band above y = 1,066.5 um, upper macro row and west column (west of
@@ -26,12 +26,14 @@ ENTRY = re.compile(
 
 
 WEST_X = 301.0
+NORTH_Y = 1066.5
+UPPER_Y = 658.0
 
 
 def band(x, y):
-    if y >= 1066.5:
+    if y >= NORTH_Y:
         return "north band"
-    if y >= 658.0:
+    if y >= UPPER_Y:
         return "west column" if x < WEST_X else "upper macro row"
     if y >= 490.0:
         return "middle band"
@@ -39,14 +41,17 @@ def band(x, y):
 
 
 def main():
-    global WEST_X
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: congestion_bands.py CONGESTION_RPT [WEST_X]")
-    if len(sys.argv) == 3:
-        try:
+    global WEST_X, NORTH_Y, UPPER_Y
+    if len(sys.argv) not in (2, 3, 5):
+        sys.exit("usage: congestion_bands.py CONGESTION_RPT [WEST_X [NORTH_Y UPPER_Y]]")
+    try:
+        if len(sys.argv) >= 3:
             WEST_X = float(sys.argv[2])
-        except ValueError:
-            sys.exit("congestion_bands: unreadable west edge %s" % sys.argv[2])
+        if len(sys.argv) == 5:
+            NORTH_Y = float(sys.argv[3])
+            UPPER_Y = float(sys.argv[4])
+    except ValueError:
+        sys.exit("congestion_bands: unreadable band edge in %s" % " ".join(sys.argv[2:]))
     with open(sys.argv[1]) as source:
         text = source.read()
     entries = ENTRY.findall(text)

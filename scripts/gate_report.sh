@@ -12,7 +12,8 @@
 # (clock_skew_*.rpt), and the global route of the clock-tree database
 # with its clock nets at reductions of 0.45, 0.35, 0.10 and 0.10
 # (grt/congestion-*.rpt, summed by band in congestion_bands.txt; WEST_X is
-# the west column's east edge). It reports figures; the gates are judged
+# the west column's east edge; the north band's and the upper row's south
+# edges are read from the database). It reports figures; the gates are judged
 # from them in the run record. A step that cannot run stops the script.
 set -euo pipefail
 
@@ -52,13 +53,17 @@ done
 CAP_DB=$cts_db CAP_ADJ="0.45 0.35 0.10 0.10" CAP_CLOCK=met1-met4 CAP_OUT=$out/grt \
     CAP_SDC=$build/constraints/shimoda_ade.sdc CAP_KIT=$build/kit \
     openroad -threads "$threads" -exit -no_splash scripts/capacity_route.tcl > "$out/grt.log" 2>&1
+# The bands' edges in y: the north band starts one halo above ACC0, the
+# upper row at ACC0's south face.
+edges=$(EDGE_DB=$place_db openroad -threads 1 -exit -no_splash scripts/row_edges.tcl 2>/dev/null | sed -n 's/^row_edges //p')
+[ -n "$edges" ] || { echo "gate_report.sh: no row edges in $place_db" >&2; exit 1; }
 # The router writes congestion reports only while it overflows.
 last=$(ls "$out"/grt/congestion-*.rpt 2>/dev/null | sort -t- -k2 -n | tail -1 || true)
 if [ -f "$out/grt/congestion-20.rpt" ]; then
-    python3 scripts/congestion_bands.py "$out/grt/congestion-20.rpt" "$west_x" > "$out/congestion_bands.txt"
+    python3 scripts/congestion_bands.py "$out/grt/congestion-20.rpt" "$west_x" $edges > "$out/congestion_bands.txt"
 elif [ -n "$last" ]; then
     echo "no report at the 20th iteration; last report $last" > "$out/congestion_bands.txt"
-    python3 scripts/congestion_bands.py "$last" "$west_x" >> "$out/congestion_bands.txt"
+    python3 scripts/congestion_bands.py "$last" "$west_x" $edges >> "$out/congestion_bands.txt"
 else
     echo "no congestion report: the router's last overflow lines follow" > "$out/congestion_bands.txt"
 fi

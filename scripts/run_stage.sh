@@ -52,7 +52,7 @@ digest() {
     done
     echo "NUM_CORES ${NUM_CORES:-}"
     # The floorplan's make variables (flow/config.mk), when set
-    env | grep '^ADE_\(UPPER\|COLUMN\|BAND\|MIDDLE\)' | sort || true
+    env | grep '^ADE_\(UPPER\|COLUMN\|BAND\|MIDDLE\|NORTH\|UNIT\)' | sort || true
     echo "FLOW_HOME ${FLOW_HOME:-}"
     yosys -V 2>/dev/null | head -1
     openroad -version 2>/dev/null | head -1
