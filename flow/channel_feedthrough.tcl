@@ -202,6 +202,12 @@ set ft_dir [file dirname [info script]]
 set ft_round 0
 source [file join $ft_dir channel_feedthrough_round.tcl]
 
+# The push unit's and slice 0's registers are spread over their own
+# areas before the second placement (ADE_UNIT_ANCHORS, flow/floorplan.mk).
+if {$::env(ADE_UNIT_ANCHORS)} {
+    namespace eval ::ade_anchors [list source [file join $ft_dir unit_anchors.tcl]]
+}
+
 # The flow's own density and padding; timing-driven mode is left out,
 # since its repairs are the resizer's next step.
 set placement_args [list -force_center_initial_place -density [place_density_with_lb_addon] \

@@ -28,3 +28,7 @@ export ADE_COLUMN_BUFFERS ?= 1
 export ADE_BAND_KEEP      ?= 70
 export ADE_MIDDLE_KEEP    ?= 60
 
+# The push unit's and slice 0's registers spread over their own areas
+# before the second global placement (flow/unit_anchors.tcl, 1) or left
+# where the first placement put them (0).
+export ADE_UNIT_ANCHORS   ?= 0
