@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/constraint_check.tcl fl
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
 PLACE_INPUTS     = flow/config.mk flow/floorplan.mk flow/padding.tcl flow/pre_global_place.tcl flow/sram_registers.tcl flow/regions.tcl flow/band_density.tcl flow/post_global_place.tcl \
-                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl flow/channel_feedthrough.tcl flow/channel_feedthrough_round.tcl \
+                   flow/scan_chains.tcl flow/place_check.tcl flow/release_registers.tcl flow/channel_feedthrough.tcl flow/channel_feedthrough_round.tcl flow/unit_anchors.tcl \
                    flow/constraint_check.tcl $(CONSTRAINTS)
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/antennas.tcl flow/detail_route.tcl

@@ -12,7 +12,8 @@
 # (clock_skew_*.rpt), and the global route of the clock-tree database
 # with its clock nets at reductions of 0.45, 0.35, 0.10 and 0.10
 # (grt/congestion-*.rpt, summed by band in congestion_bands.txt; WEST_X is
-# the west column's east edge; the north band's and the upper row's south
+# the west column's east edge; setup after the post-tree repair in
+# setup_slow.rpt; the north band's and the upper row's south
 # edges are read from the database). It reports figures; the gates are judged
 # from them in the run record. A step that cannot run stops the script.
 set -euo pipefail
@@ -29,11 +30,18 @@ for file in "$place_db" "$cts_db" "$build/constraints/shimoda_ade.sdc"; do
 done
 mkdir -p "$out"
 
+# The bands' edges in y (the north band starts one halo above ACC0, the
+# upper row at ACC0's south face) and their crossing budgets
+rows=$(EDGE_DB=$place_db openroad -threads 1 -exit -no_splash scripts/row_edges.tcl 2>/dev/null)
+edges=$(printf '%s\n' "$rows" | sed -n 's/^row_edges //p')
+read -r north_budget middle_budget <<< "$(printf '%s\n' "$rows" | sed -n 's/^row_budgets //p')"
+[ -n "$edges" ] && [ -n "$middle_budget" ] || { echo "gate_report.sh: no row edges in $place_db" >&2; exit 1; }
+
 CUT_DB=$place_db CUT_DUMP=$out/cut.dump \
     openroad -threads 1 -exit -no_splash scripts/cut_crossings.tcl > "$out/cut_crossings.log"
 # The budget's verdict is part of the report; its exit status is kept.
 status=0
-python3 scripts/cut_buses.py "$out/cut.dump" --budget north=176 --budget middle=148 --rows \
+python3 scripts/cut_buses.py "$out/cut.dump" --budget north=$north_budget --budget middle=$middle_budget --rows \
     > "$out/cut_buses.txt" || status=$?
 [ "$status" -le 1 ] || { echo "gate_report.sh: cut_buses.py failed" >&2; exit 1; }
 
@@ -50,13 +58,14 @@ for corner in slow fast; do
     [ -s "$out/clock_skew_$corner.rpt" ] || { echo "gate_report.sh: no skew report at $corner" >&2; exit 1; }
 done
 
+# Setup after the post-tree repair (the clock-tree stage's own report
+# precedes it)
+BUILD=$build SETUP_DB=$cts_db SETUP_OUT=$out \
+    openroad -threads 4 -exit -no_splash scripts/report_cts_setup.tcl > "$out/setup_slow.log"
+
 CAP_DB=$cts_db CAP_ADJ="0.45 0.35 0.10 0.10" CAP_CLOCK=met1-met4 CAP_OUT=$out/grt \
     CAP_SDC=$build/constraints/shimoda_ade.sdc CAP_KIT=$build/kit \
     openroad -threads "$threads" -exit -no_splash scripts/capacity_route.tcl > "$out/grt.log" 2>&1
-# The bands' edges in y: the north band starts one halo above ACC0, the
-# upper row at ACC0's south face.
-edges=$(EDGE_DB=$place_db openroad -threads 1 -exit -no_splash scripts/row_edges.tcl 2>/dev/null | sed -n 's/^row_edges //p')
-[ -n "$edges" ] || { echo "gate_report.sh: no row edges in $place_db" >&2; exit 1; }
 # The router writes congestion reports only while it overflows.
 last=$(ls "$out"/grt/congestion-*.rpt 2>/dev/null | sort -t- -k2 -n | tail -1 || true)
 if [ -f "$out/grt/congestion-20.rpt" ]; then
