@@ -18,7 +18,8 @@ set halo_dbu [expr {round(10.0 * $dbu)}]
 # 0.80 x 0.73 = 58% before legalization, at 70% between 46% and 51%. With
 # the column buffers, 70% took the global route's overflow from 11,637
 # (80%, R40) to 6,437 (R41), and 60% over the middle band alone (with
-# 105 um channels) to 5,268 (R43). They are soft, so legalization, the
+# 105 um channels) to 5,268 (R43); with the taller middle band of R51
+# on, 55% there left 1,143 (R54). They are soft, so legalization, the
 # resizer and the tree builder ignore them.
 # They are laid just before global placement, because the macro placer of
 # the floorplan stage counts them against its area and stops.

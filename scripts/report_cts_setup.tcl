@@ -7,7 +7,8 @@
 # Times the clock-tree database (after the repair in flow/post_cts.tcl)
 # at the slow corner in mode func, with propagated clocks and placement
 # parasitics, and writes DIR/setup_slow.rpt: the worst slack, the total
-# negative slack and the ten worst endpoints. The flow's own clock-tree
+# negative slack, the ten worst endpoints of each path group and the
+# worst path in full. The flow's own clock-tree
 # report precedes that repair (SKIP_CTS_REPAIR_TIMING). A design that
 # cannot be read, or a report without a slack, stops with status 1.
 
@@ -51,5 +52,6 @@ set report [open $report_file w]
 puts $report "Setup of $db_file, corner slow, mode func, propagated clocks, placement parasitics"
 puts $report [format "worst slack %.3f ns, total negative slack %.3f ns" [expr {$worst * 1e9}] [expr {$total * 1e9}]]
 close $report
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -sort_by_slack >> $report_file
+report_checks -path_delay max -digits 3 >> $report_file
 puts [format "setup worst slack %.3f ns, total negative slack %.3f ns" [expr {$worst * 1e9}] [expr {$total * 1e9}]]
