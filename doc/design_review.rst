@@ -363,3 +363,51 @@ RV3-12  low       The floorplan's make variables can be changed   Open: the macr
                   from the shell and the check reads the same     locked floorplan once chosen
                   variables
 ======  ========  ==============================================  ==============================================
+
+9 Review of the band heights and the window value chain
+=======================================================
+
+Two changes were reviewed from the requirements, the specification and
+the interface alone: the upper row moved north, so that the north band
+is 151.8 um and the middle band 216.6 um (middle band open to the placer
+at 55%), and the window value passed from slice 3 to slice 0 with an OR
+in each slice. Nothing was run for the review. The table gives the
+findings and what was done with them.
+
+======  ========  ==============================================  ==============================================
+ID      Severity  Finding                                         Disposition
+======  ========  ==============================================  ==============================================
+RV4-1   high      At 10.5 um2 a cell, the lanes, the chains and   Not confirmed by placement: R54's north band
+                  the north band's registers fill 83% of its      is 57.4% full on average (R44: 56.2% at
+                  sites at 151.8 um, against its 65% limit        200.1 um), since the lanes' cells are smaller
+                                                                  than the block's mean and the placer moves
+                                                                  the other units' cells south. Its densest
+                                                                  bin, 76.6%, misses 65% as R44's 72.1% did
+                                                                  (open, band_density)
+RV4-2   high      The north band's crossing budget falls to 133   Confirmed. The budget is missed at every cut,
+                  nets, below the specification's own estimate    before the change (R44: 303 against 176) and
+                  of 165 at x = 1,000 um                          after it (R54: 208 against 133). The north
+                                                                  band routes globally without overflow in
+                                                                  every run down to 138 um, so the global
+                                                                  route is the binding check; the budget stays
+                                                                  open (crossing_budget)
+RV4-3   medium    The outline at RTL freeze rests on R12's cell   Open (utilization): the outline is locked,
+                  count; the rebuilt datapath's 10% more cells    and the placed utilization is listed against
+                  put utilization at about 48.5%                  the 45% target
+RV4-4   low       Section 9 still gave the middle band's cap as   Fixed
+                  60%
+RV4-5   low       The north band has a quarter fewer met5 straps  Open: static IR drop is measured again on the
+                  for the lanes' current                          next routed database
+RV4-6   low       The west-edge pins span the old west column,    No change: the pins keep their frozen places
+                  which now lies 48.3 um further north            (the top integrates against them); the
+                                                                  lowest 48.3 um of them face the middle band's
+                                                                  west end
+======  ========  ==============================================  ==============================================
+
+The window value chain was worked through at the slow corner. Its
+longest path, from slice 3's COEF capture register at COEF2's west face
+through slices 2, 1 and 0 to the scheduler, is about 1.7 mm and four gate
+levels, about 6.5 ns against the 13.3 ns period, so the read data is still
+registered three cycles after the access and acknowledged one cycle
+later. Only the selected slice gives a nonzero value, so the OR holds.
+No fault was found there.

@@ -544,12 +544,22 @@ face of each turned macro is set there, which gives a macro pitch of
 455.4 um (66 cells) and channels of 57.9 um. The top face of each upright
 macro is set there as well.
 
+The upper row stands 151.8 um below the core's top (the north band, with
+the row's halo), which leaves the middle band 216.6 um between the rows.
+Until R51 the north band was 200.1 um and the middle band 168.3 um. The
+middle band carries the east-west traffic of the slices, the set buffers
+and the window, and the north band's lanes and chains route within a
+lower band: from 168.3 to 216.6 um of middle band, the global-route
+overflow fell from 5,398 to 1,667 with the north band clean in every run,
+and taller middle bands gave no more (runs R45 to R55,
+``flow/floorplan.mk``, ADE_NORTH_BAND).
+
 The table gives the bands from north to south.
 
 ========================  ==========  ===============================================================
 Band                      Height um   Contents
 ========================  ==========  ===============================================================
-North band                200.1       operand registers and the twenty lanes in pin order, the four
+North band                151.8       operand registers and the twenty lanes in pin order, the four
                                       sum chains, push output registers, ACC dout1 capture
                                       registers along the upper row; local density 65% or less
 Upper macro row           397.5       ACC0, ACC1 and ACC2 105 um apart (85 um free between the
@@ -557,7 +567,7 @@ Upper macro row           397.5       ACC0, ACC1 and ACC2 105 um apart (85 um fr
                                       APB bridge alone in the 201 um west column beside the APB,
                                       clock and reset pins; buffer pairs at the ends of the free
                                       columns (section 9.2)
-Middle band               168.3       ACC din0 launch registers along the upper row, the four
+Middle band               216.6       ACC din0 launch registers along the upper row, the four
                                       value slices (section 9.1), set buffers and COMMIT write
                                       queue at the west end, scheduler
 Lower macro row           479.8       COMMIT, COEF0, COEF1 and COEF2 on the south edge, write port
@@ -582,7 +592,7 @@ The placer's timing mode raises its target density to between 0.65 and
 0.73 after its repairs, which packed parts of the north band above its
 limit. The global placer therefore sees partial blockages over the north
 band and the west column that leave it 70% of their sites, and over the
-middle band that leave it 60% (section 9.2; 85% over the north band alone
+middle band that leave it 55% (section 9.2; 85% over the north band alone
 left it 68.9% in R27, and the west column and the middle band reached
 84.6% and 79.3%). Soft blockages keep it out of
 the upper channels and out of the lower channels beyond their pins. None of
@@ -690,9 +700,10 @@ buffers only; the netlist stays equivalent to the synthesized one
 The row's settings (orientation, channels, east strip), the pairs and the
 band density caps are make variables in ``flow/floorplan.mk``. The caps
 open 70% of the north band's and the west column's sites to the global
-placer and 60% of the middle band's; 80% everywhere left twice the
-global-route overflow (R40 against R41), and R43's 105 um channels with
-the middle band at 60% left 5,268 (runs R34 to R43).
+placer and 55% of the middle band's; 80% everywhere left twice the
+global-route overflow (R40 against R41), R43's 105 um channels with
+the middle band at 60% left 5,268 (runs R34 to R43), and the taller
+middle band at 55% 1,143 (R54; 60% in R51: 1,667).
 
 Each band's crossing budget is 60% of its met3 tracks, and its density
 limit applies to its densest 50 um bin at placement and on the final
@@ -702,9 +713,9 @@ scan, clock and reset nets.
 ===========  ==========  ===========  ==========  ===================================
 Band         Height um   Budget nets  Density     Estimate at x = 1,000 um
 ===========  ==========  ===========  ==========  ===================================
-North        200.1       176          65%         chains 76, error 8, push beat 56,
+North        151.8       133          65%         chains 76, error 8, push beat 56,
                                                   ACC write and controls 25
-Middle       168.3       148          70%         COEF1 row 32, split value 10,
+Middle       216.6       190          70%         COEF1 row 32, split value 10,
                                                   window 48, controls 25
 West column  201 wide    not a cut    70%         register file and APB bridge only
 ===========  ==========  ===========  ==========  ===================================

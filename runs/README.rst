@@ -64,6 +64,21 @@ R41    016f074   clock tree        -0.37*     --          --         6,437**   -
 R42    (note)    clock tree        -0.08*     --          --         7,795**   --       --              gates_r34.rst
 R43    (note)    clock tree        -0.58*     --          --         5,268**   --       --              gates_r34.rst
 R44    458d2da   clock tree        -1.00*     --          --         5,803**   --       --              gates_r34.rst
+R45    22bad22   clock tree        -0.24*     --          --         5,398**   --       --              gates_r45.rst
+R46    (note)    clock tree        -1.12*     --          --         5,380**   --       --              gates_r45.rst
+R47    (note)    clock tree        -1.23*     --          --         4,783**   --       --              gates_r45.rst
+R48    dbe84b4   clock tree        -2.02*     --          --         27,464**  --       --              gates_r45.rst
+R49    dbe84b4   clock tree        -1.11*     --          --         2,423**   --       --              gates_r45.rst
+R50    dbe84b4   clock tree        -1.00*     --          --         2,049**   --       --              gates_r45.rst
+R51    dbe84b4   clock tree        -1.90*     --          --         1,667**   --       --              gates_r45.rst
+R52    (note)    clock tree        -1.90*     --          --         1,667**   --       --              gates_r45.rst
+R53    dbe84b4   clock tree        -1.63*     --          --         1,671**   --       --              gates_r45.rst
+R54    dbe84b4   clock tree        -0.87*     --          --         1,143**   --       --              gates_r45.rst
+R55    dbe84b4   clock tree        -1.54*     --          --         2,023**   --       --              gates_r45.rst
+R56    39fdfd5   clock tree        -1.93*     --          --         1,491**   --       --              gates_r45.rst
+R57    39fdfd5   clock tree        -0.93*     --          --         1,310**   --       --              gates_r45.rst
+R58    39fdfd5   clock tree        -1.18*     --          --         1,754**   --       --              gates_r45.rst
+R59    9bba9d0   clock tree        -0.87*     --          --         1,143**   --       --              gates_r45.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -127,6 +142,13 @@ propagated clocks, before the post-tree repair, and their overflow
 clock-tree database after 20 extra iterations at the gate's capacity
 reductions. Their hold is not given: the stage's report precedes hold
 repair.
+
+R45 to R59 (``gates_r45.rst``) are gate runs of the window value chain,
+the band heights and the unit anchors, made and judged as R34 to R44
+(R59 from a clean clone of the commit that took R54's settings as defaults);
+R46, R47 and R52 ran from working trees that the record describes (the
+note). Their slack (``*``) is the clock-tree stage's own report before
+the post-tree repair; the record gives the slack after it as well.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -25,9 +25,12 @@ macros. Runs R34 to R44 (`runs/gates_r34.rst`) lead every net across the
 upper row through a free column by a pair of buffers, turn the ACC macros
 so that their read ports face the sum chains (R0), widen the channels and
 the west column and lower the band density caps (specification, section
-9.2). R44, the committed flow from a clean clone, takes the overflow from
-R32's 12,224 to 5,803 (R43: 5,268) and leaves the north band, the west
-column and the channels without overflow, but no run yet holds the four
+9.2). R44 took the overflow from R32's 12,224 to 5,803. Runs R45 to R59
+(`runs/gates_r45.rst`) pass the window value from slice to slice and move
+the upper row north, so that the middle band is 216.6 um high instead of
+168.3 um; R59, the committed flow from a clean clone, leaves 1,143 of
+overflow, all in the middle band between x = 400 and 1,000 um and at one
+lower channel's mouth, with the north band clean. No run yet holds the four
 gates before detailed routing (crossing budget, global route without
 overflow at realistic capacities, band density, setup), so the revised
 block has not been routed. The kit-update ECO (R30, R33) and the hand-off
@@ -45,17 +48,17 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Commit latency | at most 26 cycles | 21 cycles | same |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 19 of 20 (survivors 26 and 105 cannot be reached, design review section 7) | `signoff --only coverage,mutants`, commit f0fd72b |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
-| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree with propagated clocks, before the post-tree repair, -1.00 ns on the output path to push_valid (R32: +1.899 ns and +1.04 ns) | R44 |
+| Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.159 ns from push_ready to u_push/commit_din0[16] (before the repair -0.87 ns on an internal path; R44: -0.238 ns after it) | `scripts/report_cts_setup.tcl`, R59 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
 | SRAM dout nets | at most 150 um and 15 fF with the update | 23.5 um, 6.34 fF at placement (R32); 27.7 um, 7.17 fF on R23's final database | R32, R23 |
-| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R12: 44.1%); 37.4% on CI's placement without the timing mode | R44, CI |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 72.1% north, 78.6% west column, 70.9% middle band (open; R43: 73.8%, 72.8%, 66.1%) | R44 |
-| Crossing budget (60% of each band's met3 tracks) | 176 north, 148 middle | 303 and 439 bus nets at the worst cuts (open); 277 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R44 |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 5,803 in 5,102 cells after 20 extra iterations, 3,426 cells over macros, none in the north band and the channels (open; R43: 5,268; R32: 12,224) | `scripts/gate_report.sh`, R44 |
+| Utilization of the area that macros and halos leave | 45% | 45.3% at placement with the timing repairs and the column buffers (open; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R59 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins at placement 76.6% north, 74.8% west column, 65.2% middle band (open; R44: 72.1%, 78.6%, 70.9%) | R59 |
+| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 208 and 475 bus nets at the worst cuts (open; R44: 303 and 439); 255 nets cross the upper row, 13 of them over a macro | `scripts/gate_report.sh`, R59 |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,143 in 1,103 cells after 20 extra iterations, 524 cells over macros, none in the north band (open; R44: 5,803; R32: 12,224) | `scripts/gate_report.sh`, R59 |
 | Detailed routing | no violation | 3,557 violations after four and six more iterations (open; R23: 20,835 after four) | R26 |
 | Setup at sign-off, extracted, every mode and corner | no negative slack | -0.002 ns at the slow corner on the input core_rst_n (open; R23: +0.008 ns) | `signoff`, R26 (estimate: unfinished routing) |
 | Hold and removal at sign-off | no negative slack | hold -0.189 ns at the typical corner into u_update.accumulator_in[22] (2 to 56 endpoints a corner); removal passes (open) | `signoff`, R26 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +0.766 ns at the slow corner, 91 of 535 outside; +0.307 ns at the fast corner (open; R40: +0.515 ns, 34 outside; R32: +0.622 ns, 160 outside; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R44 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | +1.042 ns at the slow corner, 174 of 535 outside; +0.416 ns at the fast corner (open; R45: 0 outside; R44: +0.766 ns, 91 outside; R26 +0.160 ns with the leaf delay pass, now removed) | `scripts/report_clock_skew.tcl`, R59 |
 | Clock-pin slew at the typical corner | at most 150 ps | 374 ps, 41 of 5,277 clock pins over, on placement parasitics with the trees from the tree builder alone (open; R26 at sign-off: 755.97 ps with the leaf delay pass) | STA of R32's clock-tree database, R26 |
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist (power 106.1 mW) | `signoff`, R23 and R26 |
 | DRC, LVS, antennas | clean | 11 of 14 DRC items fail (m1.2 393), 145 LVS shorts, 390 antenna nets (open) | `signoff`, R26 |
@@ -133,12 +136,16 @@ simulation, the analysis scripts' and the kit update's negative tests,
 the flow through global placement with the floorplan check and early
 sign-off, and the negative tests of the project's own checks.
 
-The upper macro row's orientation, channels and east strip, the column
-buffers and the band density caps are make variables in
+The upper macro row's orientation, channels and east strip, the north
+band's height, the column buffers, the band density caps and the unit
+anchors (off by default) are make variables in
 `flow/floorplan.mk` (for example `make BUILD=build/mx ADE_UPPER_ORIENT=MX
 cts`), and they count into the stages' input hashes. The gates before
 detailed routing are measured on a build's placed and clock-tree
-databases by `scripts/gate_report.sh BUILD OUT THREADS WEST_X`.
+databases by `scripts/gate_report.sh BUILD OUT THREADS WEST_X`, which
+reads the band edges and crossing budgets from the placed database
+(`scripts/row_edges.tcl`) and times the clock-tree database after its
+repair (`scripts/report_cts_setup.tcl`).
 
 ## Open items
 
@@ -147,21 +154,28 @@ The main ones are these.
 
 - Routability of the revised datapath. R27 to R32 left 8,518 to 13,016
   of global-route overflow, most of it nets routed straight over the ACC
-  macros. R34 to R43 lead those nets through the free columns by buffer
-  pairs, turn the ACC macros R0 and lower the band caps, which takes the
-  overflow to 5,803 (R44; R43: 5,268), but the middle band's west half still
-  overflows horizontally and spills over ACC0, COEF0 and COEF1, and the
-  crossing budget is missed by about twice (R44: 303 and 439 bus nets
-  against 176 and 148). The middle band's own traffic (slice 1 spread over
-  two ACC macros, the window values along the band, the set buffers'
-  byte columns) is the next cause to remove. The review of the change
+  macros. R34 to R44 lead those nets through the free columns by buffer
+  pairs, turn the ACC macros R0 and lower the band caps (5,803 in R44).
+  R45 to R59 pass the window value from slice to slice and move the upper
+  row north, so that the middle band is 216.6 um high, which takes the
+  overflow to 1,143 (R59). What still overflows is the middle band
+  between x = 400 and 1,000 um, where the push unit's set buffers stand,
+  and the mouth of the lower channel between COEF0 and COEF1. The
+  crossing budget is missed by about two and a half times in the middle
+  band (R59: 475 bus nets against 190); its largest buses are the push
+  unit's COMMIT write and beat gathers, the window write value, slice 0's
+  COEF row and the clock. Fixing the set buffers and slice 0 in areas of
+  their own tore the units' paths apart (R48, 27,464). The review of the
+  band move (design review section 9) confirms that the north band's
+  budget falls below the specification's estimate. The review of the change
   (design review section 8) leaves the pairs on output-port paths, the
   second placement's timing mode, antennas of the column nets and a
   repeat of the defaults from a clean clone open.
 - Clock trees. Without the leaf delay pass the port registers miss the
-  0.5 ns window at the slow corner (R44: +0.766 ns, 91 of 535; R40:
-  +0.515 ns, 34 of 535; R32: +0.622 ns, 160 of 535); the cause in the tree
-  builder's result is not yet found. The typical-corner clock-pin slew on
+  0.5 ns window at the slow corner in most runs (R59: +1.042 ns, 174 of
+  535, lanes 8 and 9 late; R45: none; R44: +0.766 ns, 91 of 535); the
+  cause in the tree builder's result is not yet found, and its
+  -balance_levels option is obsolete in this version (R52). The typical-corner clock-pin slew on
   placement parasitics is 374 ps, with 41 of 5,277 pins over 150 ps (R32).
 - R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
   released routing until the revised block routes. The supply grid's met5
