@@ -231,8 +231,34 @@ the push unit's COMMIT write gather (20 to 33 nets) and beat gather (15
 to 28), the window write value (12 to 30 to each unit), slice 0's COEF
 write row (23 to 24), the window chain (24) and the clock (26). The late
 port registers are lanes 8 and 9 at the middle of the north band
-(``g_lane[8].u_lane/first``, +1.042 ns), where the north band's trunk
-ends.
+(``g_lane[8].u_lane/first``, +1.042 ns). Their branch carries five of
+the tree builder's balancing buffers in series (``delaybuf_82`` to
+``delaybuf_86``, clkbuf_16, 2.4 ns together at the slow corner) between
+the third level of the tree and the leaf, ahead of the lane's operand
+clock gate.
+
+R60 to R62 build R59's clock tree again on its placement, each with one
+option of the tree builder added in ``flow/pre_cts.tcl`` (working trees
+of d19ba07), and time it with ``scripts/report_clock_skew.tcl`` and
+``scripts/report_cts_setup.tcl``. None was taken into the flow.
+
+=====  ======================================  ===================  ==========  ===========  ===========
+Run    Option                                  Port registers slow  Worst ns    Fast         Setup ns
+=====  ======================================  ===================  ==========  ===========  ===========
+R59    none                                    174 of 535           +1.042      within       +0.159
+R60    ``-obstruction_aware``                  174 of 535           +1.042      within       +0.159
+R61    ``-distance_between_buffers 100``       334 of 535           +1.130      within       +0.288
+R62    ``-no_insertion_delay``                 131 of 535           -1.407      1 of 535     +0.225
+=====  ======================================  ===================  ==========  ===========  ===========
+
+R60 builds the same tree as R59, so the option is the builder's default
+behaviour here. R61's repeaters raise the mean arrival from 4.95 to
+7.03 ns and the spread with it. R62 drops the 130 balancing buffers that
+the builder adds for the SRAMs' insertion delay, which takes the late
+lanes in but leaves the push unit's registers 1.4 ns early and the
+registers' spread wider (2.66 ns against 2.01 ns). The port-register
+window therefore needs the gated branches balanced, which the builder
+does only coarsely (its balancing buffers sit on whole gated subtrees).
 
 5 Not run or not met
 ====================
