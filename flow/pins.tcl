@@ -82,9 +82,10 @@ place_edge $north met2 [$die yMax] [$core xMin] [$core xMax] 1
 # West edge
 # ----------------------------------------------------------------------
 # South to north: APB beside the bridge, then clocks, resets and test
-# controls, then the scan ports. They span the west column of the upper
-# macro row (397.5 um tall, below a north band of 200 um) and the north
-# band, where the registers and the bridge are placed.
+# controls, then the scan ports. They span the top 597.5 um of the west
+# edge, the west column and the north band of the floorplan they were
+# frozen on (north band 200 um); with the north band at 151.8 um their
+# lowest 48.3 um face the middle band's west end. They keep their places.
 set west {}
 lappend west {*}[bus_pins apb_prdata 32] apb_pslverr apb_pready
 lappend west {*}[bus_pins apb_pwdata 32] {*}[bus_pins apb_paddr 12]

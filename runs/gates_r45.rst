@@ -260,6 +260,14 @@ registers' spread wider (2.66 ns against 2.01 ns). The port-register
 window therefore needs the gated branches balanced, which the builder
 does only coarsely (its balancing buffers sit on whole gated subtrees).
 
+R63 and R64 build d19ba07 from clean clones with the north band and the
+west column open to the placer at 75% and 80% of their sites
+(ADE_BAND_KEEP, 70 by default), to draw more of the middle band's cells
+into the north band, which routes without overflow. R63 gave 1,216 of
+overflow in 1,144 cells (R59: 1,143) with the west column's densest bin
+at 85.2%, and R64 1,786 in 1,685 cells, with 81.2% and 86.4% in the
+north band and the west column. The caps stay at 70%.
+
 5 Not run or not met
 ====================
 
