@@ -663,12 +663,18 @@ released for legalization after global placement. The global placer's
 hard regions were tried for the set buffers and the west column and did
 not converge (run record of R27 to R32).
 
-The set buffers, the COMMIT write queue and the re-push stand at the west
-end of the middle band above COMMIT, and only the 64-bit beat with its
-controls runs to the north pins from the push output registers, which the
-placer places between the set buffers and the pins. Fixed beside the pins
-in R27, those registers drew a quarter of the set buffers into the north
-band. The register file and the APB bridge stand in the west column
+The set buffers, the COMMIT write queue and the re-push are meant to
+stand at the west end of the middle band above COMMIT, and only the
+64-bit beat with its controls runs to the north pins from the push output
+registers, which the placer places between the set buffers and the pins.
+Fixed beside the pins in R27, those registers drew a quarter of the set
+buffers into the north band. The placer does not keep the set buffers
+there: the push unit takes about 66,600 um2 with its repair buffers,
+more than the west end holds at the band's density cap, and its byte
+columns follow the slices that write them (R59: x = 420 to 1,180 um).
+Held at the west end by fixed registers, it raised the global-route
+overflow (R36, R48), so it is left to the placer, and its COMMIT write
+and beat gathers run along the band. The register file and the APB bridge stand in the west column
 beside their pins, and the reset synchronizers are fixed beside the
 west-edge reset pins.
 

@@ -84,6 +84,8 @@ R61    (note)    clock tree        -2.84*     --          --         --        -
 R62    (note)    clock tree        -1.19*     --          --         --        --       --              gates_r45.rst
 R63    d19ba07*  clock tree        -1.51*     --          --         1,216**   --       --              gates_r45.rst
 R64    d19ba07*  clock tree        -0.65*     --          --         1,786**   --       --              gates_r45.rst
+R65    (note)    clock tree        -1.33*     --          --         8,303**   --       --              gates_r45.rst
+R66    (note)    clock tree        -1.47*     --          --         4,150**   --       --              gates_r45.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -148,11 +150,12 @@ clock-tree database after 20 extra iterations at the gate's capacity
 reductions. Their hold is not given: the stage's report precedes hold
 repair.
 
-R45 to R64 (``gates_r45.rst``) are gate runs of the window value chain,
+R45 to R66 (``gates_r45.rst``) are gate runs of the window value chain,
 the band heights and the unit anchors, made and judged as R34 to R44
 (R59 from a clean clone of the commit that took R54's settings as defaults;
 R60 to R62 build R59's clock tree again with one option each; R63 and
-R64 (``*``) set ADE_BAND_KEEP on make's command line);
+R64 (``*``) set ADE_BAND_KEEP on make's command line; R65 and R66 open
+the upper channels to the placer in working trees);
 R46, R47 and R52 ran from working trees that the record describes (the
 note). Their slack (``*``) is the clock-tree stage's own report before
 the post-tree repair; the record gives the slack after it as well.

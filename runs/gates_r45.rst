@@ -268,6 +268,16 @@ overflow in 1,144 cells (R59: 1,143) with the west column's densest bin
 at 85.2%, and R64 1,786 in 1,685 cells, with 81.2% and 86.4% in the
 north band and the west column. The caps stay at 70%.
 
+R65 and R66 open the upper row's channels and east strip to the placer
+(working trees of 21342ed with the soft blockages over them left out in
+``flow/macros.tcl``, R65, or made partial at 40% of their sites, R66), so
+that cells above the middle band's congested stretch could stand in
+channel 1 beside it. The cells then took the columns' vertical tracks:
+the overflow over the upper row rose to 6,550 in R65 (5,570 cells) and
+the total to 8,303, and R66 gave 4,150. Only 145 and 182 nets crossed
+the row, against 255 in R59, because the crossing nets' cells moved into
+the channels with them. The channels stay free of logic.
+
 5 Not run or not met
 ====================
 
