@@ -669,9 +669,10 @@ stand at the west end of the middle band above COMMIT, and only the
 registers, which the placer places between the set buffers and the pins.
 Fixed beside the pins in R27, those registers drew a quarter of the set
 buffers into the north band. The placer does not keep the set buffers
-there: the push unit takes about 66,600 um2 with its repair buffers,
+there: the push unit takes about 65,000 um2 with its repair buffers,
 more than the west end holds at the band's density cap, and its byte
-columns follow the slices that write them (R59: x = 420 to 1,180 um).
+columns follow the slices that write them (R59: 80% of its cells between
+x = 67 and 1,086 um, median 636 um).
 Held at the west end by fixed registers, it raised the global-route
 overflow (R36, R48), so it is left to the placer, and its COMMIT write
 and beat gathers run along the band. The register file and the APB bridge stand in the west column
