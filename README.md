@@ -25,15 +25,15 @@ macros. Runs R34 to R44 (`runs/gates_r34.rst`) lead every net across the
 upper row through a free column by a pair of buffers, turn the ACC macros
 so that their read ports face the sum chains (R0), widen the channels and
 the west column and lower the band density caps (specification, section
-9.2). R44 took the overflow from R32's 12,224 to 5,803. Runs R45 to R59
+9.2). R44 took the overflow from R32's 12,224 to 5,803. Runs R45 to R66
 (`runs/gates_r45.rst`) pass the window value from slice to slice and move
 the upper row north, so that the middle band is 216.6 um high instead of
 168.3 um; R59, the committed flow from a clean clone, leaves 1,143 of
-overflow, all in the middle band between x = 400 and 1,000 um and at one
-lower channel's mouth, with the north band clean. No run yet holds the four
-gates before detailed routing (crossing budget, global route without
-overflow at realistic capacities, band density, setup), so the revised
-block has not been routed. The kit-update ECO (R30, R33) and the hand-off
+overflow, most of it in the middle band between x = 400 and 1,000 um and
+at one lower channel's mouth, with the north band clean. Setup after the
+post-tree repair holds (R59: +0.159 ns), but the crossing budget, the
+global route without overflow at realistic capacities and the band
+density do not, so the revised block has not been routed. The kit-update ECO (R30, R33) and the hand-off
 views run on R26's database, and the ECO's reroute is not yet clean
 (R33: 4,993 router violations, no open net).
 
