@@ -330,8 +330,10 @@ RV3-1   high      The chains were stitched before the second      Fixed: the pai
                   placement, so their order no longer followed    first, the chains are stitched after them, and
                   the cells' positions                            a last round leads the chain nets that cross
 RV3-2   medium    The second placement runs without the timing    Partly fixed: parasitics are estimated again
-                  mode and left the first placement's parasitics  after it. Its timing mode is open; a run with
-                                                                  and one without it are to be compared
+                  mode and left the first placement's parasitics  after it. Compared in R67 and R68: the timing
+                                                                  mode needs parasitics estimated before it
+                                                                  (EST-0104 without) and gave 1,216 of overflow
+                                                                  against R59's 1,143, so it is not taken
 RV3-3   high      Pairs are chosen by wire alone; about 0.9 ns    Open. The output-port paths (push_data,
                   on port paths with a 6.9 ns budget              push_valid, snap_ready) are the worst paths
                                                                   before the post-tree repair from R40 on

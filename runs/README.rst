@@ -86,6 +86,8 @@ R63    d19ba07*  clock tree        -1.51*     --          --         1,216**   -
 R64    d19ba07*  clock tree        -0.65*     --          --         1,786**   --       --              gates_r45.rst
 R65    (note)    clock tree        -1.33*     --          --         8,303**   --       --              gates_r45.rst
 R66    (note)    clock tree        -1.47*     --          --         4,150**   --       --              gates_r45.rst
+R67    (note)    global place      --         --          --         --        --       --              gates_r45.rst
+R68    (note)    clock tree        -1.35*     --          --         1,216**   --       --              gates_r45.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -150,12 +152,14 @@ clock-tree database after 20 extra iterations at the gate's capacity
 reductions. Their hold is not given: the stage's report precedes hold
 repair.
 
-R45 to R66 (``gates_r45.rst``) are gate runs of the window value chain,
+R45 to R68 (``gates_r45.rst``) are gate runs of the window value chain,
 the band heights and the unit anchors, made and judged as R34 to R44
 (R59 from a clean clone of the commit that took R54's settings as defaults;
 R60 to R62 build R59's clock tree again with one option each; R63 and
 R64 (``*``) set ADE_BAND_KEEP on make's command line; R65 and R66 open
-the upper channels to the placer in working trees);
+the upper channels to the placer, and R67 and R68 run the second global
+placement in the timing mode, in working trees; R67 stopped in global
+placement);
 R46, R47 and R52 ran from working trees that the record describes (the
 note). Their slack (``*``) is the clock-tree stage's own report before
 the post-tree repair; the record gives the slack after it as well.

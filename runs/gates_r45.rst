@@ -278,6 +278,19 @@ the total to 8,303, and R66 gave 4,150. Only 145 and 182 nets crossed
 the row, against 255 in R59, because the crossing nets' cells moved into
 the channels with them. The channels stay free of logic.
 
+R67 and R68 run the second global placement in the timing mode, as the
+first one is (design review RV3-2), in working trees of 67bc311 with
+``-timing_driven`` added to its options in ``flow/channel_feedthrough.tcl``.
+R67 stopped in the placer's first non-virtual timing iteration with
+"EST-0104 inconsistent parasitics state", since the first round's pairs
+had changed the nets after the last estimate. R68 estimates the
+parasitics again just before the second placement and runs through:
+1,216 of overflow in 1,151 cells (R59: 1,143), densest bins 71.0%, 73.2%
+and 66.9% (R59: 76.6%, 74.8%, 65.2%), setup after the repair +0.073 ns
+and 248 of 535 port registers outside the window. Its gain is within what
+runs of one setting differ by, so the second placement stays without the
+timing mode.
+
 5 Not run or not met
 ====================
 

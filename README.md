@@ -25,7 +25,7 @@ macros. Runs R34 to R44 (`runs/gates_r34.rst`) lead every net across the
 upper row through a free column by a pair of buffers, turn the ACC macros
 so that their read ports face the sum chains (R0), widen the channels and
 the west column and lower the band density caps (specification, section
-9.2). R44 took the overflow from R32's 12,224 to 5,803. Runs R45 to R66
+9.2). R44 took the overflow from R32's 12,224 to 5,803. Runs R45 to R68
 (`runs/gates_r45.rst`) pass the window value from slice to slice and move
 the upper row north, so that the middle band is 216.6 um high instead of
 168.3 um; R59, the committed flow from a clean clone, leaves 1,143 of
