@@ -294,6 +294,18 @@ trial-route: place
 ir: place
 	openroad -threads 4 -exit -no_splash scripts/ir_drop.tcl
 
+# The sign-off configuration's feed points (signoff/shimoda_ade.power.toml)
+# are generated from the source files that the IR script writes for the
+# placed database's grid: one point at each end of each met5 strap that
+# reaches the core's west or east edge. The IR script writes its source
+# files before it analyses, so its verdict does not stop the generation;
+# a missing source file does.
+.PHONY: power-sources
+power-sources: place
+	-$(MAKE) --no-print-directory BUILD=$(BUILD) IR_OUT=$(BUILD)/ir ir
+	python3 scripts/power_sources.py signoff/shimoda_ade.power.toml \
+	  VDD=$(BUILD)/ir/VDD.vsrc VSS=$(BUILD)/ir/VSS.vsrc
+
 # One session for each corner, and both run before the verdict.
 clock-report: cts
 	status=0; \

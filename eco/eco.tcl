@@ -210,16 +210,18 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
-# The router keeps the wires that it reads: its first three iterations
-# route only the nets without wires, and the later ones repair around the
-# violations left, as the route_repair stage does.
+# The router keeps the wires that it reads: its first iterations route
+# only the nets without wires, and the later ones repair around the
+# violations left, as the route_repair stage does. It runs to its own end
+# (64 iterations, or none left) unless ECO_ROUTE_ITERATIONS says less: on
+# R26's unfinished routing six iterations left 4,993 violations (R33).
 #
 # The turned SRAMs' face pins are reached by the access that the flow's
 # flow/face_access.tcl lays, which the router cannot make itself. Their
 # nets are written FIXED for the router, so that it routes around them,
 # and after it the face script lays the access of the touched face nets
 # that it routed and writes every face net ROUTED again.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 5}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set fa_wire_type FIXED
 set fa_fix_all 1
 source $flow/face_access.tcl

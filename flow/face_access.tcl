@@ -317,12 +317,91 @@ proc fa_wire_type_of {wire} {
 }
 set fa_retyped 0
 
+# Other nets' shapes near a face. A run that this script lays is checked
+# against them at met4 spacing: in R79 the runs of two neighbouring pins
+# met at COEF0's east face (one m4.2 marker at sign-off, two spacing
+# misses in the router's check). The candidates are the nets whose wire's
+# bounding box reaches a turned macro's box widened by the window; their
+# met4 shapes within the window of the macro's faces are kept by net.
+proc fa_overlaps {a b gap} {
+    lassign $a a0 a1 a2 a3
+    lassign $b b0 b1 b2 b3
+    return [expr {$a2 > $b0 - $gap && $a0 < $b2 + $gap && $a3 > $b1 - $gap && $a1 < $b3 + $gap}]
+}
+# The shapes are clipped to each face's outer strip (no deeper than the
+# limit that the repair keeps): a deeper shape lies in a pin's own row,
+# where the pins are checked apart, or is taken out when its net is
+# repaired.
+proc fa_face_shapes {items box lim} {
+    global fa_window
+    set y0 [expr {[$box yMin] - $fa_window}]
+    set y1 [expr {[$box yMax] + $fa_window}]
+    set strips [list \
+        [list [expr {[$box xMin] - $fa_window}] $y0 [expr {[$box xMin] + $lim}] $y1] \
+        [list [expr {[$box xMax] - $lim}] $y0 [expr {[$box xMax] + $fa_window}] $y1]]
+    set out {}
+    foreach item $items {
+        foreach {l r} [fa_item_rects $item] {
+            if {$l ne "met4"} continue
+            lassign $r r0 r1 r2 r3
+            foreach strip $strips {
+                lassign $strip s0 s1 s2 s3
+                if {$r2 <= $s0 || $r0 >= $s2 || $r3 <= $s1 || $r1 >= $s3} continue
+                lappend out [list [expr {max($r0, $s0)}] [expr {max($r1, $s1)}] [expr {min($r2, $s2)}] [expr {min($r3, $s3)}]]
+            }
+        }
+    }
+    return $out
+}
+set fa_turned {}
+foreach inst [$fa_block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R90"} { lappend fa_turned $inst }
+}
 set fa_window [expr {round(5.0 * $fa_dbu)}]
+# A net's extent is read from its route guides, which the detailed
+# router keeps its wires to, and from its pins (the wire's own bounding
+# box has no binding in the Tcl interface).
+proc fa_net_boxes {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set b [$guide getBox]
+        lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+    foreach it [$net getITerms] {
+        set b [$it getBBox]
+        lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+    return $boxes
+}
+set fa_turned_boxes {}
+foreach inst $fa_turned {
+    set ib [$inst getBBox]
+    lappend fa_turned_boxes [list [$ib xMin] [$ib yMin] [$ib xMax] [$ib yMax]]
+}
+set fa_near {}
+set fa_near_boxes [dict create]
+foreach net [$fa_block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] eq "NULL"} continue
+    set hit 0
+    set boxes [fa_net_boxes $net]
+    foreach ib $fa_turned_boxes {
+        foreach nb $boxes {
+            if {[fa_overlaps $nb $ib $fa_window]} { set hit 1; break }
+        }
+        if {$hit} break
+    }
+    if {$hit} {
+        lappend fa_near $net
+        dict set fa_near_boxes [$net getName] $boxes
+    }
+}
 set fa_reach [expr {round(2.0 * $fa_dbu)}]
 set fa_repaired 0
 set fa_pins 0
 set fa_left {}
 set fa_removed 0
+set fa_split 0
 
 foreach inst [$fa_block getInsts] {
     set master [$inst getMaster]
@@ -332,6 +411,21 @@ foreach inst [$fa_block getInsts] {
     set depth4 [fa_obs_depth $master met4]
     if {$depth3 eq "" || $depth4 eq ""} {
         utl::error FLW 928 "face_access.tcl: no met3 or met4 obstruction in [$master getName]"
+    }
+    # met4 shapes of the nets near this macro, by net name
+    set lim4_near [expr {$depth4 - $fa_s4}]
+    set near_shapes [dict create]
+    set ibox [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach onet $fa_near {
+        set hit 0
+        foreach nb [dict get $fa_near_boxes [$onet getName]] {
+            if {[fa_overlaps $nb $ibox $fa_window]} { set hit 1; break }
+        }
+        if {!$hit} continue
+        set oitems [fa_decode [$onet getWire]]
+        if {$oitems eq ""} continue
+        set rects [fa_face_shapes $oitems $box $lim4_near]
+        if {[llength $rects] > 0} { dict set near_shapes [$onet getName] $rects }
     }
     # the pins of each face, for the neighbour check
     set face_pins {}
@@ -383,6 +477,15 @@ foreach inst [$fa_block getInsts] {
             foreach t $fa_tracks4 { if {$t <= $face - $hw4 - $fa_s4} { set xo $t } }
         } else {
             foreach t $fa_tracks4 { if {$t >= $face + $hw4 + $fa_s4} { set xo $t; break } }
+        }
+        # and the next met4 track beyond it
+        set xo2 ""
+        if {$xo ne ""} {
+            if {$side < 0} {
+                foreach t $fa_tracks4 { if {$t < $xo} { set xo2 $t } }
+            } else {
+                foreach t $fa_tracks4 { if {$t > $xo} { set xo2 $t; break } }
+            }
         }
         set keep {}
         set gone {}
@@ -473,7 +576,8 @@ foreach inst [$fa_block getInsts] {
             # the run along the face: at the join's own x, else on the first
             # met4 track a half width and a spacing outside the face
             set laid ""
-            foreach xv [list $x $xo] {
+            set why_clash "run to join $p passes another face pin"
+            foreach xv [list $x $xo $xo2] {
                 if {$xv eq ""} continue
                 set segs {}
                 if {$xv != $x} { lappend segs [list seg met4 $x $y $xv $y -1 -1] }
@@ -491,6 +595,24 @@ foreach inst [$fa_block getInsts] {
                         }
                     }
                 }
+                # and against other nets' met4 shapes at this macro
+                if {!$clash} {
+                    foreach seg $segs {
+                        set sr [lindex [fa_item_rects $seg] 1]
+                        dict for {oname orects} $near_shapes {
+                            if {$oname eq [$net getName]} continue
+                            foreach orect $orects {
+                                if {[fa_overlaps $sr $orect $fa_s4]} {
+                                    set clash 1
+                                    set why_clash "run to join $p within met4 spacing of net $oname"
+                                    break
+                                }
+                            }
+                            if {$clash} break
+                        }
+                        if {$clash} break
+                    }
+                }
                 if {!$clash} {
                     set laid $segs
                     break
@@ -498,9 +620,39 @@ foreach inst [$fa_block getInsts] {
             }
             if {$laid eq ""} {
                 set ok 0
-                set why "run to join $p passes another face pin"
+                set why $why_clash
                 break
             }
+            # A run that passes over another pin of its own net is split at
+            # that pin's centre line, so that the wire has a point inside
+            # the pin: R79's extraction read two nets whose second pin lay
+            # under the middle of a run as partial.
+            set split {}
+            foreach seg $laid {
+                lassign $seg - l sx1 sy1 sx2 sy2
+                set cuts_y {}
+                if {$sx1 == $sx2 && $sy1 != $sy2} {
+                    foreach {fp pin_net} [concat {*}$face_pins] {
+                        if {$fp eq $pin || $pin_net ne [$net getName]} continue
+                        lassign $fp px0 py0 px1 py1
+                        set pyc [expr {($py0 + $py1) / 2}]
+                        if {$sx1 >= $px0 && $sx1 <= $px1 && $pyc > min($sy1, $sy2) && $pyc < max($sy1, $sy2)} {
+                            lappend cuts_y $pyc
+                        }
+                    }
+                }
+                if {[llength $cuts_y] == 0} {
+                    lappend split $seg
+                    continue
+                }
+                set ys [lsort -integer -unique [concat [list $sy1 $sy2] $cuts_y]]
+                if {$sy1 > $sy2} { set ys [lreverse $ys] }
+                for {set k 0} {$k < [llength $ys] - 1} {incr k} {
+                    lappend split [list seg $l $sx1 [lindex $ys $k] $sx1 [lindex $ys [expr {$k + 1}]] -1 -1]
+                }
+                incr fa_split
+            }
+            set laid $split
             set new [concat $new $laid]
         }
         if {!$ok} {
@@ -508,6 +660,7 @@ foreach inst [$fa_block getInsts] {
             continue
         }
         fa_encode $wire [concat $keep $new]
+        dict set near_shapes [$net getName] [fa_face_shapes [concat $keep $new] $box $lim4_near]
         set cuts {}
         foreach item $keep { if {[lindex $item 0] eq "seg" && [lindex $item 4] == $xo} { lappend cuts $item } }
         fa_add_guides $net [concat $new $cuts]
@@ -516,7 +669,7 @@ foreach inst [$fa_block getInsts] {
     }
 }
 
-utl::info FLW 929 "face_access.tcl: $fa_pins face pins, $fa_repaired joined again ($fa_removed shapes taken out, wires $fa_wire_type), [llength $fa_left] left, $fa_retyped other face nets' wires written $fa_wire_type"
+utl::info FLW 929 "face_access.tcl: $fa_pins face pins, $fa_repaired joined again ($fa_removed shapes taken out, wires $fa_wire_type), [llength $fa_left] left, $fa_retyped other face nets' wires written $fa_wire_type, $fa_split runs split at a pin of their own net, [llength $fa_near] nets near the turned macros checked for spacing"
 foreach l $fa_left { utl::warn FLW 930 "face_access.tcl: not repaired: $l" }
 if {[llength $fa_left] > 0 && [info exists ::env(ADE_FACE_ACCESS_STRICT)] && $::env(ADE_FACE_ACCESS_STRICT)} {
     utl::error FLW 935 "face_access.tcl: [llength $fa_left] face pins not repaired"

@@ -43,3 +43,20 @@ if {[info exists ::env(ADE_ROUTE_OVERFLOW)] && $::env(ADE_ROUTE_OVERFLOW)} {
     }
     utl::warn FLW 996 "global_route.tcl: ADE_ROUTE_OVERFLOW is set; global routing goes on with overflow"
 }
+
+# The stock repair after global routing (repair_design, then setup and
+# hold repair on the global route's parasitics, each followed by
+# legalization and an incremental route) runs here, where the flow's
+# configuration skips it (SKIP_INCREMENTAL_REPAIR = 1 in flow/config.mk,
+# from R73, when each incremental call ran the router's 50 iterations).
+# Reason: with no repair after the tree stage, R79's sign-off found 19
+# capacitance misses (920.6 fF against 353.4 at slow), a clock-pin slew of
+# 1,903.5 ps and a setup slack of -3.355 ns on the finished routing,
+# where the tree stage's repair had left +0.206 ns on placement
+# estimates; the global route's detours are the first point at which the
+# repair sees them. The incremental calls now get 3 iterations each (the
+# wrapper above). ADE_GRT_REPAIR = 0 restores the skip.
+if {![info exists ::env(ADE_GRT_REPAIR)] || $::env(ADE_GRT_REPAIR)} {
+    set ::env(SKIP_INCREMENTAL_REPAIR) 0
+    utl::info FLW 959 "global_route.tcl: repair after global routing on (ADE_GRT_REPAIR)"
+}

@@ -60,6 +60,35 @@ foreach name $names {
     lappend taken $net
 }
 
+# A second round of antenna diodes on the nets that are still over the
+# ratio after the route_repair stage's round (flow/route_repair.tcl gives
+# the margin's reason). It runs before the face nets are written FIXED,
+# so that a face net whose wire the repair takes is routed again by the
+# router, and the last face pass below lays its access.
+set ade_margin 30
+if {[info exists ::env(ADE_ANTENNA_MARGIN)]} {
+    set ade_margin $::env(ADE_ANTENNA_MARGIN)
+}
+set ade_violations [check_antennas]
+set ade_diodes 0
+# The input is filled: the fill cells are taken out for the diodes and
+# placed again at the end, with the fill masters that the input used.
+set ade_fill_masters {}
+if {$ade_violations > 0} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $ade_fill_masters} {
+            lappend ade_fill_masters [$master getName]
+        }
+    }
+    remove_fillers
+    set before [llength [$block getInsts]]
+    global_route -allow_congestion -congestion_iterations 30
+    repair_antennas -diode_only -allow_congestion -ratio_margin $ade_margin
+    set ade_diodes [expr {[llength [$block getInsts]] - $before}]
+}
+utl::info FLW 950 "route_clean.tcl: $ade_violations antenna violations before the second round, $ade_diodes diodes inserted"
+
 set fa_wire_type FIXED
 set fa_fix_all 1
 source $flow_dir/face_access.tcl
@@ -71,8 +100,10 @@ foreach net $taken {
 }
 utl::info FLW 948 "route_clean.tcl: $markers violations in the report, [llength $names] nets named, [llength $taken] signal nets taken out to route again"
 
-if {[llength $taken] > 0} {
-    global_route -allow_congestion -congestion_iterations 30
+if {[llength $taken] > 0 || $ade_diodes > 0} {
+    if {$ade_diodes == 0} {
+        global_route -allow_congestion -congestion_iterations 30
+    }
     detailed_route -output_drc $::env(CLEAN_DRC) -verbose 1
 } else {
     set drc [open $::env(CLEAN_DRC) w]
@@ -83,4 +114,19 @@ set fa_wire_type ROUTED
 set fa_fix_all 1
 source $flow_dir/face_access.tcl
 check_antennas -report_file $::env(CLEAN_ANTENNA)
+if {[llength $ade_fill_masters] > 0} {
+    filler_placement $ade_fill_masters
+    check_placement
+}
+
+# Signal nets with two pins or more and no wire, reported by name
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend open_nets [$net getName]
+}
+utl::info FLW 957 "route_clean.tcl: [llength $open_nets] signal nets with no wire"
+foreach name $open_nets { utl::warn FLW 958 "route_clean.tcl: no wire on net $name" }
 write_db $::env(CLEAN_OUT)

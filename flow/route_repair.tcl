@@ -7,23 +7,43 @@
 # the detailed router left after ADE_FACE_FIRST_ITERATIONS iterations
 # (flow/route_first.tcl gives the reason).
 #
-# 1. flow/face_access.tcl lays the turned SRAMs' face pins' access again
+# 1. Antenna diodes (ADE_ANTENNA_MARGIN, default 30% of margin on the
+#    ratio), inserted on the route stage's wires, before the face repair,
+#    so that every net that takes a diode is routed again by the router's
+#    continuation below, and no face net is marked FIXED when the repair
+#    takes its wire (reason below).
+# 2. flow/face_access.tcl lays the turned SRAMs' face pins' access again
 #    and writes those nets FIXED, so that the router does not reroute
 #    them (flow/face_access.tcl gives the reason).
-# 2. The detailed router goes on from those wires to its own end. It reads
-#    the database afresh at this first call, so the new access is kept.
-# 3. flow/face_access.tcl once more, for any face net that the router
+# 3. The detailed router goes on from those wires to its own end. It reads
+#    the database afresh at this first call, so the new access and the
+#    diodes are kept.
+# 4. flow/face_access.tcl once more, for any face net that the router
 #    routed since, with every face net written ROUTED again, and the
 #    antenna report.
 #
-# Antennas are not repaired here. In R79 the flow's loop (repair, then
-# the router again, five rounds of five iterations) took the routing from
-# the continuation's 10 violations to 633, and it left 13 face nets with
-# no wire: the repair's diodes took their wires away, and the router does
-# not route a net that is marked FIXED (runs/route_r79.rst). The antenna
-# class stays open in signoff/pending.
+# In R79 the flow's own loop ran after the continuation instead (repair,
+# then the router again, five rounds of five iterations): it took the
+# routing from the continuation's 10 violations to 633, and it left 13
+# face nets with no wire, since the repair's diodes took their wires away
+# and the router does not route a net that is marked FIXED
+# (runs/route_r79.rst). Here the diodes come first, while every net is
+# still ROUTED, and the router then runs to its own end, not five
+# iterations a round. The margin follows the kit notes of the sign-off
+# command's closing guide (a margin of 30 cleared the antenna faults of a
+# block after global routing), since the router's continuation lays the
+# repaired nets again and can lengthen them. The route_clean stage runs
+# a second round on the nets that are still over the ratio.
 set flow_dir [file dirname [info script]]
 source $flow_dir/routing_layers.tcl
+
+set ade_margin 30
+if {[info exists ::env(ADE_ANTENNA_MARGIN)]} {
+    set ade_margin $::env(ADE_ANTENNA_MARGIN)
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_before.log
+repair_antennas -diode_only -allow_congestion -ratio_margin $ade_margin
+utl::info FLW 949 "route_repair.tcl: antenna diodes inserted at a ratio margin of $ade_margin%"
 
 # The hook is sourced inside a procedure; the face script keeps its state
 # in global variables.

@@ -196,9 +196,15 @@ out ""
 
 set limit_mv [expr {$supply * $limit_pct * 10.0}]
 set misses 0
+# Both rails' source files are written before either is analysed, since
+# make power-sources generates the sign-off feed points from them.
+set ends [dict create]
+foreach {net_name voltage} [list VDD $supply VSS 0.0] {
+    dict set ends $net_name [strap_ends $net_name $voltage $out_dir/$net_name.vsrc]
+}
 foreach {net_name voltage} [list VDD $supply VSS 0.0] {
     set vsrc $out_dir/$net_name.vsrc
-    lassign [strap_ends $net_name $voltage $vsrc] west east
+    lassign [dict get $ends $net_name] west east
     out "$net_name sources: $west at the west edge, $east at the east edge ($vsrc)"
     if {$west + $east == 0} {
         fail "$net_name has no met5 strap end on either edge"
