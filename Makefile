@@ -91,9 +91,19 @@ route-repair: route
 # (flow/route_clean.tcl).
 route-clean: route-repair
 	$(STAGE) route_clean route_repair $(RESULTS)/5_route.odb -- $(CLEAN_INPUTS) -- \
-	  env CLEAN_IN=$(BUILD)/route_repair/5_route.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
+	  $(MAKE) --no-print-directory route-clean-run
+
+# Two passes: the first with the second antenna round, the second on the
+# nets of the first pass's report alone (flow/route_clean.tcl).
+.PHONY: route-clean-run
+route-clean-run:
+	env CLEAN_IN=$(BUILD)/route_repair/5_route.odb CLEAN_OUT=$(BUILD)/route_clean/5_route_pass1.odb \
 	    CLEAN_REPORT=$(REPORTS)/5_route_drc.rpt CLEAN_DRC=$(REPORTS)/5_route_clean_drc.rpt \
 	    CLEAN_ANTENNA=$(REPORTS)/5_route_clean_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	    openroad -exit -no_splash flow/route_clean.tcl
+	env CLEAN_IN=$(BUILD)/route_clean/5_route_pass1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
+	    CLEAN_REPORT=$(REPORTS)/5_route_clean_drc.rpt CLEAN_DRC=$(REPORTS)/5_route_clean2_drc.rpt \
+	    CLEAN_ANTENNA=$(REPORTS)/5_route_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
 	    openroad -exit -no_splash flow/route_clean.tcl
 
 final: route-clean

@@ -69,12 +69,17 @@ set ade_margin 30
 if {[info exists ::env(ADE_ANTENNA_MARGIN)]} {
     set ade_margin $::env(ADE_ANTENNA_MARGIN)
 }
+# CLEAN_DIODES = 0 (the stage's second pass) skips the round: in R80 the
+# first pass's 742 diodes for 54 nets left the router at 77 violations
+# after its 64 iterations, and the second pass routes only the nets of
+# that report again, from fresh guides.
+set ade_round [expr {![info exists ::env(CLEAN_DIODES)] || $::env(CLEAN_DIODES)}]
 set ade_violations [check_antennas]
 set ade_diodes 0
 # The input is filled: the fill cells are taken out for the diodes and
 # placed again at the end, with the fill masters that the input used.
 set ade_fill_masters {}
-if {$ade_violations > 0} {
+if {$ade_violations > 0 && $ade_round} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $ade_fill_masters} {
