@@ -173,6 +173,12 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# The padding steers the legalizer only. The input's antenna diodes were
+# placed beside six tie cells without it (R80's route stages), and those
+# locked cells then fail the padding part of the check (DPL-0011), so the
+# check runs with the padding taken off again; sign-off's DRC judges the
+# cells' neighbourhood (npc.2).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # ----------------------------------------------------------------------

@@ -98,6 +98,7 @@ R75    (note)    clock tree        -0.94*     --          --         1,261**   -
 R76    (note)    detailed route    --         --          --         1,259     829      --              route_r73.rst
 R77    (note)    detailed route    --         --          --         1,259     20,689   --              route_r73.rst
 R79    (note)    sign-off          -3.355     -113.5      -0.994     1,259     0        --              route_r79.rst
+R80    ec21998   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r80.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -195,6 +196,13 @@ record's commit (the note) with the turned SRAMs' face repair, to the
 router's end and the route_clean stage; its DRC figure is the router's
 count after route_clean, its slack and hold the sign-off's at slow and
 typical.
+
+R80 (``route_r80.rst``) rebuilds the block from synthesis at ec21998 in
+a new build folder, with the repair after global routing, antenna
+diodes and the face runs checked against other nets; its overflow is
+the global route's first call, its DRC figure the router's count after
+route_clean's second pass, its slack the sign-off's at slow (hold at
+slow).
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

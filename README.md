@@ -8,29 +8,30 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R79, final GDS), metals in colour](runs/route_r79.png)
+![Routed layout of shimoda_ade (R80, final GDS), metals in colour](runs/route_r80.png)
 
 The block is **not signed off**. The last routed and signed-off attempt
-is R79 (`runs/route_r79.rst`), the revised datapath routed to the end:
-`signoff` ended SIGNOFF FAIL with 19 groups passing, LVS clean, one DRC
-marker (m4.2) and two router-checker spacing misses at one turned SRAM
-face, and ir, parasitics, routing, antenna, drc, slack, clocks and
-electrical failing or open. The detailed router can not reach a turned
-SRAM's met4 pins cleanly (it leaves each along met4's direction into the
-macro's obstruction, about one violation a pin on all eight lower faces),
-so `flow/face_access.tcl` lays those pins' access on the routed database;
-the route stage stops at iteration 10, the route_repair stage repairs the
-faces and lets the router run to its end (10 violations left, on four nets
-that the global route led over macros), and the route_clean stage routes
-those nets again from fresh guides (0). The datapath was rebuilt by
+is R80 (`runs/route_r80.rst`), rebuilt from synthesis: `signoff` ended
+SIGNOFF FAIL with 20 groups passing. DRC is clean and the IR drop is
+0.70% on each rail from the met5 feed points (both fail only because
+their pending rows were still listed; the rows are removed). LVS has one
+short and the router check nine markers, all at four pins of u_commit's
+west face that the face repair leaves; antennas are down to 9 nets (620
+in R79), setup to -0.704 ns (52 endpoints) and capacitance passes, while
+hold into one SRAM's csb0 (-1.190 ns), clock slew and port skew on the
+routed clock wires, slew on the clock tree's leaf inputs, one partial
+net and the band densities stay open. R80 adds the flow's repair after
+global routing, antenna diodes before the router's continuation and a
+second round in the route_clean stage, and face runs checked against
+other nets' wires (`flow/face_access.tcl`). The detailed router cannot
+reach a turned SRAM's met4 pins cleanly (it leaves each along met4's
+direction into the macro's obstruction), so `flow/face_access.tcl` lays
+those pins' access on the routed database. The datapath was rebuilt by
 position for FR-5 (four two-ended sum chains, four value slices, one
 window path, the specification's section 9); the gates before detailed
 routing (crossing budget, global route without overflow, band density,
-utilization) stay missed after the approaches of R27 to R75, and the route
-runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`). Not run
-on R79 yet: the antenna repair (the flow's diode loop undid the routing,
-R79), timing repair after the tree stage, the kit-update ECO and the
-hand-off views, which still stand on R26's database (R30, R33).
+utilization) stay missed after the approaches of R27 to R75, and the
+route runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`).
 
 ## Targets and results
 
@@ -47,17 +48,17 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
 | SRAM dout nets | at most 150 um and 15 fF with the update | 23.5 um, 6.34 fF at placement (R32); 27.7 um, 7.17 fF on R23's final database | R32, R23 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 88.2% north, 82.3% west column, 73.8% middle band on the final database; at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R79 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R80 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | 0 router violations after the route_clean stage (935 after the route stage's ten iterations, 10 after the continuation from the repaired faces); sign-off's router check finds 2 met4 spacing misses at COEF0's east face (open; R73: 496 after 30 without the face repair; R26: 3,557) | `make route-clean`, R79 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -3.355 ns at the slow corner, 99 endpoints, u_regs/win_group[1] to u_sched.win_rdata[31] (open; no repair after the tree stage) | `signoff`, R79 |
-| Hold and removal at sign-off | no negative slack | hold -0.994 ns typical (453 endpoints), -0.609 ns fast, -1.655 ns in shift at slow, into the scan inputs of u_update.stage_buffer; removal -0.060 ns in shift (open) | `signoff`, R79 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 2.133 ns at slow, 208 of 549 over (u_push/push_data[39] late), 1.097 ns typical, 0.641 ns fast, extracted; the own script on the same database with estimated parasitics: -0.524 ns, 17 of 535 (open) | `signoff` and `scripts/report_clock_skew.tcl`, R79 |
-| Clock-pin slew at the typical corner | at most 150 ps | 1,903.5 ps at u_combine.g_port0[1].csb, 27 of 5,136 pins over (open; R26: 755.97 ps with the leaf delay pass) | `signoff`, R79 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R79 |
-| DRC, LVS, antennas | clean | LVS clean; DRC 3 of 4 items, m4.2 once at (914.83, 424.91) um; 620 antenna nets, not repaired (open) | `signoff`, R79 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | not measured: the sign-off ir check stops, its feed points lie on no supply wire of the revised grid (open; R26: 0.46% VDD, 0.39% VSS) | `signoff`, R79 |
+| Detailed routing | no violation | 12 router violations after the route_clean stage's second pass, at u_commit's west face (commit_addr1[4] to [7]) and one COEF2 pin; sign-off's router check finds 9 markers there (open; R79: 0 before antenna diodes, 2 sign-off markers at COEF0) | `make route-clean`, R80 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.704 ns at the slow corner, 52 endpoints, u_regs/win_value[1] to u_sched.win_rdata[24] (open; R79 without repair after the tree stage: -3.355 ns) | `signoff`, R80 |
+| Hold and removal at sign-off | no negative slack | hold -1.190 ns slow, -0.685 ns typical, -0.387 ns fast, 14 endpoints, u_combine.g_port0[1].csb to u_acc1's csb0 (SRAM typical-only view); removal passes (open; R79: -0.994 ns typical, 453 endpoints) | `signoff`, R80 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 2.157 ns at slow, 167 of 549 over (u_push/push_data[47] late), 1.115 ns typical, 0.652 ns fast, extracted; the own script with estimated parasitics on the global-route database: -0.520 ns, 17 of 535 (open) | `signoff` and `scripts/report_clock_skew.tcl`, R80 |
+| Clock-pin slew at the typical corner | at most 150 ps | 592.13 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R80 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R80 |
+| DRC, LVS, antennas | clean | DRC clean; LVS one short (commit_addr1[4] with [5] at u_commit's west face); 9 antenna nets, worst 915.90 on met2 (open; R79: 620 nets) | `signoff`, R80 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R80 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R26's final netlist | `scripts/scan_shift.sh`, R26 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R26 |
 | Kit update: banned cells | none | 0 in the ECO netlist and database (349 swapped) | `make eco-checks`, R30 |
@@ -113,10 +114,11 @@ make place          # global and detailed placement, scan stitching
 make cts            # clock trees and repair
 make cut-report     # nets across each band's cut lines by bus, against the crossing budget
 make trial-route    # global routing of the placement, to judge a floorplan
-make global-route   # global routing at the capacity reductions, stops on an overflow
+make global-route   # global routing (goes on with its overflow, ADE_ROUTE_OVERFLOW), repair on its parasitics
 make route          # detailed routing to iteration 10 (flow/route_first.tcl)
-make route-repair   # turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, antennas, fill cells
-make route-clean    # nets of the last violations routed again from fresh guides (flow/route_clean.tcl)
+make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
+make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
+make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/), with make eco-checks
 make eco-signoff    # sign-off of the ECO level, signoff/shimoda_ade_eco.toml
 make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip's top, from the ECO database
@@ -148,43 +150,29 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Routability of the revised datapath. R27 to R32 left 8,518 to 13,016
-  of global-route overflow, most of it nets routed straight over the ACC
-  macros. R34 to R44 lead those nets through the free columns by buffer
-  pairs, turn the ACC macros R0 and lower the band caps (5,803 in R44).
-  R45 to R59 pass the window value from slice to slice and move the upper
-  row north, so that the middle band is 216.6 um high, which takes the
-  overflow to 1,143 (R59). What still overflows is the middle band
-  between x = 400 and 1,000 um, where the push unit's set buffers stand,
-  and the mouth of the lower channel between COEF0 and COEF1. The
-  crossing budget is missed by about two and a half times in the middle
-  band (R59: 475 bus nets against 190); its largest buses are the push
-  unit's COMMIT write and beat gathers, the window write value, slice 0's
-  COEF row and the clock. Fixing the set buffers and slice 0 in areas of
-  their own tore the units' paths apart (R48, 27,464). The review of the
-  band move (design review section 9) confirms that the north band's
-  budget falls below the specification's estimate. The review of the change
-  (design review section 8) leaves the pairs on output-port paths, the
-  second placement's timing mode, antennas of the column nets and a
-  repeat of the defaults from a clean clone open.
-- Clock trees. Without the leaf delay pass the port registers miss the
-  0.5 ns window at the slow corner in most runs (R59: +1.042 ns, 174 of
-  535, lanes 8 and 9 late; R45: none; R44: +0.766 ns, 91 of 535); the
-  cause in the tree builder's result is not yet found, and its
-  -balance_levels option is obsolete in this version (R52). The typical-corner clock-pin slew on
-  placement parasitics is 374 ps, with 41 of 5,277 pins over 150 ps (R32).
-- R26's misses (routing, antennas, hold, slew, DRC, LVS) stand for the
-  released routing until the revised block routes. The supply grid's met5
-  and via4 faults at the top of the lower row are fixed in
-  `flow/pdn_macros.tcl` (cleared straps removed with their vias, supply
-  pins at the strap ends, check_power_grid clean) but not yet judged by a
-  sign-off DRC run.
-- The kit-update ECO swaps every banned cell within +1.777% of cell
-  area. Its incremental reroute (R33) keeps the untouched nets' wires and
-  leaves 4,993 router violations and no open net, against the input's
-  3,557, so its sign-off fails. The hand-off views are built from the ECO
-  database by `make handoff`; the checked set (`runs/handoff_r26.rst`) is
-  R26's on the released kit.
+- Turned SRAM faces. The face repair leaves four pins (three at
+  u_commit's west face, one at COEF2) where the router's kept wire of a
+  neighbouring net (written FIXED) crosses their rows outside the face;
+  they give R80's LVS short, its nine router-check markers and the
+  router's last twelve violations (`runs/route_r80.rst`).
+- Antennas: 9 nets after two diode rounds (R79: 620).
+- Timing on the routed block: setup -0.704 ns at slow (52 endpoints,
+  with the reset recovery into the set pins across the die among the
+  worst paths); hold -1.190 ns into u_acc1's csb0 (14 endpoints, on the
+  SRAM's typical-only view). The block level has no repair after
+  detailed routing; the ECO level repairs at every corner.
+- Clock tree on the routed clock wires: port registers 2.157 ns from the
+  mean at slow (167 of 549), clock-pin slew 592 ps at typical, and slew
+  on 2,035 clock-buffer inputs at slow (1.733 ns). The tree's insertion
+  is about 5.6 ns at slow, and the estimated-parasitic figure on the
+  global-route database is -0.520 ns (17 of 535), so the routed clock
+  wires add most of the spread; the cause is not yet traced.
+- Routability gates before detailed routing (crossing budget, global
+  route without overflow, band density, utilization) stay missed after
+  three approaches each (R27 to R75); the bands on the final database
+  reach 95.1% north with R80's diodes and repair buffers.
+- The kit-update ECO, its sign-off and the hand-off views are run on
+  R80's database (below and `runs/route_r80.rst`).
 - Release 1.0 and its tag wait for a signed-off block.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
