@@ -345,29 +345,29 @@ handoff-check`` checks them again.
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it.
+of sign-off, each with the run that gave it (``runs/route_r80.rst``).
 
-=========================  ==============================================================  ======
-Item                       Figure                                                          Run
-=========================  ==============================================================  ======
-Routing                    3,557 detailed-route violations, 2,414 in the middle band       R26
-Shorts                     1,443 met1 shorts and 693 net shorts in sign-off, 145 in LVS     R26
-DRC                        11 of 14 items fail (m1.2 393, m2.2 156, m4.2 93, m5.2 15,      R26
-                           via4.2 8 at the top of the lower macro row, and others)
-Antenna                    390 nets over the ratio, worst 1,454.04 on met3                  R26
-Setup                      -0.002 ns at ss, input core_rst_n into its synchronizer          R26
-Hold                       -0.182 ns (ss), -0.189 ns (tt), -0.114 ns (ff), at               R26
-                           u_update.accumulator_in[22] and COMMIT addr1[0]
-Clock-pin slew             755.97 ps at tt against 150 ps, 2,688 of 4,990 pins over         R26
-Slew and capacitance       3,293 pins over the slew limit at ss (worst 3.972 ns), one       R26
-                           output at 663.3 fF against 495.3 fF
-North band density         88.6% in the densest 50 um bin against 65%                       R26
-Kit-update ECO             reroute left 619,552 router violations and 27,572 open nets      R30
-Revised datapath           not routed; global route leaves 8,518 of overflow and the port   R29
-                           registers miss the clock window by 0.27 ns at ss
-=========================  ==============================================================  ======
+=========================  ====================================================================  ======
+Item                       Figure                                                                Run
+=========================  ====================================================================  ======
+Routing                    12 detailed-route violations, 9 sign-off router markers, at           R80
+                           u_commit's west face (commit_addr1[4] to [7]) and one COEF2 pin
+LVS                        one short, commit_addr1[4] with commit_addr1[5]                       R80
+DRC                        clean                                                                 R80
+Antenna                    9 nets over the ratio, worst 915.90 on met2                           R80
+Setup                      -0.704 ns at ss, 52 endpoints, u_regs to u_sched.win_rdata            R80
+Hold                       -1.190 ns (ss), -0.685 ns (tt), -0.387 ns (ff), 14 endpoints,         R80
+                           into u_acc1's csb0 on the SRAM's typical-only view
+Port-register clock skew   2.157 ns from the mean at ss (167 of 549 over 0.5 ns)                 R80
+Clock-pin slew             592.13 ps at tt against 150 ps, 27 of 5,136 pins over                 R80
+Slew                       2,035 pins over at ss, the clock tree's leaf and delay                R80
+                           buffers' inputs (worst 1.733 ns); capacitance passes
+Parasitics                 one net read as partial (net17364, two pins on one turned face)       R80
+Band density               95.1% north, 85.7% west column, 87.1% middle band in the              R80
+                           densest 50 um bins, against 65% and 70%
+=========================  ====================================================================  ======
 
-The hand-off itself has these limits (hand-off run on R26):
+The hand-off itself has these limits (hand-off run on R26, unless a later run is named):
 
 - The Liberty views model mode func only. Shift timing at the top must
   be run flat from the netlist, the SPEF and the shift SDC.

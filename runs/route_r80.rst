@@ -150,6 +150,33 @@ FIXED net, leaves the three pins with its own access (a short between
 the blocking net, or lays the four pins' runs on nested tracks, is not
 yet written.
 
+3 Own scripts on the final database
+===================================
+
+Run on R80's final database (``build/final/6_final.odb``), each script
+directly, with the environment that ``make signoff`` gives it:
+
+========================================  ======================================================
+Script                                    Result
+========================================  ======================================================
+``scripts/run_xprop.sh``                  pass
+``scripts/scan_shift.sh``                 pass, 9 of 9 chains flush
+``scripts/ir_drop.tcl``                   pass: 12.10 mV (0.76%) on VDD, 12.60 mV (0.79%) on
+                                          VSS at 1.60 V and 99.3 mW, from the 60 feed points
+``scripts/report_clock_skew.tcl``         fail at slow: 17 of 535 core_clk port registers over
+                                          0.5 ns, worst -0.522 ns (lane 9), on estimated
+                                          parasitics; pass at fast
+``scripts/report_bands.tcl``              fail: 95.1% north, 85.7% west column, 87.1% middle
+``scripts/report_placed_timing.tcl``      fail: 2 of 224 dout nets over 15 fF,
+                                          u_acc2.u_macro/dout1[17] (112.3 um, 25.79 fF) and
+                                          dout1[29] (97.1 um, 22.53 fF)
+``scripts/check_floorplan.tcl``           fail: scan_enable, 562 flip-flops whose scan enable
+                                          the script does not trace to scan_en; a trace by hand
+                                          of one of them (g_lane[10].u_lane/first) reaches
+                                          scan_en through eight buffers of the repairs, so the
+                                          cause is not yet found; every other item passes
+========================================  ======================================================
+
 Pictures: ``route_r80.png`` (R80's final GDS, ``scripts/gds_picture.py``),
 ``placement_r80.png`` (the final database's cells and bands,
 ``scripts/layout_picture.py``).

@@ -46,7 +46,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 23.5 um, 6.34 fF at placement (R32); 27.7 um, 7.17 fF on R23's final database | R32, R23 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 2 of 224 over 15 fF on R80's final database: u_acc2.u_macro/dout1[17] 112.3 um, 25.79 fF and dout1[29] 97.1 um, 22.53 fF (open; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R80 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
 | Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R80 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
@@ -59,8 +59,8 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R80 |
 | DRC, LVS, antennas | clean | DRC clean; LVS one short (commit_addr1[4] with [5] at u_commit's west face); 9 antenna nets, worst 915.90 on met2 (open; R79: 620 nets) | `signoff`, R80 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R80 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R26's final netlist | `scripts/scan_shift.sh`, R26 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R26 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R80's final netlist | `scripts/scan_shift.sh`, R80 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R80 |
 | Kit update: banned cells | none | 0 in the ECO netlist and database (349 swapped) | `make eco-checks`, R30 |
 | Kit update: cell area growth | at most 3% | +1.777% | `make eco-checks`, R30 |
 | Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL: the ECO's incremental reroute leaves 4,993 router violations (R26's input: 3,557) and no open net; setup -6.815 ns at slow on a net sized on estimates (open; R30: 619,552 violations, 27,572 open nets) | `make eco-signoff`, R33 |
@@ -128,7 +128,11 @@ make ci             # the CI checks (the test command)
 ```
 
 Each stage saves its database under `build/` and runs again only when the
-content of its inputs changes. `make ci` runs `scripts/ci.sh`: the sign-off
+content of its inputs changes. The thread count (`NUM_CORES`, 8 unless given)
+counts into every stage's stamp, so any make target at another count, the
+own checks' targets included (they depend on the placed stage), rebuilds
+from synthesis and empties the flow's results folder first: give every make
+call of one build the same count. `make ci` runs `scripts/ci.sh`: the sign-off
 groups lock, design, bench, coverage and mutants, the four-state reset
 simulation, the analysis scripts' and the kit update's negative tests,
 the flow through global placement with the floorplan check and early
