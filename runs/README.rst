@@ -99,6 +99,7 @@ R76    (note)    detailed route    --         --          --         1,259     8
 R77    (note)    detailed route    --         --          --         1,259     20,689   --              route_r73.rst
 R79    (note)    sign-off          -3.355     -113.5      -0.994     1,259     0        --              route_r79.rst
 R80    ec21998   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r80.rst
+R80e   (note)    ECO sign-off      -5.399     -151.7      --         --        3,163    472,431         eco_r80.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -202,7 +203,9 @@ a new build folder, with the repair after global routing, antenna
 diodes and the face runs checked against other nets; its overflow is
 the global route's first call, its DRC figure the router's count after
 route_clean's second pass, its slack the sign-off's at slow (hold at
-slow).
+slow). R80e is the kit-update ECO on R80's final database at the
+commit of its record (``eco_r80.rst``), with its router held to nine
+iterations; its DRC figure is the router's count.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -35,31 +35,39 @@ shimoda_ade,setup_slack_ns,-0.70394
 shimoda_ade,synth_cells,41281
 shimoda_ade,timed_endpoints,24154
 shimoda_ade,wire_length_um,2.56652e+06
+shimoda_ade_eco,bench_ack_reset_reads_answered,17
+shimoda_ade_eco,bench_b2b_deferrals,70
+shimoda_ade_eco,bench_b2b_snapshot_rate_pct,100
+shimoda_ade_eco,bench_b2b_updates,206
 shimoda_ade_eco,bench_commit_latency_cycles,21
+shimoda_ade_eco,bench_conditions_updates,33
 shimoda_ade_eco,bench_cycles,7693
-shimoda_ade_eco,bench_idle_acc_read_cycles,549
+shimoda_ade_eco,bench_idle_acc_read_cycles,551
 shimoda_ade_eco,bench_interval2_latency_cycles,21
 shimoda_ade_eco,bench_race_outcomes_new,29
 shimoda_ade_eco,bench_race_outcomes_old,25
-shimoda_ade_eco,bench_random_deferrals,25
-shimoda_ade_eco,bench_random_updates,124
+shimoda_ade_eco,bench_random_deferrals,32
+shimoda_ade_eco,bench_random_updates,130
 shimoda_ade_eco,bench_reset_to_ready_low_edges,3
 shimoda_ade_eco,bench_snapshot_rate_pct,100
+shimoda_ade_eco,bench_span_outcomes_new,20
+shimoda_ade_eco,bench_span_outcomes_old,12
+shimoda_ade_eco,bench_span_splits,8
 shimoda_ade_eco,bench_sweep_cycles,260
 shimoda_ade_eco,bench_traffic_end_ns,100145
 shimoda_ade_eco,bench_traffic_start_ns,21621
 shimoda_ade_eco,bench_updates,125
 shimoda_ade_eco,bench_window_snapshot_rate_pct,100
-shimoda_ade_eco,cell_area_um2,436262
+shimoda_ade_eco,cell_area_um2,472431
 shimoda_ade_eco,core_area_um2,2.33002e+06
 shimoda_ade_eco,die_area_um2,2.39637e+06
 shimoda_ade_eco,excepted_endpoints,324
 shimoda_ade_eco,exceptions,8
-shimoda_ade_eco,hold_slack_ns,-0.569681
+shimoda_ade_eco,hold_slack_ns,0.027103
 shimoda_ade_eco,max_delays_ns,73.333
 shimoda_ade_eco,period_ns,13.333
-shimoda_ade_eco,power_mw,102.716
-shimoda_ade_eco,setup_slack_ns,-4.71061
-shimoda_ade_eco,synth_cells,37152
-shimoda_ade_eco,timed_endpoints,23076
-shimoda_ade_eco,wire_length_um,2.86016e+06
+shimoda_ade_eco,power_mw,109.431
+shimoda_ade_eco,setup_slack_ns,-5.39856
+shimoda_ade_eco,synth_cells,41281
+shimoda_ade_eco,timed_endpoints,24154
+shimoda_ade_eco,wire_length_um,2.67947e+06

@@ -85,10 +85,11 @@ reason = "standard cells that the ECO swapped or resized, legalized beside their
 # ----------------------------------------------------------------------
 # Own targets
 # ----------------------------------------------------------------------
-# Standard-cell area at most 3% over the input's 428,643.6 um2 (R26)
+# Standard-cell area at most 3% over the input's 463,487.0 um2 (R80's
+# final database, scripts/area_growth.py; R26's was 428,643.6 um2)
 [[goal]]
 figure = "cell_area_um2"
-max    = 441502.9
+max    = 477391.6
 
 # ----------------------------------------------------------------------
 # Modes

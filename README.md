@@ -61,9 +61,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R80 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R80's final netlist | `scripts/scan_shift.sh`, R80 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R80 |
-| Kit update: banned cells | none | 0 in the ECO netlist and database (349 swapped) | `make eco-checks`, R30 |
-| Kit update: cell area growth | at most 3% | +1.777% | `make eco-checks`, R30 |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL: the ECO's incremental reroute leaves 4,993 router violations (R26's input: 3,557) and no open net; setup -6.815 ns at slow on a net sized on estimates (open; R30: 619,552 violations, 27,572 open nets) | `make eco-signoff`, R33 |
+| Kit update: banned cells | none | 0 in the ECO netlist and database (414 swapped) | `make eco-checks`, ECO on R80 |
+| Kit update: cell area growth | at most 3% | +1.930% (463,487.0 to 472,430.6 um2) | `make eco-checks`, ECO on R80 |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 groups passing: the ECO's reroute of 4,064 nets, held to 9 router iterations, leaves 3,163 router violations, about 3,200 sign-off router markers and 209 net shorts; setup -5.399 ns at slow on those wires, every hold item passing; the frozen table's except list is R26's (open; R33: 4,993 violations) | `make eco-signoff`, ECO on R80 (`runs/eco_r80.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -175,8 +175,11 @@ The main ones are these.
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75); the bands on the final database
   reach 95.1% north with R80's diodes and repair buffers.
-- The kit-update ECO, its sign-off and the hand-off views are run on
-  R80's database (below and `runs/route_r80.rst`).
+- The kit-update ECO on R80 (`runs/eco_r80.rst`) swaps every banned cell
+  (+1.930% of cell area), but its reroute of 4,064 nets is unfinished after
+  nine router iterations (3,163 violations), so its sign-off fails; the
+  hand-off views are built from it and pass their own checks (LEF pins and
+  feed points, Liberty within 4.3 ps of flat timing).
 - Release 1.0 and its tag wait for a signed-off block.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
