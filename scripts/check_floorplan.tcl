@@ -356,7 +356,9 @@ proc source_port {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
+        # The hold repair puts delay cells into the scan enable's tree
+        # (a dlygate4sd3 in R80's lane 10 branch).
+        if {$driver eq "" || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate[0-9a-z]+|clkdlybuf[0-9a-z]+|dlymetal[0-9a-z]+)_} [[$driver getMaster] getName]]} {
             return ""
         }
         set net [[$driver findITerm A] getNet]

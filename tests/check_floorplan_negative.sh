@@ -39,7 +39,7 @@ fi
 
 # Unchanged input
 CHECK_DB=$db check "$scratch/unchanged.log"
-for item in halos routing_layers macro_orientation macro_rows north_pin_order scan_chains; do
+for item in halos routing_layers macro_orientation macro_rows north_pin_order scan_chains scan_enable; do
     if grep -q "^PASS $item " "$scratch/unchanged.log"; then
         passed=$((passed + 1))
     else
@@ -59,7 +59,8 @@ else
 fi
 
 # ACC0 turned R90, two north pins swapped, a row inside the halo east of
-# ACC1 and chain 0 cut at its first flip-flop
+# ACC1, chain 0 cut at its first flip-flop and one scan enable tied to the
+# flip-flop's data net
 cat > "$scratch/mutate.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
@@ -97,6 +98,19 @@ for {set depth 0} {\$depth < 16 && !\$cut && \$net ne "NULL"} {incr depth} {
 if {\$cut != 1} {
     error "no scan input found behind scan_in\[0\]"
 }
+set moved 0
+foreach inst [\$block getInsts] {
+    set enable [\$inst findITerm SCE]
+    set data [\$inst findITerm D]
+    if {\$enable eq "NULL" || \$data eq "NULL" || [\$data getNet] eq "NULL"} continue
+    \$enable disconnect
+    \$enable connect [\$data getNet]
+    incr moved
+    break
+}
+if {\$moved != 1} {
+    error "no scan flip-flop found"
+}
 write_db $scratch/mutated.odb
 TCL
 openroad -threads 1 -exit -no_splash "$scratch/mutate.tcl" > "$scratch/mutate.log" 2>&1
@@ -106,6 +120,7 @@ expect_fail "ACC macro turned R90" macro_orientation "$scratch/mutated.log" $sta
 expect_fail "north pins swapped" north_pin_order "$scratch/mutated.log" $status
 expect_fail "row inside a halo" halos "$scratch/mutated.log" $status
 expect_fail "scan chain cut" scan_chains "$scratch/mutated.log" $status
+expect_fail "scan enable from a data net" scan_enable "$scratch/mutated.log" $status
 
 # The lower row raised by a whole met3 pitch, past the part of a pitch that
 # puts its pins on met3 tracks
