@@ -37,7 +37,7 @@ CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_ct
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/detail_route.tcl
 DETAIL_INPUTS    = $(ROUTE_INPUTS) flow/route_first.tcl
 REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl
-CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl
+CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
@@ -151,7 +151,8 @@ KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
               $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
               $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl $(ECO_KIT)
+ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl \
+              flow/face_rows.tcl flow/route_clean.tcl $(ECO_KIT)
 
 .PHONY: eco-kit eco eco-run eco-gds eco-checks eco-test eco-signoff
 eco-kit:
@@ -166,12 +167,28 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
           ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc
 
-# Extraction runs in a session of its own (see eco/extract.tcl).
+# Extraction runs in a session of its own (see eco/extract.tcl). The nets
+# of the ECO router's report are routed again from fresh guides by the
+# route_clean stage's script in two passes, the first with a round of
+# antenna diodes and held to ECO_CLEAN_ITERATIONS router iterations (the
+# second pass, on the first one's report, runs to the router's end), and
+# the views are written from the second pass's database.
+ECO_CLEAN_ITERATIONS ?= 40
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/extract.log eco/extract.tcl
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
+	$(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
+	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \
+	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	    openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl
+	$(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
+	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \
+	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
+	    openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl
+	$(ECO_ENV) ECO_CLEAN_DB=$(ECO_OUT)/eco_clean2.odb \
+	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
 
 # GDS as the flow's final stage writes it: KLayout merges the DEF with
 # the cells' and the SRAM's GDS, by the platform's layer map. The LEF
@@ -191,6 +208,12 @@ eco-checks: eco
 	openroad -python -no_splash -exit scripts/count_banned.py $(ECO_KIT)/banned_cells.txt $(ECO_OUT)/shimoda_ade_eco.v $(ECO_DB) || status=1; \
 	openroad -python -no_splash -exit scripts/area_growth.py $(FINAL_DB) $(ECO_DB) || status=1; \
 	exit $$status
+
+# The frozen table's except list, written into the ECO configuration from
+# the ECO's input and database; the file is committed with each ECO run.
+.PHONY: frozen-except
+frozen-except: eco
+	openroad -python -no_splash -exit scripts/frozen_except.py $(FINAL_DB) $(ECO_DB) signoff/shimoda_ade_eco.toml
 
 eco-test: eco
 	tests/eco_update_negative.sh

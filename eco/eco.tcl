@@ -218,16 +218,23 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 # ----------------------------------------------------------------------
 # The router keeps the wires that it reads: its first iterations route
 # only the nets without wires, and the later ones repair around the
-# violations left, as the route_repair stage does. It runs to its own end
-# (64 iterations, or none left) unless ECO_ROUTE_ITERATIONS says less: on
-# R26's unfinished routing six iterations left 4,993 violations (R33).
+# violations left. It stops after nine iterations (ECO_ROUTE_ITERATIONS
+# counts from zero), and the nets of its report are then routed again
+# from fresh guides by the flow's route_clean script in two passes
+# (Makefile, eco-run). Reason: on R80's database the router to its own
+# end took two to three minutes an iteration while the count fell by
+# about 4% an iteration from 3,163 after the ninth; the route_clean pass
+# on the nets of that report fell from 7,370 to 405 in 32 iterations
+# (runs/eco_r81.rst). Most of those violations were shorts with the ACC
+# macros' obstructions on about a hundred long nets that the incremental
+# global route led over the macros.
 #
 # The turned SRAMs' face pins are reached by the access that the flow's
 # flow/face_access.tcl lays, which the router cannot make itself. Their
 # nets are written FIXED for the router, so that it routes around them,
 # and after it the face script lays the access of the touched face nets
 # that it routed and writes every face net ROUTED again.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 8}]
 set fa_wire_type FIXED
 set fa_fix_all 1
 source $flow/face_access.tcl
@@ -235,6 +242,7 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations -verbos
 set fa_wire_type ROUTED
 set fa_fix_all 1
 source $flow/face_access.tcl
+source $flow/face_rows.tcl
 
 # Wires against the input
 set kept 0
@@ -262,24 +270,13 @@ puts "eco: [llength $open] nets with more than one pin and no wire"
 check_antennas -report_file $out/eco_antennas.rpt
 
 # ----------------------------------------------------------------------
-# Fill and results
+# Fill and routed database
 # ----------------------------------------------------------------------
+# The views are written by eco/write_views.tcl from the database that the
+# route_clean passes leave.
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 check_placement
 global_connect
 
-write_db $out/$design.odb
+write_db $out/eco_routed.odb
 write_sdc $out/$design.sdc
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $out/$design.v
-source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $out/$design.def
-report_design_area

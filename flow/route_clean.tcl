@@ -18,7 +18,9 @@
 # COEF1) after 64 iterations. Taken out and routed again from fresh
 # guides with every other wire in place, the four were routed with no
 # violation (runs/route_r79.rst). The face nets are written FIXED for the
-# router and ROUTED at the end, as in flow/route_repair.tcl.
+# router and ROUTED at the end, as in flow/route_repair.tcl, and the face
+# pins that the repair leaves are led out by met3 in their own rows
+# (flow/face_rows.tcl).
 #
 # Environment: CLEAN_IN, CLEAN_OUT (databases), CLEAN_REPORT (the
 # route_repair stage's last detailed-route report), CLEAN_DRC (this
@@ -118,6 +120,7 @@ if {[llength $taken] > 0 || $ade_diodes > 0} {
 set fa_wire_type ROUTED
 set fa_fix_all 1
 source $flow_dir/face_access.tcl
+source $flow_dir/face_rows.tcl
 check_antennas -report_file $::env(CLEAN_ANTENNA)
 if {[llength $ade_fill_masters] > 0} {
     filler_placement $ade_fill_masters
