@@ -3,10 +3,11 @@
 # Picture of a GDS, metals and macros
 # ----------------------------------------------------------------------
 #
-# klayout -zz -r scripts/gds_picture.py -rd gds=FILE -rd image=FILE.png
+# klayout -zz -r scripts/gds_picture.py -rd gds=FILE -rd image=FILE.png [-rd window=X0,Y0,X1,Y1]
 #
 # Draws met1 to met5 of the top cell at one pixel per few microns, each
-# layer in its own colour, with the SRAM outlines in dark blue.
+# layer in its own colour, with the SRAM outlines in dark blue. A window
+# in um draws that part alone, with the layers inside the cells.
 
 import pya
 
@@ -36,6 +37,14 @@ for name, layer, datatype, colour in LAYERS:
     props.name = name
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
+try:
+    window
+except NameError:
+    window = ""
+if window:
+    x0, y0, x1, y1 = (float(v) for v in window.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(image, 1200, 800)
 print("gds_picture: %s" % image)

@@ -8,26 +8,22 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R80, final GDS), metals in colour](runs/route_r80.png)
+![Routed layout of shimoda_ade (R81, final GDS), metals in colour](runs/route_r81.png)
 
 The block is **not signed off**. The last routed and signed-off attempt
-is R80 (`runs/route_r80.rst`), rebuilt from synthesis: `signoff` ended
-SIGNOFF FAIL with 20 groups passing. DRC is clean and the IR drop is
-0.70% on each rail from the met5 feed points (both fail only because
-their pending rows were still listed; the rows are removed). LVS has one
-short and the router check nine markers, all at four pins of u_commit's
-west face that the face repair leaves; antennas are down to 9 nets (620
-in R79), setup to -0.704 ns (52 endpoints) and capacitance passes, while
-hold into one SRAM's csb0 (-1.190 ns), clock slew and port skew on the
-routed clock wires, slew on the clock tree's leaf inputs, one partial
-net and the band densities stay open. R80 adds the flow's repair after
-global routing, antenna diodes before the router's continuation and a
-second round in the route_clean stage, and face runs checked against
-other nets' wires (`flow/face_access.tcl`). The detailed router cannot
-reach a turned SRAM's met4 pins cleanly (it leaves each along met4's
-direction into the macro's obstruction), so `flow/face_access.tcl` lays
-those pins' access on the routed database. The datapath was rebuilt by
-position for FR-5 (four two-ended sum chains, four value slices, one
+is R81 (`runs/route_r81.rst`): `signoff` ended SIGNOFF OPEN with 23
+groups passing, every remaining miss under its pending row. DRC and LVS
+are clean, and the IR drop is 0.70% on each rail from the met5 feed
+points. Open are two router-check markers at one pin of COEF1's east face
+(net21324), 9 antenna nets, one partial net (net17364), setup -0.704 ns
+(52 endpoints), hold into one SRAM's csb0 (-1.190 ns), clock slew and
+port skew on the routed clock wires, and slew at slow on 2,035 pins. The
+detailed router cannot reach a turned SRAM's met4 pins cleanly (it
+leaves each along met4's direction into the macro's obstruction), so
+`flow/face_access.tcl` lays those pins' access on the routed database,
+and `flow/face_rows.tcl` leads the pins that it leaves out by met3 in
+their own rows (R81 removed R80's LVS short so). The datapath was rebuilt
+by position for FR-5 (four two-ended sum chains, four value slices, one
 window path, the specification's section 9); the gates before detailed
 routing (crossing budget, global route without overflow, band density,
 utilization) stay missed after the approaches of R27 to R75, and the
@@ -46,21 +42,21 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 2 of 224 over 15 fF on R80's final database: u_acc2.u_macro/dout1[17] 112.3 um, 25.79 fF and dout1[29] 97.1 um, 22.53 fF (open; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R80 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 2 of 224 over 15 fF on R81's final database (as R80): u_acc2.u_macro/dout1[17] 112.3 um, 25.79 fF and dout1[29] 97.1 um, 22.53 fF (open; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R81 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R80 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R81 as R80; R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R81 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | 12 router violations after the route_clean stage's second pass, at u_commit's west face (commit_addr1[4] to [7]) and one COEF2 pin; sign-off's router check finds 9 markers there (open; R79: 0 before antenna diodes, 2 sign-off markers at COEF0) | `make route-clean`, R80 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.704 ns at the slow corner, 52 endpoints, u_regs/win_value[1] to u_sched.win_rdata[24] (open; R79 without repair after the tree stage: -3.355 ns) | `signoff`, R80 |
-| Hold and removal at sign-off | no negative slack | hold -1.190 ns slow, -0.685 ns typical, -0.387 ns fast, 14 endpoints, u_combine.g_port0[1].csb to u_acc1's csb0 (SRAM typical-only view); removal passes (open; R79: -0.994 ns typical, 453 endpoints) | `signoff`, R80 |
+| Detailed routing | no violation | sign-off's router check: 2 met4 spacing markers, net21324 at COEF1's east face (open; R80: 9 markers at u_commit's east face, now led out by met3 in their rows); the router's own report ends at 12 violations before the face passes | `signoff` and `make route-clean`, R81 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.704 ns at the slow corner, 52 endpoints, u_regs/win_value[1] to u_sched.win_rdata[24] (open; R79 without repair after the tree stage: -3.355 ns) | `signoff`, R81 |
+| Hold and removal at sign-off | no negative slack | hold -1.190 ns slow, -0.685 ns typical, -0.387 ns fast, 14 endpoints, u_combine.g_port0[1].csb to u_acc1's csb0 (SRAM typical-only view); removal passes (open; R79: -0.994 ns typical, 453 endpoints) | `signoff`, R81 |
 | Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 2.157 ns at slow, 167 of 549 over (u_push/push_data[47] late), 1.115 ns typical, 0.652 ns fast, extracted; the own script with estimated parasitics on the global-route database: -0.520 ns, 17 of 535 (open) | `signoff` and `scripts/report_clock_skew.tcl`, R80 |
-| Clock-pin slew at the typical corner | at most 150 ps | 592.13 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R80 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R80 |
-| DRC, LVS, antennas | clean | DRC clean; LVS one short (commit_addr1[4] with [5] at u_commit's west face); 9 antenna nets, worst 915.90 on met2 (open; R79: 620 nets) | `signoff`, R80 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R80 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R80's final netlist | `scripts/scan_shift.sh`, R80 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R80 |
+| Clock-pin slew at the typical corner | at most 150 ps | 592.13 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R81 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R81 |
+| DRC, LVS, antennas | clean | DRC and LVS clean (R80: one LVS short at u_commit's east face); 9 antenna nets, worst 915.90 on met2 (open; R79: 620 nets) | `signoff`, R81 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R81 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R81's final netlist | `scripts/scan_shift.sh`, R81 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R81 |
 | Kit update: banned cells | none | 0 in the ECO netlist and database (414 swapped) | `make eco-checks`, ECO on R80 |
 | Kit update: cell area growth | at most 3% | +1.930% (463,487.0 to 472,430.6 um2) | `make eco-checks`, ECO on R80 |
 | Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 groups passing: the ECO's reroute of 4,064 nets, held to 9 router iterations, leaves 3,163 router violations, about 3,200 sign-off router markers and 209 net shorts; setup -5.399 ns at slow on those wires, every hold item passing; the frozen table's except list is R26's (open; R33: 4,993 violations) | `make eco-signoff`, ECO on R80 (`runs/eco_r80.rst`) |
@@ -154,11 +150,12 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Turned SRAM faces. The face repair leaves four pins (three at
-  u_commit's west face, one at COEF2) where the router's kept wire of a
-  neighbouring net (written FIXED) crosses their rows outside the face;
-  they give R80's LVS short, its nine router-check markers and the
-  router's last twelve violations (`runs/route_r80.rst`).
+- Turned SRAM faces. One face pin is left, net21324 at COEF1's east
+  face: its router wire leaves the pin along met4 through the face's
+  spacing zone (sign-off's two router-check markers), and neither the
+  face repair's met4 run nor a met3 row exit clears net21378's wires
+  there. R80's three pins at u_commit's east face, whose access gave its
+  LVS short, are led out by met3 in their rows since R81.
 - Antennas: 9 nets after two diode rounds (R79: 620).
 - Timing on the routed block: setup -0.704 ns at slow (52 endpoints,
   with the reset recovery into the set pins across the die among the
@@ -166,11 +163,15 @@ The main ones are these.
   SRAM's typical-only view). The block level has no repair after
   detailed routing; the ECO level repairs at every corner.
 - Clock tree on the routed clock wires: port registers 2.157 ns from the
-  mean at slow (167 of 549), clock-pin slew 592 ps at typical, and slew
-  on 2,035 clock-buffer inputs at slow (1.733 ns). The tree's insertion
-  is about 5.6 ns at slow, and the estimated-parasitic figure on the
-  global-route database is -0.520 ns (17 of 535), so the routed clock
-  wires add most of the spread; the cause is not yet traced.
+  mean at slow (167 of 549) and clock-pin slew 592 ps at typical. The
+  tree's insertion is about 5.6 ns at slow, and the estimated-parasitic
+  figure on the global-route database is -0.520 ns (17 of 535), so the
+  routed clock wires add most of the spread. One cause is traced: the
+  router led delaynet_95_core_clk, a net of three sinks within 570 um, over
+  2,705 um, mostly on met1 and met2, which gives the worst slew (1.733 ns
+  at slow).
+- Slew at slow on 2,035 pins against 0.5 ns: 779 antenna diode pins,
+  139 clock pins and 1,113 data pins, all but 10 at 0.9 ns or less.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75); the bands on the final database
