@@ -167,28 +167,37 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
           ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc
 
-# Extraction runs in a session of its own (see eco/extract.tcl). The nets
-# of the ECO router's report are routed again from fresh guides by the
-# route_clean stage's script in two passes, the first with a round of
-# antenna diodes and held to ECO_CLEAN_ITERATIONS router iterations (the
-# second pass, on the first one's report, runs to the router's end), and
-# the views are written from the second pass's database.
+# Extraction runs in a session of its own (see eco/extract.tcl). With
+# ECO_CLEAN_PASSES = 1 the nets of the ECO router's report are routed
+# again from fresh guides by the route_clean stage's script in two
+# passes, the first with a round of antenna diodes and held to
+# ECO_CLEAN_ITERATIONS router iterations, the second on the first one's
+# report to the router's end, and the views are written from the second
+# pass's database. The passes are off by default: on R81's ECO the first
+# pass fell from 6,855 to 1,740 violations in 19 iterations, the later
+# ones taking up to ten minutes each, and was stopped (runs/eco_r81.rst).
+ECO_CLEAN_PASSES     ?= 0
 ECO_CLEAN_ITERATIONS ?= 40
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/extract.log eco/extract.tcl
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
-	$(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
+	if [ "$(ECO_CLEAN_PASSES)" = 1 ]; then \
+	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) \
-	    openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl
-	$(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
+	    openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl && \
+	  $(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
-	    openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl
-	$(ECO_ENV) ECO_CLEAN_DB=$(ECO_OUT)/eco_clean2.odb \
-	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
+	    openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
+	  views=$(ECO_OUT)/eco_clean2.odb || exit 1; \
+	else \
+	  views=$(ECO_OUT)/eco_routed.odb; \
+	fi; \
+	$(ECO_ENV) ECO_VIEWS_DB=$$views \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
 
 # GDS as the flow's final stage writes it: KLayout merges the DEF with
 # the cells' and the SRAM's GDS, by the platform's layer map. The LEF

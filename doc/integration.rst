@@ -331,15 +331,15 @@ pins, outline and grid stay as they are.
 The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
 block's final database (``make eco``), with its own sign-off level,
-shimoda_ade_eco (``make eco-signoff``). On R80's database it swapped 414
+shimoda_ade_eco (``make eco-signoff``). On R81's database it swapped 414
 banned instances, left none in the netlist or the database, and grew the
-cell area by 1.930% (``runs/eco_r80.rst``). Its reroute of 4,064 nets was
-held to nine router iterations and left 3,163 violations, so its sign-off
-fails (19 groups passing) and its database is not yet a hand-off.
-``make handoff`` builds the views from the ECO database with the updated
-extraction rules; ``make handoff-check`` found the LEF's 365 signal pins
-and 60 feed points of each rail where the database has them, and the
-Liberty views within 4.3 ps of flat timing (ECO on R80).
+cell area by 1.930% (``runs/eco_r81.rst``). Its reroute of 4,064 nets was
+held to nine router iterations and left 3,058 violations, so its sign-off
+fails and its database is not yet a hand-off. ``make handoff`` builds the
+views from the ECO database with the updated extraction rules; ``make
+handoff-check`` found the LEF's 365 signal pins and 60 feed points of
+each rail where the database has them, and the Liberty views within -3.6
+to +4.3 ps of flat timing (ECO on R81).
 
 10 Known limitations
 ====================

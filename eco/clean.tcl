@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 # Runs flow/route_clean.tcl as it stands, with the detailed router held
 # to ECO_CLEAN_ITERATIONS iterations when that is set. Reason: on R80's
-# ECO database the first pass fell from 7,370 violations to 405 in 32
-# iterations of two to three minutes each, and a session holds about 40.
+# ECO database a first pass fell from 7,370 violations to 405 in 32
+# iterations of about three minutes each, while on R81's the iterations
+# grew to six and ten minutes after the 18th (runs/eco_r81.rst).
 if {[info exists ::env(ECO_CLEAN_ITERATIONS)]} {
     rename ::detailed_route ::eco_detailed_route
     proc ::detailed_route {args} {

@@ -219,15 +219,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 # The router keeps the wires that it reads: its first iterations route
 # only the nets without wires, and the later ones repair around the
 # violations left. It stops after nine iterations (ECO_ROUTE_ITERATIONS
-# counts from zero), and the nets of its report are then routed again
-# from fresh guides by the flow's route_clean script in two passes
-# (Makefile, eco-run). Reason: on R80's database the router to its own
-# end took two to three minutes an iteration while the count fell by
-# about 4% an iteration from 3,163 after the ninth; the route_clean pass
-# on the nets of that report fell from 7,370 to 405 in 32 iterations
-# (runs/eco_r81.rst). Most of those violations were shorts with the ACC
-# macros' obstructions on about a hundred long nets that the incremental
-# global route led over the macros.
+# counts from zero). Reason: on R80's database the router to its own end
+# took two to three minutes an iteration while the count fell by about 4%
+# an iteration from 3,163 after the ninth. Most of those violations were
+# shorts with the ACC macros' obstructions on about a hundred long nets
+# that the incremental global route led over the macros. The route_clean
+# passes that the Makefile can run after this script (ECO_CLEAN_PASSES)
+# route those nets again from fresh guides (runs/eco_r81.rst).
 #
 # The turned SRAMs' face pins are reached by the access that the flow's
 # flow/face_access.tcl lays, which the router cannot make itself. Their

@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------
 # write_views.tcl
-# ECO database, netlist and DEF from the cleaned routing
+# ECO database, netlist and DEF from the routed database
 # ----------------------------------------------------------------------
+# Reads the ECO router's database, or the route_clean passes' when they
+# run (Makefile, ECO_CLEAN_PASSES).
 set out    $::env(ECO_OUT)
 set design shimoda_ade_eco
 
-read_db $::env(ECO_CLEAN_DB)
+read_db $::env(ECO_VIEWS_DB)
 set db [ord::get_db]
 global_connect
 write_db $out/$design.odb

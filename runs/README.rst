@@ -101,6 +101,7 @@ R79    (note)    sign-off          -3.355     -113.5      -0.994     1,259     0
 R80    ec21998   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r80.rst
 R80e   (note)    ECO sign-off      -5.399     -151.7      --         --        3,163    472,431         eco_r80.rst
 R81    65f2d4c   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r81.rst
+R81e   (note)    ECO sign-off      -5.412     -152.7      --         --        3,058    472,431         eco_r81.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -212,6 +213,9 @@ R81 (``route_r81.rst``) reruns R80's route_repair, route_clean and final
 stages at 65f2d4c with the met3 row exits of ``flow/face_rows.tcl``; its
 DRC figure is the router's count after route_clean's second pass, which
 the face passes after it reduce to sign-off's two router-check markers.
+R81e is the kit-update ECO on R81's final database at the commit of its
+record (``eco_r81.rst``), its router held to nine iterations; its DRC
+figure is the router's count.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

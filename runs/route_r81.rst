@@ -102,6 +102,39 @@ met1, 709 um on met3, 413 um on met4), with 538 fF and 3.4 kohm
 extracted. Neither repair of the flow touches clock nets, so such a
 detour stays.
 
+The worst hold path (u_combine.g_port0[1].csb to u_acc1's csb0, -1.190
+ns at slow) has the same cause. At slow the register's clock arrives at
+4.98 ns and the SRAM's clk0 at 8.44 ns, through delaybuf_97 to _95 and
+clkbuf_leaf_28, whose delay on that net is 1.73 ns:
+
+::
+
+      3  562.1323    0.6365    0.7347    5.1414 ^ delaybuf_95_core_clk/X
+      2   86.1080    0.1835    1.7264    6.8678 ^ clkbuf_leaf_28_core_clk_root/X
+                     0.0944    0.0027    8.4446 ^ u_acc1.u_macro/clk0
+                                         8.3913   data required time
+                                        -7.2013   data arrival time
+                                        -1.1899   slack (VIOLATED)
+
+A scan of R81's routed clock nets finds 17 whose wire is more than
+twice the half perimeter of their pins. In a sandbox on the route_clean
+database (not committed), their wires were taken out with the face nets
+written FIXED, the design routed again globally, and the router run for
+21 iterations (421, 42, 28, 4, then 2 violations). The three nets of the
+SRAM branch came out about half as long:
+
+============================  ==========  ==========  ====================
+Net                           Before um   After um    Pins' half perimeter
+============================  ==========  ==========  ====================
+delaynet_95_core_clk          2,704.8     1,443.4     796.7
+delaynet_96_core_clk          2,168.2     862.0       726.0
+delaynet_97_core_clk          2,366.2     1,116.5     882.6
+clknet_1_0_0_core_clk_root    800.1       448.7       393.9
+============================  ==========  ==========  ====================
+
+Routing the detoured clock nets again in the route_clean stage is the
+next fix to try for both misses. It was not timed or signed off here.
+
 3 Own scripts on the final database
 ===================================
 
