@@ -345,24 +345,25 @@ to +4.3 ps of flat timing (ECO on R81).
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r81.rst``).
+of sign-off, each with the run that gave it (``runs/route_r82.rst``,
+``runs/route_r81.rst``).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    2 sign-off router markers, one face pin at COEF1's east face          R81
+Routing                    2 sign-off router markers, one face pin at COEF1's east face          R82
                            (net21324); the router's own count is 12 before the face passes
-LVS                        clean                                                                 R81
-DRC                        clean                                                                 R81
-Antenna                    9 nets over the ratio, worst 915.90 on met2                           R81
-Setup                      -0.704 ns at ss, 52 endpoints, u_regs to u_sched.win_rdata            R81
-Hold                       -1.190 ns (ss), -0.685 ns (tt), -0.387 ns (ff), 14 endpoints,         R81
-                           into u_acc1's csb0 on the SRAM's typical-only view
-Port-register clock skew   2.157 ns from the mean at ss (167 of 549 over 0.5 ns)                 R81
-Clock-pin slew             592.13 ps at tt against 150 ps, 27 of 5,136 pins over                 R81
-Slew                       2,035 pins over at ss (779 antenna diode pins, 139 clock pins,         R81
-                           1,113 data pins; worst 1.733 ns); capacitance passes
-Parasitics                 one net read as partial (net17364, two pins on one turned face)       R81
+LVS                        clean                                                                 R82
+DRC                        clean                                                                 R82
+Antenna                    7 nets over the ratio, worst 915.90 on met2                           R82
+Setup                      -1.270 ns at ss, 40 endpoints, u_push/push_valid to push_data[25]     R82
+Hold                       -0.030 ns (ss), -0.065 ns (tt), -0.064 ns (ff), 2 to 4 endpoints,     R82
+                           into u_acc1's addr1[1] on the SRAM's typical-only view
+Port-register clock skew   0.666 ns from the mean at ss (67 of 549 over 0.5 ns)                  R82
+Clock-pin slew             592.16 ps at tt against 150 ps, 27 of 5,136 pins over                 R82
+Slew                       2,037 pins over at ss (worst 1.625 ns, a data pin); capacitance       R82
+                           passes
+Parasitics                 one net read as partial (net17364, two pins on one turned face)       R82
 Band density               95.1% north, 85.7% west column, 87.1% middle band in the              R81
                            densest 50 um bins, against 65% and 70%
 =========================  ====================================================================  ======

@@ -96,6 +96,52 @@ if {$ade_violations > 0 && $ade_round} {
 }
 utl::info FLW 950 "route_clean.tcl: $ade_violations antenna violations before the second round, $ade_diodes diodes inserted"
 
+# Clock nets whose wire is more than twice the half perimeter of their
+# pins are routed again too. Reason: in R81 the router led
+# delaynet_95_core_clk (three sinks within 570 um) over 2,705 um, which
+# gave the worst slew at slow (1.733 ns) and, through the SRAM branch of
+# the tree, the worst hold miss (-1.190 ns into u_acc1's csb0); routed
+# again from fresh guides in a sandbox it took 1,443 um.
+proc ade_wire_length {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set length 0
+    set last ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+            set last ""
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    rename $decoder ""
+    return $length
+}
+set ade_detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || $net in $taken} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set half [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$half > 50 * [$block getDbUnitsPerMicron] && [ade_wire_length $net] > 2 * $half} {
+        lappend taken $net
+        incr ade_detours
+    }
+}
+utl::info FLW 977 "route_clean.tcl: $ade_detours clock nets with a wire over twice their pins' half perimeter taken out to route again"
+
 set fa_wire_type FIXED
 set fa_fix_all 1
 source $flow_dir/face_access.tcl

@@ -102,6 +102,7 @@ R80    ec21998   sign-off          -0.704     -17.16      -1.190     1,259     1
 R80e   (note)    ECO sign-off      -5.399     -151.7      --         --        3,163    472,431         eco_r80.rst
 R81    65f2d4c   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r81.rst
 R81e   (note)    ECO sign-off      -5.412     -152.7      --         --        3,058    472,431         eco_r81.rst
+R82    (note)    sign-off          -1.270     -19.00      -0.030     1,259     12       --              route_r82.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -216,6 +217,9 @@ the face passes after it reduce to sign-off's two router-check markers.
 R81e is the kit-update ECO on R81's final database at the commit of its
 record (``eco_r81.rst``), its router held to nine iterations; its DRC
 figure is the router's count.
+R82 (``route_r82.rst``) reruns route_clean and final at the commit of
+its record with the detoured clock nets routed again; its figures are
+read as R81's.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

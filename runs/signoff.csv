@@ -27,14 +27,14 @@ shimoda_ade,core_area_um2,2.33002e+06
 shimoda_ade,die_area_um2,2.39637e+06
 shimoda_ade,excepted_endpoints,324
 shimoda_ade,exceptions,8
-shimoda_ade,hold_slack_ns,-1.18992
+shimoda_ade,hold_slack_ns,-0.064903
 shimoda_ade,max_delays_ns,73.333
 shimoda_ade,period_ns,13.333
-shimoda_ade,power_mw,106.914
-shimoda_ade,setup_slack_ns,-0.70394
+shimoda_ade,power_mw,106.685
+shimoda_ade,setup_slack_ns,-1.26947
 shimoda_ade,synth_cells,41281
 shimoda_ade,timed_endpoints,24154
-shimoda_ade,wire_length_um,2.56652e+06
+shimoda_ade,wire_length_um,2.56121e+06
 shimoda_ade_eco,bench_ack_reset_reads_answered,17
 shimoda_ade_eco,bench_b2b_deferrals,70
 shimoda_ade_eco,bench_b2b_snapshot_rate_pct,100

@@ -8,16 +8,18 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R81, final GDS), metals in colour](runs/route_r81.png)
+![Routed layout of shimoda_ade (R82, final GDS), metals in colour](runs/route_r82.png)
 
 The block is **not signed off**. The last routed and signed-off attempt
-is R81 (`runs/route_r81.rst`): `signoff` ended SIGNOFF OPEN with 23
+is R82 (`runs/route_r82.rst`): `signoff` ended SIGNOFF OPEN with 23
 groups passing, every remaining miss under its pending row. DRC and LVS
 are clean, and the IR drop is 0.70% on each rail from the met5 feed
 points. Open are two router-check markers at one pin of COEF1's east face
-(net21324), 9 antenna nets, one partial net (net17364), setup -0.704 ns
-(52 endpoints), hold into one SRAM's csb0 (-1.190 ns), clock slew and
-port skew on the routed clock wires, and slew at slow on 2,035 pins. The
+(net21324), 7 antenna nets, one partial net (net17364), setup -1.270 ns
+(40 endpoints), hold -0.030 ns (2 endpoints), port skew 0.666 ns at slow,
+clock-pin slew at typical, and slew at slow on 2,037 pins. R82 routes
+the detoured clock nets again in the route_clean stage, which took R81's
+hold miss of -1.190 ns and port skew of 2.157 ns to these figures. The
 detailed router cannot reach a turned SRAM's met4 pins cleanly (it
 leaves each along met4's direction into the macro's obstruction), so
 `flow/face_access.tcl` lays those pins' access on the routed database,
@@ -47,14 +49,14 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R81 as R80; R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R81 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | sign-off's router check: 2 met4 spacing markers, net21324 at COEF1's east face (open; R80: 9 markers at u_commit's east face, now led out by met3 in their rows); the router's own report ends at 12 violations before the face passes | `signoff` and `make route-clean`, R81 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.704 ns at the slow corner, 52 endpoints, u_regs/win_value[1] to u_sched.win_rdata[24] (open; R79 without repair after the tree stage: -3.355 ns) | `signoff`, R81 |
-| Hold and removal at sign-off | no negative slack | hold -1.190 ns slow, -0.685 ns typical, -0.387 ns fast, 14 endpoints, u_combine.g_port0[1].csb to u_acc1's csb0 (SRAM typical-only view); removal passes (open; R79: -0.994 ns typical, 453 endpoints) | `signoff`, R81 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 2.157 ns at slow, 167 of 549 over (u_push/push_data[47] late), 1.115 ns typical, 0.652 ns fast, extracted; the own script with estimated parasitics on the global-route database: -0.520 ns, 17 of 535 (open) | `signoff` and `scripts/report_clock_skew.tcl`, R80 |
-| Clock-pin slew at the typical corner | at most 150 ps | 592.13 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R81 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R81 |
-| DRC, LVS, antennas | clean | DRC and LVS clean (R80: one LVS short at u_commit's east face); 9 antenna nets, worst 915.90 on met2 (open; R79: 620 nets) | `signoff`, R81 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R81 |
+| Detailed routing | no violation | sign-off's router check: 2 met4 spacing markers, net21324 at COEF1's east face (open; R80: 9 markers at u_commit's east face, now led out by met3 in their rows); the router's own report ends at 12 violations before the face passes | `signoff` and `make route-clean`, R82 (as R81) |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -1.270 ns at the slow corner, 40 endpoints, u_push/push_valid to u_push/push_data[25] (open; R81: -0.704 ns, 52 endpoints, before the clock nets' reroute) | `signoff`, R82 |
+| Hold and removal at sign-off | no negative slack | hold -0.030 ns slow, -0.065 ns typical, -0.064 ns fast, 2 to 4 endpoints, u_combine.g_port1[1].address[1] to u_acc1's addr1[1] (SRAM typical-only view); removal passes (open; R81: -1.190 ns into u_acc1's csb0) | `signoff`, R82 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.666 ns at slow, 67 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R81: 2.157 ns, 167 of 549); the own script with estimated parasitics on the global-route database: -0.520 ns, 17 of 535 | `signoff`, R82, and `scripts/report_clock_skew.tcl`, R80 |
+| Clock-pin slew at the typical corner | at most 150 ps | 592.16 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R82 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R82 |
+| DRC, LVS, antennas | clean | DRC and LVS clean (R80: one LVS short at u_commit's east face); 7 antenna nets, worst 915.90 on met2 (open; R81: 9; R79: 620) | `signoff`, R82 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R82 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R81's final netlist | `scripts/scan_shift.sh`, R81 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R81 |
 | Kit update: banned cells | none | 0 in the ECO netlist and database (414 swapped) | `make eco-checks`, ECO on R81 |
@@ -157,29 +159,25 @@ The main ones are these.
   face repair's met4 run nor a met3 row exit clears net21378's wires
   there. R80's three pins at u_commit's east face, whose access gave its
   LVS short, are led out by met3 in their rows since R81.
-- Antennas: 9 nets after two diode rounds (R79: 620).
-- Timing on the routed block: setup -0.704 ns at slow (52 endpoints,
-  with the reset recovery into the set pins across the die among the
-  worst paths); hold -1.190 ns into u_acc1's csb0 (14 endpoints, on the
-  SRAM's typical-only view), where the SRAM's clock arrives 3.47 ns after
-  the register's at slow, 1.73 ns of it in one clock buffer on the
-  detoured clock net named below. The block level has no repair after
-  detailed routing; the ECO level repairs at every corner.
-- Clock tree on the routed clock wires: port registers 2.157 ns from the
-  mean at slow (167 of 549) and clock-pin slew 592 ps at typical. The
-  tree's insertion is about 5.6 ns at slow, and the estimated-parasitic
-  figure on the global-route database is -0.520 ns (17 of 535), so the
-  routed clock wires add most of the spread. One cause is traced: the
-  router led delaynet_95_core_clk, a net of three sinks within 570 um, over
-  2,705 um, mostly on met1 and met2, which gives the worst slew (1.733 ns
-  at slow).
-- Slew at slow on 2,035 pins against 0.5 ns: 779 antenna diode pins,
-  139 clock pins and 1,113 data pins, all but 10 at 0.9 ns or less.
+- Antennas: 7 nets after two diode rounds (R81: 9; R79: 620).
+- Timing on the routed block: setup -1.270 ns at slow (40 endpoints,
+  u_push's output registers, whose capture clock the rerouted clock nets
+  made about 1.6 ns earlier); hold -0.030 ns (2 endpoints, on the SRAM's
+  typical-only view). The block level has no repair after detailed
+  routing; the ECO level repairs at every corner.
+- Clock tree on the routed clock wires: port registers 0.666 ns from the
+  mean at slow (67 of 549; R81 2.157 ns) and clock-pin slew 592 ps at
+  typical. R81's detour of delaynet_95_core_clk (2,705 um for three sinks
+  within 570 um) is gone since R82 (1,242 um), and one clock net is still
+  over twice its pins' half perimeter.
+- Slew at slow on 2,037 pins against 0.5 ns; in R81 779 of them were
+  antenna diode pins, 139 clock pins and 1,113 data pins, all but 10 at
+  0.9 ns or less. The own scripts were not run on R82's final database.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75); the bands on the final database
   reach 95.1% north with R80's diodes and repair buffers.
-- The kit-update ECO on R81 (`runs/eco_r81.rst`) swaps every banned cell
+- The kit-update ECO ran on R81's final database (`runs/eco_r81.rst`), before R82; `make eco` runs it again on R82's. It swaps every banned cell
   (+1.930% of cell area) and passes the frozen table, but its reroute of
   4,064 nets is unfinished after nine router iterations (3,058
   violations), so its sign-off fails. The route_clean passes after it
