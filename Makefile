@@ -38,6 +38,8 @@ ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/ro
 DETAIL_INPUTS    = $(ROUTE_INPUTS) flow/route_first.tcl
 REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl
 CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl
+FIX_INPUTS       = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
+                   flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl $(BUILD)/kit
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
@@ -106,8 +108,45 @@ route-clean-run:
 	    CLEAN_ANTENNA=$(REPORTS)/5_route_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
 	    openroad -exit -no_splash flow/route_clean.tcl
 
-final: route-clean
-	$(STAGE) final route_clean $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
+# The block's own repair after routing, by the ECO's round with the
+# released kit (eco/eco.tcl): the delay cells on paths that miss setup
+# taken out, slew and capacitance repair, setup repair by sizing, hold
+# repair, the touched nets routed
+# again, then the route_clean stage's two passes on the router's report,
+# each with a round of antenna diodes (the route_repair and route_clean
+# stages' rounds gave one diode a pin, and R83's first pass left four SRAM
+# address nets over the ratio). Reason: R82's sign-off missed
+# setup by 1.270 ns on paths through delay cells that the flow's hold
+# repair had laid before the clock tree's reroute, hold by 0.065 ns and
+# the slew limit of 0.5 ns on 2,037 pins at slow; the flow has no repair
+# after detailed routing.
+FIX_OUT = $(BUILD)/route_fix/work
+FIX_ENV = ECO_KIT=$(FIX_OUT) ECO_OUT=$(FIX_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
+          ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
+          ECO_INPUT_DB=$(BUILD)/route_clean/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
+          ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
+          ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap
+route-fix: route-clean
+	$(STAGE) route_fix route_clean $(RESULTS)/5_route.odb -- $(FIX_INPUTS) -- \
+	  $(MAKE) --no-print-directory route-fix-run
+
+.PHONY: route-fix-run
+route-fix-run:
+	rm -rf $(FIX_OUT)
+	mkdir -p $(FIX_OUT)
+	$(FIX_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(FIX_OUT)/extract.log eco/extract.tcl
+	$(FIX_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(FIX_OUT)/eco.log eco/eco.tcl
+	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/eco_routed.odb CLEAN_OUT=$(FIX_OUT)/fix_clean1.odb \
+	  CLEAN_REPORT=$(FIX_OUT)/eco_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean1_drc.rpt \
+	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	  openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
+	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/fix_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
+	  CLEAN_REPORT=$(FIX_OUT)/fix_clean1_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean2_drc.rpt \
+	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	  openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
+
+final: route-fix
+	$(STAGE) final route_fix $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
 # Global placement alone, for CI. The placer runs without its timing mode,
@@ -152,7 +191,7 @@ KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
               $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl \
-              flow/face_rows.tcl flow/route_clean.tcl $(ECO_KIT)
+              flow/face_rows.tcl flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl $(ECO_KIT)
 
 .PHONY: eco-kit eco eco-run eco-gds eco-checks eco-test eco-signoff
 eco-kit:
@@ -168,15 +207,16 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
           ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc
 
 # Extraction runs in a session of its own (see eco/extract.tcl). With
-# ECO_CLEAN_PASSES = 1 the nets of the ECO router's report are routed
-# again from fresh guides by the route_clean stage's script in two
-# passes, the first with a round of antenna diodes and held to
+# ECO_CLEAN_PASSES = 1 (the default) the nets of the ECO router's report
+# are routed again from fresh guides by the route_clean stage's script in
+# two passes, the first with a round of antenna diodes and held to
 # ECO_CLEAN_ITERATIONS router iterations, the second on the first one's
 # report to the router's end, and the views are written from the second
-# pass's database. The passes are off by default: on R81's ECO the first
-# pass fell from 6,855 to 1,740 violations in 19 iterations, the later
-# ones taking up to ten minutes each, and was stopped (runs/eco_r81.rst).
-ECO_CLEAN_PASSES     ?= 0
+# pass's database. On R81's ECO, whose router left 3,058 violations, the
+# first pass fell to 1,740 in 19 iterations of up to ten minutes each and
+# was stopped (runs/eco_r81.rst); since the touched nets' guides are laid
+# over an empty grid (eco/eco.tcl), the router leaves few.
+ECO_CLEAN_PASSES     ?= 1
 ECO_CLEAN_ITERATIONS ?= 40
 eco-run:
 	rm -rf $(ECO_OUT)

@@ -14,4 +14,30 @@ if {[info exists ::env(ECO_CLEAN_ITERATIONS)]} {
         uplevel 1 [list ::eco_detailed_route {*}$args]
     }
 }
+# The macros' interiors are closed on met3 and met4 from the pass's first
+# global route until its router has finished, as in eco/eco.tcl
+# (flow/macro_keepout.tcl gives the reason).
+source [file join $::env(ECO_FLOW_DIR) macro_keepout.tcl]
+rename ::global_route ::eco_global_route
+proc ::global_route {args} {
+    if {[llength $::ade_macro_keepouts] == 0} {
+        ade_macro_keepout_create
+    }
+    uplevel 1 [list ::eco_global_route {*}$args]
+}
+rename ::detailed_route ::eco_detailed_route_keepout
+proc ::detailed_route {args} {
+    uplevel 1 [list ::eco_detailed_route_keepout {*}$args]
+    ade_macro_keepout_remove
+}
+# The face nets' T joints are split before the database is written
+# (flow/wire_tjoin.tcl gives the reason); route_clean.tcl's face passes
+# have sourced flow/face_access.tcl by then.
+rename ::write_db ::eco_write_db
+proc ::write_db {args} {
+    global fa_wire_type
+    set fa_wire_type ROUTED
+    uplevel #0 [list source [file join $::env(ECO_FLOW_DIR) wire_tjoin.tcl]]
+    uplevel 1 [list ::eco_write_db {*}$args]
+}
 source [file join $::env(ECO_FLOW_DIR) route_clean.tcl]

@@ -7,8 +7,23 @@ set out     $::env(ECO_OUT)
 set flow    $::env(ECO_FLOW_DIR)
 set cells   $::env(ECO_SC_LIB_DIR)/sky130_fd_sc_hd
 set sram    $::env(ECO_SRAM_LIB)
-set design  shimoda_ade_eco
 file mkdir $out
+
+# The same round serves the block's own repair after routing (the
+# Makefile's route_fix stage) with the released kit: ECO_LABEL names the
+# input's parasitics that eco/extract.tcl wrote (updated or released),
+# ECO_RC_TCL the layer RC, ECO_SWAP = 0 leaves out the banned cells'
+# swap, and ECO_DESIGN names the SDC that the round writes.
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set label   [env_or ECO_LABEL updated]
+set rc_tcl  [env_or ECO_RC_TCL $kit/setRC.tcl]
+set swap_on [env_or ECO_SWAP 1]
+set design  [env_or ECO_DESIGN shimoda_ade_eco]
 
 proc lines {path} {
     set file [open $path]
@@ -31,13 +46,27 @@ read_liberty -corner fast $sram
 read_db $::env(ECO_INPUT_DB)
 read_sdc $::env(ECO_INPUT_SDC)
 set_propagated_clock [all_clocks]
-source $kit/setRC.tcl
+source $rc_tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set banned [lines $kit/banned_cells.txt]
-set_dont_use [concat $banned {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}]
+set banned {}
+if {$swap_on} {
+    set banned [lines $kit/banned_cells.txt]
+}
+# The round's repairs use no buffer of drive 1 or 2. Reason: they see the
+# touched nets' wires only as estimates, and in the block's repair round
+# on R82 (R83) repair_design led long nets by clkbuf_1 and clkbuf_2 that
+# the routed wires then loaded to 2.06 ns of slew and 228.7 fF against
+# 181.3 at slow, with a setup miss of -0.505 ns through one of them.
+# Nor does the slew and setup repair use the delay cells: with the weak
+# buffers barred, R84's repair_design led long nets by
+# clkdlybuf4s18_1 (0.70 and 0.74 ns each on the worst setup path at
+# sign-off, -0.618 ns). The hold repair gets the delay cells back.
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set delay_masters {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal6s*}
+set_dont_use [concat $banned $weak_buffers $delay_masters {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}]
 
 # ----------------------------------------------------------------------
 # Snapshot of the input placement
@@ -48,9 +77,24 @@ proc place_of {inst} {
 
 remove_fillers
 
+# The nets on each instance's pins, so that a change of connection with
+# the cell in place (a pin swap of the setup repair) counts as a touch.
+# Reason: in the block's repair round R84 a swap of two input pins of
+# u_push/_6153_ left its wires on the old pins, an open at sign-off.
+proc conn_of {inst} {
+    set conn {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        lappend conn [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $conn
+}
+
 array set before {}
+array set before_conn {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [place_of $inst]
+    set before_conn([$inst getName]) [conn_of $inst]
 }
 
 # Wire of a net as a sorted list of its points and vias, each with its
@@ -116,20 +160,93 @@ proc report_slack {label} {
 # Extracted with the updated rules by eco/extract.tcl in a session of its
 # own, because extraction rewrites the wires of this database.
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/input_updated_$corner.spef
+    read_spef -corner $corner $out/input_${label}_$corner.spef
 }
-report_slack "input, updated kit"
+report_slack "input, $label kit"
+
+# ----------------------------------------------------------------------
+# Delay cells on paths that miss setup
+# ----------------------------------------------------------------------
+# The delay cells of the flow's hold repair that lie on the worst path of
+# an endpoint missing setup at the slow corner are taken out before the
+# repair. Reason: R82's worst setup paths (-1.270 ns, u_push/push_valid
+# to u_push/push_data[25]) ran through three dlygate4sd3_1 of 1.28 to
+# 1.43 ns each, laid when the capture clock came later than the reroute
+# of the clock tree left it. In a trial on R82's database, taking out the
+# 36 delay cells of the 38 failing endpoints' worst paths gave -0.759 ns,
+# and sizing up +0.016 ns, with the hold repair below putting ten buffers
+# back (runs/route_r83.rst). The nets that the removal joins are routed
+# again with the touched nets. The removal runs before the incremental
+# global route starts, which cannot follow it (GRT-0703).
+set delay_cells {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match "sky130_fd_sc_hd__dlygate*" [get_property $cell ref_name]]} {
+            set name [get_full_name $cell]
+            if {$name ni $delay_cells} {
+                lappend delay_cells $name
+            }
+        }
+    }
+}
+set joined_nets {}
+foreach name $delay_cells {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend joined_nets [$net getName]
+        }
+    }
+}
+# remove_buffers with no argument would take out every buffer.
+if {[llength $delay_cells] > 0} {
+    remove_buffers {*}$delay_cells
+}
+puts "eco: [llength $delay_cells] delay cells taken out of paths that miss setup"
+report_slack "delay cells taken out"
 
 source $flow/routing_layers.tcl
+# The macros' interiors are closed to the reroute on met3 and met4 while
+# it runs (flow/macro_keepout.tcl gives the reason).
+source $flow/macro_keepout.tcl
+ade_macro_keepout_create
+
+# Every signal wire is detached from its net while the incremental global
+# route runs, and attached again after it, so that the router leads the
+# touched nets over an empty grid, around the macros, and leaves the
+# congestion to the detailed router. Reason: with the wires in place the
+# global router counts them as used tracks, found the channels full and
+# led the touched nets over the macros instead (on R82's database 226 of
+# 4,269 touched nets had guides over a macro's interior, 146 with no
+# capacity reduction at all), and 99% of the detailed router's 2,268
+# violations after nine iterations lay inside the macros. With the wires
+# detached, 23 nets had guides over a macro's interior, those at face
+# pins, and the router fell to 27 violations in nine iterations
+# (runs/eco_r83.rst).
+set detached [dict create]
+foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set detached [$net getName] $wire
+    }
+}
+puts "eco: [dict size $detached] signal wires detached for the global route"
 global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------
 # Swap of banned cells
 # ----------------------------------------------------------------------
 array set swap {}
-foreach line [lines $kit/swap_cells.txt] {
-    lassign $line old new
-    set swap($old) $new
+if {$swap_on} {
+    foreach line [lines $kit/swap_cells.txt] {
+        lassign $line old new
+        set swap($old) $new
+    }
 }
 
 set swapped {}
@@ -148,9 +265,50 @@ report_slack "swapped"
 # ----------------------------------------------------------------------
 # Repair under the updated RC
 # ----------------------------------------------------------------------
-repair_design -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+# The nets on the turned SRAMs' face pins are kept from buffering. Reason:
+# a buffer on such a net gives the face pin a new net whose access the
+# face repair must lay again, and in the block's first repair round on
+# R82 the hold repair's buffers on two COEF address nets (net23324 at
+# COEF0, net23287 at COEF2) left router markers that neither the face
+# repair nor two route_clean passes cleared. Their drivers can still be
+# sized.
+set face_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [$inst getOrient] eq "R0"} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend face_nets $net
+        }
+    }
+}
+puts "eco: [llength $face_nets] nets of the turned SRAMs' pins kept from buffering"
+
+# ECO_REPAIR_DESIGN = 0 leaves out the slew and capacitance repair.
+# The repair keeps a margin of 20% on slew and capacitance for the
+# detours of the routed wires (R83, above).
+if {[env_or ECO_REPAIR_DESIGN 1]} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
+# ECO_SETUP_SEQUENCE names the setup repair's moves (the tool's default
+# when unset). The block's repair gives sizeup,swap: the buffer removal
+# move needs global routes of every net, which a routed database lacks
+# (RSZ-0074 in a trial on R82's database).
+set sequence [env_or ECO_SETUP_SEQUENCE ""]
+if {$sequence eq ""} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+} else {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose -sequence $sequence
+}
+unset_dont_use $delay_masters
+if {[llength $banned] > 0} {
+    set_dont_use $banned
+}
 repair_timing -hold -hold_margin 0.05 -verbose
+foreach net $face_nets {
+    $net setDoNotTouch 0
+}
 report_slack "repaired"
 
 # ----------------------------------------------------------------------
@@ -188,8 +346,10 @@ set touched {}
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [place_of $inst]} continue
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    if {[info exists before($name)] && $before($name) eq [place_of $inst]
+        && $before_conn($name) eq [conn_of $inst]} continue
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && $before($name) ne [place_of $inst]} {
         incr moved
     }
     foreach term [$inst getITerms] {
@@ -198,11 +358,17 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+foreach name $joined_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
 set destroyed 0
 dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[dict exists $detached $name]} {
+        odb::dbWire_destroy [dict get $detached $name]
+        dict unset detached $name
         incr destroyed
     }
 }
@@ -211,36 +377,75 @@ puts "eco: [dict size $touched] touched nets, $destroyed wires removed, $moved c
 # The input's guides overflow where its routing is unfinished, so the
 # incremental route is allowed congestion, as the flow's global route is.
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $out/congestion_eco.rpt
+    -congestion_report_file $out/congestion_eco.rpt -verbose
+
+# The wires of the untouched nets back on their nets; a wire whose net
+# the repair removed is destroyed.
+set attached 0
+set orphans 0
+dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        odb::dbWire_destroy $wire
+        incr orphans
+    } else {
+        $wire attach $net
+        incr attached
+    }
+}
+puts "eco: $attached wires attached again, $orphans of removed nets destroyed"
 
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
 # The router keeps the wires that it reads: its first iterations route
 # only the nets without wires, and the later ones repair around the
-# violations left. It stops after nine iterations (ECO_ROUTE_ITERATIONS
-# counts from zero). Reason: on R80's database the router to its own end
-# took two to three minutes an iteration while the count fell by about 4%
-# an iteration from 3,163 after the ninth. Most of those violations were
-# shorts with the ACC macros' obstructions on about a hundred long nets
-# that the incremental global route led over the macros. The route_clean
-# passes that the Makefile can run after this script (ECO_CLEAN_PASSES)
-# route those nets again from fresh guides (runs/eco_r81.rst).
+# violations left. It stops after twenty iterations at most
+# (ECO_ROUTE_ITERATIONS counts from zero) or with no violation. Reason:
+# with the touched nets' guides laid over an empty grid (above), the ECO
+# on R82's database fell to 27 violations in nine iterations, while on
+# R81's, with the guides over the macros, it stood at 3,058 after nine
+# and fell about 4% an iteration. The route_clean passes that the
+# Makefile runs after this script (ECO_CLEAN_PASSES) take the report's
+# nets again from fresh guides and repair antennas.
 #
 # The turned SRAMs' face pins are reached by the access that the flow's
 # flow/face_access.tcl lays, which the router cannot make itself. Their
 # nets are written FIXED for the router, so that it routes around them,
 # and after it the face script lays the access of the touched face nets
 # that it routed and writes every face net ROUTED again.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 8}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 19}]
 set fa_wire_type FIXED
 set fa_fix_all 1
 source $flow/face_access.tcl
+
+# A face pin whose join the face repair could not lay because another
+# net's wire lies within met4 spacing of it: that net's wire is taken out
+# for the router, and the face pass runs again. Reason: net21324's pin on
+# COEF1's east face, which net21378's met4 wire blocked, gave sign-off's
+# router check two markers in R81 and R82 and in the block's first repair
+# round on R82.
+set blockers {}
+foreach left $fa_left {
+    if {[regexp {within met4 spacing of net (\S+)} $left - blocker_name]} {
+        set blocker [$block findNet $blocker_name]
+        if {$blocker ne "NULL" && [$blocker getSigType] in {SIGNAL CLOCK} && [$blocker getWire] ne "NULL"} {
+            odb::dbWire_destroy [$blocker getWire]
+            lappend blockers $blocker_name
+        }
+    }
+}
+puts "eco: [llength $blockers] blocking wires taken out at face pins: $blockers"
+if {[llength $blockers] > 0} {
+    source $flow/face_access.tcl
+}
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations -verbose 1
+ade_macro_keepout_remove
 set fa_wire_type ROUTED
 set fa_fix_all 1
 source $flow/face_access.tcl
 source $flow/face_rows.tcl
+source $flow/wire_tjoin.tcl
 
 # Wires against the input
 set kept 0

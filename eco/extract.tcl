@@ -31,7 +31,15 @@ set_propagated_clock [all_clocks]
 # extracts.
 define_process_corner -ext_model_index 0 X
 
-foreach {label rules_dir} [list released $::env(ECO_RULES_DIR) updated $kit] {
+# ECO_LABELS = released alone serves the block's own repair after
+# routing (the Makefile's route_fix stage).
+set labels {released updated}
+if {[info exists ::env(ECO_LABELS)]} {
+    set labels $::env(ECO_LABELS)
+}
+set rules [dict create released $::env(ECO_RULES_DIR) updated $kit]
+foreach label $labels {
+    set rules_dir [dict get $rules $label]
     foreach {corner rc} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
         write_spef $out/input_${label}_$corner.spef
