@@ -331,40 +331,41 @@ pins, outline and grid stay as they are.
 The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
 block's final database (``make eco``), with its own sign-off level,
-shimoda_ade_eco (``make eco-signoff``). On R81's database it swapped 414
-banned instances, left none in the netlist or the database, and grew the
-cell area by 1.930% (``runs/eco_r81.rst``). Its reroute of 4,064 nets was
-held to nine router iterations and left 3,058 violations, so its sign-off
-fails and its database is not yet a hand-off. ``make handoff`` builds the
-views from the ECO database with the updated extraction rules; ``make
-handoff-check`` found the LEF's 365 signal pins and 60 feed points of
-each rail where the database has them, and the Liberty views within -3.6
-to +4.3 ps of flat timing (ECO on R81).
+shimoda_ade_eco (``make eco-signoff``). On R85's database it swapped 403
+banned instances and grew the cell area by 2.081% after the first of its
+route_clean passes (``runs/eco_r85.rst``); the banned-cell count was not
+run on R85 (on R81's ECO it found none). Its global route now leads the
+6,039 touched nets over an empty grid, and its router fell to 68
+violations in twenty iterations (R81's ECO: 3,058 after nine). Its second route_clean pass
+did not finish in that session, so neither its sign-off nor the
+hand-off was made on R85. ``make handoff``
+builds the views from the ECO database with the updated extraction
+rules; on R81's ECO database ``make handoff-check`` found the LEF's 365
+signal pins and 60 feed points of each rail where the database has
+them, and the Liberty views within -3.6 to +4.3 ps of flat timing.
 
 10 Known limitations
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r82.rst``,
-``runs/route_r81.rst``).
+of sign-off, each with the run that gave it (``runs/route_r85.rst``).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    2 sign-off router markers, one face pin at COEF1's east face          R82
-                           (net21324); the router's own count is 12 before the face passes
-LVS                        clean                                                                 R82
-DRC                        clean                                                                 R82
-Antenna                    7 nets over the ratio, worst 915.90 on met2                           R82
-Setup                      -1.270 ns at ss, 40 endpoints, u_push/push_valid to push_data[25]     R82
-Hold                       -0.030 ns (ss), -0.065 ns (tt), -0.064 ns (ff), 2 to 4 endpoints,     R82
-                           into u_acc1's addr1[1] on the SRAM's typical-only view
-Port-register clock skew   0.666 ns from the mean at ss (67 of 549 over 0.5 ns)                  R82
-Clock-pin slew             592.16 ps at tt against 150 ps, 27 of 5,136 pins over                 R82
-Slew                       2,037 pins over at ss (worst 1.625 ns, a data pin); capacitance       R82
+Routing                    a met4 short (coef_addr1[7] to net21610) at COEF0's east face and     R85
+                           2 spacing markers at commit_addr1[5], u_commit's east face
+LVS                        one short, coef_addr1[7] with net21610 at COEF0's east face           R85
+DRC                        clean                                                                 R85
+Antenna                    3 nets over the ratio, worst 3,494.79 against 2,773.88 on met3        R85
+Setup                      -0.182 ns at ss, 5 endpoints, the input push_ready to                 R85
+                           u_push/commit_din0[6]
+Hold                       passes at every corner                                                R85
+Port-register clock skew   0.680 ns from the mean at ss (72 of 549 over 0.5 ns)                  R85
+Clock-pin slew             574.56 ps at tt against 150 ps, 27 of 5,136 pins over                 R85
+Slew                       476 pins over at ss (worst 1.655 ns, a data pin); capacitance         R85
                            passes
-Parasitics                 one net read as partial (net17364, two pins on one turned face)       R82
-Band density               95.1% north, 85.7% west column, 87.1% middle band in the              R81
+Band density               93.9% north, 92.0% west column, 86.8% middle band in the              R85
                            densest 50 um bins, against 65% and 70%
 =========================  ====================================================================  ======
 

@@ -103,6 +103,10 @@ R80e   (note)    ECO sign-off      -5.399     -151.7      --         --        3
 R81    65f2d4c   sign-off          -0.704     -17.16      -1.190     1,259     12       --              route_r81.rst
 R81e   (note)    ECO sign-off      -5.412     -152.7      --         --        3,058    472,431         eco_r81.rst
 R82    (note)    sign-off          -1.270     -19.00      -0.030     1,259     12       --              route_r82.rst
+R83    (work)    sign-off groups   -0.505     --          +0.008     1,259     2        --              route_r85.rst
+R84    (work)    sign-off groups   -0.618     --          +0.018     1,259     4        --              route_r85.rst
+R85    (note)    sign-off          -0.182     -0.611      +0.033     1,259     26       --              route_r85.rst
+R85e   (note)    ECO clean pass 1  --         --          --         --        71       484,661         eco_r85.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -220,6 +224,17 @@ figure is the router's count.
 R82 (``route_r82.rst``) reruns route_clean and final at the commit of
 its record with the detoured clock nets routed again; its figures are
 read as R81's.
+R83 to R85 (``route_r85.rst``) add the route_fix stage after
+route_clean, in three rounds; R83 and R84 ran from working versions of
+``eco/eco.tcl`` that lacked the later rounds' changes, which the record
+lists, and R85 from the record's commit. R83 and R84 were judged by the sign-off groups
+that the stage changes (slack, routing, antenna, parasitics, clocks,
+electrical) without a record, R85 by a full sign-off. Their DRC figure
+is the router's count at the end of the stage's own round (R83, R84) or
+of route_clean's second pass after it (R85). R85e is the kit-update ECO
+on R85's final database at the commit of its record (``eco_r85.rst``),
+whose second route_clean pass did not finish; its DRC figure is the
+router's count after the first pass, its area that pass's database's.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

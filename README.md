@@ -8,28 +8,31 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R82, final GDS), metals in colour](runs/route_r82.png)
+![Routed layout of shimoda_ade (R85, final GDS), metals in colour](runs/route_r85.png)
 
 The block is **not signed off**. The last routed and signed-off attempt
-is R82 (`runs/route_r82.rst`): `signoff` ended SIGNOFF OPEN with 23
-groups passing, every remaining miss under its pending row. DRC and LVS
-are clean, and the IR drop is 0.70% on each rail from the met5 feed
-points. Open are two router-check markers at one pin of COEF1's east face
-(net21324), 7 antenna nets, one partial net (net17364), setup -1.270 ns
-(40 endpoints), hold -0.030 ns (2 endpoints), port skew 0.666 ns at slow,
-clock-pin slew at typical, and slew at slow on 2,037 pins. R82 routes
-the detoured clock nets again in the route_clean stage, which took R81's
-hold miss of -1.190 ns and port skew of 2.157 ns to these figures. The
-detailed router cannot reach a turned SRAM's met4 pins cleanly (it
-leaves each along met4's direction into the macro's obstruction), so
-`flow/face_access.tcl` lays those pins' access on the routed database,
-and `flow/face_rows.tcl` leads the pins that it leaves out by met3 in
-their own rows (R81 removed R80's LVS short so). The datapath was rebuilt
-by position for FR-5 (four two-ended sum chains, four value slices, one
-window path, the specification's section 9); the gates before detailed
-routing (crossing budget, global route without overflow, band density,
-utilization) stay missed after the approaches of R27 to R75, and the
-route runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`).
+is R85 (`runs/route_r85.rst`): `signoff` ended SIGNOFF OPEN with 23 groups passing, every remaining miss
+under its pending row. R85 adds a repair stage after detailed routing
+(route_fix, `make route-fix`), which runs the kit-update ECO's round
+(`eco/eco.tcl`) with the released kit: it takes out the hold delay cells
+on paths that miss setup, repairs slew, setup and hold, and routes the
+touched nets again. Against R82, setup went from -1.270 to -0.182 ns (5
+endpoints, from the input push_ready), hold passes at every corner, slew
+at slow from 2,037 to 476 pins, antennas from 7 to 3 nets, and the
+partial net17364 is whole (its T joint split, `flow/wire_tjoin.tcl`).
+Open are a met4 short and two spacing markers at three face pins of the
+turned SRAMs (COEF0 and u_commit), which route_clean's passes after the
+round left, port skew 0.680 ns at slow, and clock-pin slew 575 ps at
+typical. The detailed router cannot reach a turned SRAM's met4 pins
+cleanly (it leaves each along met4's direction into the macro's
+obstruction), so `flow/face_access.tcl` lays those pins' access on the
+routed database, and `flow/face_rows.tcl` leads the pins that it leaves
+out by met3 in their own rows. The datapath was rebuilt by position for
+FR-5 (four two-ended sum chains, four value slices, one window path, the
+specification's section 9); the gates before detailed routing (crossing
+budget, global route without overflow, band density, utilization) stay
+missed after the approaches of R27 to R75, and the route runs with the
+global route's overflow left (`ADE_ROUTE_OVERFLOW`).
 
 ## Targets and results
 
@@ -44,24 +47,26 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 2 of 224 over 15 fF on R81's final database (as R80): u_acc2.u_macro/dout1[17] 112.3 um, 25.79 fF and dout1[29] 97.1 um, 22.53 fF (open; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R81 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R85's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R85 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 95.1% north, 85.7% west column, 87.1% middle band on the final database, with 3,598 antenna diodes and the repair's buffers (R81 as R80; R79: 88.2%, 82.3%, 73.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R81 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.9% north, 92.0% west column, 86.8% middle band on R85's final database, with the antenna diodes and the repair buffers (R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R85 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | sign-off's router check: 2 met4 spacing markers, net21324 at COEF1's east face (open; R80: 9 markers at u_commit's east face, now led out by met3 in their rows); the router's own report ends at 12 violations before the face passes | `signoff` and `make route-clean`, R82 (as R81) |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -1.270 ns at the slow corner, 40 endpoints, u_push/push_valid to u_push/push_data[25] (open; R81: -0.704 ns, 52 endpoints, before the clock nets' reroute) | `signoff`, R82 |
-| Hold and removal at sign-off | no negative slack | hold -0.030 ns slow, -0.065 ns typical, -0.064 ns fast, 2 to 4 endpoints, u_combine.g_port1[1].address[1] to u_acc1's addr1[1] (SRAM typical-only view); removal passes (open; R81: -1.190 ns into u_acc1's csb0) | `signoff`, R82 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.666 ns at slow, 67 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R81: 2.157 ns, 167 of 549); the own script with estimated parasitics on the global-route database: -0.520 ns, 17 of 535 | `signoff`, R82, and `scripts/report_clock_skew.tcl`, R80 |
-| Clock-pin slew at the typical corner | at most 150 ps | 592.16 ps at u_intake.snap_ready, 27 of 5,136 pins over (open; R79: 1,903.5 ps) | `signoff`, R82 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R82 |
-| DRC, LVS, antennas | clean | DRC and LVS clean (R80: one LVS short at u_commit's east face); 7 antenna nets, worst 915.90 on met2 (open; R81: 9; R79: 620) | `signoff`, R82 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; feed points generated for the revised grid by `make power-sources`) | `signoff`, R82 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R81's final netlist | `scripts/scan_shift.sh`, R81 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R81 |
+| Detailed routing | no violation | sign-off's router check: a met4 short between coef_addr1[7] and net21610 at COEF0's east face (5 markers) and 2 met4 spacing markers at commit_addr1[5], u_commit's east face, left by route_clean's passes after the route_fix round (open; R83, the first round without those passes' diode rounds, passed the check; R82: 2 markers at net21324) | `signoff`, R85 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.182 ns at the slow corner, 5 endpoints, the input push_ready to u_push/commit_din0[6] (open; R82: -1.270 ns, 40 endpoints, through three hold delay cells) | `signoff`, R85 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.033 ns (R82: -0.065 ns at typical into u_acc1's addr1[1]) | `signoff`, R85 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.680 ns at slow, 72 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R82: 0.666 ns, 67); the own script with estimated parasitics on R85's final database: 17 of 535 over at slow (worst -0.521 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R85 |
+| Clock-pin slew at the typical corner | at most 150 ps | 574.56 ps at u_push/push_valid, 27 of 5,136 pins over, registers on the tree's trunk nets (open; R82: 592.16 ps) | `signoff`, R85 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R85 |
+| DRC, LVS, antennas | clean | DRC clean; LVS finds one short, coef_addr1[7] with net21610 at COEF0's east face (open; R82 clean); 3 antenna nets, worst 3,494.79 against 2,773.88 on met3 (open; R82: 7) | `signoff`, R85 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 476 pins over at slow (59 typical, 4 fast), worst place19988/A 1.655 ns; capacitance passes (open; R82: 2,037 pins at slow) | `signoff`, R85 |
+| Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R85 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R85 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R85's final netlist | `scripts/scan_shift.sh`, R85 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R85 |
 | Kit update: banned cells | none | 0 in the ECO netlist and database (414 swapped) | `make eco-checks`, ECO on R81 |
-| Kit update: cell area growth | at most 3% | +1.930% (463,487.0 to 472,430.6 um2) | `make eco-checks`, ECO on R81 |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 groups passing: frozen and goals pass (962 moved cells listed by `scripts/frozen_except.py`); the ECO's reroute of 4,064 nets, held to 9 router iterations, leaves 3,058 router violations and 197 net shorts at sign-off; setup -5.412 ns at slow on those wires, every hold item passing (open; ECO on R80: 19 groups passing) | `make eco-signoff`, ECO on R81 (`runs/eco_r81.rst`) |
+| Kit update: cell area growth | at most 3% | +2.081% on R85's database after the ECO's first route_clean pass (474,782.9 to 484,661.1 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | not run on R85 (its reroute's second route_clean pass did not finish; the ECO router reached 68 violations in 20 iterations, R81's 3,058 in 9); ECO on R81: SIGNOFF OPEN, 22 groups passing, frozen and goals pass, 197 net shorts from its unfinished reroute, setup -5.412 ns | `make eco-signoff`, ECO on R81 (`runs/eco_r81.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -116,8 +121,10 @@ make global-route   # global routing (goes on with its overflow, ADE_ROUTE_OVERF
 make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
+make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
-make eco            # kit-update ECO on the final database (eco/): swaps, repair, reroute (route_clean passes with ECO_CLEAN_PASSES=1); make eco-checks
+make eco            # kit-update ECO on the final database (eco/): swaps, repair, reroute, route_clean's two passes (ECO_CLEAN_PASSES=0 leaves them out)
+make eco-checks     # banned cells and area growth of the ECO (scripts/count_banned.py, scripts/area_growth.py)
 make frozen-except  # the ECO configuration's frozen except list from the ECO's moves (scripts/frozen_except.py)
 make eco-signoff    # sign-off of the ECO level, signoff/shimoda_ade_eco.toml
 make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for the chip's top, from the ECO database
@@ -153,38 +160,35 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Turned SRAM faces. One face pin is left, net21324 at COEF1's east
-  face: its router wire leaves the pin along met4 through the face's
-  spacing zone (sign-off's two router-check markers), and neither the
-  face repair's met4 run nor a met3 row exit clears net21378's wires
-  there. R80's three pins at u_commit's east face, whose access gave its
-  LVS short, are led out by met3 in their rows since R81.
-- Antennas: 7 nets after two diode rounds (R81: 9; R79: 620).
-- Timing on the routed block: setup -1.270 ns at slow (40 endpoints,
-  u_push's output registers, whose capture clock the rerouted clock nets
-  made about 1.6 ns earlier); hold -0.030 ns (2 endpoints, on the SRAM's
-  typical-only view). The block level has no repair after detailed
-  routing; the ECO level repairs at every corner.
-- Clock tree on the routed clock wires: port registers 0.666 ns from the
-  mean at slow (67 of 549; R81 2.157 ns) and clock-pin slew 592 ps at
-  typical. R81's detour of delaynet_95_core_clk (2,705 um for three sinks
-  within 570 um) is gone since R82 (1,242 um), and one clock net is still
-  over twice its pins' half perimeter.
-- Slew at slow on 2,037 pins against 0.5 ns; in R81 779 of them were
-  antenna diode pins, 139 clock pins and 1,113 data pins, all but 10 at
-  0.9 ns or less. The own scripts were not run on R82's final database.
+- Turned SRAM faces. Three face pins are left in R85: coef_addr1[7] at
+  COEF0's east face, whose join meets net21610 (a met4 short at
+  sign-off), and commit_addr1[5] and [7] at u_commit's east face, next to
+  commit_addr1[4]. The route_fix round takes the blocking wire out and
+  lays the join again (it joined R82's net21324 so), but route_clean's
+  two passes after it reroute the report's nets and lay the face access
+  without that step; in R83, whose passes inserted no second diode round,
+  no face pin was left.
+- Antennas: 3 nets after the route_fix stage's two diode rounds (R82: 7).
+- Setup -0.182 ns at slow on 5 endpoints from the input push_ready;
+  slew at slow on 476 pins against 0.5 ns. The route_fix round sees the
+  touched nets' wires as estimates, and the routed detours exceed them.
+- Clock tree on the routed clock wires: port registers 0.680 ns from the
+  mean at slow (72 of 549) and clock-pin slew 575 ps at typical, at
+  registers that the tree hangs on its trunk nets.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
-  three approaches each (R27 to R75); the bands on the final database
-  reach 95.1% north with R80's diodes and repair buffers.
-- The kit-update ECO ran on R81's final database (`runs/eco_r81.rst`), before R82; `make eco` runs it again on R82's. It swaps every banned cell
-  (+1.930% of cell area) and passes the frozen table, but its reroute of
-  4,064 nets is unfinished after nine router iterations (3,058
-  violations), so its sign-off fails. The route_clean passes after it
-  (`ECO_CLEAN_PASSES=1`) fell from 6,855 to 1,740 violations in 19
-  iterations, up to ten minutes each, before they were stopped. The hand-off views are built from
-  the ECO database and pass their own checks (LEF pins and feed points,
-  Liberty within 4.3 ps of flat timing).
+  three approaches each (R27 to R75).
+- The kit-update ECO (`runs/eco_r85.rst`). On R85's database its global
+  route leads the touched nets over an empty grid with the other wires
+  detached, and the router fell to 68
+  violations in twenty iterations (R81's ECO: 3,058 after nine, the
+  guides led over the macros).
+  Its first route_clean pass left 71 router violations before its face
+  pass and four face pins after it,
+  4 antenna nets, and a cell area 2.081% over the input; the second pass
+  did not finish in the session, so the ECO's views, sign-off and
+  hand-off were not made on R85. The last ECO sign-off (SIGNOFF OPEN, 22
+  groups passing) and hand-off views are R81's (`runs/eco_r81.rst`).
 - Release 1.0 and its tag are not made: neither level is signed off, and
   no `make signoff` from a clean checkout has reproduced the figures
   above yet.
