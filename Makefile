@@ -39,7 +39,8 @@ DETAIL_INPUTS    = $(ROUTE_INPUTS) flow/route_first.tcl
 REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl
 CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl
 FIX_INPUTS       = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
-                   flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl $(BUILD)/kit
+                   flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl eco/finish.tcl \
+                   eco/clock_sinks.tcl $(BUILD)/kit
 FINAL_INPUTS     = flow/config.mk
 
 # ----------------------------------------------------------------------
@@ -119,13 +120,18 @@ route-clean-run:
 # setup by 1.270 ns on paths through delay cells that the flow's hold
 # repair had laid before the clock tree's reroute, hold by 0.065 ns and
 # the slew limit of 0.5 ns on 2,037 pins at slow; the flow has no repair
-# after detailed routing.
+# after detailed routing. The round gives clock sinks over 0.2 ns of slew
+# at slow a local clock buffer (eco/clock_sinks.tcl) and keeps a slew
+# margin of 40% (eco/eco.tcl gives both reasons); each pass ends with
+# eco/finish.tcl (antenna diodes and blocked face pins on the routed
+# wires).
 FIX_OUT = $(BUILD)/route_fix/work
 FIX_ENV = ECO_KIT=$(FIX_OUT) ECO_OUT=$(FIX_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
           ECO_INPUT_DB=$(BUILD)/route_clean/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
           ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-          ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap
+          ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SLEW_MARGIN=40 \
+          ECO_CLOCK_SINK_SLEW=0.2
 route-fix: route-clean
 	$(STAGE) route_fix route_clean $(RESULTS)/5_route.odb -- $(FIX_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-fix-run
@@ -138,7 +144,7 @@ route-fix-run:
 	$(FIX_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(FIX_OUT)/eco.log eco/eco.tcl
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/eco_routed.odb CLEAN_OUT=$(FIX_OUT)/fix_clean1.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/eco_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean1_drc.rpt \
-	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
 	  openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/fix_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/fix_clean1_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean2_drc.rpt \
@@ -226,7 +232,7 @@ eco-run:
 	if [ "$(ECO_CLEAN_PASSES)" = 1 ]; then \
 	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \
-	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
 	    openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl && \
 	  $(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \

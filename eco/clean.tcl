@@ -30,14 +30,18 @@ proc ::detailed_route {args} {
     uplevel 1 [list ::eco_detailed_route_keepout {*}$args]
     ade_macro_keepout_remove
 }
-# The face nets' T joints are split before the database is written
-# (flow/wire_tjoin.tcl gives the reason); route_clean.tcl's face passes
-# have sourced flow/face_access.tcl by then.
+# Before the database is written, eco/finish.tcl repairs the antenna
+# violations and the blocked face pins that the pass leaves (its header
+# gives the reason; ECO_FINISH_ROUNDS = 0 leaves it out), and the face
+# nets' T joints are split (flow/wire_tjoin.tcl gives the reason);
+# route_clean.tcl's face passes have sourced flow/face_access.tcl by then.
 rename ::write_db ::eco_write_db
 proc ::write_db {args} {
     global fa_wire_type
+    uplevel #0 [list source [file join [file dirname $::eco_clean_script] finish.tcl]]
     set fa_wire_type ROUTED
     uplevel #0 [list source [file join $::env(ECO_FLOW_DIR) wire_tjoin.tcl]]
     uplevel 1 [list ::eco_write_db {*}$args]
 }
+set ::eco_clean_script [file normalize [info script]]
 source [file join $::env(ECO_FLOW_DIR) route_clean.tcl]

@@ -285,11 +285,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $face_nets] nets of the turned SRAMs' pins kept from buffering"
 
+# In the block's round (ECO_CLOCK_SINK_SLEW, in ns at the loaded
+# corners), clock sinks whose pin slew exceeds the threshold get a local
+# clock buffer ahead of the repairs (eco/clock_sinks.tcl gives the
+# reason).
+set sink_slew [env_or ECO_CLOCK_SINK_SLEW ""]
+if {$sink_slew ne ""} {
+    source [file join [file dirname [info script]] clock_sinks.tcl]
+    set sinks [ade_clock_sinks $sink_slew]
+    puts "eco: [llength $sinks] local clock buffers for sinks over $sink_slew ns"
+    report_slack "clock sinks buffered"
+}
+
 # ECO_REPAIR_DESIGN = 0 leaves out the slew and capacitance repair.
-# The repair keeps a margin of 20% on slew and capacitance for the
-# detours of the routed wires (R83, above).
+# The repair keeps a margin on slew and capacitance for the detours of
+# the routed wires (R83, above): ECO_SLEW_MARGIN and ECO_CAP_MARGIN, 20%
+# each by default. The block's round gives 40% on slew. Reason: on R85's
+# final database sign-off found 476 pins over 0.5 ns at slow, most of
+# them on nets that the round's repair_design had led by buf_4 and buf_6
+# ("wire" buffers, up to 18 loads) whose routed wires gave 0.55 to
+# 1.0 ns (runs/route_r86.rst).
+set slew_margin [env_or ECO_SLEW_MARGIN 20]
+set cap_margin  [env_or ECO_CAP_MARGIN 20]
 if {[env_or ECO_REPAIR_DESIGN 1]} {
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
 # ECO_SETUP_SEQUENCE names the setup repair's moves (the tool's default
 # when unset). The block's repair gives sizeup,swap: the buffer removal
@@ -306,6 +325,19 @@ if {[llength $banned] > 0} {
     set_dont_use $banned
 }
 repair_timing -hold -hold_margin 0.05 -verbose
+# The slew and capacitance repair runs again after the hold repair, with
+# the delay cells barred again, for the nets that the hold repair's cells
+# drive. Reason: on R85's final database a dlygate4sd3_1 of the round's
+# hold repair (hold23638) drove its net to 1.655 ns at slow, the worst
+# slew at sign-off.
+if {[env_or ECO_REPAIR_DESIGN 1]} {
+    set_dont_use $delay_masters
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    unset_dont_use $delay_masters
+    if {[llength $banned] > 0} {
+        set_dont_use $banned
+    }
+}
 foreach net $face_nets {
     $net setDoNotTouch 0
 }
