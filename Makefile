@@ -120,18 +120,21 @@ route-clean-run:
 # setup by 1.270 ns on paths through delay cells that the flow's hold
 # repair had laid before the clock tree's reroute, hold by 0.065 ns and
 # the slew limit of 0.5 ns on 2,037 pins at slow; the flow has no repair
-# after detailed routing. The round gives clock sinks over 0.2 ns of slew
-# at slow a local clock buffer (eco/clock_sinks.tcl) and keeps a slew
-# margin of 40% (eco/eco.tcl gives both reasons); each pass ends with
-# eco/finish.tcl (antenna diodes and blocked face pins on the routed
-# wires).
+# after detailed routing. The round's further switches stay off here:
+# local clock buffers for slow clock sinks (ECO_CLOCK_SINK_SLEW,
+# eco/clock_sinks.tcl), a slew margin of 40% (ECO_SLEW_MARGIN), the slew
+# repair after the hold repair (ECO_REPAIR_AFTER_HOLD) and the finishing
+# rounds after each pass (ECO_FINISH_ROUNDS, eco/finish.tcl). R86 ran
+# with the first three and the finishing rounds in the second pass, and
+# the second pass's router stopped with DRT-0206 (checkConnectivity
+# error) after 29 iterations, so that R86 has no database
+# (runs/route_r86.rst).
 FIX_OUT = $(BUILD)/route_fix/work
 FIX_ENV = ECO_KIT=$(FIX_OUT) ECO_OUT=$(FIX_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
           ECO_INPUT_DB=$(BUILD)/route_clean/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
           ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-          ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SLEW_MARGIN=40 \
-          ECO_CLOCK_SINK_SLEW=0.2
+          ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap ECO_FINISH_ROUNDS=0
 route-fix: route-clean
 	$(STAGE) route_fix route_clean $(RESULTS)/5_route.odb -- $(FIX_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-fix-run
@@ -217,13 +220,21 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
 # are routed again from fresh guides by the route_clean stage's script in
 # two passes, the first with a round of antenna diodes and held to
 # ECO_CLEAN_ITERATIONS router iterations, the second on the first one's
-# report to the router's end, and the views are written from the second
+# report held to ECO_CLEAN2_ITERATIONS, and the views are written from the second
 # pass's database. On R81's ECO, whose router left 3,058 violations, the
 # first pass fell to 1,740 in 19 iterations of up to ten minutes each and
 # was stopped (runs/eco_r81.rst); since the touched nets' guides are laid
 # over an empty grid (eco/eco.tcl), the router leaves few.
 ECO_CLEAN_PASSES     ?= 1
 ECO_CLEAN_ITERATIONS ?= 40
+# The second pass is held to 20 router iterations. Reason: on R85's ECO
+# its router stood between 57 and 81 violations from its 14th iteration
+# to its 64th (65 of the first pass's 67 markers lie on nets of the SRAMs'
+# pins, where the face pass after the router lays the joins); and its
+# finishing rounds (eco/finish.tcl)
+# ended in a segmentation fault of the router in the second round
+# (runs/eco_r85.rst).
+ECO_CLEAN2_ITERATIONS ?= 20
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
@@ -237,6 +248,7 @@ eco-run:
 	  $(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
+	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) \
 	    openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
 	  views=$(ECO_OUT)/eco_clean2.odb || exit 1; \
 	else \

@@ -300,7 +300,7 @@ if {$sink_slew ne ""} {
 # ECO_REPAIR_DESIGN = 0 leaves out the slew and capacitance repair.
 # The repair keeps a margin on slew and capacitance for the detours of
 # the routed wires (R83, above): ECO_SLEW_MARGIN and ECO_CAP_MARGIN, 20%
-# each by default. The block's round gives 40% on slew. Reason: on R85's
+# each by default. R86's block round gave 40% on slew. Reason: on R85's
 # final database sign-off found 476 pins over 0.5 ns at slow, most of
 # them on nets that the round's repair_design had led by buf_4 and buf_6
 # ("wire" buffers, up to 18 loads) whose routed wires gave 0.55 to
@@ -325,12 +325,13 @@ if {[llength $banned] > 0} {
     set_dont_use $banned
 }
 repair_timing -hold -hold_margin 0.05 -verbose
-# The slew and capacitance repair runs again after the hold repair, with
-# the delay cells barred again, for the nets that the hold repair's cells
-# drive. Reason: on R85's final database a dlygate4sd3_1 of the round's
-# hold repair (hold23638) drove its net to 1.655 ns at slow, the worst
-# slew at sign-off.
-if {[env_or ECO_REPAIR_DESIGN 1]} {
+# With ECO_REPAIR_AFTER_HOLD = 1 (0 by default) the slew and capacitance
+# repair runs again after the hold repair, with the delay cells barred
+# again, for the nets that the hold repair's cells drive. Reason: on
+# R85's final database a dlygate4sd3_1 of the round's hold repair
+# (hold23638) drove its net to 1.655 ns at slow, the worst slew at
+# sign-off. R86 ran with it (runs/route_r86.rst) and did not finish.
+if {[env_or ECO_REPAIR_DESIGN 1] && [env_or ECO_REPAIR_AFTER_HOLD 0]} {
     set_dont_use $delay_masters
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
     unset_dont_use $delay_masters
