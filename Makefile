@@ -213,9 +213,11 @@ eco: final eco-kit
 
 ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
-          ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc
+          ECO_INPUT_DB=$(FINAL_DB) ECO_INPUT_SDC=$(RESULTS)/6_final.sdc ECO_REPAIR_AFTER_HOLD=1
 
-# Extraction runs in a session of its own (see eco/extract.tcl). With
+# The ECO repairs slew again after its hold repair (ECO_REPAIR_AFTER_HOLD;
+# on R85's ECO 159 slew misses, 1 buffer). Extraction runs in a session
+# of its own (see eco/extract.tcl). With
 # ECO_CLEAN_PASSES = 1 (the default) the nets of the ECO router's report
 # are routed again from fresh guides by the route_clean stage's script in
 # two passes, the first with a round of antenna diodes and held to

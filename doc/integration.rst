@@ -332,17 +332,18 @@ The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
 block's final database (``make eco``), with its own sign-off level,
 shimoda_ade_eco (``make eco-signoff``). On R85's database it swapped 403
-banned instances and grew the cell area by 2.081% after the first of its
-route_clean passes (``runs/eco_r85.rst``); the banned-cell count was not
-run on R85 (on R81's ECO it found none). Its global route now leads the
-6,039 touched nets over an empty grid, and its router fell to 68
-violations in twenty iterations (R81's ECO: 3,058 after nine). Its second route_clean pass
-did not finish in that session, so neither its sign-off nor the
-hand-off was made on R85. ``make handoff``
-builds the views from the ECO database with the updated extraction
-rules; on R81's ECO database ``make handoff-check`` found the LEF's 365
-signal pins and 60 feed points of each rail where the database has
-them, and the Liberty views within -3.6 to +4.3 ps of flat timing.
+banned instances, left no banned cell in the netlist or the database,
+and grew the cell area by 2.114% (``runs/eco_r85.rst``, section 4). Its
+global route leads the 6,391 touched nets over an empty grid, its
+router fell to 68 violations in twenty iterations (R81's ECO: 3,058
+after nine), and after two route_clean passes one face pin is left
+(commit_addr1[5] at u_commit, as on the block). Its sign-off:
+SIGNOFF OPEN, 25 groups passing; open are routing, antenna, slack, clocks and electrical. ``make handoff`` builds the views from the ECO database
+with the updated extraction rules; on R85's ECO database the hand-off
+check found the LEF's 365 signal pins and 60 feed points of each rail
+where the database has them, and the Liberty views within -5.1 to +4.5 ps of flat
+timing. Each corner's Liberty view is written in a session of its own,
+so that the fast view carries no slow delays.
 
 10 Known limitations
 ====================

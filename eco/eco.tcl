@@ -330,7 +330,8 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # again, for the nets that the hold repair's cells drive. Reason: on
 # R85's final database a dlygate4sd3_1 of the round's hold repair
 # (hold23638) drove its net to 1.655 ns at slow, the worst slew at
-# sign-off. R86 ran with it (runs/route_r86.rst) and did not finish.
+# sign-off. The ECO gives it (Makefile); the block's round R86 ran with
+# it (runs/route_r86.rst) and did not finish.
 if {[env_or ECO_REPAIR_DESIGN 1] && [env_or ECO_REPAIR_AFTER_HOLD 0]} {
     set_dont_use $delay_masters
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose

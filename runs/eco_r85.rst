@@ -77,7 +77,8 @@ record.
   [7] at u_commit), of which ``flow/face_rows.tcl`` leads one out by
   met3; 4 antenna nets; no net without a wire.
 - route_clean pass 2, to the router's end, was still running when this
-  record was written; the session's end stops it. Its database, the ECO
+  section was written, and the session's end stopped it (section 4 runs
+  the ECO again to its end). Its database, the ECO
   database, netlist and GDS, ``make eco-checks``, ``make
   frozen-except``, the ECO's sign-off and the hand-off views were not
   made on R85.
@@ -90,20 +91,95 @@ database: 474,782.9 to 484,661.1 um2, +2.081% against the limit of +3%
 (AREA GROWTH PASS). The banned-cell count needs the ECO netlist, which
 was not written.
 
-The ECO configuration's area goal is now 3% over R85's input
-(489,026.3 um2). Its frozen except list is still the one generated from
-R81's ECO, and ``make frozen-except`` must write it again before the
-next ECO sign-off.
+4 Second run, to views and sign-off
+===================================
 
-4 Not run or not met
+The ECO ran again on a copy of R85's final database, with the ECO
+scripts of commit 9ef977a (``eco/finish.tcl`` after the second pass),
+since R86 (``runs/route_r86.rst``) ran in ``build`` at the same time:
+``make NUM_CORES=6 eco-run eco-gds`` with ``FINAL_DB``, ``RESULTS`` and
+``ECO_OUT`` pointed at the copy and at a folder of its own.
+
+- ``eco/eco.tcl``: as in section 2 (1 delay cell out, 403 swaps,
+  repair_design 1,332 slew misses, 1,025 sized, 273 buffers; setup 32
+  endpoints, 44 sized, 3 pin swaps; hold 33 endpoints, 12 buffers,
+  RSZ-0064; then repair_design again after the hold repair, 159 slew
+  misses, 1 buffer; 6,391 touched nets); the router 42,700, 18,187, 16,794,
+  4,410, 1,128, 413, 199, 97, ... 68 after 20 iterations; the face
+  passes left commit_addr1[5] and [7], of which ``flow/face_rows.tcl``
+  led [7] out by met3.
+- route_clean pass 1 (40 iterations): 221 diodes for 62 antenna nets,
+  39 nets taken out, the router 2,054 to 67; the face passes left
+  coef_addr1[7], coef_addr1[23] and commit_addr1[5] (blocked by
+  net21610, net21680 and commit_addr1[4]).
+- route_clean pass 2 to the router's end (64 iterations): 124, 73, 67,
+  ... 58; its face passes left only commit_addr1[5]. Then
+  ``eco/finish.tcl``: round 1 laid 59 diodes for the 5 antenna nets and
+  took out commit_addr1[5]'s wire, and its router left 114 violations
+  after 10 iterations; round 2 took out commit_addr1[5]'s and
+  commit_addr1[4]'s wires, and the router ended in a segmentation
+  fault. No database.
+- Pass 2 again from pass 1's database, held to 20 router iterations and
+  without the finishing rounds (12 threads, the settings that the
+  Makefile now gives): 124, 73, 67, ... 65 after 20 iterations; the
+  face passes left commit_addr1[5] alone (65 of pass 1's 67 router
+  markers lay on nets of the SRAMs' pins, where the face pass lays the
+  joins); 5 antenna nets; no net without a wire.
+- ``eco/write_views.tcl`` (12 threads) and the GDS (``make eco-gds``).
+
+Own checks (the commands of ``make eco-checks`` on these files):
+``scripts/count_banned.py`` 0 banned cells in the netlist (53,634 cells)
+and the database (COUNT BANNED PASS); ``scripts/area_growth.py``
+474,782.9 to 484,818.7 um2, +2.114% (AREA GROWTH PASS).
+``scripts/frozen_except.py`` wrote the frozen except list again from
+this ECO: 68,917 cells in the input, 1,041 moved, 1 removed, 1,042
+names.
+
+Hand-off views (``handoff/run.sh`` and ``handoff/check.sh`` with
+``HANDOFF_DB`` at this ECO's database and ``BUILD`` at a folder of its
+own, 3 threads): 11 views; LEF CHECK PASS; VIEW CHECK PASS, the
+Liberty views within -5.1 to +4.5 ps of flat timing at every corner
+(tolerance 15 ps). Each corner's timing view is written in a session of
+its own (``handoff/timing_model.tcl``).
+
+5 ECO sign-off
+==============
+
+``signoff run signoff/shimoda_ade_eco.toml -j 14`` with ``start`` at
+the copy of R85's final database and ``eco`` at this ECO's folder,
+``--record``. A run of the layout groups before it (``--only
+routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,frozen,goals``)
+found DRC, LVS and parasitics passing, whose pending rows from R81's
+ECO were then taken out, and the other rows written for this ECO.
+
+SIGNOFF OPEN shimoda_ade_eco: 25 groups pass (R81's ECO: 22), among them DRC, LVS, parasitics, frozen (1,042 changes allowed), goals and IR; open:
+
+- routing: 2 met4 spacing markers between commit_addr1[5] and u_commit's
+  obstruction (458.3 um, y = 423.30 and 423.51 um);
+- antenna: 5 nets (feedthrough_0_8_column on met2, 796.88 against 400;
+  feedthrough_0_3_column, 541.26; net20667 on met3, 2,983.14 against
+  2,773.88; and 2 more);
+- slack: setup -0.612 ns at slow (41 of 11,000 endpoints) from
+  u_regs/win_group[1] to u_sched.win_rdata[30]; every hold item passes;
+- clocks: port registers 0.804 ns from the mean at slow (72 of 549),
+  clock-pin slew 625.08 ps at typical (57 of 5,136 pins);
+- electrical: slew on 803 pins at slow (74 typical, 4 fast), worst
+  1.733 ns; capacitance passes.
+
+6 Not run or not met
 ====================
 
-- The ECO's route_clean pass 2, and with it the ECO's views, own checks,
-  sign-off and hand-off on R85. The last ECO sign-off and hand-off views
-  are R81's (``runs/eco_r81.rst``).
-- Four face pins stay unjoined after pass 1: the route_clean passes lay
-  the face access without taking out blocking wires, which the ECO's own
-  round does before its router.
-- 4 antenna nets after pass 1.
+- The ECO's router check: commit_addr1[5] at u_commit's east face, as on
+  the block.
+- 5 antenna nets; setup -0.612 ns at slow with the updated kit (41
+  endpoints); port registers 0.804 ns from the mean at slow; clock-pin
+  slew 625 ps at typical (57 pins); slew at slow on 803 pins. Each has
+  its row in ``signoff/pending``.
+- The finishing rounds (``eco/finish.tcl``) do not serve yet: the second
+  round's router crashed.
+- The ECO ran on a copy of R85's final database beside ``build``, so its
+  stage stamp in ``build`` is not written; ``make eco`` on R85's final
+  database gives the same commands.
 
-No picture: the ECO wrote no GDS on R85 (section 4).
+Picture: ``runs/eco_r85.png`` (``scripts/gds_picture.py`` on the ECO's
+GDS).

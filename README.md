@@ -64,9 +64,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R85 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R85's final netlist | `scripts/scan_shift.sh`, R85 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R85 |
-| Kit update: banned cells | none | 0 in the ECO netlist and database (414 swapped) | `make eco-checks`, ECO on R81 |
-| Kit update: cell area growth | at most 3% | +2.081% on R85's database after the ECO's first route_clean pass (474,782.9 to 484,661.1 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | not run on R85 (its reroute's second route_clean pass did not finish; the ECO router reached 68 violations in 20 iterations, R81's 3,058 in 9); ECO on R81: SIGNOFF OPEN, 22 groups passing, frozen and goals pass, 197 net shorts from its unfinished reroute, setup -5.412 ns | `make eco-signoff`, ECO on R81 (`runs/eco_r81.rst`) |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R85 (`runs/eco_r85.rst`) |
+| Kit update: cell area growth | at most 3% | +2.114% on R85's database (474,782.9 to 484,818.7 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups passing (R81's ECO: 22), DRC, LVS, parasitics, frozen and goals among them; open: routing (2 spacing markers at commit_addr1[5]), antenna (5 nets), slack (setup -0.612 ns at slow, 41 endpoints; hold passes), clocks (port skew 0.804 ns at slow, clock-pin slew 625 ps at typical) and electrical (slew on 803 pins at slow) | `signoff`, ECO on R85 (`runs/eco_r85.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -178,17 +178,15 @@ The main ones are these.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75).
-- The kit-update ECO (`runs/eco_r85.rst`). On R85's database its global
-  route leads the touched nets over an empty grid with the other wires
-  detached, and the router fell to 68
-  violations in twenty iterations (R81's ECO: 3,058 after nine, the
-  guides led over the macros).
-  Its first route_clean pass left 71 router violations before its face
-  pass and four face pins after it,
-  4 antenna nets, and a cell area 2.081% over the input; the second pass
-  did not finish in the session, so the ECO's views, sign-off and
-  hand-off were not made on R85. The last ECO sign-off (SIGNOFF OPEN, 22
-  groups passing) and hand-off views are R81's (`runs/eco_r81.rst`).
+- The kit-update ECO on R85 (`runs/eco_r85.rst`): SIGNOFF OPEN with 25 groups passing (R81's ECO: 22); open: the face pin commit_addr1[5] (router check), 5 antenna nets, setup -0.612 ns at slow, port skew 0.804 ns and clock-pin slew 625 ps, slew on 803 pins at slow; hand-off views made from it pass their checks (-5.1 to +4.5 ps). It ran on
+  a copy of R85's final database beside `build`, so `make eco` has not
+  stamped it. Its finishing rounds after the second route_clean pass
+  (`eco/finish.tcl`) ended in a router segmentation fault and are off.
+- The route_fix round with local clock buffers for slow clock sinks, a
+  40% slew margin, slew repair after hold and finishing rounds (R86,
+  `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
+  second pass with DRT-0206; the block stays R85, and the route_fix
+  stage is back to R85's recipe with the four as switches.
 - Release 1.0 and its tag are not made: neither level is signed off, and
   no `make signoff` from a clean checkout has reproduced the figures
   above yet.
