@@ -46,7 +46,7 @@ FINAL_INPUTS     = flow/config.mk
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth floorplan place cts global-route route route-repair route-clean final
+.PHONY: all synth floorplan place cts global-route route route-repair route-clean route-fix route-edit final
 all: final
 
 synth:
@@ -154,8 +154,17 @@ route-fix-run:
 	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) \
 	  openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
-final: route-fix
-	$(STAGE) final route_fix $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
+# Scripted wire edits of the face joins that the route_fix stage's passes
+# leave blocked (flow/face_edits.tcl gives the reason and the geometry);
+# the stage stops when the route is not the one the edits were drawn for.
+EDIT_INPUTS = flow/routing_layers.tcl flow/face_edits.tcl flow/face_access.tcl flow/face_rows.tcl flow/wire_tjoin.tcl
+route-edit: route-fix
+	$(STAGE) route_edit route_fix $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
+	  env EDIT_IN=$(BUILD)/route_fix/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
+
+final: route-edit
+	$(STAGE) final route_edit $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
 # Global placement alone, for CI. The placer runs without its timing mode,

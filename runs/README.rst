@@ -107,6 +107,8 @@ R83    (work)    sign-off groups   -0.505     --          +0.008     1,259     2
 R84    (work)    sign-off groups   -0.618     --          +0.018     1,259     4        --              route_r85.rst
 R85    (note)    sign-off          -0.182     -0.611      +0.033     1,259     26       --              route_r85.rst
 R85e   (note)    ECO clean pass 1  --         --          --         --        71       484,661         eco_r85.rst
+R86    9ef977a   route_fix pass 2  --         --          --         1,259     99       --              route_r86.rst
+R85f   (note)    ECO sign-off      -0.612     --          --         --        65       484,819         eco_r85.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -235,6 +237,17 @@ of route_clean's second pass after it (R85). R85e is the kit-update ECO
 on R85's final database at the commit of its record (``eco_r85.rst``),
 whose second route_clean pass did not finish; its DRC figure is the
 router's count after the first pass, its area that pass's database's.
+R86 (``route_r86.rst``) reruns route_fix on R82's route_clean database
+with clock-sink buffers, a 40% slew margin, slew repair after hold and
+the finishing rounds; its router stopped with DRT-0206 in the second
+route_clean pass, and its DRC figure is that pass's count at its last
+iteration; it wrote no database. R85f is the kit-update ECO on a copy
+of R85's final database run again to its views and sign-off (section 4
+of ``eco_r85.rst``, the commit of that record); its slack is the ECO
+sign-off's at slow with the updated kit, its hold is a dash because the
+record gives no worst hold slack (every hold item passes), its
+DRC figure the router's count after the second pass held to 20
+iterations, its area the ECO database's standard-cell area.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -67,7 +67,7 @@ Command: ``make NUM_CORES=8 final``.
   sized, 7 pin swaps); hold repair 98 endpoints, 61 buffers (RSZ-0064);
   the repair after hold 664 slew misses (11 sized, 7 buffers); round's
   view at the end: setup -0.216 ns at slow, hold -0.028 ns at fast;
-  20,474 touched nets (R85: 6,389), 19,028 wires removed; the router
+  20,474 touched nets (R85: 6,809), 19,028 wires removed; the router
   70,916, 33,372, 28,820, 10,335, 3,118, 1,352, 764, ... 117 after 20
   iterations (R85: 68); the face passes left commit_addr1[5] and [7].
   Extraction and round took 61 minutes (R85: 26).
