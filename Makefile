@@ -163,6 +163,11 @@ route-edit: route-fix
 	  env EDIT_IN=$(BUILD)/route_fix/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
 
+# The edits' own check, seen to fail: the script on the stage's output.
+.PHONY: route-edit-test
+route-edit-test: route-edit
+	BUILD=$(BUILD) tests/face_edits_negative.sh
+
 final: route-edit
 	$(STAGE) final route_edit $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
@@ -448,7 +453,7 @@ signoff: final
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
 	    PLACED_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
-	for target in eco eco-checks eco-signoff handoff handoff-check; do \
+	for target in route-edit-test eco eco-checks eco-signoff handoff handoff-check; do \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status
