@@ -451,7 +451,7 @@ signoff: final
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	for target in check-floorplan bands ir clock-report reports scan-shift; do \
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
-	    PLACED_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
+	    PLACED_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	for target in route-edit-test eco eco-checks eco-signoff handoff handoff-check; do \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \

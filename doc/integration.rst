@@ -349,24 +349,25 @@ so that the fast view carries no slow delays.
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r85.rst``).
+of sign-off, each with the run that gave it (``runs/route_r87.rst``;
+R87 is R85's route with four face joins drawn again by the route_edit
+stage, which closed R85's routing and LVS misses).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    a met4 short (coef_addr1[7] to net21610) at COEF0's east face and     R85
-                           2 spacing markers at commit_addr1[5], u_commit's east face
-LVS                        one short, coef_addr1[7] with net21610 at COEF0's east face           R85
-DRC                        clean                                                                 R85
-Antenna                    3 nets over the ratio, worst 3,494.79 against 2,773.88 on met3        R85
-Setup                      -0.182 ns at ss, 5 endpoints, the input push_ready to                 R85
+Routing                    sign-off's router check passes                                        R87
+LVS                        clean                                                                 R87
+DRC                        clean                                                                 R87
+Antenna                    3 nets over the ratio, worst 3,494.79 against 2,773.88 on met3        R87
+Setup                      -0.182 ns at ss, 5 endpoints, the input push_ready to                 R87
                            u_push/commit_din0[6]
-Hold                       passes at every corner                                                R85
-Port-register clock skew   0.680 ns from the mean at ss (72 of 549 over 0.5 ns)                  R85
-Clock-pin slew             574.56 ps at tt against 150 ps, 27 of 5,136 pins over                 R85
-Slew                       476 pins over at ss (worst 1.655 ns, a data pin); capacitance         R85
+Hold                       passes at every corner                                                R87
+Port-register clock skew   0.680 ns from the mean at ss (72 of 549 over 0.5 ns)                  R87
+Clock-pin slew             574.56 ps at tt against 150 ps, 27 of 5,136 pins over                 R87
+Slew                       476 pins over at ss (worst 1.655 ns, a data pin); capacitance         R87
                            passes
-Band density               93.9% north, 92.0% west column, 86.8% middle band in the              R85
+Band density               93.9% north, 92.0% west column, 86.8% middle band in the              R87
                            densest 50 um bins, against 65% and 70%
 =========================  ====================================================================  ======
 

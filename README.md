@@ -8,11 +8,14 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R85, final GDS), metals in colour](runs/route_r85.png)
+![Routed layout of shimoda_ade (R87, final GDS), metals in colour](runs/route_r87.png)
 
 The block is **not signed off**. The last routed and signed-off attempt
-is R85 (`runs/route_r85.rst`): `signoff` ended SIGNOFF OPEN with 23 groups passing, every remaining miss
-under its pending row. R85 adds a repair stage after detailed routing
+is R87 (`runs/route_r87.rst`): `signoff` ended SIGNOFF OPEN with 25 groups passing, every remaining miss
+under its pending row (antenna, slack, clocks, electrical). R87 is R85's
+route with four face joins drawn again by a scripted stage on the routed
+database (route_edit, `flow/face_edits.tcl`), which closes R85's routing
+and LVS misses. R85 (`runs/route_r85.rst`) added a repair stage after detailed routing
 (route_fix, `make route-fix`), which runs the kit-update ECO's round
 (`eco/eco.tcl`) with the released kit: it takes out the hold delay cells
 on paths that miss setup, repairs slew, setup and hold, and routes the
@@ -20,10 +23,8 @@ touched nets again. Against R82, setup went from -1.270 to -0.182 ns (5
 endpoints, from the input push_ready), hold passes at every corner, slew
 at slow from 2,037 to 476 pins, antennas from 7 to 3 nets, and the
 partial net17364 is whole (its T joint split, `flow/wire_tjoin.tcl`).
-Open are a met4 short and two spacing markers at three face pins of the
-turned SRAMs (COEF0 and u_commit), which route_clean's passes after the
-round left, port skew 0.680 ns at slow, and clock-pin slew 575 ps at
-typical. The detailed router cannot reach a turned SRAM's met4 pins
+Open are 3 antenna nets, port skew 0.680 ns at slow, clock-pin slew
+575 ps at typical and slew on 476 pins at slow. The detailed router cannot reach a turned SRAM's met4 pins
 cleanly (it leaves each along met4's direction into the macro's
 obstruction), so `flow/face_access.tcl` lays those pins' access on the
 routed database, and `flow/face_rows.tcl` leads the pins that it leaves
@@ -47,23 +48,23 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R85's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R85 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R87's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R87 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.9% north, 92.0% west column, 86.8% middle band on R85's final database, with the antenna diodes and the repair buffers (R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R85 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.9% north, 92.0% west column, 86.8% middle band on R87's final database (R85 the same), with the antenna diodes and the repair buffers (R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R87 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | sign-off's router check: a met4 short between coef_addr1[7] and net21610 at COEF0's east face (5 markers) and 2 met4 spacing markers at commit_addr1[5], u_commit's east face, left by route_clean's passes after the route_fix round (open; R83, the first round without those passes' diode rounds, passed the check; R82: 2 markers at net21324) | `signoff`, R85 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.182 ns at the slow corner, 5 endpoints, the input push_ready to u_push/commit_din0[6] (open; R82: -1.270 ns, 40 endpoints, through three hold delay cells) | `signoff`, R85 |
-| Hold and removal at sign-off | no negative slack | pass at every corner, +0.033 ns (R82: -0.065 ns at typical into u_acc1's addr1[1]) | `signoff`, R85 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.680 ns at slow, 72 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R82: 0.666 ns, 67); the own script with estimated parasitics on R85's final database: 17 of 535 over at slow (worst -0.521 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R85 |
-| Clock-pin slew at the typical corner | at most 150 ps | 574.56 ps at u_push/push_valid, 27 of 5,136 pins over, registers on the tree's trunk nets (open; R82: 592.16 ps) | `signoff`, R85 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R85 |
-| DRC, LVS, antennas | clean | DRC clean; LVS finds one short, coef_addr1[7] with net21610 at COEF0's east face (open; R82 clean); 3 antenna nets, worst 3,494.79 against 2,773.88 on met3 (open; R82: 7) | `signoff`, R85 |
-| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 476 pins over at slow (59 typical, 4 fast), worst place19988/A 1.655 ns; capacitance passes (open; R82: 2,037 pins at slow) | `signoff`, R85 |
-| Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R85 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R85 |
+| Detailed routing | no violation | sign-off's router check passes, after the route_edit stage's four face joins (R85: a met4 short at COEF0's face and 2 spacing markers at u_commit's) | `signoff`, R87 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.182 ns at the slow corner, 5 endpoints, the input push_ready to u_push/commit_din0[6] (open; R82: -1.270 ns, 40 endpoints, through three hold delay cells) | `signoff`, R87 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.033 ns (R82: -0.065 ns at typical into u_acc1's addr1[1]) | `signoff`, R87 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.680 ns at slow, 72 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R82: 0.666 ns, 67); the own script with estimated parasitics on R87's final database: 17 of 535 over at slow (worst -0.521 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R87 |
+| Clock-pin slew at the typical corner | at most 150 ps | 574.56 ps at u_push/push_valid, 27 of 5,136 pins over, registers on the tree's trunk nets (open; R82: 592.16 ps) | `signoff`, R87 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R87 |
+| DRC, LVS, antennas | clean | DRC and LVS clean (R85: one LVS short at COEF0's face); 3 antenna nets, worst 3,494.79 against 2,773.88 on met3 (open; R82: 7) | `signoff`, R87 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 476 pins over at slow (59 typical, 4 fast), worst place19988/A 1.655 ns; capacitance passes (open; R82: 2,037 pins at slow) | `signoff`, R87 |
+| Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R87 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R87 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R85's final netlist | `scripts/scan_shift.sh`, R85 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R85 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R87 |
 | Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R85 (`runs/eco_r85.rst`) |
 | Kit update: cell area growth | at most 3% | +2.114% on R85's database (474,782.9 to 484,818.7 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
 | Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups passing (R81's ECO: 22), DRC, LVS, parasitics, frozen and goals among them; open: routing (2 spacing markers at commit_addr1[5]), antenna (5 nets), slack (setup -0.612 ns at slow, 41 endpoints; hold passes), clocks (port skew 0.804 ns at slow, clock-pin slew 625 ps at typical) and electrical (slew on 803 pins at slow) | `signoff`, ECO on R85 (`runs/eco_r85.rst`) |
@@ -160,21 +161,19 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Turned SRAM faces. Three face pins are left in R85: coef_addr1[7] at
-  COEF0's east face, whose join meets net21610 (a met4 short at
-  sign-off), and commit_addr1[5] and [7] at u_commit's east face, next to
-  commit_addr1[4]. The route_fix round takes the blocking wire out and
-  lays the join again (it joined R82's net21324 so), but route_clean's
-  two passes after it reroute the report's nets and lay the face access
-  without that step; in R83, whose passes inserted no second diode round,
-  no face pin was left.
+- Turned SRAM faces: closed in R87 by the route_edit stage, whose
+  edits are drawn for R85's route alone (the stage stops when route_fix
+  routes otherwise; `runs/route_r87.rst`).
 - Antennas: 3 nets after the route_fix stage's two diode rounds (R82: 7).
 - Setup -0.182 ns at slow on 5 endpoints from the input push_ready;
   slew at slow on 476 pins against 0.5 ns. The route_fix round sees the
   touched nets' wires as estimates, and the routed detours exceed them.
 - Clock tree on the routed clock wires: port registers 0.680 ns from the
   mean at slow (72 of 549) and clock-pin slew 575 ps at typical, at
-  registers that the tree hangs on its trunk nets.
+  registers that the tree hangs on its trunk nets. Trial T1 (a second
+  route_fix round with local clock buffers, `runs/route_r87.rst`)
+  closed the clock-pin slew but took port skew to 0.910 ns, setup to
+  -0.222 ns and left new routing shorts; it was not taken into the flow.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75).
