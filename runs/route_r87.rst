@@ -112,7 +112,10 @@ R85's results: floorplan check fails on utilization (45.8% against
 column, 86.8% middle band), IR drop passes (0.76% VDD, 0.80% VSS), the
 port-register skew script fails at slow (17 of 535 over 0.5 ns with
 estimated parasitics) and passes at fast, the four-state reset
-simulation passes (XPROP PASS).
+simulation passes (XPROP PASS). ``make signoff`` ran the scan shift on
+the clock-tree database, since the script's stage chain ended at the
+route stage; run again on R87's final database (``SCAN_DB``), it passes
+all 9 chains (SCAN SHIFT PASS), and make now gives it that database.
 
 Picture: ``route_r87.png`` (R87's final GDS, ``scripts/gds_picture.py``).
 

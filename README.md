@@ -63,7 +63,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 476 pins over at slow (59 typical, 4 fast), worst place19988/A 1.655 ns; capacitance passes (open; R82: 2,037 pins at slow) | `signoff`, R87 |
 | Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R87 |
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R87 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R85's final netlist | `scripts/scan_shift.sh`, R85 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R87's final database | `scripts/scan_shift.sh`, R87 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R87 |
 | Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R85 (`runs/eco_r85.rst`) |
 | Kit update: cell area growth | at most 3% | +2.114% on R85's database (474,782.9 to 484,818.7 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
