@@ -242,15 +242,21 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
 # was stopped (runs/eco_r81.rst); since the touched nets' guides are laid
 # over an empty grid (eco/eco.tcl), the router leaves few.
 ECO_CLEAN_PASSES     ?= 1
-ECO_CLEAN_ITERATIONS ?= 40
-# The second pass is held to 20 router iterations. Reason: on R85's ECO
-# its router stood between 57 and 81 violations from its 14th iteration
-# to its 64th (65 of the first pass's 67 markers lie on nets of the SRAMs'
-# pins, where the face pass after the router lays the joins); and its
-# finishing rounds (eco/finish.tcl)
+# Both passes are held to 16 router iterations. Reason: on R87's ECO the
+# first pass, at 40, fell from 1,844 violations (iteration 0) to 55 by
+# iteration 16, rose to 100 in iteration 17 (the router's later
+# iterations rip up in stubborn and guide tiles), and after iteration 22
+# stopped with DRT-0206 (checkConnectivity error) on two face nets at
+# COEF0, net21610 and net21516, whose wires from their hold-cell drivers
+# it had left unjoined (runs/eco_r87.rst); R86's second pass stopped so
+# after its 29th. On R85's ECO the second pass stood between 57 and 81
+# violations from its 14th iteration to its 64th (65 of the first pass's
+# 67 markers lie on nets of the SRAMs' pins, where the face pass after
+# the router lays the joins), and its finishing rounds (eco/finish.tcl)
 # ended in a segmentation fault of the router in the second round
 # (runs/eco_r85.rst).
-ECO_CLEAN2_ITERATIONS ?= 20
+ECO_CLEAN_ITERATIONS  ?= 16
+ECO_CLEAN2_ITERATIONS ?= 16
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)

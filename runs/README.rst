@@ -109,6 +109,9 @@ R85    (note)    sign-off          -0.182     -0.611      +0.033     1,259     2
 R85e   (note)    ECO clean pass 1  --         --          --         --        71       484,661         eco_r85.rst
 R86    9ef977a   route_fix pass 2  --         --          --         1,259     99       --              route_r86.rst
 R85f   (note)    ECO sign-off      -0.612     --          --         --        65       484,819         eco_r85.rst
+R87    (note)    sign-off          -0.182     -0.611      +0.033     1,259     20       474,783         route_r87.rst
+T1     (note)    sign-off groups   -0.222     -1.676      +0.026     1,259     18       --              route_r87.rst
+R87e   (note)    ECO sign-off      (note)     --          --         --        56       484,799         eco_r87.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -248,6 +251,16 @@ sign-off's at slow with the updated kit, its hold is a dash because the
 record gives no worst hold slack (every hold item passes), its
 DRC figure the router's count after the second pass held to 20
 iterations, its area the ECO database's standard-cell area.
+R87 (``route_r87.rst``) reruns route_fix with R85's recipe, which gave
+R85's round again, and adds the route_edit stage's four face joins; its
+DRC figure is the router's report after route_clean's second pass, its
+area the sign-off's. T1 is a sandbox trial in the same record: a second
+route_fix round with local clock buffers on R87's edited route, judged
+by the sign-off groups that it changes (no record). R87e is the
+kit-update ECO on R87's final database from ``make`` in ``build``
+(``eco_r87.rst``), its route_clean passes held to 16 router iterations;
+its slack is in its record, its DRC figure the router's report after
+the second pass, its area the ECO database's standard-cell area.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -123,6 +123,7 @@ make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
 make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes
+make route-edit     # scripted edits of four face joins on the routed database (flow/face_edits.tcl); stops on any other route
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/): swaps, repair, reroute, route_clean's two passes (ECO_CLEAN_PASSES=0 leaves them out)
 make eco-checks     # banned cells and area growth of the ECO (scripts/count_banned.py, scripts/area_growth.py)
