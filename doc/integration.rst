@@ -17,16 +17,15 @@ and 1,267.52 um tall, with the core at 10.12 um from the west and east
 edges and 10.88 um from the north and south edges. Every pin lies on the
 north or west edge.
 
-The block is not signed off. Its latest sign-off run, R26, ended SIGNOFF
-OPEN with routing, DRC, LVS, antenna, slack, clock and electrical misses
-(section 10). The hand-off views described here were written from R26's
-final database on the released kit. The ECO that takes the kit update
-runs on R26's database (run R30) but its reroute is not yet clean
-(section 9), and the datapath rebuilt by position for routability is not
-yet routed (section 10). Every timing figure rests on the SRAM's
-typical-only view and is an estimate. Run numbers refer to the
-*Shimoda-ADE run table*, and the figures marked as the hand-off run come
-from the run record *Hand-off views of R26*.
+The block is not signed off. Its latest sign-off run, R87, ended
+SIGNOFF OPEN with antenna, slack, clock and electrical misses (section
+10). The hand-off views are written by ``make handoff`` from the
+database of the kit-update ECO on R87 (section 9), with the updated
+extraction rules. Figures marked as the hand-off run come from the run
+record *Hand-off views of R26* (R26's final database on the released
+kit) unless a later record is named. Every timing figure rests on the
+SRAM's typical-only view and is an estimate. Run numbers refer to the
+*Shimoda-ADE run table*.
 
 2 Pins
 ======
@@ -331,17 +330,20 @@ pins, outline and grid stay as they are.
 The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
 block's final database (``make eco``), with its own sign-off level,
-shimoda_ade_eco (``make eco-signoff``). On R85's database it swapped 403
-banned instances, left no banned cell in the netlist or the database,
-and grew the cell area by 2.114% (``runs/eco_r85.rst``, section 4). Its
-global route leads the 6,391 touched nets over an empty grid, its
-router fell to 68 violations in twenty iterations (R81's ECO: 3,058
-after nine), and after two route_clean passes one face pin is left
-(commit_addr1[5] at u_commit, as on the block). Its sign-off:
-SIGNOFF OPEN, 25 groups passing; open are routing, antenna, slack, clocks and electrical. ``make handoff`` builds the views from the ECO database
-with the updated extraction rules; on R85's ECO database the hand-off
-check found the LEF's 365 signal pins and 60 feed points of each rail
-where the database has them, and the Liberty views within -5.1 to +4.5 ps of flat
+shimoda_ade_eco (``make eco-signoff``). On R87's database (``make eco``
+in ``build``, ``runs/eco_r87.rst``) it swapped 403 banned instances,
+left no banned cell in the netlist or the database, and grew the cell
+area by 2.110%. Its global route leads the 6,391 touched nets over an
+empty grid, its router fell to 68 violations in twenty iterations, and
+after two route_clean passes, each held to 16 router iterations, the
+face passes leave no pin. Its sign-off: SIGNOFF OPEN, 24 groups passing; open are
+routing and DRC (one met4 spacing place at u_coef1.dout1[10], COEF1's
+face), antenna (4 nets), slack (setup -0.607 ns at slow), clocks (port
+skew 0.804 ns, clock-pin slew 625 ps) and electrical (799 slew pins at
+slow). ``make handoff`` builds the views from the ECO database with the
+updated extraction rules; on R87's ECO database the hand-off check found
+the LEF's 365 signal pins and 60 feed points of each rail where the
+database has them, and the Liberty views within -5.1 to +4.5 ps of flat
 timing. Each corner's Liberty view is written in a session of its own,
 so that the fast view carries no slow delays.
 

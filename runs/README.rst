@@ -111,7 +111,7 @@ R86    9ef977a   route_fix pass 2  --         --          --         1,259     9
 R85f   (note)    ECO sign-off      -0.612     --          --         --        65       484,819         eco_r85.rst
 R87    (note)    sign-off          -0.182     -0.611      +0.033     1,259     20       474,783         route_r87.rst
 T1     (note)    sign-off groups   -0.222     -1.676      +0.026     1,259     18       --              route_r87.rst
-R87e   (note)    ECO sign-off      (note)     --          --         --        56       484,799         eco_r87.rst
+R87e   (note)    ECO sign-off      -0.607     -12.11      --         --        56       484,799         eco_r87.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -259,7 +259,8 @@ route_fix round with local clock buffers on R87's edited route, judged
 by the sign-off groups that it changes (no record). R87e is the
 kit-update ECO on R87's final database from ``make`` in ``build``
 (``eco_r87.rst``), its route_clean passes held to 16 router iterations;
-its slack is in its record, its DRC figure the router's report after
+its slack is the ECO sign-off's at slow with the updated kit, its hold a
+dash as for R85f, its DRC figure the router's report after
 the second pass, its area the ECO database's standard-cell area.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make

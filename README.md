@@ -65,9 +65,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R87 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R87's final database | `scripts/scan_shift.sh`, R87 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R87 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R85 (`runs/eco_r85.rst`) |
-| Kit update: cell area growth | at most 3% | +2.114% on R85's database (474,782.9 to 484,818.7 um2); ECO on R81: +1.930% | `scripts/area_growth.py`, ECO on R85 (`runs/eco_r85.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups passing (R81's ECO: 22), DRC, LVS, parasitics, frozen and goals among them; open: routing (2 spacing markers at commit_addr1[5]), antenna (5 nets), slack (setup -0.612 ns at slow, 41 endpoints; hold passes), clocks (port skew 0.804 ns at slow, clock-pin slew 625 ps at typical) and electrical (slew on 803 pins at slow) | `signoff`, ECO on R85 (`runs/eco_r85.rst`) |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R87 (`runs/eco_r87.rst`) |
+| Kit update: cell area growth | at most 3% | +2.110% on R87's database (474,782.9 to 484,798.7 um2); ECO on R85: +2.114% | `scripts/area_growth.py`, ECO on R87 (`runs/eco_r87.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 groups passing, LVS, parasitics, frozen and goals among them; open: routing (1 met4 spacing marker at u_coef1.dout1[10], COEF1's face), DRC (2 m4.2 markers at the same place), antenna (4 nets), slack (setup -0.607 ns at slow, 41 endpoints; hold passes), clocks (port skew 0.804 ns at slow, clock-pin slew 625 ps at typical) and electrical (slew on 799 pins at slow); ECO on R85: 25 groups passing | `signoff`, ECO on R87 (`runs/eco_r87.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -178,15 +178,20 @@ The main ones are these.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75).
-- The kit-update ECO on R85 (`runs/eco_r85.rst`): SIGNOFF OPEN with 25 groups passing (R81's ECO: 22); open: the face pin commit_addr1[5] (router check), 5 antenna nets, setup -0.612 ns at slow, port skew 0.804 ns and clock-pin slew 625 ps, slew on 803 pins at slow; hand-off views made from it pass their checks (-5.1 to +4.5 ps). It ran on
-  a copy of R85's final database beside `build`, so `make eco` has not
-  stamped it. Its finishing rounds after the second route_clean pass
-  (`eco/finish.tcl`) ended in a router segmentation fault and are off.
+- The kit-update ECO on R87 (`runs/eco_r87.rst`), made by `make eco` in
+  `build`: SIGNOFF OPEN, 24 groups passing; open: 1 met4 spacing marker (router check
+  and 2 DRC markers) at u_coef1.dout1[10], 4 antenna nets, setup
+  -0.607 ns at slow, port skew 0.804 ns and clock-pin slew 625 ps, slew
+  on 799 pins at slow. Hand-off views made from it pass their checks
+  (-5.1 to +4.5 ps). Its first run stopped with DRT-0206 in route_clean's
+  first pass; both passes are now held to 16 router iterations. Its
+  finishing rounds (`eco/finish.tcl`) stay off (a router segmentation
+  fault on R85's ECO).
 - The route_fix round with local clock buffers for slow clock sinks, a
   40% slew margin, slew repair after hold and finishing rounds (R86,
   `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
-  second pass with DRT-0206; the block stays R85, and the route_fix
-  stage is back to R85's recipe with the four as switches.
+  second pass with DRT-0206; the route_fix stage is back to R85's
+  recipe with the four as switches, and gives R85's round again (R87).
 - Release 1.0 and its tag are not made: neither level is signed off, and
   no `make signoff` from a clean checkout has reproduced the figures
   above yet.
