@@ -318,6 +318,16 @@ updated copies that the ECO derives (``build/eco/kit``). The checked views
 of the hand-off run on R26 were built from a copy of R26's final database
 on the released kit.
 
+The block's database itself does not yet rebuild on every machine. On a
+new machine of the same kind, ``make NUM_CORES=8 final`` from an empty
+build folder (R88, ``runs/rebuild_r88.rst``) gave the earlier runs'
+figures through the route_clean stage; the route_fix stage's repair then
+took other endpoints than R85's, and its first route_clean pass stopped
+with DRT-1231 (a flip-flop's RESET_B pin without an access point). The
+route_edit stage's face joins are drawn for R85's route and stop on any
+other. The hand-off figures of this datasheet come from R87 and the ECO
+on R87, built on the earlier machine.
+
 9 Kit update and ECO
 ====================
 
@@ -371,6 +381,8 @@ Slew                       476 pins over at ss (worst 1.655 ns, a data pin); cap
                            passes
 Band density               93.9% north, 92.0% west column, 86.8% middle band in the              R87
                            densest 50 um bins, against 65% and 70%
+Rebuild                    make from an empty build folder on a new machine stops in the         R88
+                           route_fix stage (DRT-1231); no final database
 =========================  ====================================================================  ======
 
 The hand-off itself has these limits (hand-off run on R26, unless a later run is named):

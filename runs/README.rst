@@ -112,6 +112,7 @@ R85f   (note)    ECO sign-off      -0.612     --          --         --        6
 R87    (note)    sign-off          -0.182     -0.611      +0.033     1,259     20       474,783         route_r87.rst
 T1     (note)    sign-off groups   -0.222     -1.676      +0.026     1,259     18       --              route_r87.rst
 R87e   (note)    ECO sign-off      -0.607     -12.11      --         --        56       484,799         eco_r87.rst
+R88    73a9105   route_fix pass 1  --         --          --         1,259     --       --              rebuild_r88.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -262,6 +263,12 @@ kit-update ECO on R87's final database from ``make`` in ``build``
 its slack is the ECO sign-off's at slow with the updated kit, its hold a
 dash as for R85f, its DRC figure the router's report after
 the second pass, its area the ECO database's standard-cell area.
+R88 (``rebuild_r88.rst``) is ``make NUM_CORES=8 final`` from an empty
+build folder on a new machine at commit 73a9105: every stage through
+route_clean gave the earlier runs' figures, the route_fix round parted
+from R85's at its setup repair, and its first route_clean pass stopped
+with DRT-1231 in its router's first iteration; it has no database, and
+its overflow is the global route's.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

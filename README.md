@@ -35,6 +35,15 @@ budget, global route without overflow, band density, utilization) stay
 missed after the approaches of R27 to R75, and the route runs with the
 global route's overflow left (`ADE_ROUTE_OVERFLOW`).
 
+R87 does not yet rebuild on every machine. On a new machine of the same
+kind, `make NUM_CORES=8 final` from an empty build folder (R88,
+`runs/rebuild_r88.rst`) gave the earlier runs' figures through the
+route_clean stage, but the route_fix stage's repair parted from R85's at
+its setup repair (30 endpoints against 22, cause not traced) and its
+first route_clean pass stopped with DRT-1231, a flip-flop's RESET_B pin
+without an access point. The figures below are R87's and its ECO's, made
+on the earlier machine, whose databases are gone.
+
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
@@ -192,9 +201,18 @@ The main ones are these.
   `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
   second pass with DRT-0206; the route_fix stage is back to R85's
   recipe with the four as switches, and gives R85's round again (R87).
+- Rebuild (R88, `runs/rebuild_r88.rst`): `make NUM_CORES=8 final` from
+  an empty build folder on a new machine reproduced every stage through
+  route_clean, then the route_fix stage's setup repair took 30 endpoints
+  (R85: 22; cause not traced) and its first route_clean pass stopped with
+  DRT-1231 on u_combine.transport_address[4]'s RESET_B pin, which the
+  round had sized up and moved. The route_edit stage's face joins do not
+  apply to that route (FLW-0805 on coef_addr1[7]). The route_fix stage
+  is not repeatable across machines, and the face joins need a repair
+  that does not depend on one route.
 - Release 1.0 and its tag are not made: neither level is signed off, and
   no `make signoff` from a clean checkout has reproduced the figures
-  above yet.
+  above (R88 stopped in route_fix).
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
