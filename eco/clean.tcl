@@ -30,6 +30,59 @@ proc ::detailed_route {args} {
     uplevel 1 [list ::eco_detailed_route_keepout {*}$args]
     ade_macro_keepout_remove
 }
+# A router run that stops with DRT-1231 (a pin without an access point)
+# is run again once the wires of every signal and clock net on that pin's
+# cell are taken out; the router then routes those nets from the pass's
+# guides. Reason: on R88's route_fix round the first pass stopped in its
+# router's first iteration with DRT-1231 at the RESET_B pin of a
+# flip-flop that the round's setup repair had sized up and moved 0.46 um
+# (runs/rebuild_r88.rst); the same pass with those nets' wires taken out
+# before the router went through that iteration. The pin is read from the
+# DRT-1231 line of the run's own messages (captured with utl::teeString);
+# with no such line or no such cell, or the same pin again, the pass
+# stops (FLW-0808). At most CLEAN_PIN_RETRIES runs again (default 4).
+rename ::detailed_route ::eco_detailed_route_once
+proc ::detailed_route {args} {
+    set retries 4
+    if {[info exists ::env(CLEAN_PIN_RETRIES)]} {
+        set retries $::env(CLEAN_PIN_RETRIES)
+    }
+    set done {}
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {uplevel 1 [list ::eco_detailed_route_once {*}$args]} result options]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return $result
+        }
+        if {![string match *DRT-1231* $result] || [llength $done] >= $retries} {
+            return -options $options $result
+        }
+        set pin ""
+        foreach line [split $text "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - name]} {
+                set pin $name
+            }
+        }
+        set block [ord::get_db_block]
+        set inst "NULL"
+        if {[regexp {^(.*)/([^/]+)$} $pin - inst_name -]} {
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL" || $pin in $done} {
+            utl::error FLW 808 "clean.tcl: DRT-1231 at '$pin', whose cell was not found or was retried already"
+        }
+        lappend done $pin
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend nets [$net getName]
+        }
+        utl::info FLW 807 "clean.tcl: DRT-1231 at $pin: wires of [llength $nets] nets on its cell taken out, the router runs again: $nets"
+    }
+}
 # Before the database is written, eco/finish.tcl repairs the antenna
 # violations and the blocked face pins that the pass leaves (its header
 # gives the reason; ECO_FINISH_ROUNDS = 0 leaves it out), and the face

@@ -123,7 +123,35 @@ Picture: ``rebuild_r88.png``, the round's routed database
 written as DEF, streamed to GDS by the flow's ``def2stream.py`` as the
 ``eco-gds`` target does, and drawn by ``scripts/gds_picture.py``.
 
-5 Not run
+5 DRT-1231: the route_clean passes run the router again
+======================================================
+
+In a sandbox on the round's routed database, at 6 threads:
+
+- run A, the stage's first pass as it stands: DRT-1231 at the same pin,
+  at the same point (iteration 0, 70%): the stop repeats on its input;
+- run B, the same pass with the wires of the flip-flop's six signal and
+  clock nets taken out just before its router: iteration 0 ended with
+  3,023 violations and iteration 1 with 524, without DRT-1231 (stopped
+  there);
+- run C, a first form of the retry that read the pin from the run's log
+  file: the log was not yet written when the error came back, no pin was
+  read, and the pass stopped with FLW-0808 (the retry's own stop on an
+  input without a readable pin, seen once);
+- run D, the committed form (``eco/clean.tcl``): the router's messages
+  are captured with ``utl::teeStringBegin``; on DRT-1231 the wires of the
+  pin's cell's signal and clock nets are taken out and the router runs
+  again (FLW-0807), at most four times, never twice for one pin
+  (FLW-0808): the router stopped at the same pin, the wires of the six
+  nets were taken out, and the router's iteration 0 of the second run
+  ended with 4,408 violations (run B: 3,023; the difference is not
+  traced), and its later iterations went on.
+
+Both route_clean passes of the route_fix stage and of the ECO use
+``eco/clean.tcl``, so the retry serves both. On a route where no
+DRT-1231 comes, the passes are unchanged.
+
+6 Not run
 =========
 
 - The route_fix stage to its end, route_edit, final, both sign-off
