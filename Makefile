@@ -39,7 +39,7 @@ DETAIL_INPUTS    = $(ROUTE_INPUTS) flow/route_first.tcl
 REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl
 CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl
 FIX_INPUTS       = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
-                   flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl eco/finish.tcl \
+                   flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl eco/clean_pass.sh eco/finish.tcl \
                    eco/clock_sinks.tcl $(BUILD)/kit
 FINAL_INPUTS     = flow/config.mk
 
@@ -148,11 +148,11 @@ route-fix-run:
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/eco_routed.odb CLEAN_OUT=$(FIX_OUT)/fix_clean1.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/eco_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean1_drc.rpt \
 	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
-	  openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
+	  eco/clean_pass.sh $(FIX_OUT)/clean1_pins.txt $(FIX_OUT)/clean1.log openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/fix_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/fix_clean1_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean2_drc.rpt \
 	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) \
-	  openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
+	  eco/clean_pass.sh $(FIX_OUT)/clean2_pins.txt $(FIX_OUT)/clean2.log openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
 # Scripted wire edits of the face joins that the route_fix stage's passes
 # leave blocked (flow/face_edits.tcl gives the reason and the geometry);
@@ -266,12 +266,12 @@ eco-run:
 	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
-	    openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl && \
+	    eco/clean_pass.sh $(ECO_OUT)/clean1_pins.txt $(ECO_OUT)/clean1.log openroad -exit -no_splash -log $(ECO_OUT)/clean1.log eco/clean.tcl && \
 	  $(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
 	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) \
-	    openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
+	    eco/clean_pass.sh $(ECO_OUT)/clean2_pins.txt $(ECO_OUT)/clean2.log openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
 	  views=$(ECO_OUT)/eco_clean2.odb || exit 1; \
 	else \
 	  views=$(ECO_OUT)/eco_routed.odb; \

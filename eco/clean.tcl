@@ -30,49 +30,41 @@ proc ::detailed_route {args} {
     uplevel 1 [list ::eco_detailed_route_keepout {*}$args]
     ade_macro_keepout_remove
 }
-# A router run that stops with DRT-1231 (a pin without an access point)
-# is run again once the wires of every signal and clock net on that pin's
-# cell are taken out; the router then routes those nets from the pass's
-# guides. Reason: on R88's route_fix round the first pass stopped in its
-# router's first iteration with DRT-1231 at the RESET_B pin of a
-# flip-flop that the round's setup repair had sized up and moved 0.46 um
-# (runs/rebuild_r88.rst); the same pass with those nets' wires taken out
-# before the router went through that iteration. The pin is read from the
-# DRT-1231 line of the run's own messages (captured with utl::teeString);
-# with no such line or no such cell, or the same pin again, the pass
-# stops (FLW-0808). At most CLEAN_PIN_RETRIES runs again (default 4).
+# Pins without an access point (DRT-1231). Reason: on R88's route_fix
+# round the first pass stopped in its router's first iteration with
+# DRT-1231 at the RESET_B pin of a flip-flop that the round's setup repair
+# had sized up and moved 0.46 um (runs/rebuild_r88.rst). The same pass
+# with the wires of that cell's signal and clock nets taken out just
+# before its router went through (3,023 and 524 violations after its
+# first two iterations), while running the router again in the same
+# session after the stop left it at about 1,410 violations for 60
+# iterations. So the pass is run again from its input: with CLEAN_PINS
+# set (a file), a DRT-1231 pin is appended to that file before the error
+# stands (FLW-0808 instead when no pin is read or the pin is listed
+# already), and a pass that starts with pins listed takes out the wires
+# of every signal and clock net on their cells before its router
+# (FLW-0807). The Makefile runs a pass again while each failed run added
+# one pin, at most four times.
+proc eco_clean_pins {} {
+    if {![info exists ::env(CLEAN_PINS)] || ![file exists $::env(CLEAN_PINS)]} {
+        return {}
+    }
+    set file [open $::env(CLEAN_PINS)]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    return $pins
+}
 rename ::detailed_route ::eco_detailed_route_once
 proc ::detailed_route {args} {
-    set retries 4
-    if {[info exists ::env(CLEAN_PIN_RETRIES)]} {
-        set retries $::env(CLEAN_PIN_RETRIES)
-    }
-    set done {}
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {uplevel 1 [list ::eco_detailed_route_once {*}$args]} result options]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return $result
-        }
-        if {![string match *DRT-1231* $result] || [llength $done] >= $retries} {
-            return -options $options $result
-        }
-        set pin ""
-        foreach line [split $text "\n"] {
-            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - name]} {
-                set pin $name
-            }
-        }
-        set block [ord::get_db_block]
+    set block [ord::get_db_block]
+    foreach pin [eco_clean_pins] {
         set inst "NULL"
         if {[regexp {^(.*)/([^/]+)$} $pin - inst_name -]} {
             set inst [$block findInst $inst_name]
         }
-        if {$inst eq "NULL" || $pin in $done} {
-            utl::error FLW 808 "clean.tcl: DRT-1231 at '$pin', whose cell was not found or was retried already"
+        if {$inst eq "NULL"} {
+            utl::error FLW 808 "clean.tcl: listed pin '$pin' has no cell in the database"
         }
-        lappend done $pin
         set nets {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -80,8 +72,29 @@ proc ::detailed_route {args} {
             odb::dbWire_destroy [$net getWire]
             lappend nets [$net getName]
         }
-        utl::info FLW 807 "clean.tcl: DRT-1231 at $pin: wires of [llength $nets] nets on its cell taken out, the router runs again: $nets"
+        utl::info FLW 807 "clean.tcl: pin $pin without access point in an earlier run: wires of [llength $nets] nets on its cell taken out: $nets"
     }
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 [list ::eco_detailed_route_once {*}$args]} result options]
+    set text [utl::teeStringEnd]
+    if {$failed && [string match *DRT-1231* $result] && [info exists ::env(CLEAN_PINS)]} {
+        set pin ""
+        foreach line [split $text "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - name]} {
+                set pin $name
+            }
+        }
+        if {$pin eq "" || $pin in [eco_clean_pins]} {
+            utl::error FLW 808 "clean.tcl: DRT-1231 at '$pin', not read or listed already"
+        }
+        set file [open $::env(CLEAN_PINS) a]
+        puts $file $pin
+        close $file
+    }
+    if {$failed} {
+        return -options $options $result
+    }
+    return $result
 }
 # Before the database is written, eco/finish.tcl repairs the antenna
 # violations and the blocked face pins that the pass leaves (its header

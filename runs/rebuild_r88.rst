@@ -138,14 +138,26 @@ In a sandbox on the round's routed database, at 6 threads:
   file: the log was not yet written when the error came back, no pin was
   read, and the pass stopped with FLW-0808 (the retry's own stop on an
   input without a readable pin, seen once);
-- run D, the committed form (``eco/clean.tcl``): the router's messages
-  are captured with ``utl::teeStringBegin``; on DRT-1231 the wires of the
-  pin's cell's signal and clock nets are taken out and the router runs
-  again (FLW-0807), at most four times, never twice for one pin
-  (FLW-0808): the router stopped at the same pin, the wires of the six
-  nets were taken out, and the router's iteration 0 of the second run
-  ended with 4,408 violations (run B: 3,023; the difference is not
-  traced), and its later iterations went on.
+- run D, a second form (commit 1e487fe): the router's messages captured
+  with ``utl::teeStringBegin``, and on DRT-1231 the wires of the pin's
+  cell's six nets taken out and the router run again in the same session
+  (FLW-0807): iteration 0 of the second run ended with 4,408 violations,
+  and the router then stood between 1,402 and 1,414 violations from its
+  5th iteration to its 60th, where it was stopped (R85's pass: 2,595 to
+  26). Running the router again in the session after its stop does not
+  serve;
+- run E, the committed form: ``eco/clean.tcl`` appends the DRT-1231 pin
+  to a list (``CLEAN_PINS``) before the error stands, and
+  ``eco/clean_pass.sh`` runs the pass again from its input while each
+  failed run lists one more pin, at most four times; a pass that starts
+  with pins listed takes out the wires of their cells' signal and clock
+  nets just before its router (FLW-0807), as in run B: the first run
+  stopped at the same pin and listed it, and the second run's router
+  ended its iterations 0 and 1 with 3,023 and 524 violations, as run B.
+
+``eco/clean_pass.sh`` was seen to stop on a command that fails without
+listing a pin (status 1 after one run) and on one that lists a new pin in
+every run (status 1 after five runs).
 
 Both route_clean passes of the route_fix stage and of the ECO use
 ``eco/clean.tcl``, so the retry serves both. On a route where no

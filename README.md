@@ -209,7 +209,10 @@ The main ones are these.
   round had sized up and moved. The route_edit stage's face joins do not
   apply to that route (FLW-0805 on coef_addr1[7]). The route_fix stage
   is not repeatable across machines, and the face joins need a repair
-  that does not depend on one route.
+  that does not depend on one route. A route_clean pass of route_fix or
+  of the ECO that stops with DRT-1231 now runs again from its input
+  (`eco/clean_pass.sh`), with the wires of the nets on that pin's cell
+  taken out before its router (`eco/clean.tcl`, FLW-0807).
 - Release 1.0 and its tag are not made: neither level is signed off, and
   no `make signoff` from a clean checkout has reproduced the figures
   above (R88 stopped in route_fix).
