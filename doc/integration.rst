@@ -323,9 +323,10 @@ new machine of the same kind, ``make NUM_CORES=8 final`` from an empty
 build folder (R88, ``runs/rebuild_r88.rst``) gave the earlier runs'
 figures through the route_clean stage; the route_fix stage's repair then
 took other endpoints than R85's, and its first route_clean pass stopped
-with DRT-1231 (a flip-flop's RESET_B pin without an access point). The
-route_edit stage's face joins are drawn for R85's route and stop on any
-other. The hand-off figures of this datasheet come from R87 and the ECO
+with DRT-1231 (a flip-flop's RESET_B pin without an access point); such
+a pass now runs again from its input with that cell's nets taken out
+before its router (``eco/clean_pass.sh``). The route_edit stage's face
+joins are drawn for R85's route and stop on any other. The hand-off figures of this datasheet come from R87 and the ECO
 on R87, built on the earlier machine.
 
 9 Kit update and ECO

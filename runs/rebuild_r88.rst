@@ -154,6 +154,14 @@ In a sandbox on the round's routed database, at 6 threads:
   nets just before its router (FLW-0807), as in run B: the first run
   stopped at the same pin and listed it, and the second run's router
   ended its iterations 0 and 1 with 3,023 and 524 violations, as run B.
+  Run E went on to the pass's end: the router 3,023, 524, 436, 135, 74,
+  ... 17 by iteration 8, then between 17 and 29, and 26 when it ended
+  after 51 iterations (R85's first pass: 2,595 to 26 after 64); the face
+  pass joined 9 pins and left 4 (coef_addr1[7] at COEF0, blocked by
+  net21610's wire as in R85; coef_addr1[23] at 1,825.0 um, blocked by
+  net21680's; commit_addr1[5] and [7] at u_commit), and the met3 row
+  pass led 2 of them out and left 2; 8 antenna nets; no signal net
+  without a wire. The stage's second pass was not run in the sandbox.
 
 ``eco/clean_pass.sh`` was seen to stop on a command that fails without
 listing a pin (status 1 after one run) and on one that lists a new pin in
@@ -166,6 +174,8 @@ DRT-1231 comes, the passes are unchanged.
 6 Not run
 =========
 
+- ``make NUM_CORES=8 route-fix`` with the rerun (commit fe52dbb) was
+  started in ``build`` and had not ended when this record was written.
 - The route_fix stage to its end, route_edit, final, both sign-off
   levels, the own scripts on a final database, the ECO and the hand-off
   views: none ran on this machine.
