@@ -135,6 +135,15 @@ FIX_ENV = ECO_KIT=$(FIX_OUT) ECO_OUT=$(FIX_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
           ECO_INPUT_DB=$(BUILD)/route_clean/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
           ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=1 ECO_SETUP_SEQUENCE=sizeup,swap ECO_FINISH_ROUNDS=0
+# The second pass is held to 16 router iterations, as the ECO's passes.
+# Reason: in R89 (runs/rebuild_r89.rst) its router fell to 27 violations
+# by iteration 16, rose to 85 in iteration 17 and after its 23rd stopped
+# with DRT-0206 (checkConnectivity error) on two face nets at COEF0's
+# east face, net21516 and net21524 (addr1[6] and [5], driven by hold
+# delay cells), as the ECO on R87's first pass did on net21610 and
+# net21516; R85's and R87's second passes (on another machine) ran to
+# the router's end.
+FIX_CLEAN2_ITERATIONS ?= 16
 route-fix: route-clean
 	$(STAGE) route_fix route_clean $(RESULTS)/5_route.odb -- $(FIX_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-fix-run
@@ -151,13 +160,13 @@ route-fix-run:
 	  eco/clean_pass.sh $(FIX_OUT)/clean1_pins.txt $(FIX_OUT)/clean1.log openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/fix_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/fix_clean1_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean2_drc.rpt \
-	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) \
+	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) \
 	  eco/clean_pass.sh $(FIX_OUT)/clean2_pins.txt $(FIX_OUT)/clean2.log openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
-# Scripted wire edits of the face joins that the route_fix stage's passes
-# leave blocked (flow/face_edits.tcl gives the reason and the geometry);
-# the stage stops when the route is not the one the edits were drawn for.
-EDIT_INPUTS = flow/routing_layers.tcl flow/face_edits.tcl flow/face_access.tcl flow/face_rows.tcl flow/wire_tjoin.tcl
+# The face joins that the route_fix stage's passes leave blocked, laid by
+# rule on the routed database (flow/face_edits.tcl gives the reason, and
+# flow/face_columns.tcl the form); the stage stops when a face pin is left.
+EDIT_INPUTS = flow/routing_layers.tcl flow/face_edits.tcl flow/face_access.tcl flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl
 route-edit: route-fix
 	$(STAGE) route_edit route_fix $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
 	  env EDIT_IN=$(BUILD)/route_fix/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
@@ -214,7 +223,8 @@ KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
               $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl \
-              flow/face_rows.tcl flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl $(ECO_KIT)
+              flow/face_rows.tcl flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl \
+              flow/face_columns.tcl $(ECO_KIT)
 
 .PHONY: eco-kit eco eco-run eco-gds eco-checks eco-test eco-signoff
 eco-kit:
@@ -236,8 +246,9 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
 # are routed again from fresh guides by the route_clean stage's script in
 # two passes, the first with a round of antenna diodes and held to
 # ECO_CLEAN_ITERATIONS router iterations, the second on the first one's
-# report held to ECO_CLEAN2_ITERATIONS, and the views are written from the second
-# pass's database. On R81's ECO, whose router left 3,058 violations, the
+# report held to ECO_CLEAN2_ITERATIONS, then the route_edit stage's face
+# passes (flow/face_edits.tcl, reporting a pin left rather than stopping),
+# and the views are written from that database. On R81's ECO, whose router left 3,058 violations, the
 # first pass fell to 1,740 in 19 iterations of up to ten minutes each and
 # was stopped (runs/eco_r81.rst); since the touched nets' guides are laid
 # over an empty grid (eco/eco.tcl), the router leaves few.
@@ -272,7 +283,9 @@ eco-run:
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
 	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) \
 	    eco/clean_pass.sh $(ECO_OUT)/clean2_pins.txt $(ECO_OUT)/clean2.log openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
-	  views=$(ECO_OUT)/eco_clean2.odb || exit 1; \
+	  env EDIT_IN=$(ECO_OUT)/eco_clean2.odb EDIT_OUT=$(ECO_OUT)/eco_edit.odb EDIT_LOG=$(ECO_OUT)/eco_edits.txt EDIT_STRICT=0 \
+	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco_edit.log flow/face_edits.tcl && \
+	  views=$(ECO_OUT)/eco_edit.odb || exit 1; \
 	else \
 	  views=$(ECO_OUT)/eco_routed.odb; \
 	fi; \
