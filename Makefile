@@ -160,7 +160,7 @@ route-fix-run:
 	  eco/clean_pass.sh $(FIX_OUT)/clean1_pins.txt $(FIX_OUT)/clean1.log openroad -exit -no_splash -log $(FIX_OUT)/clean1.log eco/clean.tcl
 	$(FIX_ENV) CLEAN_IN=$(FIX_OUT)/fix_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
 	  CLEAN_REPORT=$(FIX_OUT)/fix_clean1_drc.rpt CLEAN_DRC=$(FIX_OUT)/fix_clean2_drc.rpt \
-	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) \
+	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
 	  eco/clean_pass.sh $(FIX_OUT)/clean2_pins.txt $(FIX_OUT)/clean2.log openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
 # The face joins that the route_fix stage's passes leave blocked, laid by
@@ -172,10 +172,12 @@ route-edit: route-fix
 	  env EDIT_IN=$(BUILD)/route_fix/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
 
-# The edits' own check, seen to fail: the script on the stage's output.
+# The own checks of the route_edit stage and of the second route_clean
+# passes' face filter, each seen to fail on a bad input.
 .PHONY: route-edit-test
 route-edit-test: route-edit
 	BUILD=$(BUILD) tests/face_edits_negative.sh
+	BUILD=$(BUILD) tests/clean_filter_negative.sh
 
 final: route-edit
 	$(STAGE) final route_edit $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
@@ -281,7 +283,7 @@ eco-run:
 	  $(ECO_ENV) CLEAN_IN=$(ECO_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_OUT)/eco_clean2.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean2_drc.rpt \
 	    CLEAN_ANTENNA=$(ECO_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
-	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) \
+	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
 	    eco/clean_pass.sh $(ECO_OUT)/clean2_pins.txt $(ECO_OUT)/clean2.log openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
 	  env EDIT_IN=$(ECO_OUT)/eco_clean2.odb EDIT_OUT=$(ECO_OUT)/eco_edit.odb EDIT_LOG=$(ECO_OUT)/eco_edits.txt EDIT_STRICT=0 \
 	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco_edit.log flow/face_edits.tcl && \

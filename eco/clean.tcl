@@ -109,5 +109,69 @@ proc ::write_db {args} {
     uplevel #0 [list source [file join $::env(ECO_FLOW_DIR) wire_tjoin.tcl]]
     uplevel 1 [list ::eco_write_db {*}$args]
 }
+# Markers at the turned SRAMs' faces left to the face passes: with
+# CLEAN_FACE_MARKERS = 0 (the second passes of route_fix and of the ECO),
+# the report's markers that lie within a turned SRAM's face strip (1.5 um
+# inside the face to 2 um outside it) are dropped from the copy of the
+# report that route_clean.tcl reads, so that a net named by them alone
+# keeps its wire, and the face passes after the router lay its joins.
+# Reason: R89's route_fix second pass routed again the nets of the
+# first pass's 26 markers, all at faces; it led coef_addr1[7] across
+# COEF0's corner on met1 and met2 (six shorts with the macro at
+# sign-off's router check, one LVS fault), while the first pass's wire
+# with the route_edit stage's joins passes sign-off's router check
+# (runs/route_r89.rst). A marker whose box is not read stops the pass
+# (FLW-0815).
+proc eco_face_filter {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set faces {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R90"} continue
+        set b [$inst getBBox]
+        lappend faces [list [expr {[$b xMin] / double($dbu)}] [expr {[$b yMin] / double($dbu)}] \
+                           [expr {[$b xMax] / double($dbu)}] [expr {[$b yMax] / double($dbu)}]]
+    }
+    set file [open $::env(CLEAN_REPORT)]
+    set text [read $file]
+    close $file
+    set starts [regexp -all -indices -inline {violation type:} $text]
+    set kept ""
+    set dropped 0
+    set total [llength $starts]
+    for {set k 0} {$k < $total} {incr k} {
+        set from [lindex $starts $k 0]
+        set to [expr {$k + 1 < $total ? [lindex $starts [expr {$k + 1}] 0] - 1 : [string length $text] - 1}]
+        set marker [string range $text $from $to]
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker - x0 y0 x1 y1]} {
+            utl::error FLW 815 "clean.tcl: a marker of $::env(CLEAN_REPORT) has no box that could be read: [string range $marker 0 80]"
+        }
+        set at_face 0
+        foreach f $faces {
+            lassign $f fx0 fy0 fx1 fy1
+            if {$y0 < $fy0 - 1.0 || $y1 > $fy1 + 1.0} continue
+            if {$x0 >= $fx1 - 1.5 && $x1 <= $fx1 + 2.0} { set at_face 1 }
+            if {$x0 >= $fx0 - 2.0 && $x1 <= $fx0 + 1.5} { set at_face 1 }
+        }
+        if {$at_face} {
+            incr dropped
+        } else {
+            append kept $marker
+        }
+    }
+    set copy [file rootname $::env(CLEAN_DRC)]_input.rpt
+    set file [open $copy w]
+    puts -nonewline $file $kept
+    close $file
+    utl::info FLW 816 "clean.tcl: $dropped of $total markers of the report lie at turned SRAM faces and are left to the face passes; the pass reads the other [expr {$total - $dropped}] ($copy)"
+    set ::env(CLEAN_REPORT) $copy
+}
+if {[info exists ::env(CLEAN_FACE_MARKERS)] && !$::env(CLEAN_FACE_MARKERS)} {
+    rename ::read_db ::eco_read_db
+    proc ::read_db {args} {
+        uplevel 1 [list ::eco_read_db {*}$args]
+        eco_face_filter
+    }
+}
 set ::eco_clean_script [file normalize [info script]]
 source [file join $::env(ECO_FLOW_DIR) route_clean.tcl]
