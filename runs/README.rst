@@ -113,6 +113,8 @@ R87    (note)    sign-off          -0.182     -0.611      +0.033     1,259     2
 T1     (note)    sign-off groups   -0.222     -1.676      +0.026     1,259     18       --              route_r87.rst
 R87e   (note)    ECO sign-off      -0.607     -12.11      --         --        56       484,799         eco_r87.rst
 R88    73a9105   route_fix pass 1  --         --          --         1,259     --       --              rebuild_r88.rst
+R89    (note)    sign-off          +0.147     0.000       +0.033     1,259     27       474,633         route_r89.rst
+R90    328bd37   sign-off          +0.146     0.000       +0.035     1,259     4        474,633         route_r90.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -269,6 +271,14 @@ route_clean gave the earlier runs' figures, the route_fix round parted
 from R85's at its setup repair, and its first route_clean pass stopped
 with DRT-1231 in its router's first iteration; it has no database, and
 its overflow is the global route's.
+R89 (``route_r89.rst``) is the route_fix stage on the same machine with
+the rerun of a pass after DRT-1231 (commit b630cc3), its second pass held
+to 16 router iterations and run again alone after a DRT-0206 stop, and
+the route_edit stage's face joins laid by rule (commit 1b111d6); its DRC
+figure is the router's report after the second pass, its area the
+sign-off's. R90 (``route_r90.rst``) is ``make NUM_CORES=8 route-fix``
+and ``final`` at commit 328bd37, whose second pass leaves the report's
+markers at the SRAM faces to the face passes; same columns.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -22,19 +22,19 @@ shimoda_ade,bench_traffic_end_ns,100145
 shimoda_ade,bench_traffic_start_ns,21621
 shimoda_ade,bench_updates,125
 shimoda_ade,bench_window_snapshot_rate_pct,100
-shimoda_ade,cell_area_um2,474783
+shimoda_ade,cell_area_um2,474633
 shimoda_ade,core_area_um2,2.33002e+06
 shimoda_ade,die_area_um2,2.39637e+06
 shimoda_ade,excepted_endpoints,324
 shimoda_ade,exceptions,8
-shimoda_ade,hold_slack_ns,0.032627
+shimoda_ade,hold_slack_ns,0.034788
 shimoda_ade,max_delays_ns,73.333
 shimoda_ade,period_ns,13.333
-shimoda_ade,power_mw,107.166
-shimoda_ade,setup_slack_ns,-0.18194
+shimoda_ade,power_mw,107.126
+shimoda_ade,setup_slack_ns,0.146198
 shimoda_ade,synth_cells,41281
 shimoda_ade,timed_endpoints,24154
-shimoda_ade,wire_length_um,2.55535e+06
+shimoda_ade,wire_length_um,2.55414e+06
 shimoda_ade_eco,bench_ack_reset_reads_answered,17
 shimoda_ade_eco,bench_b2b_deferrals,70
 shimoda_ade_eco,bench_b2b_snapshot_rate_pct,100
