@@ -17,15 +17,15 @@ and 1,267.52 um tall, with the core at 10.12 um from the west and east
 edges and 10.88 um from the north and south edges. Every pin lies on the
 north or west edge.
 
-The block is not signed off. Its latest sign-off run, R87, ended
-SIGNOFF OPEN with antenna, slack, clock and electrical misses (section
-10). The hand-off views are written by ``make handoff`` from the
-database of the kit-update ECO on R87 (section 9), with the updated
-extraction rules. Figures marked as the hand-off run come from the run
-record *Hand-off views of R26* (R26's final database on the released
-kit) unless a later record is named. Every timing figure rests on the
-SRAM's typical-only view and is an estimate. Run numbers refer to the
-*Shimoda-ADE run table*.
+The block is not signed off. Its latest sign-off run, R90, ended
+SIGNOFF OPEN with antenna, clock and electrical misses (section 10). The
+hand-off views are written by ``make handoff`` from the database of the
+kit-update ECO on R90 (section 9), with the updated extraction rules.
+Figures marked as the hand-off run come from the run record *Hand-off
+views of R26* (R26's final database on the released kit) unless a later
+record is named. Every timing figure rests on the SRAM's typical-only
+view and is an estimate. Run numbers refer to the *Shimoda-ADE run
+table*.
 
 2 Pins
 ======
@@ -318,16 +318,17 @@ updated copies that the ECO derives (``build/eco/kit``). The checked views
 of the hand-off run on R26 were built from a copy of R26's final database
 on the released kit.
 
-The block's database itself does not yet rebuild on every machine. On a
-new machine of the same kind, ``make NUM_CORES=8 final`` from an empty
-build folder (R88, ``runs/rebuild_r88.rst``) gave the earlier runs'
-figures through the route_clean stage; the route_fix stage's repair then
-took other endpoints than R85's, and its first route_clean pass stopped
-with DRT-1231 (a flip-flop's RESET_B pin without an access point); such
-a pass now runs again from its input with that cell's nets taken out
-before its router (``eco/clean_pass.sh``). The route_edit stage's face
-joins are drawn for R85's route and stop on any other. The hand-off figures of this datasheet come from R87 and the ECO
-on R87, built on the earlier machine.
+The block's database is rebuilt by ``make``. On the current machine,
+``make NUM_CORES=8 final`` from an empty build folder (R88,
+``runs/rebuild_r88.rst``) gave the earlier runs' figures through the
+route_clean stage, while the route_fix stage's repair took other
+endpoints than R85's on the machine before; on this machine the route_fix
+round and its passes repeat byte for byte at 8 threads (R89, R90). A
+route_clean pass that stops at a pin without an access point runs again
+from its input with that cell's nets taken out before its router
+(``eco/clean_pass.sh``), and the route_edit stage lays the face joins
+that the passes leave by rule (``flow/face_columns.tcl``), so that it no
+longer depends on one route.
 
 9 Kit update and ECO
 ====================
@@ -341,20 +342,21 @@ pins, outline and grid stay as they are.
 The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
 block's final database (``make eco``), with its own sign-off level,
-shimoda_ade_eco (``make eco-signoff``). On R87's database (``make eco``
-in ``build``, ``runs/eco_r87.rst``) it swapped 403 banned instances,
+shimoda_ade_eco (``make eco-signoff``). On R90's database (``make eco``
+in ``build``, ``runs/eco_r90.rst``) it swapped 403 banned instances,
 left no banned cell in the netlist or the database, and grew the cell
-area by 2.110%. Its global route leads the 6,391 touched nets over an
-empty grid, its router fell to 68 violations in twenty iterations, and
-after two route_clean passes, each held to 16 router iterations, the
-face passes leave no pin. Its sign-off: SIGNOFF OPEN, 24 groups passing; open are
-routing and DRC (one met4 spacing place at u_coef1.dout1[10], COEF1's
-face), antenna (4 nets), slack (setup -0.607 ns at slow), clocks (port
-skew 0.804 ns, clock-pin slew 625 ps) and electrical (799 slew pins at
+area by 2.138%. Its global route leads the 6,427 touched nets over an
+empty grid, its router fell to 71 violations in twenty iterations, and
+after two route_clean passes, each held to 16 router iterations (the
+second leaving the markers at the SRAM faces to the face passes), the
+face passes leave no pin. Its sign-off: SIGNOFF OPEN, 24 groups passing;
+open are routing and DRC (one met4 notch at u_coef1.dout1[10], COEF1's
+face), antenna (1 net), slack (setup -0.687 ns at slow), clocks (port
+skew 0.805 ns, clock-pin slew 629 ps) and electrical (791 slew pins at
 slow). ``make handoff`` builds the views from the ECO database with the
-updated extraction rules; on R87's ECO database the hand-off check found
+updated extraction rules; on R90's ECO database the hand-off check found
 the LEF's 365 signal pins and 60 feed points of each rail where the
-database has them, and the Liberty views within -5.1 to +4.5 ps of flat
+database has them, and the Liberty views within -6.2 to +6.1 ps of flat
 timing. Each corner's Liberty view is written in a session of its own,
 so that the fast view carries no slow delays.
 
@@ -362,28 +364,29 @@ so that the fast view carries no slow delays.
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r87.rst``;
-R87 is R85's route with four face joins drawn again by the route_edit
-stage, which closed R85's routing and LVS misses).
+of sign-off, each with the run that gave it (``runs/route_r90.rst``;
+R90 is the chain rebuilt by ``make`` on the current machine, with the
+route_fix stage's second pass leaving the SRAM faces' markers to the
+face passes and the route_edit stage's face joins laid by rule).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    sign-off's router check passes                                        R87
-LVS                        clean                                                                 R87
-DRC                        clean                                                                 R87
-Antenna                    3 nets over the ratio, worst 3,494.79 against 2,773.88 on met3        R87
-Setup                      -0.182 ns at ss, 5 endpoints, the input push_ready to                 R87
-                           u_push/commit_din0[6]
-Hold                       passes at every corner                                                R87
-Port-register clock skew   0.680 ns from the mean at ss (72 of 549 over 0.5 ns)                  R87
-Clock-pin slew             574.56 ps at tt against 150 ps, 27 of 5,136 pins over                 R87
-Slew                       476 pins over at ss (worst 1.655 ns, a data pin); capacitance         R87
+Routing                    sign-off's router check passes                                        R90
+LVS                        clean                                                                 R90
+DRC                        clean                                                                 R90
+Antenna                    2 nets over the ratio: feedthrough_0_100_column on met2, 1,212.29     R90
+                           against 400; net20692 on met3, 11,901.73 against 11,676.32
+Setup                      passes at every corner, +0.146 ns                                     R90
+Hold                       passes at every corner, +0.035 ns                                     R90
+Port-register clock skew   0.676 ns from the mean at ss (72 of 549 over 0.5 ns)                  R90
+Clock-pin slew             574.14 ps at tt against 150 ps, 37 of 5,136 pins over                 R90
+Slew                       504 pins over at ss (worst 1.423 ns, a data pin); capacitance         R90
                            passes
-Band density               93.9% north, 92.0% west column, 86.8% middle band in the              R87
+Band density               93.7% north, 91.4% west column, 86.8% middle band in the              R90
                            densest 50 um bins, against 65% and 70%
-Rebuild                    make from an empty build folder on a new machine stops in the         R88
-                           route_fix stage (DRT-1231); no final database
+Rebuild                    the route_fix round parts between machines (R85's against R88's);     R88
+                           on one machine it repeats byte for byte at 8 threads
 =========================  ====================================================================  ======
 
 The hand-off itself has these limits (hand-off run on R26, unless a later run is named):

@@ -115,6 +115,7 @@ R87e   (note)    ECO sign-off      -0.607     -12.11      --         --        5
 R88    73a9105   route_fix pass 1  --         --          --         1,259     --       --              rebuild_r88.rst
 R89    (note)    sign-off          +0.147     0.000       +0.033     1,259     27       474,633         route_r89.rst
 R90    328bd37   sign-off          +0.146     0.000       +0.035     1,259     4        474,633         route_r90.rst
+R90e   328bd37   ECO sign-off      -0.687     -11.26      --         --        0        484,779         eco_r90.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -278,7 +279,12 @@ the route_edit stage's face joins laid by rule (commit 1b111d6); its DRC
 figure is the router's report after the second pass, its area the
 sign-off's. R90 (``route_r90.rst``) is ``make NUM_CORES=8 route-fix``
 and ``final`` at commit 328bd37, whose second pass leaves the report's
-markers at the SRAM faces to the face passes; same columns.
+markers at the SRAM faces to the face passes; same columns. R90e is the
+kit-update ECO on R90's final database from ``make`` in ``build``
+(``eco_r90.rst``); its slack and TNS are the ECO sign-off's at slow with
+the updated kit, its hold a dash as for R85f, its DRC figure the
+router's report after the second pass, its area the ECO database's
+standard-cell area.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

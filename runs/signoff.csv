@@ -58,16 +58,16 @@ shimoda_ade_eco,bench_traffic_end_ns,100145
 shimoda_ade_eco,bench_traffic_start_ns,21621
 shimoda_ade_eco,bench_updates,125
 shimoda_ade_eco,bench_window_snapshot_rate_pct,100
-shimoda_ade_eco,cell_area_um2,484799
+shimoda_ade_eco,cell_area_um2,484779
 shimoda_ade_eco,core_area_um2,2.33002e+06
 shimoda_ade_eco,die_area_um2,2.39637e+06
 shimoda_ade_eco,excepted_endpoints,324
 shimoda_ade_eco,exceptions,8
-shimoda_ade_eco,hold_slack_ns,0.025745
+shimoda_ade_eco,hold_slack_ns,0.018986
 shimoda_ade_eco,max_delays_ns,73.333
 shimoda_ade_eco,period_ns,13.333
-shimoda_ade_eco,power_mw,109.242
-shimoda_ade_eco,setup_slack_ns,-0.60726
+shimoda_ade_eco,power_mw,109.21
+shimoda_ade_eco,setup_slack_ns,-0.687326
 shimoda_ade_eco,synth_cells,41281
 shimoda_ade_eco,timed_endpoints,24154
-shimoda_ade_eco,wire_length_um,2.56193e+06
+shimoda_ade_eco,wire_length_um,2.56361e+06

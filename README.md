@@ -8,41 +8,44 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout of shimoda_ade (R87, final GDS), metals in colour](runs/route_r87.png)
+![Layout of shimoda_ade after the kit-update ECO (ECO on R90, GDS), metals in colour](runs/eco_r90.png)
 
-The block is **not signed off**. The last routed and signed-off attempt
-is R87 (`runs/route_r87.rst`): `signoff` ended SIGNOFF OPEN with 25 groups passing, every remaining miss
-under its pending row (antenna, slack, clocks, electrical). R87 is R85's
-route with four face joins drawn again by a scripted stage on the routed
-database (route_edit, `flow/face_edits.tcl`), which closes R85's routing
-and LVS misses. R85 (`runs/route_r85.rst`) added a repair stage after detailed routing
-(route_fix, `make route-fix`), which runs the kit-update ECO's round
+The block is **not signed off**. The last routed and signed-off run is
+R90 (`runs/route_r90.rst`): `signoff` ended SIGNOFF OPEN with 26 groups
+passing, every remaining miss under its pending row: antenna (2 nets),
+clocks (port skew 0.676 ns at slow, clock-pin slew 574 ps at typical)
+and electrical (slew on 504 pins at slow). Setup (+0.146 ns), hold
+(+0.035 ns), routing, DRC and LVS pass. R90 is built by `make` from
+committed files on the current machine. After detailed routing, the
+route_fix stage (`make route-fix`) runs the kit-update ECO's round
 (`eco/eco.tcl`) with the released kit: it takes out the hold delay cells
 on paths that miss setup, repairs slew, setup and hold, and routes the
-touched nets again. Against R82, setup went from -1.270 to -0.182 ns (5
-endpoints, from the input push_ready), hold passes at every corner, slew
-at slow from 2,037 to 476 pins, antennas from 7 to 3 nets, and the
-partial net17364 is whole (its T joint split, `flow/wire_tjoin.tcl`).
-Open are 3 antenna nets, port skew 0.680 ns at slow, clock-pin slew
-575 ps at typical and slew on 476 pins at slow. The detailed router cannot reach a turned SRAM's met4 pins
-cleanly (it leaves each along met4's direction into the macro's
-obstruction), so `flow/face_access.tcl` lays those pins' access on the
-routed database, and `flow/face_rows.tcl` leads the pins that it leaves
-out by met3 in their own rows. The datapath was rebuilt by position for
-FR-5 (four two-ended sum chains, four value slices, one window path, the
-specification's section 9); the gates before detailed routing (crossing
-budget, global route without overflow, band density, utilization) stay
-missed after the approaches of R27 to R75, and the route runs with the
-global route's overflow left (`ADE_ROUTE_OVERFLOW`).
+touched nets again in two route_clean passes. A pass whose router stops
+at a pin without an access point (DRT-1231) runs again from its input
+with that cell's nets taken out (`eco/clean_pass.sh`); the second pass
+is held to 16 router iterations and leaves the report's markers at the
+SRAM faces to the face passes (`eco/clean.tcl`). The detailed router
+cannot reach a turned SRAM's met4 pins cleanly (it leaves each along
+met4's direction into the macro's obstruction), so
+`flow/face_access.tcl` lays those pins' access on the routed database,
+`flow/face_rows.tcl` leads the pins that it leaves out by met3 in their
+own rows, and the route_edit stage (`flow/face_edits.tcl`,
+`flow/face_columns.tcl`) leads the rest by met3 to the net's met2 or
+met4 column, by rule on any route, and stops when a pin is left. The
+datapath was rebuilt by position for FR-5 (four two-ended sum chains,
+four value slices, one window path, the specification's section 9); the
+gates before detailed routing (crossing budget, global route without
+overflow, band density, utilization) stay missed after the approaches of
+R27 to R75, and the route runs with the global route's overflow left
+(`ADE_ROUTE_OVERFLOW`).
 
-R87 does not yet rebuild on every machine. On a new machine of the same
-kind, `make NUM_CORES=8 final` from an empty build folder (R88,
-`runs/rebuild_r88.rst`) gave the earlier runs' figures through the
-route_clean stage, but the route_fix stage's repair parted from R85's at
-its setup repair (30 endpoints against 22, cause not traced) and its
-first route_clean pass stopped with DRT-1231, a flip-flop's RESET_B pin
-without an access point. The figures below are R87's and its ECO's, made
-on the earlier machine, whose databases are gone.
+The machine that made R87 (SIGNOFF OPEN, 25 groups passing) was
+replaced. On the current machine, `make NUM_CORES=8 final` from an empty
+build folder (R88, `runs/rebuild_r88.rst`) gave the earlier runs'
+figures through the route_clean stage; the route_fix round then parted
+from R85's at its setup repair (30 endpoints against 22, cause not
+traced). On this machine the round and its passes repeat byte for byte
+at 8 threads (R89, R90).
 
 ## Targets and results
 
@@ -57,26 +60,26 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R87's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R87 |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R90's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R87 the same; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R90 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.9% north, 92.0% west column, 86.8% middle band on R87's final database (R85 the same), with the antenna diodes and the repair buffers (R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R87 |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.7% north, 91.4% west column, 86.8% middle band on R90's final database, with the antenna diodes and the repair buffers (R87: 93.9%, 92.0%, 86.8%; R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R90 |
 | Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
 | Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
-| Detailed routing | no violation | sign-off's router check passes, after the route_edit stage's four face joins (R85: a met4 short at COEF0's face and 2 spacing markers at u_commit's) | `signoff`, R87 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.182 ns at the slow corner, 5 endpoints, the input push_ready to u_push/commit_din0[6] (open; R82: -1.270 ns, 40 endpoints, through three hold delay cells) | `signoff`, R87 |
-| Hold and removal at sign-off | no negative slack | pass at every corner, +0.033 ns (R82: -0.065 ns at typical into u_acc1's addr1[1]) | `signoff`, R87 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.680 ns at slow, 72 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R82: 0.666 ns, 67); the own script with estimated parasitics on R87's final database: 17 of 535 over at slow (worst -0.521 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R87 |
-| Clock-pin slew at the typical corner | at most 150 ps | 574.56 ps at u_push/push_valid, 27 of 5,136 pins over, registers on the tree's trunk nets (open; R82: 592.16 ps) | `signoff`, R87 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R87 |
-| DRC, LVS, antennas | clean | DRC and LVS clean (R85: one LVS short at COEF0's face); 3 antenna nets, worst 3,494.79 against 2,773.88 on met3 (open; R82: 7) | `signoff`, R87 |
-| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 476 pins over at slow (59 typical, 4 fast), worst place19988/A 1.655 ns; capacitance passes (open; R82: 2,037 pins at slow) | `signoff`, R87 |
-| Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R87 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | 0.70% on VDD and on VSS from the 60 feed points of each rail (sign-off's ir check; the own script 0.76% and 0.80%) | `signoff`, R87 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R87's final database | `scripts/scan_shift.sh`, R87 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R87 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,634 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R87 (`runs/eco_r87.rst`) |
-| Kit update: cell area growth | at most 3% | +2.110% on R87's database (474,782.9 to 484,798.7 um2); ECO on R85: +2.114% | `scripts/area_growth.py`, ECO on R87 (`runs/eco_r87.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 groups passing, LVS, parasitics, frozen and goals among them; open: routing (1 met4 spacing marker at u_coef1.dout1[10], COEF1's face), DRC (2 m4.2 markers at the same place), antenna (4 nets), slack (setup -0.607 ns at slow, 41 endpoints; hold passes), clocks (port skew 0.804 ns at slow, clock-pin slew 625 ps at typical) and electrical (slew on 799 pins at slow); ECO on R85: 25 groups passing | `signoff`, ECO on R87 (`runs/eco_r87.rst`) |
+| Detailed routing | no violation | sign-off's router check passes; the router's own report ends at 4 markers at the SRAM faces, which the face passes then join (R89: 6 shorts where the unfiltered second pass led coef_addr1[7] across COEF0) | `signoff`, R90 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.146 ns, every mode and corner (R87: -0.182 ns at slow, 5 endpoints from the input push_ready; R82: -1.270 ns) | `signoff`, R90 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.035 ns (R87: +0.033 ns; R82: -0.065 ns) | `signoff`, R90 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.676 ns at slow, 72 of 549 over (u_push/push_data[47] late), typical and fast within, extracted (open; R87: 0.680 ns; R82: 0.666 ns); the own script with estimated parasitics on R90's final database: 17 of 535 over at slow (worst -0.521 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R90 |
+| Clock-pin slew at the typical corner | at most 150 ps | 574.14 ps at u_push/push_valid, 37 of 5,136 pins over, registers on the tree's trunk nets (open; R87: 574.56 ps, 27; R82: 592.16 ps) | `signoff`, R90 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R90 |
+| DRC, LVS, antennas | clean | DRC and LVS clean (R89: one LVS fault at COEF0); 2 antenna nets, feedthrough_0_100_column on met2 (1,212.29 against 400) and net20692 on met3 (11,901.73 against 11,676.32) (open; R87: 3; R82: 7) | `signoff`, R90 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 504 pins over at slow (66 typical, 1 fast), worst place15028/A 1.423 ns; capacitance passes (open; R87: 476; R82: 2,037 pins at slow) | `signoff`, R90 |
+| Parasitics | every loaded net extracted whole | pass (R82: net17364 partial) | `signoff`, R90 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.76% on VDD and 0.80% on VSS | `signoff` and `scripts/ir_drop.tcl`, R90 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R90's final database | `scripts/scan_shift.sh`, R90 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R90 |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,601 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R90 (`runs/eco_r90.rst`) |
+| Kit update: cell area growth | at most 3% | +2.138% on R90's database (474,632.7 to 484,778.7 um2); ECO on R87: +2.110% | `scripts/area_growth.py`, ECO on R90 (`runs/eco_r90.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 groups passing, LVS, parasitics, frozen and goals among them; open: routing (1 met4 spacing marker at u_coef1.dout1[10], COEF1's face, a notch between a via pad and the pin), DRC (2 m4.2 markers at the same place), antenna (1 net), slack (setup -0.687 ns at slow, 38 endpoints; hold passes), clocks (port skew 0.805 ns at slow, clock-pin slew 629 ps at typical) and electrical (slew on 791 pins at slow); ECO on R87: 24 groups passing | `signoff`, ECO on R90 (`runs/eco_r90.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -131,8 +134,8 @@ make global-route   # global routing (goes on with its overflow, ADE_ROUTE_OVERF
 make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
-make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes
-make route-edit     # scripted edits of four face joins on the routed database (flow/face_edits.tcl); stops on any other route
+make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes (eco/clean.tcl, eco/clean_pass.sh)
+make route-edit     # face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl); stops when a pin is left
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/): swaps, repair, reroute, route_clean's two passes (ECO_CLEAN_PASSES=0 leaves them out)
 make eco-checks     # banned cells and area growth of the ECO (scripts/count_banned.py, scripts/area_growth.py)
@@ -171,15 +174,12 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
-- Turned SRAM faces: closed in R87 by the route_edit stage, whose
-  edits are drawn for R85's route alone (the stage stops when route_fix
-  routes otherwise; `runs/route_r87.rst`).
-- Antennas: 3 nets after the route_fix stage's two diode rounds (R82: 7).
-- Setup -0.182 ns at slow on 5 endpoints from the input push_ready;
-  slew at slow on 476 pins against 0.5 ns. The route_fix round sees the
+- Antennas: 2 nets after the route_fix stage's two diode rounds (R87:
+  3; R82: 7).
+- Slew at slow on 504 pins against 0.5 ns. The route_fix round sees the
   touched nets' wires as estimates, and the routed detours exceed them.
-- Clock tree on the routed clock wires: port registers 0.680 ns from the
-  mean at slow (72 of 549) and clock-pin slew 575 ps at typical, at
+- Clock tree on the routed clock wires: port registers 0.676 ns from the
+  mean at slow (72 of 549) and clock-pin slew 574 ps at typical, at
   registers that the tree hangs on its trunk nets. Trial T1 (a second
   route_fix round with local clock buffers, `runs/route_r87.rst`)
   closed the clock-pin slew but took port skew to 0.910 ns, setup to
@@ -187,35 +187,37 @@ The main ones are these.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75).
-- The kit-update ECO on R87 (`runs/eco_r87.rst`), made by `make eco` in
-  `build`: SIGNOFF OPEN, 24 groups passing; open: 1 met4 spacing marker (router check
-  and 2 DRC markers) at u_coef1.dout1[10], 4 antenna nets, setup
-  -0.607 ns at slow, port skew 0.804 ns and clock-pin slew 625 ps, slew
-  on 799 pins at slow. Hand-off views made from it pass their checks
-  (-5.1 to +4.5 ps). Its first run stopped with DRT-0206 in route_clean's
-  first pass; both passes are now held to 16 router iterations. Its
-  finishing rounds (`eco/finish.tcl`) stay off (a router segmentation
-  fault on R85's ECO).
+- The kit-update ECO on R90 (`runs/eco_r90.rst`), made by `make eco` in
+  `build`: SIGNOFF OPEN, 24 groups passing; open: 1 met4 spacing marker
+  (router check and 2 DRC markers) at u_coef1.dout1[10], where the
+  net's vias stand 0.35 um outside COEF1's face and the met4 stub to the
+  pin forms a notch (the same place as in the ECO on R87), 1 antenna
+  net, setup -0.687 ns at slow with the updated kit, port skew 0.805 ns
+  and clock-pin slew 629 ps, slew on 791 pins at slow. Hand-off views
+  made from it pass their checks (-6.2 to +6.1 ps against flat timing).
+  Its route_clean passes are held to 16 router iterations, and its
+  second pass leaves the face markers to the face passes. Its finishing
+  rounds (`eco/finish.tcl`) stay off (a router segmentation fault on
+  R85's ECO).
 - The route_fix round with local clock buffers for slow clock sinks, a
   40% slew margin, slew repair after hold and finishing rounds (R86,
   `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
   second pass with DRT-0206; the route_fix stage is back to R85's
   recipe with the four as switches, and gives R85's round again (R87).
-- Rebuild (R88, `runs/rebuild_r88.rst`): `make NUM_CORES=8 final` from
-  an empty build folder on a new machine reproduced every stage through
-  route_clean, then the route_fix stage's setup repair took 30 endpoints
-  (R85: 22; cause not traced) and its first route_clean pass stopped with
-  DRT-1231 on u_combine.transport_address[4]'s RESET_B pin, which the
-  round had sized up and moved. The route_edit stage's face joins do not
-  apply to that route (FLW-0805 on coef_addr1[7]). The route_fix stage
-  is not repeatable across machines, and the face joins need a repair
-  that does not depend on one route. A route_clean pass of route_fix or
-  of the ECO that stops with DRT-1231 now runs again from its input
-  (`eco/clean_pass.sh`), with the wires of the nets on that pin's cell
-  taken out before its router (`eco/clean.tcl`, FLW-0807).
-- Release 1.0 and its tag are not made: neither level is signed off, and
-  no `make signoff` from a clean checkout has reproduced the figures
-  above (R88 stopped in route_fix).
+- Rebuild across machines (R88, `runs/rebuild_r88.rst`): on the current
+  machine the route_fix round parted from R85's, made on the machine
+  before, at its setup repair (30 endpoints against 22; cause not
+  traced). On this machine the chain repeats byte for byte at 8 threads
+  (the round and the first pass in R88, R89 and R90). Runs at another
+  thread count or on another machine may route otherwise; the route_edit
+  stage and the face filter are laid by rule and no longer depend on
+  one route, but a new route may still stop a pass (DRT-0206 or
+  DRT-1231, as R89's and R88's did).
+- Release 1.0 and its tag are not made: the block is not signed off.
+  The whole chain from an empty build folder has not been run again
+  since R88 (it takes about four hours at 8 threads); R90 is R88's
+  stages through route_clean with route_fix, route_edit and final made
+  by `make` at commit 328bd37.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
