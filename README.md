@@ -213,11 +213,19 @@ The main ones are these.
   stage and the face filter are laid by rule and no longer depend on
   one route, but a new route may still stop a pass (DRT-0206 or
   DRT-1231, as R89's and R88's did).
-- Release 1.0 and its tag are not made: the block is not signed off.
-  The whole chain from an empty build folder has not been run again
-  since R88 (it takes about four hours at 8 threads); R90 is R88's
-  stages through route_clean with route_fix, route_edit and final made
-  by `make` at commit 328bd37.
+- Release 1.0 and its tag are not made: neither level is signed off,
+  and `signoff run ... --release` was not run (the release bars allow no
+  open item). `make NUM_CORES=8 signoff` from a clean checkout of
+  6863309, its `build` pointing at the build folder of R90 (every stage
+  up to date by its content stamp), reproduced the figures above: the
+  block SIGNOFF OPEN and the ECO SIGNOFF OPEN with the same figures in
+  `runs/signoff.csv` (25 and 23 groups passing there, since the lock
+  check has nothing to compare outside the project's own checkout), the
+  own checks as listed, and the hand-off checks passing; the target
+  exits non-zero on the own checks' misses (utilization, bands, clock
+  report, dout nets), as it is written to. The whole chain from an empty
+  build folder was last run in R88 (about four hours at 8 threads), up
+  to route_fix.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
