@@ -182,6 +182,10 @@ module ade_sched (
     logic       pending_commit;
     logic       issue;
     logic [4:0] window_track;
+    logic [7:0] coef_wait;
+    logic       coef_hold;
+
+    localparam logic [7:0] COEF_HOLD = 8'd224;
 
     assign pending        = win_req & armed & sweep_done;
     assign pending_acc    = pending & (win_group == GROUP_ACC);
@@ -221,7 +225,7 @@ module ade_sched (
             wait_count <= 9'd0;
             snap_hold  <= 1'b0;
         end else begin
-            snap_hold <= pending_acc & ~issue & (wait_count == 9'd511);
+            snap_hold <= (pending_acc & ~issue & (wait_count == 9'd511)) | (pending_coef & ~issue & coef_hold);
             if (!pending_acc || issue) begin
                 wait_count <= 9'd0;
             end else if (wait_count == 9'd511) begin
@@ -245,12 +249,29 @@ module ade_sched (
     // decision to its last COEF write, 15 cycles. Updates come at least
     // 8 cycles apart. A read takes port 1 in a cycle without a prefetch,
     // and a write takes port 0 in a cycle without an update's write.
+    // Bursts of one track back to back can keep the track's updates
+    // overlapping without end, so an access that has waited COEF_HOLD
+    // cycles holds snap_ready low until it is issued: no burst completes,
+    // the updates in flight end and the access takes the next free cycle
+    // (specification, section 6.5).
     logic [3:0] update_timer [2];
     logic [4:0] update_track [2];
     logic       update_match;
     logic       coef_free;
     logic       coef_go_read;
     logic       coef_go_write;
+
+    assign coef_hold = coef_wait == COEF_HOLD;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_wait <= 8'd0;
+        end else if (!pending_coef || issue) begin
+            coef_wait <= 8'd0;
+        end else if (!coef_hold) begin
+            coef_wait <= coef_wait + 8'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
