@@ -91,6 +91,9 @@ registers arrive later than the ungated ones (specification, section
 7.5). The port budgets count from the block's mean arrival (section 5),
 so the top's tree must clock the detector array's registers near it.
 
+apb_pclk may stop while no APB transfer is in progress. The core runs on
+without it, and the bridge works again when the clock returns.
+
 3.2 Resets and reset order
 --------------------------
 

@@ -114,8 +114,10 @@ byte 8b + i in push_data bits 8i+7 : 8i. push_track gives the set's track and
 push_commit is high on beat 3 only. A beat is accepted in a cycle in which
 push_valid and push_ready are both high. While push_valid is high and
 push_ready low, all push outputs hold. Beats go in order 0 to 3 for one set,
-and no beat of another set comes between them. The detector swaps the set in
-when the commit beat is accepted.
+and no beat of another set comes between them. With push_ready high the four
+beats of a set follow one another with no idle cycle, and a whole set waiting
+behind it follows its commit beat in the same way. The detector swaps the set
+in when the commit beat is accepted.
 
 3.3 Commit latency
 ------------------
@@ -134,14 +136,19 @@ The APB slave follows APB3. A transfer starts with a setup cycle (apb_psel
 high, apb_penable low) and completes in the first access cycle (apb_penable
 high) in which apb_pready is high. Addresses are byte addresses of 32-bit
 words, bits 1:0 are ignored. A transfer that reaches the core takes at least
-6 apb_pclk cycles, because it crosses to the core and back. A window
-transfer waits further for its memory slot (section 5). A transfer answered
-with an error during a core reset or the sweep does not cross and takes at
-least 3 cycles.
+6 apb_pclk cycles, because it crosses to the core and back. With core_clk at
+75 MHz and apb_pclk at 50 MHz, a transfer other than a window access takes
+at most 11 cycles. It takes at most 9 when two or more idle cycles precede
+its setup cycle, because the bridge otherwise waits for the previous
+transfer's handshake to return to idle. A window transfer waits further for
+its memory slot (section 5). A transfer answered with an error during a core
+reset or the sweep does not cross and takes at least 3 cycles.
 
 A transfer to an address that the map below does not list completes with
 apb_pslverr = 1, apb_prdata = 0 and no effect. So does every transfer while
-the core is in reset or sweeping (section 6). apb_prdata is zero in every
+the core is in reset or sweeping (section 6), and a transfer that starts
+within two apb_pclk cycles after snap_ready rises, because the core's ready
+state reaches the bridge through a two-flop synchronizer. apb_prdata is zero in every
 cycle but the completing cycle of a read.
 
 4.2 Map
@@ -195,7 +202,8 @@ The other fields follow.
 Register     Bits    Function
 ===========  ======  ==================================================================
 STATUS       1:0     set buffers in use, 0 to 3
-STATUS       2       a set is waiting for push_ready
+STATUS       2       a buffer holds a whole set whose commit beat has not been
+                     accepted, whether or not push_ready is low
 STATUS       3       a re-push is pending
 REPUSH       31:0    read: bit T is set while a re-push of track T is pending
 REPUSH       4:0     write: request a re-push of this track (bits 31:5 ignored)
@@ -212,9 +220,14 @@ A window access to group 3 completes with apb_pslverr = 1 and no effect.
 A write to ID or STATUS completes with apb_pslverr = 0 and no effect.
 Several REPUSH requests may be pending at once. They are served in
 ascending track order as buffers come free. A REPUSH request for a track
-whose pending bit is cleared in the same cycle stays pending. A write to
-MALFORMED or DEFERRED clears the counter, and an event in the same cycle is
-counted after the clear, so the counter then reads 1.
+whose pending bit is cleared in the same cycle stays pending. A pending
+re-push is discarded as soon as its track is frozen, whether the track is
+frozen at the request or by a later FREEZE write. Its pending bit clears two
+core_clk cycles after that REPUSH or FREEZE write. When one FREEZE write
+discards several re-pushes, the lowest track's bit clears first and the
+others follow one track a cycle in ascending order. A write to MALFORMED or
+DEFERRED clears the counter, and an event in the same cycle is counted after
+the clear, so the counter then reads 1.
 
 5 Window order
 ==============
@@ -241,7 +254,7 @@ COMMIT access during the COMMIT write or      waits until the eight rows are wri
 re-push read of the same track
 Re-push with a set of its track in flight     the re-push starts only after the set's COMMIT
                                               write, so it sends that set
-Re-push of a frozen track                     discarded, pending bit cleared
+Re-push of a frozen track                     discarded, pending bit cleared (section 4.3)
 ============================================  ===================================================
 
 No window access waits for push_ready. The longest wait is for an ACC access,
@@ -254,10 +267,12 @@ about 520 core_clk cycles.
 --------------------
 
 core_rst_n is synchronized to core_clk on assertion and on release and must
-be low for at least two core_clk cycles. At the first core_clk edge of the
-synchronized reset, snap_ready and push_valid fall, and a set whose commit
-beat was not accepted is abandoned. After release the sweep writes zero to
-every row of ACC, COEF and COMMIT in 256 cycles, then snap_ready rises.
+be low for at least two core_clk cycles. snap_ready and push_valid fall at
+the second core_clk edge after core_rst_n falls, and a set whose commit beat
+was not accepted is abandoned. After release the sweep writes zero to every
+row of ACC, COEF and COMMIT in 256 cycles. snap_ready rises at the 259th
+core_clk edge after core_rst_n rises (two synchronizer edges, the sweep and
+one register).
 Every register of the map returns to its reset value, so all tracks are
 frozen and no set is pushed until software releases a track.
 
@@ -276,8 +291,11 @@ apb_presetn falls, and apb_pready and apb_pslverr stay low until the second
 edge after it rises. A
 transfer already handed to the core completes there, and its effect stands.
 After release the bridge waits 8 apb_pclk cycles and then until the core is
-idle before it starts a transfer, so the first transfer after an APB reset
-may take longer than usual. Configuration and memories keep their contents.
+idle before it starts a transfer. The first transfer after an APB reset
+therefore takes at most 16 apb_pclk cycles when its setup cycle starts at
+or after the second apb_pclk edge after apb_presetn rises. A window access
+handed to the core before the reset delays it further, until that access
+has been served. Configuration and memories keep their contents.
 
 6.3 Software start-up
 ---------------------

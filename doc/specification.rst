@@ -247,7 +247,7 @@ Write-back      t+7+r          ACC row written, or zero at an interval end
 Update          t+7+r..t+9+r   terms, add, saturate, round and clamp
 Write           t+10+r         COEF row written, rounded row into the set buffer
 Beats           t+18..t+21     beats 0 to 3 from the set buffer, commit beat at t+21
-COMMIT write    t+22..t+29     rows 0 to 7 written to COMMIT, set buffer freed
+COMMIT write    t+22..t+29     rows 0 to 7 written to COMMIT, set buffer free at t+29
 ==============  =============  =========================================================
 
 The chains take a burst's sums at the edge at which the lanes take the first
@@ -283,22 +283,26 @@ register stages that placement may still call for.
 The push formatter has three set buffers of 32 bytes. A buffer is claimed at
 the decision, filled at t+10 to t+17 with the rows in the pass order 2, 1, 0,
 3 to 7, each row at its own place, sent as four beats
-once it holds a whole set, and freed after its eight COMMIT rows are written.
+once it holds a whole set, and free again in the cycle in which its eighth
+COMMIT row is written (t+29 in the table of section 6.1).
 Buffers are sent in the order in which they were claimed, and the four beats
 of one set are sent with no other set's beat between them.
 
-At the decision a buffer counts as available when it is free or when its
-COMMIT rows are being written after its commit beat. Such a buffer finishes
-its COMMIT writes within 8 cycles, before the new set's first row arrives at
-t+10. A buffer whose COMMIT rows still wait behind another set's does not
-count, which can matter only after a stall has bunched commit beats together.
+At the decision a buffer counts as available when it is free or when its own
+COMMIT rows are being written. Such a buffer finishes its COMMIT writes
+within 8 cycles, before the new set's first row arrives at t+10. A buffer
+whose COMMIT rows wait behind another set's counts as available from the
+cycle in which that set writes its last row. A decision that finds both a
+free buffer and one writing its COMMIT rows may claim either. The block
+takes the lower-numbered one, and a pending re-push can then take the free
+buffer in the next cycle (section 6.4).
 
-With push_ready high a buffer is busy from its claim to its last COMMIT
-write, at most 29 cycles, but counts as available again 21 cycles after its
-claim. Interval ends of different tracks come at most once every 8 cycles,
-so three buffers keep every interval end on time. Two buffers were not
-enough: the third of three interval ends 8 cycles apart found both busy
-(second design review, case 1).
+With push_ready high and no re-push set queued ahead, a buffer claimed at
+t+1 counts as available again at t+22. Interval ends of different tracks
+come at most once every 8 cycles, so without re-pushes three buffers keep
+every interval end on time (section 6.3). Two buffers were not enough: the
+third of three interval ends 8 cycles apart found both busy (second design
+review, case 1).
 
 6.3 Interval ends and deferral
 ------------------------------
@@ -319,9 +323,10 @@ Deferred    not frozen, no buffer available    ACC keeps the sum, count = min(co
 A burst that is not an interval end adds its sums and increments the count.
 A deferred interval end is retried at the track's next burst. The count
 restarts at the update that finally takes place, so the next update follows
-the programmed interval from there. Deferral needs push_ready low for long
-enough that all three buffers hold unsent sets, or a re-push that has just
-taken the last buffer.
+the programmed interval from there. An interval end is deferred only when
+every buffer holds a set whose commit beat has not been accepted or whose
+COMMIT rows wait behind another set's. While push_ready stays high, this
+happens only while a re-push set holds one of the buffers.
 
 The interval, the freeze bit and the steps and leaks are sampled at the
 decision. A write to any of them takes effect at the next decision after the
@@ -336,13 +341,22 @@ always holds the last committed set (design review DR-2). A core reset
 abandons a set before its commit beat, and the detector keeps its old set.
 
 A re-push of track T reads T's eight COMMIT rows on port 1 into a free
-buffer and sends them like an update's set. It starts only when T has no
-update between decision and COMMIT write, no set waiting in a buffer and no
-re-push already in flight. It takes only a free buffer, and only in a cycle
-without a decision. Among pending tracks the lowest one that can start is
-served first. Its set is then queued behind every set claimed before it, so an
-older set can never follow a newer one to the detector (second design review,
-case 2). A re-push of a frozen track is discarded.
+buffer and sends them like an update's set. It is in flight from its start
+until its eighth COMMIT row is in its buffer. It can start when T is not
+frozen, no buffer holds a set of T and no other re-push is in flight. A
+pending re-push starts in the first cycle without a decision in which these
+conditions hold and a buffer is free. Among pending tracks the lowest one
+that can start is served first. Its set is then queued behind every set
+claimed before it, so an older set can never follow a newer one to the
+detector (second design review, case 2). When no set is ahead of it, its
+first beat is offered 13 cycles after it starts.
+
+A re-push therefore waits while its track has an update between decision and
+COMMIT write. Bursts of the track back to back at interval 2 keep such an
+update in progress without a break, so the re-push then waits until that
+traffic stops and the last update's COMMIT rows are written. The detector
+receives each newer set of the track in the meantime. A pending re-push of a
+frozen track is discarded (interface, section 4.3).
 
 6.5 Memory window
 -----------------
