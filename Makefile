@@ -364,7 +364,7 @@ handoff-check: handoff
 # ----------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------
-.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts test-handoff reports bands cut-report trial-route ir clock-report clean
+.PHONY: ci ci-negative ci-flow check-floorplan scan-shift test test-cts test-handoff reports bands cut-report cut-report-test trial-route ir clock-report clean
 
 ci:
 	scripts/ci.sh
@@ -414,14 +414,14 @@ bands: place
 	  -rd image=$(BUILD)/reports/layout.png
 
 # Nets across each band's cut lines by bus, against the crossing budgets
-# of the specification (60% of each band's met3 tracks)
+# (60% of each band's met3 tracks), which scripts/cut_report.sh reads from
+# the placed database as the gate report does
 CUT_DB ?= $(BUILD)/place/3_place.odb
 cut-report: place
-	mkdir -p $(BUILD)/reports
-	CUT_DB=$(CUT_DB) CUT_DUMP=$(BUILD)/reports/cut.dump openroad -threads 1 -exit -no_splash scripts/cut_crossings.tcl
-	python3 scripts/cut_buses.py $(BUILD)/reports/cut.dump --csv $(BUILD)/reports/cut_buses.csv \
-	  --budget north=176 --budget middle=148 --rows > $(BUILD)/reports/cut_buses.txt; status=$$?; \
-	  cat $(BUILD)/reports/cut_buses.txt; exit $$status
+	scripts/cut_report.sh $(CUT_DB) $(BUILD)/reports
+
+cut-report-test: place
+	BUILD=$(BUILD) tests/cut_report_negative.sh
 
 # Global routing of the placement alone, with the flow's layer settings
 trial-route: place
@@ -474,7 +474,7 @@ signoff: final
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
 	    PLACED_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
-	for target in route-edit-test eco eco-checks eco-signoff handoff handoff-check; do \
+	for target in route-edit-test cut-report cut-report-test eco eco-checks eco-signoff handoff handoff-check; do \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status

@@ -128,7 +128,8 @@ make synth          # synthesis
 make floorplan      # floorplan, macros, pins, grid, scan flops
 make place          # global and detailed placement, scan stitching
 make cts            # clock trees and repair
-make cut-report     # nets across each band's cut lines by bus, against the crossing budget
+make cut-report     # nets across each band's cut lines by bus, against the crossing budgets read from the placed database (scripts/cut_report.sh)
+make cut-report-test # the crossing report fails on a north band cut to 20 um and stops without ACC0 (tests/cut_report_negative.sh)
 make trial-route    # global routing of the placement, to judge a floorplan
 make global-route   # global routing (goes on with its overflow, ADE_ROUTE_OVERFLOW), repair on its parasitics
 make route          # detailed routing to iteration 10 (flow/route_first.tcl)
