@@ -61,7 +61,7 @@
       "+test=interval2",
       "+test=random +seed=1",
       "+test=malformed +then=replay",
-      "+test=window",
+      "+test=window +then=coef_b2b",
       "+test=config +then=step_span",
       "+test=saturate",
       "+test=repush",

@@ -232,6 +232,7 @@ module shimoda_ade_tb;
   int           withheld_cycles = 0;
   int           ready_low_cycles = 0;
   int           acc_pending_edge = -1;
+  int           coef_pending_edge = -1;
   int           last_low_edge = -1000;
 
   // Push ready driver
@@ -628,14 +629,20 @@ module shimoda_ade_tb;
       end
     end else if (!core_down && !sample_snap_ready) begin
       // An ACC window access may hold snap_ready low for one cycle once it
-      // has waited two spans of 256 cycles, and again every 256 cycles.
+      // has waited two spans of 256 cycles, and again every 256 cycles. A
+      // COEF access that has waited 224 cycles holds it low until issued.
       ready_low_cycles++;
       if (acc_pending_edge >= 0 && core_edge - acc_pending_edge >= 500 && core_edge - last_low_edge >= 250)
-        pass("snap_ready low only for a waiting ACC window access");
-      else check("snap_ready low only for a waiting ACC window access", 0,
-                 $sformatf("snap_ready low with %s", acc_pending_edge < 0 ? "no ACC access pending" :
+        pass("snap_ready low only for a waiting window access");
+      else if (coef_pending_edge >= 0 && core_edge - coef_pending_edge >= 224)
+        pass("snap_ready low only for a waiting window access");
+      else check("snap_ready low only for a waiting window access", 0,
+                 $sformatf("snap_ready low with %s", acc_pending_edge >= 0 ?
                            $sformatf("an ACC access pending for %0d cycles, %0d cycles after the last low cycle",
-                                     core_edge - acc_pending_edge, core_edge - last_low_edge)));
+                                     core_edge - acc_pending_edge, core_edge - last_low_edge) :
+                           coef_pending_edge >= 0 ?
+                           $sformatf("a COEF access pending for %0d cycles", core_edge - coef_pending_edge) :
+                           "no window access pending"));
       last_low_edge = core_edge;
     end
 
@@ -733,13 +740,14 @@ module shimoda_ade_tb;
       repush_claimed[t] = 1'b0;
       repush_free_seen[t] = 1'b0;
     end
-    repush_requested = '0;
-    ride_armed       = 1'b0;
-    acc_pending_edge = -1;
-    race_forked      = 1'b0;
-    race_open        = 1'b0;
-    span_open        = 1'b0;
-    acc_read_active  = 1'b0;
+    repush_requested  = '0;
+    ride_armed        = 1'b0;
+    acc_pending_edge  = -1;
+    coef_pending_edge = -1;
+    race_forked       = 1'b0;
+    race_open         = 1'b0;
+    span_open         = 1'b0;
+    acc_read_active   = 1'b0;
   endfunction
 
   // ====================================================================
@@ -1046,6 +1054,8 @@ module shimoda_ade_tb;
     end
     if (word == ADDR_WIN_DATA && model.window_group() == GROUP_ACC && acc_pending_edge < 0)
       acc_pending_edge = core_edge;
+    if (word == ADDR_WIN_DATA && model.window_group() == GROUP_COEF && coef_pending_edge < 0)
+      coef_pending_edge = core_edge;
   endfunction
 
   // Completion of a transfer
@@ -1278,8 +1288,9 @@ module shimoda_ade_tb;
             result.aborted = 1'b0;
             result.cycles  = apb_edge - apb_start_apb_edge;
             apb_complete(apb_prdata, apb_pslverr, result.cycles);
-            config_watch     = 1'b0;
-            acc_pending_edge = -1;
+            config_watch      = 1'b0;
+            acc_pending_edge  = -1;
+            coef_pending_edge = -1;
             apb_unguard();
             apb_results[apb_completed] = result;
             apb_completed++;
@@ -1529,6 +1540,7 @@ module shimoda_ade_tb;
       "conditions": test_conditions();
       "malformed":  test_malformed();
       "window":     test_window();
+      "coef_b2b":   test_coef_b2b();
       "config":     test_config();
       "saturate":   test_saturate();
       "repush":     test_repush();

@@ -671,6 +671,281 @@ task automatic test_window();
 endtask
 
 // ======================================================================
+// COEF window access under updates of one track back to back
+// ======================================================================
+// Track 14 at an interval of 2, with its bursts back to back, has an
+// update decided every 16 cycles. Its snapshots carry zero errors, so
+// every sum is zero, and with the leaks off an update leaves COEF as it is.
+localparam int COEF_B2B_TRACK  = 14;
+localparam int COEF_B2B_BURSTS = 500;
+
+// A COEF transfer may spend 256 core_clk cycles in the core. The crossing
+// to the core and back is taken as the 6 apb_pclk cycles of a register
+// transfer.
+function automatic real coef_wait_bound_ns();
+  return 256.0 * core_period_ns + 6.0 * APB_PERIOD_NS;
+endfunction
+
+task automatic queue_zero_error_bursts(int track, int number);
+  logic [183:0] word;
+  for (int k = 0; k < 8 * number; k++) begin
+    word          = make_snapshot(track, k % 8 == 0, STYLE_RANDOM);
+    word[135:128] = 8'h00;
+    word[167:160] = 8'h00;
+    queue_snapshot(word, 0);
+  end
+endtask
+
+// Sets of the track decided while a COEF write is in flight may carry the
+// value before the write or after it. They are marked as spanning the
+// write, so each is resolved at its commit beat and the write lands once.
+// A set that already has the written byte was decided after the model
+// took the write.
+function automatic void expect_either_value(int track, int index, logic [31:0] value, int start_edge);
+  logic [7:0] written;
+  written = 8'(rounded_byte(signed24(value)));
+  foreach (expected[k]) begin
+    if (expected[k].track == track && !expected[k].spanned && expected[k].last_edge >= start_edge &&
+        expected[k].bytes[8*index +: 8] != written) begin
+      expected[k].spanned                 = 1'b1;
+      expected[k].new_bytes               = expected[k].bytes;
+      expected[k].new_bytes[8*index +: 8] = written;
+      for (int i = 0; i < VALUES; i++) expected[k].new_coef[i] = model.coef[track][i];
+      expected[k].new_coef[index] = signed24(value);
+    end
+  end
+endfunction
+
+// Wait of the transfer that has just completed, from its setup cycle
+function automatic void check_coef_wait(string name, string kind);
+  real waited;
+  waited = $realtime - apb_start_time;
+  check(name, waited <= coef_wait_bound_ns(),
+        $sformatf("%s waited %0d core_clk cycles (%0.1f ns), bound %0.1f ns, %0d snapshots still queued", kind,
+                  core_edge - apb_start_core_edge, waited, coef_wait_bound_ns(), snap_queue.size()));
+endfunction
+
+function automatic logic [31:0] coef_read_value(logic [31:0] written);
+  return {{8{written[23]}}, written[23:0]};
+endfunction
+
+// snap_ready hold of the next COEF transfer, watched until it completes.
+// Bench state is read at the falling edge of core_clk, so that the
+// monitor has already taken the rising edge. The bridge raises its request
+// at the end of the setup cycle at the earliest, and the core sees it at
+// the second core_clk edge after that.
+task automatic check_coef_hold(string kind, int track);
+  int      completed;
+  int      request_edge;
+  int      fall_edge;
+  int      rise_edge;
+  int      low_runs;
+  int      update_edge;
+  int      issue_edge;
+  int      burst_edges[$];
+  bit      low;
+  realtime raised;
+
+  wait_setup(0.0);
+  completed    = apb_completed;
+  raised       = apb_start_time + APB_PERIOD_NS;
+  request_edge = -1;
+  fall_edge    = -1;
+  rise_edge    = -1;
+  low_runs     = 0;
+  update_edge  = -1;
+  low          = 1'b0;
+  while (apb_completed == completed) begin
+    @(negedge core_clk);
+    if (request_edge < 0 && core_edge_time > raised) request_edge = core_edge + 1;
+    if (last_burst_edge[track] == core_edge) begin
+      burst_edges.push_back(core_edge);
+      if (fall_edge < 0 && last_outcome[track] == OUTCOME_UPDATE) update_edge = core_edge;
+    end
+    if (!sample_snap_ready && !low) begin
+      low_runs++;
+      if (fall_edge < 0) fall_edge = core_edge;
+    end
+    if (sample_snap_ready && low && rise_edge < 0) rise_edge = core_edge;
+    low = !sample_snap_ready;
+  end
+
+  // Issue at t+17, or at the first later cycle without a decision
+  issue_edge = update_edge + 17;
+  while (issue_edge - 1 inside {burst_edges}) issue_edge++;
+
+  check("COEF hold ends two cycles after the issue",
+        update_edge >= 0 && low_runs == 1 && rise_edge == issue_edge + 2,
+        $sformatf("%s: last update of track %0d before the hold at edge %0d, issue at %0d, snap_ready low from %0d to %0d in %0d runs, expected low to %0d and high at %0d",
+                  kind, track, update_edge, issue_edge, fall_edge, rise_edge - 1, low_runs, issue_edge + 1,
+                  issue_edge + 2));
+  check("COEF hold starts after 224 cycles in the core",
+        fall_edge >= 0 && fall_edge - request_edge >= 224,
+        $sformatf("%s: snap_ready fell at edge %0d, %0d cycles after the request could first reach the core (edge %0d)",
+                  kind, fall_edge, fall_edge - request_edge, request_edge));
+endtask
+
+task automatic test_coef_b2b();
+  int          interval_of[TRACKS];
+  int          read_index;
+  int          write_index;
+  logic [31:0] read_value;
+  logic [31:0] old_value;
+  logic [31:0] write_value;
+  logic [31:0] data;
+  logic [7:0]  old_byte;
+  logic [7:0]  new_byte;
+  logic [7:0]  pushed;
+  int          start_count;
+  int          withheld_before;
+  int          low_before;
+  int          read_wait;
+  int          read_low;
+  int          write_wait;
+  int          write_low;
+  int          first_set;
+  int          updates_before;
+  int          updates_at_setup;
+  int          updates_at_end;
+  int          ordinal;
+  int          sets_after;
+  bit          write_done;
+  bit          landed;
+  bit          ok;
+  require("COEF read under back-to-back updates within the wait bound");
+  require("COEF write under back-to-back updates within the wait bound");
+  require("COEF read under back-to-back updates returns COEF");
+  require("COEF write under back-to-back updates read back");
+  require("updates after a COEF write use the written value");
+  require("bench offers a snapshot every cycle");
+  require("COEF hold ends two cycles after the issue");
+  require("COEF hold starts after 224 cycles in the core");
+
+  latency_bound_run = 1'b1;
+  push_mode         = PUSH_HIGH;
+  read_index        = 4 * 2 + 3;
+  write_index       = 4 * 7;
+  read_value        = 32'h00C3_2155;
+  old_value         = 32'h0031_4000;
+  write_value       = 32'h12A5_5A00;
+  old_byte          = 8'(rounded_byte(signed24(old_value)));
+  new_byte          = 8'(rounded_byte(signed24(write_value)));
+
+  // Configuration and COEF values, track still frozen
+  set_steps(32'h0000_0013, 32'h0000_0010, 32'h0000_0010);
+  for (int t = 0; t < TRACKS; t++) interval_of[t] = 16;
+  interval_of[COEF_B2B_TRACK] = 2;
+  set_intervals(interval_of);
+  load_coefficients(COEF_B2B_TRACK, 12);
+  window_write(GROUP_COEF, COEF_B2B_TRACK, read_index, read_value);
+  window_write(GROUP_COEF, COEF_B2B_TRACK, write_index, old_value);
+  release_tracks(~(32'h1 << COEF_B2B_TRACK));
+  auto_guard      = 1'b0;
+  withheld_before = withheld_cycles;
+
+  // Read during back-to-back bursts
+  start_count = accepted_total;
+  queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
+  wait_accepted(start_count + 64);
+  apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, read_index));
+  check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
+        $sformatf("%0d snapshots left before the read", snap_queue.size()));
+  low_before = ready_low_cycles;
+  fork
+    begin
+      apb_read(ADDR_WIN_DATA, data);
+      read_wait = core_edge - apb_start_core_edge;
+      read_low  = ready_low_cycles - low_before;
+      check_coef_wait("COEF read under back-to-back updates within the wait bound", "read");
+    end
+    check_coef_hold("read", COEF_B2B_TRACK);
+  join
+  check("COEF read under back-to-back updates returns COEF", data == coef_read_value(read_value),
+        $sformatf("track %0d COEF %0d read %h, expected %h", COEF_B2B_TRACK, read_index, data,
+                  coef_read_value(read_value)));
+  wait_quiet();
+
+  // Write during back-to-back bursts
+  start_count    = accepted_total;
+  first_set      = commit_log_track.size();
+  updates_before = updates_of[COEF_B2B_TRACK];
+  queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
+  wait_accepted(start_count + 64);
+  apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, write_index));
+  check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
+        $sformatf("%0d snapshots left before the write", snap_queue.size()));
+  span_landed   = 1'b0;
+  span_seen_old = 1'b0;
+  write_done    = 1'b0;
+  low_before    = ready_low_cycles;
+  fork
+    begin
+      apb_write(ADDR_WIN_DATA, write_value);
+      updates_at_end = updates_of[COEF_B2B_TRACK];
+      write_wait     = core_edge - apb_start_core_edge;
+      write_low      = ready_low_cycles - low_before;
+      write_done     = 1'b1;
+      check_coef_wait("COEF write under back-to-back updates within the wait bound", "write");
+    end
+    begin
+      wait_setup(0.0);
+      // The write is expected to meet decisions of its track, which the
+      // set checks below resolve, so the bench's schedule check is off.
+      config_watch     = 1'b0;
+      updates_at_setup = updates_of[COEF_B2B_TRACK];
+      while (!write_done) begin
+        expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
+        @(posedge core_clk);
+      end
+    end
+    check_coef_hold("write", COEF_B2B_TRACK);
+  join
+  expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
+  wait_quiet();
+  auto_guard = 1'b1;
+
+  // Sets in decision order carry the old byte up to the write's setup and
+  // the written byte after its completion, changing once between
+  ordinal    = updates_before;
+  sets_after = 0;
+  landed     = 1'b0;
+  for (int k = first_set; k < commit_log_track.size(); k++) begin
+    if (commit_log_track[k] != COEF_B2B_TRACK) continue;
+    ordinal++;
+    pushed = commit_log_bytes[k][8*write_index +: 8];
+    if (ordinal <= updates_at_setup) ok = pushed == old_byte;
+    else if (ordinal > updates_at_end) ok = pushed == new_byte;
+    else ok = pushed == new_byte || (pushed == old_byte && !landed);
+    if (pushed == new_byte) landed = 1'b1;
+    if (ordinal > updates_at_end) sets_after++;
+    check("updates after a COEF write use the written value", ok,
+          $sformatf("update %0d of track %0d pushed byte %0d = %h (old %h, written %h, write from update %0d to %0d)",
+                    ordinal, COEF_B2B_TRACK, write_index, pushed, old_byte, new_byte, updates_at_setup,
+                    updates_at_end));
+  end
+  check("updates after a COEF write use the written value",
+        sets_after >= 100 && ordinal == updates_of[COEF_B2B_TRACK],
+        $sformatf("%0d sets decided after the write, %0d sets for %0d updates", sets_after,
+                  ordinal - updates_before, updates_of[COEF_B2B_TRACK] - updates_before));
+
+  // Values after the traffic. One more update, so that the detector's
+  // set follows the write whatever the write's wait was.
+  window_read(GROUP_COEF, COEF_B2B_TRACK, write_index, data);
+  check("COEF write under back-to-back updates read back", data == coef_read_value(write_value),
+        $sformatf("track %0d COEF %0d read %h, written %h", COEF_B2B_TRACK, write_index, data, write_value));
+  queue_zero_error_bursts(COEF_B2B_TRACK, 2);
+  wait_quiet();
+  check_track_coefficients("coef_b2b", COEF_B2B_TRACK);
+  check("bench offers a snapshot every cycle", withheld_cycles == withheld_before,
+        $sformatf("%0d cycles withheld", withheld_cycles - withheld_before));
+
+  $display("FIGURE coef_b2b_read_wait_cycles %0d", read_wait);
+  $display("FIGURE coef_b2b_write_wait_cycles %0d", write_wait);
+  $display("FIGURE coef_b2b_read_ready_low_cycles %0d", read_low);
+  $display("FIGURE coef_b2b_write_ready_low_cycles %0d", write_low);
+endtask
+
+// ======================================================================
 // Interval, freeze, step and leak changes in mid-interval
 // ======================================================================
 task automatic bursts_of(int track, int number, int style);
