@@ -71,8 +71,9 @@ burst_start                183
 
 A snapshot is accepted in a cycle in which snap_valid and snap_ready are both
 high. snap_data must be stable while snap_valid is high and snap_ready low.
-snap_ready is low during a core reset, during the sweep that follows it, and
-for one cycle when a window access to ACC needs a free port (section 5). In
+snap_ready is low during a core reset, during the sweep that follows it, for
+one cycle when a window access to ACC needs a free port, and for up to 18
+cycles when a window access to COEF has waited 224 cycles (section 5). In
 every other cycle it is high, so the block takes one snapshot per cycle.
 
 2.3 Bursts
@@ -247,6 +248,8 @@ COEF access and an update of the same track   waits until the update's last COEF
                                               then overwrites the updated value in COEF, and the
                                               pushed set is the update's
 COEF write before an update's decision        the update uses the written value
+COEF access that has waited 224 cycles        snap_ready is low until the access is issued, so
+                                              no burst completes and the updates in flight end
 COMMIT access and a set of the same track     does not wait: a read returns the last committed
 waiting for its commit beat                   set; a write is overwritten by the set's COMMIT
                                               write after its commit beat
@@ -257,8 +260,9 @@ Re-push with a set of its track in flight     the re-push starts only after the 
 Re-push of a frozen track                     discarded, pending bit cleared (section 4.3)
 ============================================  ===================================================
 
-No window access waits for push_ready. The longest wait is for an ACC access,
-about 520 core_clk cycles.
+No window access waits for push_ready. A COEF access is issued at most about
+245 core_clk cycles after it reaches the core, under any snapshot traffic.
+The longest wait is for an ACC access, about 520 core_clk cycles.
 
 6 Resets
 ========

@@ -378,13 +378,28 @@ A COEF access waits in the decision cycle of any burst of its track and
 while an update of its track is between its decision and its last COEF
 write. A COEF read then takes port 1 in a cycle in which the update issues
 no prefetch, and a COEF write takes port 0 in a cycle without an update's
-COEF write. The update's prefetch holds port 1 for the 8 rows of each
-update, and every update follows a burst of its track that issues none, so
-port 1 is busy for at most half of the cycles on average. The longest
-wait, behind 32 updates back to back, is 256 cycles. Because the track has
-no update in flight and the sweep is over, no port 0 write of the
-addressed row can fall into the read's cycle (section 5.2). The read has
-the timing of a prefetch, as the table below shows.
+COEF write. Because the track has no update in flight and the sweep is
+over, no port 0 write of the addressed row can fall into the read's cycle
+(section 5.2).
+
+These waits alone have no bound. With bursts of one track back to back at
+interval 2, an update of the track is decided every 16 cycles and holds the
+track for the 16 cycles up to the next decision, so an access of that track
+would wait until the traffic stops. Behind 32 updates back to back the ports
+are busy for 256 cycles. An access that has waited 224 cycles therefore
+holds snap_ready low until it is issued. No burst then completes, the
+updates in flight end within 17 cycles, and the access takes the next free
+cycle, so it is issued at most about 245 cycles after it reaches the core.
+When the last update in flight is one of its own track, with t the cycle
+of that update's last snapshot (section 6.1), a held access is issued at
+t+17, the cycle in which the update writes its last COEF row, or in the
+first later cycle without a decision of its track. snap_ready is high again two
+cycles after the access is issued. In the testbench's coef_b2b test a read
+and a write each took 252 core_clk cycles from the setup cycle of the
+WIN_DATA transfer to its completion, with snap_ready low for 10 cycles
+(``signoff run --only bench``, commit 0023bc3).
+
+A COEF read has the timing of a prefetch, as the table below shows.
 
 =====  ==========================================================
 Cycle  COEF window read
@@ -403,6 +418,13 @@ progress, then takes a free cycle of the port it needs. Neither waits for
 push_ready. A window write to COMMIT while a set of the same track waits in a
 buffer is overwritten by that set's COMMIT write after its commit beat
 (second design review, case 4).
+
+The ACC and COMMIT slots need no hold of their own. An ACC access of a
+track with bursts back to back rides the next pass over its row, and one
+of another track gets a free port cycle through the snap_ready cycle above.
+A COMMIT access waits only for the COMMIT writes and re-push reads of its
+track, 8 cycles for each set, and each set of the track needs two bursts of
+8 cycles.
 
 7 Clocks, resets and modes
 ==========================
@@ -838,11 +860,16 @@ because the operand registers sit inside the lanes.
 The RTL is frozen at commit 8cec6ab, the last change to ``rtl/``. Later RTL
 changes need a reason from a report, a review or a failing test, and each
 one is listed here with that reason. The function, the interface and the
-bench results are unchanged by every change in the table below.
+bench results are unchanged by every change in the table below but the
+first, which adds the COEF access's snap_ready hold to the interface.
 
 ========================================================  ==========================================
 Change                                                    Reason
 ========================================================  ==========================================
+A COEF window access that has waited 224 cycles holds     bursts of one track back to back at
+snap_ready low until it is issued (section 6.5)           interval 2 kept a COEF access waiting
+                                                          until the traffic stopped, 3,948 cycles in
+                                                          the testbench's coef_b2b run
 Sum chains in place of holding registers and row select   design review FR-5, the row select's gather
                                                           of 551 held bits pulled about 300 nets
                                                           along the north band
