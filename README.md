@@ -54,9 +54,10 @@ figures. Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit f0fd72b |
+| Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 0023bc3 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% and 100%, 29 of 30 and 20 of 20 (survivor 26 cannot be reached, design review section 7; 19 of 20 with survivor 105 at f0fd72b) | `signoff --only coverage,mutants`, RTL of R69 |
+| COEF window access under one track's bursts back to back at interval 2 | within 256 core_clk cycles plus the crossing (specification, section 6.5) | 252 cycles from the WIN_DATA setup to completion for a read and for a write, snap_ready low for 10 cycles (3,948 cycles before the snap_ready hold, commit 5f1c5f5) | `signoff --only bench`, run window then coef_b2b, commit 0023bc3 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% (810 lines) and 100% (314 branches), 29 of 30 and 20 of 20 (survivor 26 cannot be reached, design review section 7; with the snap_ready hold and before the coef_b2b test's end-of-hold check, control survivor 110, '~issue' stuck at 1 in u_sched.snap_hold) | `signoff --only coverage,mutants`, commit 0023bc3 |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
@@ -88,8 +89,10 @@ estimates.
 
 The RTL is frozen as of commit 8cec6ab. Later RTL changes need a reason
 from a report, a review or a failing test; the changes for FR-5 (sum
-chains, value slices, row order, one window path) are listed with their
-reasons in the specification, section 13. The outline follows from R12's
+chains, value slices, row order, one window path) and the COEF window
+access's snap_ready hold (commit 133b149, a COEF access that waited
+without bound under one track's bursts back to back at interval 2) are
+listed with their reasons in the specification, section 13. The outline follows from R12's
 standard-cell area at placement, 390,981 um2. At 45% utilization it needs
 868,847 um2 free, and with the macros and halos (1,443,907 um2) a 3:2 core
 of 1,862.6 x 1,241.7 um. The lower macro row needs 1,870.4 um, so the core
