@@ -13,6 +13,7 @@ BUILD   ?= build
 include flow/floorplan.mk
 RESULTS := $(BUILD)/orfs/results/sky130hd/shimoda_ade/base
 REPORTS := $(BUILD)/orfs/reports/sky130hd/shimoda_ade/base
+LOGS    := $(BUILD)/orfs/logs/sky130hd/shimoda_ade/base
 STAGE   := scripts/run_stage.sh
 export BUILD
 
@@ -36,7 +37,7 @@ PLACE_INPUTS     = flow/config.mk flow/floorplan.mk flow/padding.tcl flow/pre_gl
 CTS_INPUTS       = flow/config.mk flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = flow/config.mk flow/padding.tcl flow/global_route.tcl flow/routing_layers.tcl flow/detail_route.tcl
 DETAIL_INPUTS    = $(ROUTE_INPUTS) flow/route_first.tcl
-REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl
+REPAIR_INPUTS    = flow/config.mk flow/routing_layers.tcl flow/route_repair.tcl flow/face_access.tcl eco/clean_pass.sh
 CLEAN_INPUTS     = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl
 FIX_INPUTS       = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
                    flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/extract.tcl eco/clean.tcl eco/clean_pass.sh eco/finish.tcl \
@@ -85,6 +86,7 @@ route: global-route
 # database.
 route-repair: route
 	$(STAGE) route_repair route $(RESULTS)/5_route.odb -- $(REPAIR_INPUTS) -- \
+	  eco/clean_pass.sh $(BUILD)/route_repair/pins.txt $(LOGS)/5_3_fillcell.log \
 	  env PRE_FILLCELL_TCL=$(CURDIR)/flow/route_repair.tcl $(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/route_repair.tcl \
 	    do-5_3_fillcell do-5_route do-5_route.sdc
 

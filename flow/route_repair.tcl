@@ -50,8 +50,60 @@ utl::info FLW 949 "route_repair.tcl: antenna diodes inserted at a ratio margin o
 set ::fa_wire_type FIXED
 uplevel #0 [list source $flow_dir/face_access.tcl]
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+# Pins without an access point (DRT-1231). Reason: in R91 the router
+# stopped in its fourth iteration with DRT-1231 at a flip-flop's RESET_B
+# pin, as route_clean passes did in R88 and R90 (eco/clean.tcl gives the
+# remedy). With CLEAN_PINS set (a file), such a pin is appended to it before
+# the error stands, and a run that starts with pins listed takes out the
+# wires of every signal and clock net on their cells before the router
+# (FLW-0817). eco/clean_pass.sh runs the stage again while each failed run
+# added one pin, at most four times.
+set listed_pins {}
+if {[info exists ::env(CLEAN_PINS)] && [file exists $::env(CLEAN_PINS)]} {
+    set file [open $::env(CLEAN_PINS)]
+    set listed_pins [split [string trim [read $file]] "\n"]
+    close $file
+}
+set block [ord::get_db_block]
+foreach pin $listed_pins {
+    set inst "NULL"
+    if {[regexp {^(.*)/([^/]+)$} $pin - inst_name -]} {
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 818 "route_repair.tcl: listed pin '$pin' has no cell in the database"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+    }
+    utl::info FLW 817 "route_repair.tcl: pin $pin without access point in an earlier run: wires of [llength $nets] nets on its cell taken out: $nets"
+}
+
+utl::teeStringBegin
+set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+} result options]
+set text [utl::teeStringEnd]
+if {$failed} {
+    if {[string match *DRT-1231* $result] && [info exists ::env(CLEAN_PINS)]} {
+        set pin ""
+        foreach line [split $text "\n"] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin
+        }
+        if {$pin eq "" || $pin in $listed_pins} {
+            utl::error FLW 819 "route_repair.tcl: DRT-1231 at '$pin', not read or listed already"
+        }
+        set file [open $::env(CLEAN_PINS) a]
+        puts $file $pin
+        close $file
+    }
+    return -options $options $result
+}
 
 set ::fa_wire_type ROUTED
 uplevel #0 [list source $flow_dir/face_access.tcl]
