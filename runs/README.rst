@@ -116,6 +116,8 @@ R88    73a9105   route_fix pass 1  --         --          --         1,259     -
 R89    (note)    sign-off          +0.147     0.000       +0.033     1,259     27       474,633         route_r89.rst
 R90    328bd37   sign-off          +0.146     0.000       +0.035     1,259     4        474,633         route_r90.rst
 R90e   328bd37   ECO sign-off      -0.687     -11.26      --         --        0        484,779         eco_r90.rst
+R91    5f1c5f5   route_clean       --         --          --         1,259     12       --              route_r92.rst
+R92    b5b14b9   route_fix pass 1  --         --          --         1,507     --       --              route_r92.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -285,6 +287,14 @@ kit-update ECO on R90's final database from ``make`` in ``build``
 the updated kit, its hold a dash as for R85f, its DRC figure the
 router's report after the second pass, its area the ECO database's
 standard-cell area.
+R91 (``route_r92.rst``) is ``make NUM_CORES=8 final`` at commit 5f1c5f5
+from an empty build folder on a third machine, stopped by hand in its
+route_fix stage; its DRC figure is the router's report after
+route_clean's second pass. R92 (same record) is the same chain with the
+COEF window mend of the RTL (commit 133b149) and the route_repair
+stage's rerun after DRT-1231 (commit b5b14b9), stopped in the rerun of
+its route_fix stage's first route_clean pass; its overflow is the global
+route's.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -11,18 +11,26 @@ seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 ![Layout of shimoda_ade after the kit-update ECO (ECO on R90, GDS), metals in colour](runs/eco_r90.png)
 
 The block is **not signed off**. The last routed and signed-off run is
-R90 (`runs/route_r90.rst`): `signoff` ended SIGNOFF OPEN with 26 groups
-passing, every remaining miss under its pending row: antenna (2 nets),
-clocks (port skew 0.676 ns at slow, clock-pin slew 574 ps at typical)
-and electrical (slew on 504 pins at slow). Setup (+0.146 ns), hold
-(+0.035 ns), routing, DRC and LVS pass. R90 is built by `make` from
-committed files on the current machine. After detailed routing, the
+R90 (`runs/route_r90.rst`, commit 328bd37, RTL of 5f1c5f5): `signoff`
+ended SIGNOFF OPEN with 26 groups passing, every remaining miss under
+its pending row (antenna 2 nets, port skew 0.676 ns, clock-pin slew
+574 ps, slew on 504 pins), and the kit-update ECO on it SIGNOFF OPEN
+with 24 (`runs/eco_r90.rst`). Both were made before the COEF window
+access's snap_ready hold (commit 133b149), and their databases and
+hand-off views were lost with the machine that made them, so the chip's
+top has no current views from this project. The first layout with the
+mended RTL, R92 (`runs/route_r92.rst`), was built by `make
+NUM_CORES=8 final` from an empty build folder on the current machine
+through the route_clean stage, and its route_fix stage was stopped in
+the rerun of its first route_clean pass; it has no final database, no
+sign-off and no ECO yet. After detailed routing, the
 route_fix stage (`make route-fix`) runs the kit-update ECO's round
 (`eco/eco.tcl`) with the released kit: it takes out the hold delay cells
 on paths that miss setup, repairs slew, setup and hold, and routes the
 touched nets again in two route_clean passes. A pass whose router stops
 at a pin without an access point (DRT-1231) runs again from its input
-with that cell's nets taken out (`eco/clean_pass.sh`); the second pass
+with that cell's nets taken out (`eco/clean_pass.sh`), and so does the
+route_repair stage (`flow/route_repair.tcl`); the second pass
 is held to 16 router iterations and leaves the report's markers at the
 SRAM faces to the face passes (`eco/clean.tcl`). The detailed router
 cannot reach a turned SRAM's met4 pins cleanly (it leaves each along
@@ -39,13 +47,12 @@ overflow, band density, utilization) stay missed after the approaches of
 R27 to R75, and the route runs with the global route's overflow left
 (`ADE_ROUTE_OVERFLOW`).
 
-The machine that made R87 (SIGNOFF OPEN, 25 groups passing) was
-replaced. On the current machine, `make NUM_CORES=8 final` from an empty
-build folder (R88, `runs/rebuild_r88.rst`) gave the earlier runs'
-figures through the route_clean stage; the route_fix round then parted
-from R85's at its setup repair (30 endpoints against 22, cause not
-traced). On this machine the round and its passes repeat byte for byte
-at 8 threads (R89, R90).
+The build folder has been lost with its machine three times. On the
+current machine `make NUM_CORES=8 final` at commit 5f1c5f5 (R91, stopped
+in route_fix) gave R88's and R90's figures through the route_clean stage.
+The route_fix round parted between the first two machines (R88, cause
+not traced); on the second it repeated byte for byte at 8 threads (R89,
+R90).
 
 ## Targets and results
 
@@ -64,8 +71,8 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R90's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R87 the same; R82: 2, dout1[17] too; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R90 |
 | Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R75 |
 | Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.7% north, 91.4% west column, 86.8% middle band on R90's final database, with the antenna diodes and the repair buffers (R87: 93.9%, 92.0%, 86.8%; R82: 95.1%, 85.7%, 87.1%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R90 |
-| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts (open; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439); 253 nets cross the upper row, 12 of them over a macro | `scripts/gate_report.sh`, R75 |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,261 in 1,202 cells after 20 extra iterations, 572 cells over macros, 7 in the north band (open; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | `scripts/gate_report.sh`, R75 |
+| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92 |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage (open; R80 to R91 at the same stage: 1,259; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
 | Detailed routing | no violation | sign-off's router check passes; the router's own report ends at 4 markers at the SRAM faces, which the face passes then join (R89: 6 shorts where the unfiltered second pass led coef_addr1[7] across COEF0) | `signoff`, R90 |
 | Setup at sign-off, extracted, every mode and corner | no negative slack | +0.146 ns, every mode and corner (R87: -0.182 ns at slow, 5 endpoints from the input push_ready; R82: -1.270 ns) | `signoff`, R90 |
 | Hold and removal at sign-off | no negative slack | pass at every corner, +0.035 ns (R87: +0.033 ns; R82: -0.065 ns) | `signoff`, R90 |
@@ -178,6 +185,16 @@ repair (`scripts/report_cts_setup.tcl`).
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 The main ones are these.
 
+- R92, the layout of the mended RTL (`runs/route_r92.rst`): the
+  route_fix stage, the final stage, both sign-off levels, the ECO and the
+  hand-off are still to be run. Its route_repair stage's router and its
+  route_fix stage's first pass each stopped once with DRT-1231 at a
+  RESET_B pin in u_push and went through on the rerun.
+- Testbench weaknesses: the ACC term of the snap_ready hold has no check
+  of its own (a mutant that keeps snap_ready low one more cycle when an
+  ACC access is issued in its 512th cycle of waiting passed every bench
+  run in a scratch build), and the coef_b2b test covers one phase of the
+  traffic (25 start offsets were tried in a scratch build, none failed).
 - Antennas: 2 nets after the route_fix stage's two diode rounds (R87:
   3; R82: 7).
 - Slew at slow on 504 pins against 0.5 ns. The route_fix round sees the
