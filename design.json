@@ -67,7 +67,7 @@
       "+test=repush",
       "+test=core_reset +then=ack_reset",
       "+test=apb_reset",
-      "+test=defer",
+      "+test=defer +then=acc_hold",
       "+test=conditions +then=random_b2b +seed=2"
     ]
   },

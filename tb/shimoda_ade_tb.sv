@@ -251,6 +251,7 @@ module shimoda_ade_tb;
   logic [31:0]  ride_value = '0;
   int           ride_start_edge = 0;
   int           ride_applied_edge = 0;
+  bit           ride_free_allowed = 1'b0;
 
   // ====================================================================
   // Snapshot words
@@ -1167,7 +1168,10 @@ module shimoda_ade_tb;
       track = model.window_track();
       if (model.window_group() == GROUP_ACC && ride_armed && ride_track == track &&
           ride_index == model.window_index()) begin
+        // A write that a snap_ready hold served in a free port cycle may
+        // complete before its burst, which then adds to the written value.
         if (ride_applied_edge >= 0) pass("ACC window write rides the burst pass");
+        else if (ride_free_allowed) model.window_write(apb_active.data);
         else check("ACC window write rides the burst pass", 0,
                    $sformatf("ACC write to track %0d completed before any burst of the track", track));
         ride_armed = 1'b0;
@@ -1541,6 +1545,7 @@ module shimoda_ade_tb;
       "malformed":  test_malformed();
       "window":     test_window();
       "coef_b2b":   test_coef_b2b();
+      "acc_hold":   test_acc_hold();
       "config":     test_config();
       "saturate":   test_saturate();
       "repush":     test_repush();

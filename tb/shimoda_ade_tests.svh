@@ -678,6 +678,7 @@ endtask
 // every sum is zero, and with the leaks off an update leaves COEF as it is.
 localparam int COEF_B2B_TRACK  = 14;
 localparam int COEF_B2B_BURSTS = 500;
+localparam int COEF_B2B_PHASES = 8;
 
 // A COEF transfer may spend 256 core_clk cycles in the core. The crossing
 // to the core and back is taken as the 6 apb_pclk cycles of a register
@@ -785,6 +786,27 @@ task automatic check_coef_hold(string kind, int track);
                   kind, fall_edge, fall_edge - request_edge, request_edge));
 endtask
 
+function automatic int distinct_values(int values[$]);
+  int seen[int];
+  foreach (values[k]) seen[values[k]] = 1;
+  return seen.num();
+endfunction
+
+// Start of the next WIN_DATA transfer, a set number of core_clk cycles
+// after an update decision of the track. The transfer's setup follows at
+// the next apb_pclk edge.
+task automatic wait_update_phase(int track, int offset, output int update_edge);
+  int guard;
+  guard = 0;
+  do begin
+    @(negedge core_clk);
+    guard++;
+  end while (!(last_burst_edge[track] == core_edge && last_outcome[track] == OUTCOME_UPDATE) && guard < 64);
+  check("bench reached the awaited decision", guard < 64, $sformatf("no update of track %0d", track));
+  update_edge = core_edge;
+  wait_core(offset);
+endtask
+
 task automatic test_coef_b2b();
   int          interval_of[TRACKS];
   int          read_index;
@@ -803,6 +825,13 @@ task automatic test_coef_b2b();
   int          read_low;
   int          write_wait;
   int          write_low;
+  int          read_cycles;
+  int          read_cycles_low;
+  int          write_cycles;
+  int          write_cycles_low;
+  int          update_edge;
+  int          read_phases[$];
+  int          write_phases[$];
   int          first_set;
   int          updates_before;
   int          updates_at_setup;
@@ -820,6 +849,7 @@ task automatic test_coef_b2b();
   require("bench offers a snapshot every cycle");
   require("COEF hold ends two cycles after the issue");
   require("COEF hold starts after 224 cycles in the core");
+  require("bench spreads the COEF accesses over the update pattern");
 
   latency_bound_run = 1'b1;
   push_mode         = PUSH_HIGH;
@@ -827,9 +857,10 @@ task automatic test_coef_b2b();
   write_index       = 4 * 7;
   read_value        = 32'h00C3_2155;
   old_value         = 32'h0031_4000;
-  write_value       = 32'h12A5_5A00;
-  old_byte          = 8'(rounded_byte(signed24(old_value)));
-  new_byte          = 8'(rounded_byte(signed24(write_value)));
+  read_wait         = 0;
+  read_low          = 0;
+  write_wait        = 0;
+  write_low         = 0;
 
   // Configuration and COEF values, track still frozen
   set_steps(32'h0000_0013, 32'h0000_0010, 32'h0000_0010);
@@ -843,106 +874,386 @@ task automatic test_coef_b2b();
   auto_guard      = 1'b0;
   withheld_before = withheld_cycles;
 
-  // Read during back-to-back bursts
-  start_count = accepted_total;
-  queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
-  wait_accepted(start_count + 64);
-  apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, read_index));
-  check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
-        $sformatf("%0d snapshots left before the read", snap_queue.size()));
-  low_before = ready_low_cycles;
-  fork
-    begin
-      apb_read(ADDR_WIN_DATA, data);
-      read_wait = core_edge - apb_start_core_edge;
-      read_low  = ready_low_cycles - low_before;
-      check_coef_wait("COEF read under back-to-back updates within the wait bound", "read");
-    end
-    check_coef_hold("read", COEF_B2B_TRACK);
-  join
-  check("COEF read under back-to-back updates returns COEF", data == coef_read_value(read_value),
-        $sformatf("track %0d COEF %0d read %h, expected %h", COEF_B2B_TRACK, read_index, data,
-                  coef_read_value(read_value)));
-  wait_quiet();
+  // Each phase starts the read and the write its own number of cycles,
+  // two apart, after an update decision
+  for (int phase = 0; phase < COEF_B2B_PHASES; phase++) begin
+    write_value = 32'h12A5_5A00 + (32'(phase) << 20);
+    old_byte    = 8'(rounded_byte(signed24(old_value)));
+    new_byte    = 8'(rounded_byte(signed24(write_value)));
 
-  // Write during back-to-back bursts
-  start_count    = accepted_total;
-  first_set      = commit_log_track.size();
-  updates_before = updates_of[COEF_B2B_TRACK];
-  queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
-  wait_accepted(start_count + 64);
-  apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, write_index));
-  check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
-        $sformatf("%0d snapshots left before the write", snap_queue.size()));
-  span_landed   = 1'b0;
-  span_seen_old = 1'b0;
-  write_done    = 1'b0;
-  low_before    = ready_low_cycles;
-  fork
-    begin
-      apb_write(ADDR_WIN_DATA, write_value);
-      updates_at_end = updates_of[COEF_B2B_TRACK];
-      write_wait     = core_edge - apb_start_core_edge;
-      write_low      = ready_low_cycles - low_before;
-      write_done     = 1'b1;
-      check_coef_wait("COEF write under back-to-back updates within the wait bound", "write");
-    end
-    begin
-      wait_setup(0.0);
-      // The write is expected to meet decisions of its track, which the
-      // set checks below resolve, so the bench's schedule check is off.
-      config_watch     = 1'b0;
-      updates_at_setup = updates_of[COEF_B2B_TRACK];
-      while (!write_done) begin
-        expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
-        @(posedge core_clk);
+    // Read during back-to-back bursts
+    start_count = accepted_total;
+    queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
+    wait_accepted(start_count + 64);
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, read_index));
+    wait_update_phase(COEF_B2B_TRACK, 2 * phase, update_edge);
+    check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
+          $sformatf("%0d snapshots left before the read", snap_queue.size()));
+    low_before = ready_low_cycles;
+    fork
+      begin
+        apb_read(ADDR_WIN_DATA, data);
+        read_phases.push_back((apb_start_core_edge - update_edge) % 16);
+        read_cycles     = core_edge - apb_start_core_edge;
+        read_cycles_low = ready_low_cycles - low_before;
+        if (read_cycles > read_wait) read_wait = read_cycles;
+        if (read_cycles_low > read_low) read_low = read_cycles_low;
+        check_coef_wait("COEF read under back-to-back updates within the wait bound", "read");
       end
+      check_coef_hold("read", COEF_B2B_TRACK);
+    join
+    check("COEF read under back-to-back updates returns COEF", data == coef_read_value(read_value),
+          $sformatf("phase %0d: track %0d COEF %0d read %h, expected %h", phase, COEF_B2B_TRACK, read_index,
+                    data, coef_read_value(read_value)));
+    trim_traffic();
+    wait_quiet();
+
+    // Write during back-to-back bursts
+    start_count    = accepted_total;
+    first_set      = commit_log_track.size();
+    updates_before = updates_of[COEF_B2B_TRACK];
+    queue_zero_error_bursts(COEF_B2B_TRACK, COEF_B2B_BURSTS);
+    wait_accepted(start_count + 64);
+    apb_write(ADDR_WIN_ADDR, window_address(GROUP_COEF, COEF_B2B_TRACK, write_index));
+    wait_update_phase(COEF_B2B_TRACK, 2 * phase, update_edge);
+    check("bench traffic outlasts the COEF access", snap_queue.size() > 2000,
+          $sformatf("%0d snapshots left before the write", snap_queue.size()));
+    span_landed   = 1'b0;
+    span_seen_old = 1'b0;
+    write_done    = 1'b0;
+    low_before    = ready_low_cycles;
+    fork
+      begin
+        apb_write(ADDR_WIN_DATA, write_value);
+        updates_at_end = updates_of[COEF_B2B_TRACK];
+        write_phases.push_back((apb_start_core_edge - update_edge) % 16);
+        write_cycles     = core_edge - apb_start_core_edge;
+        write_cycles_low = ready_low_cycles - low_before;
+        if (write_cycles > write_wait) write_wait = write_cycles;
+        if (write_cycles_low > write_low) write_low = write_cycles_low;
+        write_done = 1'b1;
+        check_coef_wait("COEF write under back-to-back updates within the wait bound", "write");
+      end
+      begin
+        wait_setup(0.0);
+        // The write is expected to meet decisions of its track, which the
+        // set checks below resolve, so the bench's schedule check is off.
+        config_watch     = 1'b0;
+        updates_at_setup = updates_of[COEF_B2B_TRACK];
+        while (!write_done) begin
+          expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
+          @(posedge core_clk);
+        end
+      end
+      check_coef_hold("write", COEF_B2B_TRACK);
+    join
+    expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
+    wait_quiet();
+
+    // Sets in decision order carry the old byte up to the write's setup and
+    // the written byte after its completion, changing once between
+    ordinal    = updates_before;
+    sets_after = 0;
+    landed     = 1'b0;
+    for (int k = first_set; k < commit_log_track.size(); k++) begin
+      if (commit_log_track[k] != COEF_B2B_TRACK) continue;
+      ordinal++;
+      pushed = commit_log_bytes[k][8*write_index +: 8];
+      if (ordinal <= updates_at_setup) ok = pushed == old_byte;
+      else if (ordinal > updates_at_end) ok = pushed == new_byte;
+      else ok = pushed == new_byte || (pushed == old_byte && !landed);
+      if (pushed == new_byte) landed = 1'b1;
+      if (ordinal > updates_at_end) sets_after++;
+      check("updates after a COEF write use the written value", ok,
+            $sformatf("phase %0d: update %0d of track %0d pushed byte %0d = %h (old %h, written %h, write from update %0d to %0d)",
+                      phase, ordinal, COEF_B2B_TRACK, write_index, pushed, old_byte, new_byte, updates_at_setup,
+                      updates_at_end));
     end
-    check_coef_hold("write", COEF_B2B_TRACK);
-  join
-  expect_either_value(COEF_B2B_TRACK, write_index, write_value, apb_start_core_edge);
-  wait_quiet();
+    check("updates after a COEF write use the written value",
+          sets_after >= 100 && ordinal == updates_of[COEF_B2B_TRACK],
+          $sformatf("phase %0d: %0d sets decided after the write, %0d sets for %0d updates", phase, sets_after,
+                    ordinal - updates_before, updates_of[COEF_B2B_TRACK] - updates_before));
+
+    window_read(GROUP_COEF, COEF_B2B_TRACK, write_index, data);
+    check("COEF write under back-to-back updates read back", data == coef_read_value(write_value),
+          $sformatf("phase %0d: track %0d COEF %0d read %h, written %h", phase, COEF_B2B_TRACK, write_index,
+                    data, write_value));
+    $display("coef_b2b phase %0d: read from cycle %0d after an update, %0d cycles, snap_ready low %0d; write from cycle %0d, %0d cycles, snap_ready low %0d",
+             phase, read_phases[phase], read_cycles, read_cycles_low, write_phases[phase], write_cycles, write_cycles_low);
+    old_value = write_value;
+  end
   auto_guard = 1'b1;
 
-  // Sets in decision order carry the old byte up to the write's setup and
-  // the written byte after its completion, changing once between
-  ordinal    = updates_before;
-  sets_after = 0;
-  landed     = 1'b0;
-  for (int k = first_set; k < commit_log_track.size(); k++) begin
-    if (commit_log_track[k] != COEF_B2B_TRACK) continue;
-    ordinal++;
-    pushed = commit_log_bytes[k][8*write_index +: 8];
-    if (ordinal <= updates_at_setup) ok = pushed == old_byte;
-    else if (ordinal > updates_at_end) ok = pushed == new_byte;
-    else ok = pushed == new_byte || (pushed == old_byte && !landed);
-    if (pushed == new_byte) landed = 1'b1;
-    if (ordinal > updates_at_end) sets_after++;
-    check("updates after a COEF write use the written value", ok,
-          $sformatf("update %0d of track %0d pushed byte %0d = %h (old %h, written %h, write from update %0d to %0d)",
-                    ordinal, COEF_B2B_TRACK, write_index, pushed, old_byte, new_byte, updates_at_setup,
-                    updates_at_end));
-  end
-  check("updates after a COEF write use the written value",
-        sets_after >= 100 && ordinal == updates_of[COEF_B2B_TRACK],
-        $sformatf("%0d sets decided after the write, %0d sets for %0d updates", sets_after,
-                  ordinal - updates_before, updates_of[COEF_B2B_TRACK] - updates_before));
+  // Each access started in its own phase of the 16-cycle update pattern
+  check("bench spreads the COEF accesses over the update pattern",
+        distinct_values(read_phases) == COEF_B2B_PHASES && distinct_values(write_phases) == COEF_B2B_PHASES,
+        $sformatf("read phases %p, write phases %p", read_phases, write_phases));
 
   // Values after the traffic. One more update, so that the detector's
-  // set follows the write whatever the write's wait was.
-  window_read(GROUP_COEF, COEF_B2B_TRACK, write_index, data);
-  check("COEF write under back-to-back updates read back", data == coef_read_value(write_value),
-        $sformatf("track %0d COEF %0d read %h, written %h", COEF_B2B_TRACK, write_index, data, write_value));
+  // set follows the last write whatever its wait was.
   queue_zero_error_bursts(COEF_B2B_TRACK, 2);
   wait_quiet();
   check_track_coefficients("coef_b2b", COEF_B2B_TRACK);
   check("bench offers a snapshot every cycle", withheld_cycles == withheld_before,
         $sformatf("%0d cycles withheld", withheld_cycles - withheld_before));
 
+  $display("coef_b2b figures are the longest over %0d phases of the update pattern", COEF_B2B_PHASES);
   $display("FIGURE coef_b2b_read_wait_cycles %0d", read_wait);
   $display("FIGURE coef_b2b_write_wait_cycles %0d", write_wait);
   $display("FIGURE coef_b2b_read_ready_low_cycles %0d", read_low);
   $display("FIGURE coef_b2b_write_ready_low_cycles %0d", write_low);
+endtask
+
+// ======================================================================
+// ACC window access across its hold decision
+// ======================================================================
+// Tracks 0 to 27 send bursts back to back, so that no ACC port cycle is
+// free. An access to one of the idle tracks 28 to 31 is served by the pass
+// of one burst of its track, which the bench places a set number of cycles
+// (the lead) after the request can first reach the core. The leads sweep
+// the cycle in which the hold is decided.
+localparam int ACC_HOLD_TRAFFIC_TRACKS = 28;
+localparam int ACC_HOLD_FIRST_LEAD     = 501;
+localparam int ACC_HOLD_LEADS          = 30;
+
+typedef struct {
+  bit          write;
+  int          track;
+  int          index;
+  int          setup_edge;
+  int          request_edge;
+  int          planned_pass;
+  int          pass_edge;
+  int          low_cycles;
+  int          low_edge;
+  int          done_edge;
+  logic [31:0] data;
+  logic [31:0] expected;
+} acc_hold_t;
+
+function automatic string access_kind(bit write);
+  if (write) return "write";
+  return "read";
+endfunction
+
+function automatic int pass_position(int row);
+  case (row)
+    2:       return 0;
+    1:       return 1;
+    0:       return 2;
+    default: return row;
+  endcase
+endfunction
+
+// Inserts a burst of the track into gapless traffic so that its pass over
+// the row is issued in the cycle that ends at edge pass_edge (cycle t+1+r
+// of the cycle table). Called at a falling edge of core_clk. The first
+// burst boundary takes a gap of up to 7 cycles to set the phase, long
+// before the access may take a free port cycle.
+function automatic bit place_pass(int track, int row, int pass_edge);
+  int          slots;
+  int          boundary;
+  int          position;
+  snap_entry_t entry;
+
+  slots    = pass_edge - 1 - pass_position(row) - core_edge - 8;
+  boundary = -1;
+  for (int k = 1; k < snap_queue.size() && k < 16; k++)
+    if (snap_queue[k].word[183]) begin
+      boundary = k;
+      break;
+    end
+  if (!presenting || boundary < 0 || slots < boundary || slots + 8 > snap_queue.size()) return 1'b0;
+
+  position = boundary + 8 * ((slots - boundary) / 8);
+  for (int k = 0; k < 8; k++) begin
+    entry.word = make_snapshot(track, k == 0, STYLE_RANDOM);
+    entry.gap  = 0;
+    snap_queue.insert(position + k, entry);
+  end
+  snap_queue[boundary].gap = (slots - boundary) % 8;
+  return 1'b1;
+endfunction
+
+task automatic acc_hold_access(input bit write, input int track, input int index, input int lead,
+                               input logic [31:0] value, output acc_hold_t result);
+  int      low_before;
+  int      guard;
+  bit      done;
+  bit      placed;
+  realtime raised;
+
+  result.write      = write;
+  result.track      = track;
+  result.index      = index;
+  result.pass_edge  = -1;
+  result.low_edge   = -1;
+  result.data       = value;
+  apb_write(ADDR_WIN_ADDR, window_address(GROUP_ACC, track, index));
+  if (write) begin
+    ride_track        = track;
+    ride_index        = index;
+    ride_value        = value;
+    ride_start_edge   = core_edge;
+    ride_applied_edge = -1;
+    ride_armed        = 1'b1;
+  end
+  done = 1'b0;
+  fork
+    begin
+      if (write) apb_write(ADDR_WIN_DATA, value);
+      else apb_read(ADDR_WIN_DATA, result.data);
+      result.done_edge = core_edge;
+      done             = 1'b1;
+    end
+    begin
+      wait_setup(0.0);
+      result.setup_edge = core_edge;
+      low_before        = ready_low_cycles;
+      raised            = apb_start_time + APB_PERIOD_NS;
+
+      // First request edge, taken as for the COEF hold
+      do @(negedge core_clk); while (core_edge_time <= raised);
+      result.request_edge = core_edge + 1;
+      result.planned_pass = result.request_edge + lead;
+      result.expected     = 32'(model.acc[track][index]);
+      placed              = place_pass(track, index / 4, result.planned_pass);
+      check("bench places the pass on its cycle", placed,
+            $sformatf("no room for a burst of track %0d at edge %0d (%0d snapshots queued)", track,
+                      result.planned_pass, snap_queue.size()));
+      while (!done) @(negedge core_clk);
+      result.low_cycles = ready_low_cycles - low_before;
+      if (result.low_cycles > 0) result.low_edge = last_low_edge;
+    end
+  join
+
+  // The burst may still be on its way when a held access completes
+  guard = 0;
+  while (last_burst_edge[track] <= result.setup_edge && guard < 64) begin
+    @(negedge core_clk);
+    guard++;
+  end
+  if (last_burst_edge[track] > result.setup_edge)
+    result.pass_edge = last_burst_edge[track] + 1 + pass_position(index / 4);
+endtask
+
+task automatic test_acc_hold();
+  acc_hold_t   results[$];
+  acc_hold_t   result;
+  int          track;
+  int          index;
+  int          hold_lead;
+  int          pass_lead;
+  int          held;
+  int          met_decision;
+  int          met_after;
+  bit          consistent;
+  bit          expect_low;
+  logic [31:0] value;
+  require("ACC hold decided at one wait");
+  require("ACC hold after 512 cycles of waiting");
+  require("snap_ready low only for an ACC access unserved through its 512th cycle");
+  require("ACC hold sweep meets the decision cycle");
+  require("ACC access across the hold returns its value");
+  require("ACC access across the hold completes after its pass or hold");
+  require("window access within about 520 cycles");
+
+  push_mode  = PUSH_HIGH;
+  auto_guard = 1'b0;
+
+  // A write and then a read of the same value at each lead. The read
+  // returns the written value plus the sums of the burst that the write
+  // rode.
+  queue_rounds(6, 0, ACC_HOLD_TRAFFIC_TRACKS - 1, STYLE_RANDOM, 1'b0);
+  wait_core(300);
+  ride_free_allowed = 1'b1;
+  for (int n = 0; n < ACC_HOLD_LEADS; n++) begin
+    track = ACC_HOLD_TRAFFIC_TRACKS + n % 4;
+    index = (7 * n) % SUMS;
+    value = rand32() & 32'h00FF_FFFF;
+    for (int k = 0; k < 2; k++) begin
+      if (snap_queue.size() < 1200) queue_rounds(6, 0, ACC_HOLD_TRAFFIC_TRACKS - 1, STYLE_RANDOM, 1'b0);
+      acc_hold_access(k == 0, track, index, ACC_HOLD_FIRST_LEAD + n, value, result);
+      results.push_back(result);
+    end
+  end
+  ride_free_allowed = 1'b0;
+  trim_traffic();
+  wait_quiet();
+  auto_guard = 1'b1;
+
+  // Cycle of the low snap_ready cycle after the request, the same for
+  // every held access
+  hold_lead  = -1;
+  held       = 0;
+  consistent = 1'b1;
+  foreach (results[k]) begin
+    if (results[k].low_cycles == 0) continue;
+    held++;
+    if (hold_lead < 0) hold_lead = results[k].low_edge - results[k].request_edge;
+    if (results[k].low_edge - results[k].request_edge != hold_lead) consistent = 1'b0;
+  end
+  check("ACC hold decided at one wait", held > 0 && consistent,
+        $sformatf("%0d of %0d accesses held, the first with its low cycle %0d cycles after the first request edge",
+                  held, results.size(), hold_lead));
+
+  // snap_ready falls two cycles after the decision, as for the COEF hold.
+  // The decision is the access's 512th cycle in the core. The request
+  // reaches the core at the first request edge at the earliest, and within
+  // the 11 apb_pclk cycles (17 core_clk cycles) of a register transfer
+  // after its setup at the latest.
+  foreach (results[k]) begin
+    result = results[k];
+    if (result.low_cycles == 0) continue;
+    check("ACC hold after 512 cycles of waiting",
+          result.low_edge - 2 >= result.request_edge + 511 && result.low_edge - 2 <= result.setup_edge + 511 + 17,
+          $sformatf("%s of track %0d: decision %0d cycles after the first request edge, %0d after the setup",
+                    access_kind(result.write), result.track, result.low_edge - 2 - result.request_edge,
+                    result.low_edge - 2 - result.setup_edge));
+  end
+
+  // A pass in the decision cycle or earlier serves the access in its
+  // window, and a later pass leaves it to exactly one low cycle
+  met_decision = 0;
+  met_after    = 0;
+  foreach (results[k]) begin
+    result    = results[k];
+    pass_lead = result.pass_edge - result.request_edge;
+    expect_low = pass_lead > hold_lead - 2;
+    if (pass_lead == hold_lead - 2) met_decision++;
+    if (pass_lead == hold_lead - 1) met_after++;
+    check("snap_ready low only for an ACC access unserved through its 512th cycle",
+          result.pass_edge >= 0 && result.low_cycles == int'(expect_low) &&
+          (!expect_low || result.low_edge <= result.pass_edge + 1),
+          $sformatf("%s of track %0d ACC %0d: pass %0d cycles after the request edge (planned %0d), decision at %0d, snap_ready low for %0d cycles, last at %0d",
+                    access_kind(result.write), result.track, result.index, pass_lead,
+                    result.planned_pass - result.request_edge, hold_lead - 2, result.low_cycles,
+                    result.low_edge - result.request_edge));
+    check("bench places the pass on its cycle",
+          result.pass_edge == result.planned_pass ||
+          (result.low_cycles > 0 && result.pass_edge == result.planned_pass + 1),
+          $sformatf("pass of track %0d at edge %0d, planned %0d", result.track, result.pass_edge,
+                    result.planned_pass));
+    if (!result.write)
+      check("ACC access across the hold returns its value", result.data == result.expected,
+            $sformatf("read of track %0d ACC %0d returned %h, expected %h", result.track, result.index,
+                      result.data, result.expected));
+    check("ACC access across the hold completes after its pass or hold",
+          expect_low ? result.done_edge > result.low_edge + 4 && result.done_edge <= result.low_edge + 24 :
+                       result.done_edge >= result.pass_edge + 6 && result.done_edge <= result.pass_edge + 16,
+          $sformatf("%s of track %0d completed at edge %0d, pass at %0d, snap_ready low at %0d",
+                    access_kind(result.write), result.track, result.done_edge, result.pass_edge,
+                    result.low_edge));
+    check("window access within about 520 cycles", result.done_edge - result.setup_edge <= 560,
+          $sformatf("%s of track %0d took %0d core cycles", access_kind(result.write), result.track,
+                    result.done_edge - result.setup_edge));
+  end
+  check("ACC hold sweep meets the decision cycle", met_decision >= 2 && met_after >= 2,
+        $sformatf("%0d accesses with their pass in the decision cycle, %0d in the cycle after", met_decision,
+                  met_after));
+
+  $display("FIGURE acc_hold_ready_low_after_request_cycles %0d", hold_lead);
+  $display("FIGURE acc_hold_held_accesses %0d", held);
 endtask
 
 // ======================================================================
