@@ -50,7 +50,7 @@ DR-7   high      North band and macro rows taller than the   10 um halos, 200 um
 DR-8   high      Holding registers in the middle band took   Holding registers and row select in the     global route: R8 overflowed on the first
                  87% of the vertical tracks over the upper   north band, 76 bits a cycle cross the row   floorplan (section 4), R14 routed the
                  macro row                                                                               second with no overflow after the tree
-DR-9   medium    A window write in the only free ACC port    ACC accesses ride the combine's pass,       run window
+DR-9   medium    A window write in the only free ACC port    ACC accesses ride the combine's pass,       runs window and acc_hold
                  cycle met a row in flight, and a stall per  COEF and COMMIT accesses wait for rows in
                  access cut the snapshot rate                flight
 DR-10  medium    dout nets of up to 29 fF after the kit      Cells in the middle 40 um of each channel,  placement report of every dout net,

@@ -63,8 +63,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 |---|---|---|---|
 | Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 0023bc3 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| COEF window access under one track's bursts back to back at interval 2 | within 256 core_clk cycles plus the crossing (specification, section 6.5) | 252 cycles from the WIN_DATA setup to completion for a read and for a write, snap_ready low for 10 cycles (3,948 cycles before the snap_ready hold, commit 5f1c5f5) | `signoff --only bench`, run window then coef_b2b, commit 0023bc3 |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% (810 lines) and 100% (314 branches), 29 of 30 and 20 of 20 (survivor 26 cannot be reached, design review section 7; with the snap_ready hold and before the coef_b2b test's end-of-hold check, control survivor 110, '~issue' stuck at 1 in u_sched.snap_hold) | `signoff --only coverage,mutants`, commit 0023bc3 |
+| COEF window access under one track's bursts back to back at interval 2 | within 256 core_clk cycles plus the crossing (specification, section 6.5) | at most 259 cycles from the WIN_DATA setup to completion for a read and for a write over eight start phases against the 16-cycle update pattern, snap_ready low for at most 18 cycles (one phase at commit 0023bc3: 252 cycles and 10; 3,948 cycles before the snap_ready hold, commit 5f1c5f5) | `signoff --only bench`, run window then coef_b2b, commit 8cd9338 |
+| ACC window access of an idle track under bursts back to back | snap_ready low for one cycle when the access has waited 512 cycles unserved, never when it is served within them (specification, section 6.5) | one low cycle, 518 cycles after the request's first edge, for each of the 28 accesses whose burst pass came after the decision cycle; none for the 32 served in it or before | `signoff --only bench`, run defer then acc_hold, commit 8cd9338 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% (810 lines) and 100% (314 branches), 29 of 30 and 20 of 20 (survivor 26 cannot be reached, design review section 7; with the snap_ready hold and before the coef_b2b test's end-of-hold check, control survivor 110, '~issue' stuck at 1 in u_sched.snap_hold) | `signoff --only coverage,mutants`, commit 8cd9338 |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
@@ -190,11 +191,13 @@ The main ones are these.
   hand-off are still to be run. Its route_repair stage's router and its
   route_fix stage's first pass each stopped once with DRT-1231 at a
   RESET_B pin in u_push and went through on the rerun.
-- Testbench weaknesses: the ACC term of the snap_ready hold has no check
-  of its own (a mutant that keeps snap_ready low one more cycle when an
-  ACC access is issued in its 512th cycle of waiting passed every bench
-  run in a scratch build), and the coef_b2b test covers one phase of the
-  traffic (25 start offsets were tried in a scratch build, none failed).
+- Testbench weaknesses: every snap_ready low cycle of the ACC hold delays
+  a burst and so frees a port cycle, and no testbench access is held a
+  second time, so the hold's repeat every 256 cycles is not observed. The
+  acc_hold test serves its accesses by burst passes only, and no free port
+  cycle (a gap in the traffic) is placed at the decision cycle. In
+  coef_b2b the crossing picks the start within each two-cycle step, and
+  starts 3 and 5 cycles after an update decision were not met.
 - Antennas: 2 nets after the route_fix stage's two diode rounds (R87:
   3; R82: 7).
 - Slew at slow on 504 pins against 0.5 ns. The route_fix round sees the
