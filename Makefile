@@ -165,20 +165,31 @@ route-fix-run:
 	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
 	  eco/clean_pass.sh $(FIX_OUT)/clean2_pins.txt $(FIX_OUT)/clean2.log openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
-# The face joins that the route_fix stage's passes leave blocked, laid by
-# rule on the routed database (flow/face_edits.tcl gives the reason, and
-# flow/face_columns.tcl the form); the stage stops when a face pin is left.
-EDIT_INPUTS = flow/routing_layers.tcl flow/face_edits.tcl flow/face_access.tcl flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl
+# Nets that the route_fix stage's passes lead across a macro, routed again
+# along guides laid by hand (flow/reroute_nets.tcl gives the reason), then
+# the face joins that the passes leave blocked, laid by rule on the routed
+# database (flow/face_edits.tcl gives the reason, and flow/face_columns.tcl
+# the form); the stage stops when a face pin is left.
+EDIT_INPUTS = flow/routing_layers.tcl flow/reroute_nets.tcl flow/macro_keepout.tcl flow/face_edits.tcl flow/face_access.tcl \
+              flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl
 route-edit: route-fix
 	$(STAGE) route_edit route_fix $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
-	  env EDIT_IN=$(BUILD)/route_fix/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
+	  $(MAKE) --no-print-directory route-edit-run
+
+.PHONY: route-edit-run
+route-edit-run:
+	env REROUTE_IN=$(BUILD)/route_fix/5_route.odb REROUTE_OUT=$(BUILD)/route_edit/rerouted.odb \
+	  REROUTE_DRC=$(BUILD)/route_edit/reroute_drc.rpt \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/reroute.log flow/reroute_nets.tcl
+	env EDIT_IN=$(BUILD)/route_edit/rerouted.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
 
-# The own checks of the route_edit stage and of the second route_clean
-# passes' face filter, each seen to fail on a bad input.
+# The own checks of the route_edit stage's scripts and of the second
+# route_clean passes' face filter, each seen to fail on a bad input.
 .PHONY: route-edit-test
 route-edit-test: route-edit
 	BUILD=$(BUILD) tests/face_edits_negative.sh
+	BUILD=$(BUILD) tests/reroute_nets_negative.sh
 	BUILD=$(BUILD) tests/clean_filter_negative.sh
 
 final: route-edit

@@ -231,7 +231,8 @@ if {[llength $fc_names] > 0} {
                 if {[lindex $item 0] ne "seg"} continue
                 lassign $item - l x1 y1 x2 y2 e1 e2
                 if {$l ni {met2 met4} || $x1 != $x2 || $y1 == $y2} continue
-                if {$side * ($x1 - $face) < $fc_hw4 + $fa_s4} continue
+                if {$l eq "met4" && $side * ($x1 - $face) < $fc_hw4 + $fa_s4} continue
+                if {$side * ($x1 - $face) <= 0} continue
                 set lo [expr {min($y1, $y2)}]
                 set hi [expr {max($y1, $y2)}]
                 if {$yc >= $lo && $yc <= $hi} {
@@ -277,6 +278,40 @@ if {[llength $fc_names] > 0} {
                     lappend keep $item
                 }
             }
+
+            # A patch goes with the shapes at its point
+            foreach k $keep {
+                if {[lindex $k 0] ne "rect"} continue
+                lassign $k - l x y
+                set held 0
+                foreach other $keep {
+                    if {[lindex $other 0] ne "rect" && [fa_on_item [list $l $x $y] $other]} { set held 1 }
+                }
+                if {!$held} {
+                    set keep [lsearch -all -inline -not -exact $keep $k]
+                    lappend gone $k
+                }
+            }
+
+            # A via that joins the column to a kept shape stays with them
+            foreach g $gone {
+                if {[lindex $g 0] ne "via"} continue
+                set on_column 0
+                set on_kept 0
+                foreach p [fa_item_points $g] {
+                    if {[fa_on_item $p $col_item]} {
+                        set on_column 1
+                        continue
+                    }
+                    foreach k $keep {
+                        if {$k ne $col_item && [fa_on_item $p $k]} { set on_kept 1 }
+                    }
+                }
+                if {$on_column && $on_kept} {
+                    set gone [lsearch -all -inline -not -exact $gone $g]
+                    lappend keep $g
+                }
+            }
             # Nothing kept may hang on a shape taken out; a shape taken out
             # may meet the kept wire only on the column.
             set cut ""
@@ -310,7 +345,13 @@ if {[llength $fc_names] > 0} {
                 set xv [fr_round [expr {$face + $lim3 - $fr_p3x1}] 5 -1]
             }
             set col_via_item [expr {$col_layer eq "met4" ? [list via M3M4_PR met3 $xs $yc] : [list via M2M3_PR met2 $xs $yc]}]
-            set new [list [list via M3M4_PR met3 $xv $yc] [list seg met3 $xv $yc $xs $yc -1 -1] $col_via_item]
+            # A run shorter than met3's minimum area allows goes on past the
+            # column (R92: commit_addr1[6], 0.18 um to a met2 column at the face)
+            set area3 [expr {round([$fa_met3 getArea] * $fa_dbu * $fa_dbu)}]
+            set run3 [expr {($area3 + [$fa_met3 getWidth] - 1) / [$fa_met3 getWidth] - [$fa_met3 getWidth]}]
+            set x_end $xs
+            if {abs($xs - $xv) < $run3} { set x_end [expr {$xv + $side * $run3}] }
+            set new [list [list via M3M4_PR met3 $xv $yc] [list seg met3 $xv $yc $x_end $yc -1 -1] $col_via_item]
             if {$yc > $lo && $yc < $hi} {
                 # a column end within the window that nothing kept hangs on
                 # between it and the row is cut back to the row
