@@ -171,7 +171,7 @@ route-fix-run:
 # database (flow/face_edits.tcl gives the reason, and flow/face_columns.tcl
 # the form); the stage stops when a face pin is left.
 EDIT_INPUTS = flow/routing_layers.tcl flow/reroute_nets.tcl flow/macro_keepout.tcl flow/face_edits.tcl flow/face_access.tcl \
-              flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl
+              flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl flow/face_notches.tcl
 route-edit: route-fix
 	$(STAGE) route_edit route_fix $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-edit-run
@@ -239,7 +239,7 @@ KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 ECO_INPUTS  = eco $(FINAL_DB) $(RESULTS)/6_final.sdc $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl \
               flow/face_rows.tcl flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl \
-              flow/face_columns.tcl $(ECO_KIT)
+              flow/face_columns.tcl flow/face_notches.tcl $(ECO_KIT)
 
 .PHONY: eco-kit eco eco-run eco-gds eco-checks eco-test eco-signoff
 eco-kit:
@@ -282,12 +282,15 @@ ECO_CLEAN_PASSES     ?= 1
 # ended in a segmentation fault of the router in the second round
 # (runs/eco_r85.rst).
 ECO_CLEAN_ITERATIONS  ?= 16
+# The round's router takes the nets up again in an order drawn from this
+# seed (eco/route_seed.tcl gives the reason).
+ECO_ROUTE_SEED ?= 1
 ECO_CLEAN2_ITERATIONS ?= 16
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/extract.log eco/extract.tcl
-	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
+	$(ECO_ENV) ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/route_seed.tcl
 	if [ "$(ECO_CLEAN_PASSES)" = 1 ]; then \
 	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \

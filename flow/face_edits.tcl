@@ -20,8 +20,10 @@
 # column (flow/face_columns.tcl), which lay the pin's join in met3 along
 # its own row and, where the column crosses a neighbour's met4 run in the
 # neighbour's row, that run in met3 too, as the hand-placed edits did.
-# No router runs after this stage, so every new shape is checked against
-# the other nets' shapes by the scripts that lay it.
+# The face pins' met4 stubs that form a notch with their via pad are then
+# widened to the pin's height (flow/face_notches.tcl). No router runs
+# after this stage, so every new shape is checked against the other nets'
+# shapes by the scripts that lay it.
 #
 # The stage stops with an error and writes no database when any face pin
 # is left (FLW-0809). The ECO runs the same script after its route_clean
@@ -47,6 +49,7 @@ source $flow_dir/face_access.tcl
 source $flow_dir/face_rows.tcl
 source $flow_dir/face_columns.tcl
 source $flow_dir/wire_tjoin.tcl
+source $flow_dir/face_notches.tcl
 
 set log [open $::env(EDIT_LOG) w]
 puts $log "face pins: $fa_pins; joined again by the face repair: $fa_repaired; left by it: [llength $fa_left]"
@@ -55,6 +58,8 @@ puts $log "row exits laid: $fr_laid; left: [llength $fr_left]"
 foreach l $fr_left { puts $log "  row exit left: $l" }
 puts $log "column exits laid: $fc_laid (neighbours' runs laid in met3: $fc_converted); left: [llength $fc_left]"
 foreach l $fc_left { puts $log "  column exit left: $l" }
+puts $log "stubs widened to the pin's height: $fn_laid; left: [llength $fn_left]"
+foreach l $fn_left { puts $log "  stub left: $l" }
 close $log
 set strict [expr {[info exists ::env(EDIT_STRICT)] ? $::env(EDIT_STRICT) : 1}]
 if {[llength $fc_left] > 0 && !$strict} {
