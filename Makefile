@@ -282,15 +282,19 @@ ECO_CLEAN_PASSES     ?= 1
 # ended in a segmentation fault of the router in the second round
 # (runs/eco_r85.rst).
 ECO_CLEAN_ITERATIONS  ?= 16
-# The round's router takes the nets up again in an order drawn from this
-# seed (eco/route_seed.tcl gives the reason).
-ECO_ROUTE_SEED ?= 1
+# The round's router ends after its third iteration (it counts from
+# zero). Reason: on R92's and R93's databases it stopped with DRT-0206
+# (checkConnectivity error on u_push/_0891_) after its fourth, at 5,187
+# violations, also with a seeded net order (-or_seed 1), which changed no
+# figure (runs/eco_r93.rst); the route_clean passes then take the
+# report's nets from fresh guides.
+ECO_ROUTE_ITERATIONS ?= 2
 ECO_CLEAN2_ITERATIONS ?= 16
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/extract.log eco/extract.tcl
-	$(ECO_ENV) ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/route_seed.tcl
+	$(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
 	if [ "$(ECO_CLEAN_PASSES)" = 1 ]; then \
 	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \

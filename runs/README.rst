@@ -117,7 +117,8 @@ R89    (note)    sign-off          +0.147     0.000       +0.033     1,259     2
 R90    328bd37   sign-off          +0.146     0.000       +0.035     1,259     4        474,633         route_r90.rst
 R90e   328bd37   ECO sign-off      -0.687     -11.26      --         --        0        484,779         eco_r90.rst
 R91    5f1c5f5   route_clean       --         --          --         1,259     12       --              route_r92.rst
-R92    b5b14b9   route_fix pass 1  --         --          --         1,507     --       --              route_r92.rst
+R92    9e41172   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
+R93    75676da   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -291,10 +292,14 @@ R91 (``route_r92.rst``) is ``make NUM_CORES=8 final`` at commit 5f1c5f5
 from an empty build folder on a third machine, stopped by hand in its
 route_fix stage; its DRC figure is the router's report after
 route_clean's second pass. R92 (same record) is the same chain with the
-COEF window mend of the RTL (commit 133b149) and the route_repair
-stage's rerun after DRT-1231 (commit b5b14b9), stopped in the rerun of
-its route_fix stage's first route_clean pass; its overflow is the global
-route's.
+COEF window mend of the RTL (commit 133b149), the route_repair stage's
+rerun after DRT-1231 (commit b5b14b9) and the route_edit stage's reroute
+of net20764 (commit 9e41172), through sign-off; its overflow is the
+global route's, its DRC figure the router's report after the route_fix
+stage's second pass (sign-off's DRC found 4 markers). R93 (same record)
+is R92's route_fix database through the route_edit stage again with the
+notch repair (commit 75676da), the final stage and sign-off, which finds
+no DRC marker.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -1,8 +1,14 @@
 name,figure,value
+shimoda_ade,bench_acc_hold_held_accesses,28
+shimoda_ade,bench_acc_hold_ready_low_after_request_cycles,518
 shimoda_ade,bench_ack_reset_reads_answered,17
 shimoda_ade,bench_b2b_deferrals,70
 shimoda_ade,bench_b2b_snapshot_rate_pct,100
 shimoda_ade,bench_b2b_updates,206
+shimoda_ade,bench_coef_b2b_read_ready_low_cycles,18
+shimoda_ade,bench_coef_b2b_read_wait_cycles,259
+shimoda_ade,bench_coef_b2b_write_ready_low_cycles,17
+shimoda_ade,bench_coef_b2b_write_wait_cycles,259
 shimoda_ade,bench_commit_latency_cycles,21
 shimoda_ade,bench_conditions_updates,33
 shimoda_ade,bench_cycles,7693
@@ -22,19 +28,19 @@ shimoda_ade,bench_traffic_end_ns,100145
 shimoda_ade,bench_traffic_start_ns,21621
 shimoda_ade,bench_updates,125
 shimoda_ade,bench_window_snapshot_rate_pct,100
-shimoda_ade,cell_area_um2,474633
+shimoda_ade,cell_area_um2,475686
 shimoda_ade,core_area_um2,2.33002e+06
 shimoda_ade,die_area_um2,2.39637e+06
 shimoda_ade,excepted_endpoints,324
 shimoda_ade,exceptions,8
-shimoda_ade,hold_slack_ns,0.034788
+shimoda_ade,hold_slack_ns,0.019631
 shimoda_ade,max_delays_ns,73.333
 shimoda_ade,period_ns,13.333
-shimoda_ade,power_mw,107.126
-shimoda_ade,setup_slack_ns,0.146198
-shimoda_ade,synth_cells,41281
-shimoda_ade,timed_endpoints,24154
-shimoda_ade,wire_length_um,2.55414e+06
+shimoda_ade,power_mw,107.706
+shimoda_ade,setup_slack_ns,-0.264594
+shimoda_ade,synth_cells,41298
+shimoda_ade,timed_endpoints,24202
+shimoda_ade,wire_length_um,2.55107e+06
 shimoda_ade_eco,bench_ack_reset_reads_answered,17
 shimoda_ade_eco,bench_b2b_deferrals,70
 shimoda_ade_eco,bench_b2b_snapshot_rate_pct,100
