@@ -119,6 +119,7 @@ R90e   328bd37   ECO sign-off      -0.687     -11.26      --         --        0
 R91    5f1c5f5   route_clean       --         --          --         1,259     12       --              route_r92.rst
 R92    9e41172   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
 R93    75676da   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
+R93e   40fc5bf   ECO sign-off      -1.022     -3.863      --         --        0        486,055         eco_r93.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -300,6 +301,9 @@ stage's second pass (sign-off's DRC found 4 markers). R93 (same record)
 is R92's route_fix database through the route_edit stage again with the
 notch repair (commit 75676da), the final stage and sign-off, which finds
 no DRC marker.
+R93e is the kit-update ECO on R93's final database from ``make`` in
+``build`` with the round's router held to three iterations
+(``eco_r93.rst``); same columns as R90e.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -54,20 +54,87 @@ one that stopped, and leaves the rest to the route_clean passes.
 2 Run 3
 =======
 
-2.1 The round and the first pass
---------------------------------
+``make NUM_CORES=8 eco`` at commit 40fc5bf on R93's database (2,809 s):
 
-The round's router ended after iteration 2 at 16,383 violations without
-the stop. The first route_clean pass took the report's nets from fresh
-guides:
+- ``eco/eco.tcl``: 3 delay cells out, 390 banned instances swapped,
+  6,295 touched nets; the router 44,042, 18,038, 16,383 and its end after
+  iteration 2, without the stop;
+- route_clean pass 1 (held to 16 iterations): 38 antenna nets, 164
+  diodes; the report's 12,954 violations name 6,006 nets, 6,005 signal
+  nets taken out; the router 46,366, 18,660, 16,012, 5,460, 1,808, 786,
+  ... 59, 56; the face passes join 15 pins again and leave none;
+  48 antenna nets after it;
+- route_clean pass 2: FLW-0816, 15 of 56 markers at faces, 41 read, 11
+  nets named, 14 signal nets taken out; no diode (the pass adds none);
+  the router 188, 21, 14, 5, 5, 0; 48 antenna nets;
+- the face passes on pass 2's database: 432 face pins, none left, 1 stub
+  widened by the notch repair;
+- views and GDS.
+
+Own checks (``make eco-checks``): ``scripts/count_banned.py`` 0 banned
+cells in the netlist (53,693 cells) and the database (144,042
+instances), COUNT BANNED PASS; ``scripts/area_growth.py`` 475,686.2 to
+486,054.9 um2, +2.180% (AREA GROWTH PASS). ``make frozen-except`` wrote
+1,078 names (1,075 cells moved, 3 removed) into the ECO configuration,
+whose area goal is now 3% over R93's 475,686.2 um2 (489,956.8 um2).
+
+The first pass's diode round ran before its router routed the 6,005 nets
+again, and the second pass inserts no diode, so 48 nets end over their
+antenna ratio (the ECO on R90, whose first pass took out 42 nets: 1).
+
+3 Sign-off
+==========
+
+``signoff run signoff/shimoda_ade_eco.toml -j 12 ... --record`` with the
+pending rows of the ECO on R90 less routing and drc: **SIGNOFF OPEN**, 26
+groups passing (the ECO on R90: 24), routing, DRC, LVS, frozen and goals
+among them.
+
+================  =========================================================
+Group             ECO on R93
+================  =========================================================
+routing, drc      pass (ECO on R90: 1 notch marker, 2 m4.2 markers)
+antenna           open: 48 nets (ECO on R90: 1)
+slack             open: setup -1.022 ns at slow from push_ready to
+                  u_push/commit_din0[20], 14 endpoints, 3.863 ns in all;
+                  hold -0.685 ns at slow from core_rst_n to
+                  u_core_reset_sync.stage1; removal in shift -0.813 ns from
+                  core_rst_n, 57 endpoints (ECO on R90: setup -0.687 ns,
+                  hold passed)
+clocks            open: port skew 0.851 ns at slow (150 of 545), clock-pin
+                  slew 497.75 ps at typical (66 pins)
+electrical        open: slew on 645 pins at slow, 77 at typical
+================  =========================================================
+
+Figures: cell area 486,055 um2, wire length 2,561,638 um, power 109.75
+mW. The round's repair with estimated parasitics, the three router
+iterations and a first pass that reroutes 6,005 nets leave timing and
+antennas worse than the ECO on R90, whose router ran 20 iterations.
+
+4 Hand-off
+==========
+
+``make NUM_CORES=8 handoff handoff-check`` from the ECO database: the LEF
+check passes, the view check fails at push_data[59], the port register
+with the latest clock arrival, by 1 to 4 ps over the 15 ps tolerance:
 
 ::
 
-    [INFO FLW-0950] route_clean.tcl: 38 antenna violations before the second round, 164 diodes inserted
-    [INFO FLW-0948] route_clean.tcl: 12954 violations in the report, 6006 nets named, 6005 signal nets taken out to route again
+    ss_100C_1v60  core_clk  output  hold       82     6.301     6.301    -18.9  push_data[59]
+    ss_100C_1v60  core_clk  output  setup      82    -1.664    -1.663    +16.5  push_data[59]
+    tt_025C_1v80  core_clk  output  hold       82     3.474     3.474    -16.2  push_data[59]
+    VIEW CHECK FAIL (tolerance 15 ps)
 
-3 Not run or not met
+Every other port of the three corners lies within 15 ps. The views (GDS,
+LEF, Liberty, netlist, SPEF, SDC) are written in ``build/handoff``.
+Picture: ``eco_r93.png`` (the ECO's GDS).
+
+5 Not run or not met
 ====================
 
-- No ECO on R92 or R93 has reached its views or sign-off yet; the
-  kit-update hand-off views are not written from the mended RTL.
+- The ECO's antenna, slack, clocks and electrical groups stay open
+  (rows in ``signoff/pending``); the reset input's hold and removal
+  misses are new with this ECO and their cause is not traced.
+- The hand-off view check misses at push_data[59] (cause not traced).
+- The round's router is held to three iterations for a DRT-0206 stop
+  whose cause in the router is not traced.

@@ -41,10 +41,16 @@ shimoda_ade,setup_slack_ns,-0.264594
 shimoda_ade,synth_cells,41298
 shimoda_ade,timed_endpoints,24202
 shimoda_ade,wire_length_um,2.55107e+06
+shimoda_ade_eco,bench_acc_hold_held_accesses,28
+shimoda_ade_eco,bench_acc_hold_ready_low_after_request_cycles,518
 shimoda_ade_eco,bench_ack_reset_reads_answered,17
 shimoda_ade_eco,bench_b2b_deferrals,70
 shimoda_ade_eco,bench_b2b_snapshot_rate_pct,100
 shimoda_ade_eco,bench_b2b_updates,206
+shimoda_ade_eco,bench_coef_b2b_read_ready_low_cycles,18
+shimoda_ade_eco,bench_coef_b2b_read_wait_cycles,259
+shimoda_ade_eco,bench_coef_b2b_write_ready_low_cycles,17
+shimoda_ade_eco,bench_coef_b2b_write_wait_cycles,259
 shimoda_ade_eco,bench_commit_latency_cycles,21
 shimoda_ade_eco,bench_conditions_updates,33
 shimoda_ade_eco,bench_cycles,7693
@@ -64,16 +70,16 @@ shimoda_ade_eco,bench_traffic_end_ns,100145
 shimoda_ade_eco,bench_traffic_start_ns,21621
 shimoda_ade_eco,bench_updates,125
 shimoda_ade_eco,bench_window_snapshot_rate_pct,100
-shimoda_ade_eco,cell_area_um2,484779
+shimoda_ade_eco,cell_area_um2,486055
 shimoda_ade_eco,core_area_um2,2.33002e+06
 shimoda_ade_eco,die_area_um2,2.39637e+06
 shimoda_ade_eco,excepted_endpoints,324
 shimoda_ade_eco,exceptions,8
-shimoda_ade_eco,hold_slack_ns,0.018986
+shimoda_ade_eco,hold_slack_ns,-0.813432
 shimoda_ade_eco,max_delays_ns,73.333
 shimoda_ade_eco,period_ns,13.333
-shimoda_ade_eco,power_mw,109.21
-shimoda_ade_eco,setup_slack_ns,-0.687326
-shimoda_ade_eco,synth_cells,41281
-shimoda_ade_eco,timed_endpoints,24154
-shimoda_ade_eco,wire_length_um,2.56361e+06
+shimoda_ade_eco,power_mw,109.748
+shimoda_ade_eco,setup_slack_ns,-1.02167
+shimoda_ade_eco,synth_cells,41298
+shimoda_ade_eco,timed_endpoints,24202
+shimoda_ade_eco,wire_length_um,2.56164e+06

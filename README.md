@@ -16,10 +16,13 @@ access's snap_ready hold of commit 133b149): `signoff` ended SIGNOFF OPEN
 with 25 groups passing (routing, DRC and LVS among them) and four open,
 each under its pending row: setup -0.265 ns at slow from the input
 push_ready (2 endpoints), 3 antenna nets, port skew 0.797 ns and
-clock-pin slew 456 ps, slew on 473 pins at slow. The kit-update ECO on R93 (`runs/eco_r93.rst`) stopped twice in
-its round's router with DRT-0206, and has no sign-off yet; the last ECO
-signed off is the one on R90 (`runs/eco_r90.rst`, SIGNOFF OPEN with 24
-groups passing), made before the mend. R90, the last
+clock-pin slew 456 ps, slew on 473 pins at slow. The kit-update ECO on R93 (`runs/eco_r93.rst`) ended SIGNOFF OPEN
+with 26 groups passing (routing, DRC, LVS, frozen and goals among them);
+open are 48 antenna nets, setup -1.022 ns at slow from push_ready, hold
+and removal from the reset input core_rst_n, port skew and clock-pin
+slew, and slew on 645 pins. The chip's top receives the hand-off views
+written from that ECO database (`make handoff`), whose view check misses
+by 1 to 4 ps at push_data[59]. R90, the last
 layout before the mend (`runs/route_r90.rst`), signed off with 26 groups
 passing; its databases and views were lost with the machine that made
 them.
@@ -93,9 +96,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R93 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R93's final database | `scripts/scan_shift.sh`, R93 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R93 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,601 cells) and database (403 swapped) | `scripts/count_banned.py`, ECO on R90 (`runs/eco_r90.rst`) |
-| Kit update: cell area growth | at most 3% | +2.138% on R90's database (474,632.7 to 484,778.7 um2); ECO on R87: +2.110% | `scripts/area_growth.py`, ECO on R90 (`runs/eco_r90.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 groups passing, LVS, parasitics, frozen and goals among them; open: routing (1 met4 spacing marker at u_coef1.dout1[10], COEF1's face, a notch between a via pad and the pin), DRC (2 m4.2 markers at the same place), antenna (1 net), slack (setup -0.687 ns at slow, 38 endpoints; hold passes), clocks (port skew 0.805 ns at slow, clock-pin slew 629 ps at typical) and electrical (slew on 791 pins at slow); ECO on R87: 24 groups passing | `signoff`, ECO on R90 (`runs/eco_r90.rst`) |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,693 cells) and database (390 swapped) | `scripts/count_banned.py`, ECO on R93 (`runs/eco_r93.rst`) |
+| Kit update: cell area growth | at most 3% | +2.180% on R93's database (475,686.2 to 486,054.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R93 (`runs/eco_r93.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passing, routing, DRC, LVS, parasitics, frozen and goals among them; open: antenna (48 nets), slack (setup -1.022 ns at slow, 14 endpoints; hold -0.685 ns from core_rst_n; removal -0.813 ns in shift), clocks (port skew 0.851 ns at slow, clock-pin slew 498 ps at typical) and electrical (slew on 645 pins at slow); ECO on R90: 24 groups passing | `signoff`, ECO on R93 (`runs/eco_r93.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -203,11 +206,11 @@ The main ones are these.
   leaving the net across COEF0. The global route of the route_clean
   passes, which is allowed to congest, can lead other nets across a
   macro on met1 and met2 in the same way.
-- Hand-off views written from R93's final database (released kit, `make handoff` with
-  `HANDOFF_DB` set to it,)
-  fail their check by 1 ps: push_data[59]'s output hold slack at slow is
-  +7.811 ns in the Liberty view against +7.827 ns flat (tolerance
-  15 ps); every other port is within 15 ps.
+- Hand-off views: written from the ECO database on R93, they pass the
+  LEF check and miss the view check at push_data[59], the port register
+  with the latest clock arrival (output hold at slow -18.9 ps and setup
+  +16.5 ps between the Liberty view and flat timing, against 15 ps);
+  views from R93's final database miss it there too (-15.0 ps at slow).
 - Testbench weaknesses: every snap_ready low cycle of the ACC hold delays
   a burst and so frees a port cycle, and no testbench access is held a
   second time, so the hold's repeat every 256 cycles is not observed. The
@@ -231,15 +234,17 @@ The main ones are these.
 - The kit-update ECO on R93 (`runs/eco_r93.rst`): its round's router
   stopped with DRT-0206 (checkConnectivity error on u_push/_0891_) after
   its fourth iteration on R92's and R93's databases, also with a seeded
-  net order; the router is now held to three iterations
-  (`ECO_ROUTE_ITERATIONS`) and the route_clean passes take the rest, and
-  no ECO on R93 has reached sign-off. The ECO on R90 (`runs/eco_r90.rst`)
-  ended SIGNOFF OPEN with 24 groups passing, with 1 met4 notch marker at
-  u_coef1.dout1[10] (the form that `flow/face_notches.tcl` now widens),
-  1 antenna net, setup -0.687 ns at slow with the updated kit, port skew
-  0.805 ns and clock-pin slew 629 ps, slew on 791 pins at slow. Its
-  finishing rounds (`eco/finish.tcl`) stay off (a router segmentation
-  fault on R85's ECO).
+  net order, so it is held to three iterations (`ECO_ROUTE_ITERATIONS`)
+  and the first route_clean pass routes 6,005 nets again. The result
+  signs off OPEN with 26 groups passing: 48 antenna nets (the first
+  pass's diode round comes before that reroute, and the second pass adds
+  no diode), setup -1.022 ns at slow from push_ready (14 endpoints), hold
+  -0.685 ns from core_rst_n to the reset synchronizer and removal
+  -0.813 ns in mode shift from core_rst_n (57 endpoints), port skew 0.851
+  ns and clock-pin slew 498 ps, slew on 645 pins. The ECO on R90
+  (`runs/eco_r90.rst`, before the mend) ended OPEN with 24. The finishing
+  rounds (`eco/finish.tcl`) stay off (a router segmentation fault on
+  R85's ECO).
 - The route_fix round with local clock buffers for slow clock sinks, a
   40% slew margin, slew repair after hold and finishing rounds (R86,
   `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
