@@ -47,7 +47,7 @@ FINAL_INPUTS     = flow/config.mk
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth floorplan place cts global-route route route-repair route-clean route-fix route-edit final
+.PHONY: all synth floorplan place cts global-route route route-repair route-clean route-fix route-trim route-edit final
 all: final
 
 synth:
@@ -165,6 +165,45 @@ route-fix-run:
 	  CLEAN_ANTENNA=$(FIX_OUT)/fix_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
 	  eco/clean_pass.sh $(FIX_OUT)/clean2_pins.txt $(FIX_OUT)/clean2.log openroad -exit -no_splash -log $(FIX_OUT)/clean2.log eco/clean.tcl
 
+# The block's last timing repair, on the route_fix stage's database: the
+# ECO round with its guards (eco/eco_round.tcl) and the released kit,
+# setup repair by sizing alone to a margin of 0.15 ns at slow, hold
+# repair, no slew repair, then the route_clean stage's two passes on the
+# router's report, the first with a round of antenna diodes. Reason: R93
+# missed setup at sign-off by 0.265 ns from the input push_ready to
+# u_push/commit_din0[20] (2 endpoints), where R90 met it by 0.146 ns;
+# the route_fix round had repaired to a margin of 0 with estimated
+# parasitics on the touched nets, and its route_clean passes routed 6,006
+# nets again after it (runs/route_r92.rst). The slew repair stays off, so
+# that the round touches the few nets of the setup and hold repairs.
+TRIM_OUT = $(BUILD)/route_trim/work
+TRIM_INPUTS = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
+              flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/eco_round.tcl eco/extract.tcl \
+              eco/clean.tcl eco/clean_pass.sh $(BUILD)/kit
+TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
+           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
+           ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
+           ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
+           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SETUP_MARGIN=0.15 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
+route-trim: route-fix
+	$(STAGE) route_trim route_fix $(RESULTS)/5_route.odb -- $(TRIM_INPUTS) -- \
+	  $(MAKE) --no-print-directory route-trim-run
+
+.PHONY: route-trim-run
+route-trim-run:
+	rm -rf $(TRIM_OUT)
+	mkdir -p $(TRIM_OUT)
+	$(TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(TRIM_OUT)/extract.log eco/extract.tcl
+	$(TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(TRIM_OUT)/eco.log eco/eco_round.tcl
+	$(TRIM_ENV) CLEAN_IN=$(TRIM_OUT)/eco_routed.odb CLEAN_OUT=$(TRIM_OUT)/trim_clean1.odb \
+	  CLEAN_REPORT=$(TRIM_OUT)/eco_drc.rpt CLEAN_DRC=$(TRIM_OUT)/trim_clean1_drc.rpt \
+	  CLEAN_ANTENNA=$(TRIM_OUT)/trim_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
+	  eco/clean_pass.sh $(TRIM_OUT)/clean1_pins.txt $(TRIM_OUT)/clean1.log openroad -exit -no_splash -log $(TRIM_OUT)/clean1.log eco/clean.tcl
+	$(TRIM_ENV) CLEAN_IN=$(TRIM_OUT)/trim_clean1.odb CLEAN_OUT=$(RESULTS)/5_route.odb \
+	  CLEAN_REPORT=$(TRIM_OUT)/trim_clean1_drc.rpt CLEAN_DRC=$(TRIM_OUT)/trim_clean2_drc.rpt \
+	  CLEAN_ANTENNA=$(TRIM_OUT)/trim_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
+	  eco/clean_pass.sh $(TRIM_OUT)/clean2_pins.txt $(TRIM_OUT)/clean2.log openroad -exit -no_splash -log $(TRIM_OUT)/clean2.log eco/clean.tcl
+
 # Nets that the route_fix stage's passes lead across a macro, routed again
 # along guides laid by hand (flow/reroute_nets.tcl gives the reason), then
 # the face joins that the passes leave blocked, laid by rule on the routed
@@ -172,13 +211,13 @@ route-fix-run:
 # the form); the stage stops when a face pin is left.
 EDIT_INPUTS = flow/routing_layers.tcl flow/reroute_nets.tcl flow/macro_keepout.tcl flow/face_edits.tcl flow/face_access.tcl \
               flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl flow/face_notches.tcl
-route-edit: route-fix
-	$(STAGE) route_edit route_fix $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
+route-edit: route-trim
+	$(STAGE) route_edit route_trim $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-edit-run
 
 .PHONY: route-edit-run
 route-edit-run:
-	env REROUTE_IN=$(BUILD)/route_fix/5_route.odb REROUTE_OUT=$(BUILD)/route_edit/rerouted.odb \
+	env REROUTE_IN=$(BUILD)/route_trim/5_route.odb REROUTE_OUT=$(BUILD)/route_edit/rerouted.odb \
 	  REROUTE_DRC=$(BUILD)/route_edit/reroute_drc.rpt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/reroute.log flow/reroute_nets.tcl
 	env EDIT_IN=$(BUILD)/route_edit/rerouted.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
@@ -231,6 +270,7 @@ ECO_KIT = $(ECO_DIR)/kit
 ECO_OUT = $(ECO_DIR)/results
 ECO_DB  = $(ECO_OUT)/shimoda_ade_eco.odb
 ECO_GDS = $(ECO_OUT)/shimoda_ade_eco.gds
+ECO_FIRST = $(ECO_OUT)/eco_first.odb
 
 KIT_SOURCES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -247,8 +287,55 @@ eco-kit:
 	  python3 eco/derive_update.py $(ECO_KIT)
 
 eco: final eco-kit
-	$(STAGE) eco final $(ECO_GDS) -- $(ECO_INPUTS) -- \
-	  $(MAKE) --no-print-directory eco-run eco-gds
+	$(STAGE) eco final $(ECO_FIRST) -- $(ECO_INPUTS) -- \
+	  $(MAKE) --no-print-directory eco-run
+
+# The round again on the first round's routed database, by sizing alone
+# to a setup margin of 0.15 ns at slow with the updated kit's extracted
+# parasitics (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
+# first round's database), with the route_clean passes and the face
+# passes after it, as the block's route_trim stage does; then the views
+# and the GDS. Reason: in the ECO on R93's database with the round's
+# guards (eco/eco_round.tcl), the first round's repair, which sees the
+# touched nets' wires as estimates, ended its setup repair at -0.387 ns
+# at slow, and sign-off found -1.031 ns from push_ready, where a slew
+# repair buffer (buf_6) drove 202 fF of routed wire (runs/eco_r94.rst).
+ECO_TRIM_ROUND ?= 1
+ECO_TRIM_OUT    = $(ECO_OUT)/trim
+ECO_TRIM_INPUTS = eco $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl flow/face_rows.tcl \
+                  flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl flow/face_columns.tcl \
+                  flow/face_notches.tcl $(ECO_KIT)
+ECO_TRIM_ENV    = $(ECO_ENV) ECO_OUT=$(ECO_TRIM_OUT) ECO_INPUT_DB=$(ECO_FIRST) ECO_INPUT_SDC=$(ECO_OUT)/shimoda_ade_eco.sdc \
+                  ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SETUP_MARGIN=0.15 \
+                  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+eco-trim: eco
+	$(STAGE) eco_trim eco $(ECO_GDS) -- $(ECO_TRIM_INPUTS) -- \
+	  $(MAKE) --no-print-directory eco-trim-run eco-gds
+
+.PHONY: eco-trim eco-trim-run
+eco-trim-run:
+	rm -rf $(ECO_TRIM_OUT)
+	mkdir -p $(ECO_TRIM_OUT)
+	if [ "$(ECO_TRIM_ROUND)" = 1 ]; then \
+	  $(ECO_TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_TRIM_OUT)/extract.log eco/extract.tcl && \
+	  $(ECO_TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_TRIM_OUT)/eco.log eco/eco_round.tcl && \
+	  $(ECO_TRIM_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_TRIM_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_TRIM_OUT)/eco_clean1.odb \
+	    CLEAN_REPORT=$(ECO_TRIM_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_TRIM_OUT)/eco_clean1_drc.rpt \
+	    CLEAN_ANTENNA=$(ECO_TRIM_OUT)/eco_clean1_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_FINISH_ROUNDS=0 \
+	    eco/clean_pass.sh $(ECO_TRIM_OUT)/clean1_pins.txt $(ECO_TRIM_OUT)/clean1.log openroad -exit -no_splash -log $(ECO_TRIM_OUT)/clean1.log eco/clean.tcl && \
+	  $(ECO_TRIM_ENV) CLEAN_IN=$(ECO_TRIM_OUT)/eco_clean1.odb CLEAN_OUT=$(ECO_TRIM_OUT)/eco_clean2.odb \
+	    CLEAN_REPORT=$(ECO_TRIM_OUT)/eco_clean1_drc.rpt CLEAN_DRC=$(ECO_TRIM_OUT)/eco_clean2_drc.rpt \
+	    CLEAN_ANTENNA=$(ECO_TRIM_OUT)/eco_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) CLEAN_DIODES=0 \
+	    ECO_FINISH_ROUNDS=0 ECO_CLEAN_ITERATIONS=$(ECO_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
+	    eco/clean_pass.sh $(ECO_TRIM_OUT)/clean2_pins.txt $(ECO_TRIM_OUT)/clean2.log openroad -exit -no_splash -log $(ECO_TRIM_OUT)/clean2.log eco/clean.tcl && \
+	  env EDIT_IN=$(ECO_TRIM_OUT)/eco_clean2.odb EDIT_OUT=$(ECO_TRIM_OUT)/eco_edit.odb EDIT_LOG=$(ECO_TRIM_OUT)/eco_edits.txt EDIT_STRICT=0 \
+	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_TRIM_OUT)/eco_edit.log flow/face_edits.tcl && \
+	  views=$(ECO_TRIM_OUT)/eco_edit.odb || exit 1; \
+	else \
+	  views=$(ECO_FIRST); \
+	fi; \
+	$(ECO_ENV) ECO_VIEWS_DB=$$views \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
 
 ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
           ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
@@ -263,7 +350,8 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130
 # ECO_CLEAN_ITERATIONS router iterations, the second on the first one's
 # report held to ECO_CLEAN2_ITERATIONS, then the route_edit stage's face
 # passes (flow/face_edits.tcl, reporting a pin left rather than stopping),
-# and the views are written from that database. On R81's ECO, whose router left 3,058 violations, the
+# whose database is the stage's result (ECO_FIRST), which the eco_trim
+# stage takes up. On R81's ECO, whose router left 3,058 violations, the
 # first pass fell to 1,740 in 19 iterations of up to ten minutes each and
 # was stopped (runs/eco_r81.rst); since the touched nets' guides are laid
 # over an empty grid (eco/eco.tcl), the router leaves few.
@@ -282,19 +370,15 @@ ECO_CLEAN_PASSES     ?= 1
 # ended in a segmentation fault of the router in the second round
 # (runs/eco_r85.rst).
 ECO_CLEAN_ITERATIONS  ?= 16
-# The round's router ends after its third iteration (it counts from
-# zero). Reason: on R92's and R93's databases it stopped with DRT-0206
-# (checkConnectivity error on u_push/_0891_) after its fourth, at 5,187
-# violations, also with a seeded net order (-or_seed 1), which changed no
-# figure (runs/eco_r93.rst); the route_clean passes then take the
-# report's nets from fresh guides.
-ECO_ROUTE_ITERATIONS ?= 2
+# The round runs with its guards (eco/eco_round.tcl gives them and their
+# reasons), and its router runs to its own end (20 iterations at most).
+ECO_ROUTE_ITERATIONS ?= 19
 ECO_CLEAN2_ITERATIONS ?= 16
 eco-run:
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)
 	$(ECO_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/extract.log eco/extract.tcl
-	$(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco.tcl
+	$(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco.log eco/eco_round.tcl
 	if [ "$(ECO_CLEAN_PASSES)" = 1 ]; then \
 	  $(ECO_ENV) ECO_CLEAN_ITERATIONS=$(ECO_CLEAN_ITERATIONS) CLEAN_IN=$(ECO_OUT)/eco_routed.odb CLEAN_OUT=$(ECO_OUT)/eco_clean1.odb \
 	    CLEAN_REPORT=$(ECO_OUT)/eco_drc.rpt CLEAN_DRC=$(ECO_OUT)/eco_clean1_drc.rpt \
@@ -307,12 +391,10 @@ eco-run:
 	    eco/clean_pass.sh $(ECO_OUT)/clean2_pins.txt $(ECO_OUT)/clean2.log openroad -exit -no_splash -log $(ECO_OUT)/clean2.log eco/clean.tcl && \
 	  env EDIT_IN=$(ECO_OUT)/eco_clean2.odb EDIT_OUT=$(ECO_OUT)/eco_edit.odb EDIT_LOG=$(ECO_OUT)/eco_edits.txt EDIT_STRICT=0 \
 	    openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/eco_edit.log flow/face_edits.tcl && \
-	  views=$(ECO_OUT)/eco_edit.odb || exit 1; \
+	  cp $(ECO_OUT)/eco_edit.odb $(ECO_FIRST) || exit 1; \
 	else \
-	  views=$(ECO_OUT)/eco_routed.odb; \
-	fi; \
-	$(ECO_ENV) ECO_VIEWS_DB=$$views \
-	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
+	  cp $(ECO_OUT)/eco_routed.odb $(ECO_FIRST); \
+	fi
 
 # GDS as the flow's final stage writes it: KLayout merges the DEF with
 # the cells' and the SRAM's GDS, by the platform's layer map. The LEF
@@ -327,7 +409,7 @@ eco-gds:
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_OUT)/gds.log 2>&1
 
 # Own checks of the ECO, each run before the verdict
-eco-checks: eco
+eco-checks: eco-trim
 	status=0; \
 	openroad -python -no_splash -exit scripts/count_banned.py $(ECO_KIT)/banned_cells.txt $(ECO_OUT)/shimoda_ade_eco.v $(ECO_DB) || status=1; \
 	openroad -python -no_splash -exit scripts/area_growth.py $(FINAL_DB) $(ECO_DB) || status=1; \
@@ -336,16 +418,16 @@ eco-checks: eco
 # The frozen table's except list, written into the ECO configuration from
 # the ECO's input and database; the file is committed with each ECO run.
 .PHONY: frozen-except
-frozen-except: eco
+frozen-except: eco-trim
 	openroad -python -no_splash -exit scripts/frozen_except.py $(FINAL_DB) $(ECO_DB) signoff/shimoda_ade_eco.toml
 
-eco-test: eco
+eco-test: eco-trim
 	tests/eco_update_negative.sh
 	BUILD=$(BUILD) tests/eco_checks_negative.sh
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/shimoda_ade_eco
 
-eco-signoff: eco
+eco-signoff: eco-trim
 	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	signoff run signoff/shimoda_ade_eco.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit \
 	  -D start=$(FINAL_DB) -D eco=$(ECO_OUT) -D update=$(ECO_KIT) --record --out $(ECO_SIGNOFF_OUT) \
@@ -494,7 +576,7 @@ signoff: final
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
 	    PLACED_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
-	for target in route-edit-test cut-report cut-report-test eco eco-checks eco-signoff handoff handoff-check; do \
+	for target in route-edit-test cut-report cut-report-test eco-trim eco-checks eco-signoff handoff handoff-check; do \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status

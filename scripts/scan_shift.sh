@@ -39,10 +39,11 @@ else
         db=$build/cts/4_cts.odb
         if built_on global_route cts && built_on route global_route && [ -f "$build/route/5_route.odb" ]; then
             db=$build/route/5_route.odb
-            # the final stage follows route_repair, route_clean, route_fix
-            # and route_edit (Makefile)
+            # the final stage follows route_repair, route_clean, route_fix,
+            # route_trim and route_edit (Makefile)
             if built_on route_repair route && built_on route_clean route_repair &&
-                built_on route_fix route_clean && built_on route_edit route_fix &&
+                built_on route_fix route_clean && built_on route_trim route_fix &&
+                built_on route_edit route_trim &&
                 built_on final route_edit && [ -f "$build/final/6_final.odb" ]; then
                 db=$build/final/6_final.odb
             fi

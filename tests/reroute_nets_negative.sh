@@ -10,7 +10,7 @@
 set -uo pipefail
 
 build=${BUILD:-build}
-input=$build/route_fix/5_route.odb
+input=$build/route_trim/5_route.odb
 work=$build/route_edit/reroute_negative
 rm -rf "$work"
 mkdir -p "$work"

@@ -1,0 +1,321 @@
+# ----------------------------------------------------------------------
+# eco_round.tcl
+# The ECO round of eco/eco.tcl with three guards around its repairs
+# ----------------------------------------------------------------------
+# Runs eco/eco.tcl unchanged, with five of the commands that it calls
+# wrapped (as eco/clean.tcl wraps the router), so that the block's
+# route_fix stage, which runs eco/eco.tcl itself, keeps its result:
+#
+# - remove_fillers (before the round's snapshot): each signal net's pins
+#   and, for each antenna diode, the input pin nearest to it on its net,
+#   which it protects, are written down;
+# - remove_buffers (the delay cells on paths that miss setup): a delay
+#   cell whose removal would leave a hold or removal check through it
+#   short of the hold repair's margin stays, and the others are taken
+#   out here;
+# - detailed_placement (after the repairs): each diode goes back on the
+#   net of the pin that it protects;
+# - global_route -end_incremental (after the round's own touched nets):
+#   every net whose pins changed is touched too, and its wire removed;
+# - repair_timing -setup: the margin ECO_SETUP_MARGIN (ns, 0 by default),
+#   and no delay cell sized;
+# and, with ECO_FACE_BLOCKERS = 0, a face pin that the first face pass
+# leaves for another net's wire is left to the route_edit stage.
+#
+# Reasons, from the kit-update ECO on R93's database (runs/eco_r93.rst):
+# - The setup repair cloned u_push/_4825_ and moved the three antenna
+#   diodes of its net u_push/_0891_ onto the clone's net, which reached a
+#   clkbuf_16 500 um away. Net _0891_ kept its driver and loads, so the
+#   round counted it untouched and attached its old wire again, still
+#   reaching the diodes' pins, under the new guides that the incremental
+#   global route gave it; the router stopped after its fourth iteration
+#   with DRT-0206 (checkConnectivity error: two pins of u_push/_0891_
+#   not reached), also with a seeded net order.
+# - The round took out hold21259, the one delay cell between the reset
+#   input core_rst_n and u_core_reset_sync.stage1 (the flow's
+#   constraints count that path as missing setup), and its hold repair
+#   did not lay it again; sign-off found hold -0.685 ns at slow on that
+#   path, and removal -0.813 ns in shift from the same input.
+
+set round_dir [file dirname [file normalize [info script]]]
+
+proc round_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc round_signal_net {net} {
+    expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc round_pins_of {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+
+proc round_is_diode {inst} {
+    string match "sky130_fd_sc_hd__diode*" [[$inst getMaster] getName]
+}
+
+proc round_center {term} {
+    set box [[$term getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------
+# Snapshot: pins of each net, and the pin that each diode protects
+# ----------------------------------------------------------------------
+rename ::remove_fillers ::round_remove_fillers
+proc ::remove_fillers {args} {
+    uplevel 1 [list ::round_remove_fillers {*}$args]
+    set block [ord::get_db_block]
+    array unset ::round_pins
+    foreach net [$block getNets] {
+        if {[round_signal_net $net]} {
+            set ::round_pins([$net getName]) [round_pins_of $net]
+        }
+    }
+    set ::round_guarded {}
+    foreach inst [$block getInsts] {
+        if {![round_is_diode $inst]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![round_signal_net $net]} continue
+            lassign [round_center $term] x y
+            set best {}
+            set best_distance 0
+            foreach other [$net getITerms] {
+                if {[round_is_diode [$other getInst]] || ![$other isInputSignal]} continue
+                lassign [round_center $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best [list [[$other getInst] getName] [[$other getMTerm] getName]]
+                    set best_distance $distance
+                }
+            }
+            if {$best ne {}} {
+                lappend ::round_guarded [list [$inst getName] [[$term getMTerm] getName] {*}$best]
+            }
+        }
+    }
+    puts "eco_round: [array size ::round_pins] signal nets, [llength $::round_guarded] antenna diodes each with the pin that it protects"
+}
+
+# ----------------------------------------------------------------------
+# Delay cells: kept where hold or removal needs them
+# ----------------------------------------------------------------------
+set round_hold_margin [round_env ECO_HOLD_MARGIN 0.05]
+
+# The smallest min-path slack through the cell's output at a loaded
+# corner, less the cell's own delay on that path.
+proc round_hold_room {name} {
+    set cell [get_cells $name]
+    set room 1e9
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner \
+                              -through [get_pins -of_objects $cell -filter "direction == output"] \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set in_arrival ""
+            set out_arrival ""
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_full_name [get_cells -of_objects $pin]] ne $name} continue
+                if {[get_property $pin direction] eq "input"} {
+                    set in_arrival [get_property $point arrival]
+                } else {
+                    set out_arrival [get_property $point arrival]
+                }
+            }
+            if {$in_arrival eq "" || $out_arrival eq ""} {
+                error "eco_round.tcl: no arrival at the pins of $name on its min path at $corner"
+            }
+            set room [expr {min($room, [get_property $path_end slack] - ($out_arrival - $in_arrival))}]
+        }
+    }
+    return $room
+}
+
+# A search with -through keeps its pins among the timing exceptions, and
+# remove_buffers then refuses those cells as constrained (RSZ-0097, also
+# after a search without it), so each delay cell is taken out here: the
+# pins of its output net go to its input net, and the cell and that net
+# are deleted. A cell whose output net holds a port keeps that net.
+proc round_take_out {block inst} {
+    set keep [[$inst findITerm A] getNet]
+    set drop [[$inst findITerm X] getNet]
+    if {$keep eq "NULL" || $drop eq "NULL"} {
+        error "eco_round.tcl: delay cell [$inst getName] has an unconnected pin"
+    }
+    if {[llength [$drop getBTerms]] > 0} {
+        if {[llength [$keep getBTerms]] > 0} {
+            error "eco_round.tcl: delay cell [$inst getName] lies between two ports"
+        }
+        lassign [list $drop $keep] keep drop
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach term [$drop getITerms] {
+        $term disconnect
+        $term connect $keep
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $drop
+}
+
+rename ::remove_buffers ::round_remove_buffers
+proc ::remove_buffers {args} {
+    if {[llength $args] == 0} {
+        error "eco_round.tcl: remove_buffers with no cell named"
+    }
+    set block [ord::get_db_block]
+    set rooms {}
+    foreach name $args {
+        dict set rooms $name [round_hold_room $name]
+    }
+    set taken 0
+    dict for {name room} $rooms {
+        if {$room < $::round_hold_margin} {
+            puts "eco_round: delay cell $name kept, hold or removal slack less its delay [format %.3f $room] ns"
+            continue
+        }
+        round_take_out $block [$block findInst $name]
+        incr taken
+        puts "eco_round: delay cell $name taken out, hold or removal slack less its delay [format %.3f $room] ns"
+    }
+    puts "eco_round: $taken of [llength $args] delay cells taken out"
+}
+
+# ----------------------------------------------------------------------
+# Diodes back on the nets of the pins that they protect
+# ----------------------------------------------------------------------
+rename ::detailed_placement ::round_detailed_placement
+proc ::detailed_placement {args} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach entry $::round_guarded {
+        lassign $entry diode_name diode_pin inst_name pin_name
+        set diode [$block findInst $diode_name]
+        set inst [$block findInst $inst_name]
+        if {$diode eq "NULL" || $inst eq "NULL"} continue
+        set pin [$inst findITerm $pin_name]
+        set term [$diode findITerm $diode_pin]
+        if {$pin eq "NULL" || $term eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[$term getNet] ne [$pin getNet]} {
+            $term disconnect
+            $term connect [$pin getNet]
+            incr moved
+        }
+    }
+    puts "eco_round: $moved antenna diodes put back on the net of the pin that they protect"
+    uplevel 1 [list ::round_detailed_placement {*}$args]
+}
+
+# ----------------------------------------------------------------------
+# Nets whose pins changed count as touched
+# ----------------------------------------------------------------------
+rename ::global_route ::round_global_route
+proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+        set block [ord::get_db_block]
+        set repinned 0
+        foreach net [$block getNets] {
+            if {![round_signal_net $net]} continue
+            set name [$net getName]
+            if {[dict exists $::touched $name]} continue
+            if {[info exists ::round_pins($name)] && $::round_pins($name) eq [round_pins_of $net]} continue
+            dict set ::touched $name $net
+            if {[dict exists $::detached $name]} {
+                odb::dbWire_destroy [dict get $::detached $name]
+                dict unset ::detached $name
+            }
+            incr repinned
+        }
+        puts "eco_round: $repinned nets whose pins changed while their cells stayed, touched as well"
+        uplevel 1 [list ::round_global_route {*}$args]
+        set ::round_face_window 1
+        return
+    }
+    uplevel 1 [list ::round_global_route {*}$args]
+}
+
+# ----------------------------------------------------------------------
+# Setup repair: its margin, and the delay cells left as they are
+# ----------------------------------------------------------------------
+# The delay cells are kept from the setup repair's sizing, since a delay
+# cell sized up is a faster delay cell: a delay cell that a setup path
+# can spare is taken out above, where its hold room allows. Reason: in
+# the block's round on R93's route_fix database (route_trim stage) the
+# setup repair took hold at slow from +0.223 to -0.262 ns at
+# u_core_reset_sync.stage1, whose input path from core_rst_n runs
+# through the delay cell hold21259, and the hold repair after it could
+# not mend it.
+proc round_is_delay_cell {inst} {
+    regexp {^sky130_fd_sc_hd__(dlygate|clkdlybuf4s|dlymetal6s)} [[$inst getMaster] getName]
+}
+rename ::repair_timing ::round_repair_timing
+proc ::repair_timing {args} {
+    set index [lsearch -exact $args -setup_margin]
+    if {"-setup" ni $args} {
+        return [uplevel 1 [list ::round_repair_timing {*}$args]]
+    }
+    if {$index >= 0} {
+        lset args [expr {$index + 1}] [round_env ECO_SETUP_MARGIN 0.0]
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[round_is_delay_cell $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    puts "eco_round: [llength $held] delay cells kept from the setup repair"
+    set failed [catch {uplevel 1 [list ::round_repair_timing {*}$args]} result options]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    return -options $options $result
+}
+
+# ----------------------------------------------------------------------
+# Face pins left to the route_edit stage
+# ----------------------------------------------------------------------
+# With ECO_FACE_BLOCKERS = 0 (the block's route_trim stage) a face pin
+# that the round's first face pass cannot join for another net's wire
+# within met4 spacing is left to the route_edit stage's face passes, and
+# that wire stays: the pin's entry is taken off the face pass's list of
+# pins left (fa_left) before the round reads it. Reason: on R93's
+# route_fix database the round took out commit_addr1[5]'s wire, which
+# blocked commit_addr1[6] at u_commit's east face (the pin that the
+# route_edit stage joins by a met2 column); the router led
+# commit_addr1[5] again onto commit_addr1[6]'s met4 at the face, and the
+# route_edit stage stopped with that pin left (FLW-0809).
+set round_face_window 0
+if {![round_env ECO_FACE_BLOCKERS 1]} {
+    proc round_drop_blockers {args} {
+        if {!$::round_face_window || ![info exists ::fa_left]} return
+        set kept {}
+        foreach left $::fa_left {
+            if {[string match "*within met4 spacing of net *" $left]} {
+                puts "eco_round: face pin left to the route_edit stage, its blocker kept: $left"
+            } else {
+                lappend kept $left
+            }
+        }
+        set ::fa_left $kept
+    }
+    proc round_close_face_window {args} {
+        set ::round_face_window 0
+    }
+    trace add variable ::fa_left write round_drop_blockers
+    trace add variable ::blockers write round_close_face_window
+}
+
+source $round_dir/eco.tcl
