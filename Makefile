@@ -167,15 +167,19 @@ route-fix-run:
 
 # The block's last timing repair, on the route_fix stage's database: the
 # ECO round with its guards (eco/eco_round.tcl) and the released kit,
-# setup repair by sizing alone to a margin of 0.15 ns at slow, hold
-# repair, no slew repair, then the route_clean stage's two passes on the
-# router's report, the first with a round of antenna diodes. Reason: R93
-# missed setup at sign-off by 0.265 ns from the input push_ready to
-# u_push/commit_din0[20] (2 endpoints), where R90 met it by 0.146 ns;
-# the route_fix round had repaired to a margin of 0 with estimated
-# parasitics on the touched nets, and its route_clean passes routed 6,006
-# nets again after it (runs/route_r92.rst). The slew repair stays off, so
-# that the round touches the few nets of the setup and hold repairs.
+# setup repair with the tool's moves to a margin of 0.15 ns at slow on
+# the input's extracted parasitics, hold repair, no slew repair, then the
+# route_clean stage's two passes on the router's report, the first with a
+# round of antenna diodes. Reason: R93 missed setup at sign-off by
+# 0.265 ns from the input push_ready to u_push/commit_din0[20] (2
+# endpoints), where R90 met it by 0.146 ns; the route_fix round had
+# repaired to a margin of 0 with estimated parasitics on the touched
+# nets, and its route_clean passes routed 6,006 nets again after it
+# (runs/route_r92.rst). With sizing alone (ECO_SETUP_SEQUENCE=sizeup,swap)
+# the stage gave -0.081 ns at sign-off (R94, runs/route_r94.rst): the
+# path's long-haul buffers were at their largest sizes. The slew repair
+# stays off, so that the round touches the few nets of the setup and
+# hold repairs.
 TRIM_OUT = $(BUILD)/route_trim/work
 TRIM_INPUTS = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
               flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/eco_round.tcl eco/extract.tcl \
@@ -184,7 +188,7 @@ TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky
            ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
            ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
            ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SETUP_MARGIN=0.15 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
+           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
 route-trim: route-fix
 	$(STAGE) route_trim route_fix $(RESULTS)/5_route.odb -- $(TRIM_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-trim-run
@@ -290,23 +294,24 @@ eco: final eco-kit
 	$(STAGE) eco final $(ECO_FIRST) -- $(ECO_INPUTS) -- \
 	  $(MAKE) --no-print-directory eco-run
 
-# The round again on the first round's routed database, by sizing alone
-# to a setup margin of 0.15 ns at slow with the updated kit's extracted
-# parasitics (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
+# The round again on the first round's routed database, with the setup
+# repair's own moves to a margin of 0.15 ns at slow on the updated kit's
+# extracted parasitics and no slew repair, as the block's route_trim
+# stage (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
 # first round's database), with the route_clean passes and the face
-# passes after it, as the block's route_trim stage does; then the views
-# and the GDS. Reason: in the ECO on R93's database with the round's
-# guards (eco/eco_round.tcl), the first round's repair, which sees the
-# touched nets' wires as estimates, ended its setup repair at -0.387 ns
-# at slow, and sign-off found -1.031 ns from push_ready, where a slew
-# repair buffer (buf_6) drove 202 fF of routed wire (runs/eco_r94.rst).
+# passes after it; then the views and the GDS. Reason: in a trial of the
+# ECO with the round's guards on R93's database, the first round's
+# repair, which sees the touched nets' wires as estimates, ended at
+# -0.387 ns at slow, and sign-off's slack check found -1.031 ns from
+# push_ready, where a slew repair buffer (buf_6) drove 202 fF of routed
+# wire (runs/eco_r94.rst).
 ECO_TRIM_ROUND ?= 1
 ECO_TRIM_OUT    = $(ECO_OUT)/trim
 ECO_TRIM_INPUTS = eco $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl flow/face_rows.tcl \
                   flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl flow/face_columns.tcl \
                   flow/face_notches.tcl $(ECO_KIT)
 ECO_TRIM_ENV    = $(ECO_ENV) ECO_OUT=$(ECO_TRIM_OUT) ECO_INPUT_DB=$(ECO_FIRST) ECO_INPUT_SDC=$(ECO_OUT)/shimoda_ade_eco.sdc \
-                  ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_SETUP_MARGIN=0.15 \
+                  ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 \
                   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 eco-trim: eco
 	$(STAGE) eco_trim eco $(ECO_GDS) -- $(ECO_TRIM_INPUTS) -- \
