@@ -177,7 +177,9 @@ route-fix-run:
 # nets, and its route_clean passes routed 6,006 nets again after it
 # (runs/route_r92.rst). With sizing alone (ECO_SETUP_SEQUENCE=sizeup,swap)
 # the stage gave -0.081 ns at sign-off (R94, runs/route_r94.rst): the
-# path's long-haul buffers were at their largest sizes. The slew repair
+# path's long-haul buffers were at their largest sizes. A flip-flop that
+# still misses setup after the repair may get a clock buffer of its own
+# (ECO_CAPTURE_SKEW, eco/eco_round.tcl gives the rule). The slew repair
 # stays off, so that the round touches the few nets of the setup and
 # hold repairs.
 TRIM_OUT = $(BUILD)/route_trim/work
@@ -188,7 +190,7 @@ TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky
            ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
            ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
            ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
+           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
 route-trim: route-fix
 	$(STAGE) route_trim route_fix $(RESULTS)/5_route.odb -- $(TRIM_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-trim-run
@@ -296,8 +298,9 @@ eco: final eco-kit
 
 # The round again on the first round's routed database, with the setup
 # repair's own moves to a margin of 0.15 ns at slow on the updated kit's
-# extracted parasitics and no slew repair, as the block's route_trim
-# stage (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
+# extracted parasitics, capture clock buffers where a flip-flop still
+# misses setup and no slew repair, as the block's route_trim stage
+# (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
 # first round's database), with the route_clean passes and the face
 # passes after it; then the views and the GDS. Reason: in a trial of the
 # ECO with the round's guards on R93's database, the first round's
@@ -311,7 +314,7 @@ ECO_TRIM_INPUTS = eco $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow
                   flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl flow/face_columns.tcl \
                   flow/face_notches.tcl $(ECO_KIT)
 ECO_TRIM_ENV    = $(ECO_ENV) ECO_OUT=$(ECO_TRIM_OUT) ECO_INPUT_DB=$(ECO_FIRST) ECO_INPUT_SDC=$(ECO_OUT)/shimoda_ade_eco.sdc \
-                  ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 \
+                  ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 \
                   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 eco-trim: eco
 	$(STAGE) eco_trim eco $(ECO_GDS) -- $(ECO_TRIM_INPUTS) -- \

@@ -14,7 +14,8 @@
 #   short of the hold repair's margin stays, and the others are taken
 #   out here;
 # - detailed_placement (after the repairs): each diode goes back on the
-#   net of the pin that it protects;
+#   net of the pin that it protects, and with ECO_CAPTURE_SKEW = 1 a
+#   flip-flop that still misses setup may get a clock buffer of its own;
 # - global_route -end_incremental (after the round's own touched nets):
 #   every net whose pins changed is touched too, and its wire removed;
 # - repair_timing -setup: the margin ECO_SETUP_MARGIN (ns, 0 by default),
@@ -38,6 +39,7 @@
 #   path, and removal -0.813 ns in shift from the same input.
 
 set round_dir [file dirname [file normalize [info script]]]
+set round_skew_done 0
 
 proc round_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -194,6 +196,116 @@ proc ::remove_buffers {args} {
 }
 
 # ----------------------------------------------------------------------
+# Capture clock buffers at setup-missing flip-flops
+# ----------------------------------------------------------------------
+# With ECO_CAPTURE_SKEW = 1 (the route_trim and eco_trim stages), after
+# the repairs each flip-flop whose D pin still misses setup at slow gets
+# a clock buffer of its own in front of its clock pin, beside the pin.
+# Of the masters ECO_CAPTURE_BUFFERS (clkbuf_2, clkdlybuf4s15_1,
+# clkdlybuf4s18_1) the one with the largest setup slack stays, where the
+# slack grows, the hold slack at the flip-flop's data pins stays at the
+# hold repair's margin or more at both loaded corners, and the paths
+# that it launches keep a setup slack at least as large as its own;
+# otherwise the buffer is taken out again. Reason: on R93's route_fix
+# database the setup repair's own moves left u_push/commit_din0[20] at
+# -0.114 ns at slow (sizing alone -0.149 ns; R94 at sign-off -0.081 ns),
+# from the input push_ready across the die, with the path's long-haul
+# buffers at their largest sizes, while the flip-flop's clock comes
+# 0.5 ns before the mean arrival. On R94's final database with
+# sign-off's parasitics a clkbuf_2 gave that flip-flop +0.143 ns and a
+# clkdlybuf4s18_1 +0.310 ns, with 0.128 ns of hold left
+# (runs/route_r94.rst).
+proc round_setup_slack {args} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+proc round_hold_slack {pin} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return $worst
+}
+proc round_capture_skew {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set masters [round_env ECO_CAPTURE_BUFFERS "sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1"]
+    unset_dont_use $masters
+    set flops {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[llength [get_pins -quiet [get_full_name $cell]/CLK]] == 0 || [get_property $pin lib_pin_name] ne "D"} continue
+        lappend flops [get_full_name $cell]
+    }
+    set kept 0
+    set index 0
+    foreach name [lsort -unique $flops] {
+        set d [get_pins $name/D]
+        set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set before [round_setup_slack -to $d]
+        set clock_term [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+        set box [$clock_term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        # insert_buffer adds the cell's hierarchy and a number to the
+        # names given, so the buffer is found as the clock pin's driver.
+        insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins $name/CLK] \
+            -location [list $x $y] -buffer_name capture_skew_$index -net_name capture_skew_net_$index
+        incr index
+        set clock_net [$clock_term getNet]
+        set buffer NULL
+        foreach term [$clock_net getITerms] {
+            if {[$term isOutputSignal]} {
+                set buffer [$term getInst]
+            }
+        }
+        if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne [lindex $masters 0]} {
+            error "eco_round.tcl: insert_buffer laid no [lindex $masters 0] at $name"
+        }
+        $clock_net setSigType CLOCK
+        # each master in turn; the one with the largest setup slack that
+        # keeps the hold margin and the launched paths' slack stays
+        set best ""
+        set best_setup $before
+        set report {}
+        foreach master $masters {
+            if {[[$buffer getMaster] getName] ne $master} {
+                replace_cell [$buffer getName] $master
+            }
+            set after [round_setup_slack -to $d]
+            set hold [round_hold_slack $inputs]
+            set launched [round_setup_slack -from [get_pins $name/CLK]]
+            lappend report "[string map {sky130_fd_sc_hd__ {}} $master]: setup [format %.3f $after], hold [format %.3f $hold], launched [format %.3f $launched]"
+            if {$after > $best_setup && $hold >= $::round_hold_margin && $launched >= $after} {
+                set best $master
+                set best_setup $after
+            }
+        }
+        if {$best ne ""} {
+            if {[[$buffer getMaster] getName] ne $best} {
+                replace_cell [$buffer getName] $best
+            }
+            incr kept
+            puts "eco_round: capture buffer [$buffer getName] ($best) at $name, setup [format %.3f $before] before; [join $report {; }]"
+        } else {
+            round_take_out $block $buffer
+            puts "eco_round: no capture buffer at $name, setup [format %.3f $before] before; [join $report {; }]"
+        }
+    }
+    if {[info exists ::weak_buffers]} {
+        set_dont_use $::weak_buffers
+    }
+    puts "eco_round: [llength [lsort -unique $flops]] flip-flops missing setup after the repairs, $kept capture buffers kept"
+}
+
+# ----------------------------------------------------------------------
 # Diodes back on the nets of the pins that they protect
 # ----------------------------------------------------------------------
 rename ::detailed_placement ::round_detailed_placement
@@ -215,6 +327,10 @@ proc ::detailed_placement {args} {
         }
     }
     puts "eco_round: $moved antenna diodes put back on the net of the pin that they protect"
+    if {[round_env ECO_CAPTURE_SKEW 0] && !$::round_skew_done} {
+        set ::round_skew_done 1
+        round_capture_skew
+    }
     uplevel 1 [list ::round_detailed_placement {*}$args]
 }
 
