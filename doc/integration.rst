@@ -17,10 +17,10 @@ and 1,267.52 um tall, with the core at 10.12 um from the west and east
 edges and 10.88 um from the north and south edges. Every pin lies on the
 north or west edge.
 
-The block is not signed off. Its latest sign-off run, R90, ended
+The block is not signed off. Its latest sign-off run, R95, ended
 SIGNOFF OPEN with antenna, clock and electrical misses (section 10). The
 hand-off views are written by ``make handoff`` from the database of the
-kit-update ECO on R90 (section 9), with the updated extraction rules.
+kit-update ECO on R95 (section 9), with the updated extraction rules.
 Figures marked as the hand-off run come from the run record *Hand-off
 views of R26* (R26's final database on the released kit) unless a later
 record is named. Every timing figure rests on the SRAM's typical-only
@@ -321,17 +321,15 @@ updated copies that the ECO derives (``build/eco/kit``). The checked views
 of the hand-off run on R26 were built from a copy of R26's final database
 on the released kit.
 
-The block's database is rebuilt by ``make``. On the current machine,
-``make NUM_CORES=8 final`` from an empty build folder (R88,
-``runs/rebuild_r88.rst``) gave the earlier runs' figures through the
-route_clean stage, while the route_fix stage's repair took other
-endpoints than R85's on the machine before; on this machine the route_fix
-round and its passes repeat byte for byte at 8 threads (R89, R90). A
-route_clean pass that stops at a pin without an access point runs again
-from its input with that cell's nets taken out before its router
-(``eco/clean_pass.sh``), and the route_edit stage lays the face joins
-that the passes leave by rule (``flow/face_columns.tcl``), so that it no
-longer depends on one route.
+The block's database is rebuilt by ``make``. On the current machine the
+chain repeats byte for byte at 8 threads; the route_fix round parted
+between two machines (R88, ``runs/rebuild_r88.rst``). A route_clean pass
+that stops at a pin without an access point runs again from its input
+with that cell's nets taken out before its router
+(``eco/clean_pass.sh``), the route_edit stage lays the face joins that
+the passes leave by rule (``flow/face_columns.tcl``), and it routes
+net20764 along guides written for R92's route (``flow/reroute_nets.tcl``),
+which stop the stage on another route.
 
 9 Kit update and ECO
 ====================
@@ -344,55 +342,64 @@ pins, outline and grid stay as they are.
 
 The update is derived at build time from the installed kit
 (``make eco-kit``, ``eco/derive_update.py``), and the ECO runs on the
-block's final database (``make eco``), with its own sign-off level,
-shimoda_ade_eco (``make eco-signoff``). On R90's database (``make eco``
-in ``build``, ``runs/eco_r90.rst``) it swapped 403 banned instances,
-left no banned cell in the netlist or the database, and grew the cell
-area by 2.138%. Its global route leads the 6,427 touched nets over an
-empty grid, its router fell to 71 violations in twenty iterations, and
-after two route_clean passes, each held to 16 router iterations (the
-second leaving the markers at the SRAM faces to the face passes), the
-face passes leave no pin. Its sign-off: SIGNOFF OPEN, 24 groups passing;
-open are routing and DRC (one met4 notch at u_coef1.dout1[10], COEF1's
-face), antenna (1 net), slack (setup -0.687 ns at slow), clocks (port
-skew 0.805 ns, clock-pin slew 629 ps) and electrical (791 slew pins at
-slow). ``make handoff`` builds the views from the ECO database with the
-updated extraction rules; on R90's ECO database the hand-off check found
+block's final database in two stages (``make eco`` and ``make
+eco-trim``), with its own sign-off level, shimoda_ade_eco (``make
+eco-signoff``). The eco stage runs the round with its guards
+(``eco/eco_round.tcl``): it swaps the banned cells, repairs slew, setup
+and hold, leads the touched nets over an empty grid, routes them to the
+router's own end and cleans up in two route_clean passes; the eco_trim
+stage runs the round again on that routed database with the extracted
+parasitics (setup repair, a clock buffer of its own for a flip-flop
+that still misses setup, hold repair), its passes, then writes the views
+and the GDS. On R95's database (``runs/eco_r95.rst``) it swapped 390
+banned instances, left no banned cell in the netlist or the database,
+and grew the cell area by 2.329%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
+slack (setup -0.196 ns at slow from push_ready, and -0.035 ns on the
+bound from core_rst_n to the reset synchronizer), clocks (port skew
+0.844 ns, clock-pin slew 502 ps) and electrical (678 slew pins at slow).
+``make handoff`` builds the views from the ECO database with the
+updated extraction rules; on R95's ECO database the hand-off check found
 the LEF's 365 signal pins and 60 feed points of each rail where the
-database has them, and the Liberty views within -6.2 to +6.1 ps of flat
-timing. Each corner's Liberty view is written in a session of its own,
-so that the fast view carries no slow delays.
+database has them, and the Liberty views within 15 ps of flat timing at
+every port but push_data[59], whose output arcs differ by 13 to 20 ps
+(section 10). Each corner's Liberty view is written in a session of its
+own, so that the fast view carries no slow delays.
 
 10 Known limitations
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r90.rst``;
-R90 is the chain rebuilt by ``make`` on the current machine, with the
-route_fix stage's second pass leaving the SRAM faces' markers to the
-face passes and the route_edit stage's face joins laid by rule).
+of sign-off, each with the run that gave it (``runs/route_r94.rst``).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    sign-off's router check passes                                        R90
-LVS                        clean                                                                 R90
-DRC                        clean                                                                 R90
-Antenna                    2 nets over the ratio: feedthrough_0_100_column on met2, 1,212.29     R90
-                           against 400; net20692 on met3, 11,901.73 against 11,676.32
-Setup                      passes at every corner, +0.146 ns                                     R90
-Hold                       passes at every corner, +0.035 ns                                     R90
-Port-register clock skew   0.676 ns from the mean at ss (72 of 549 over 0.5 ns)                  R90
-Clock-pin slew             574.14 ps at tt against 150 ps, 37 of 5,136 pins over                 R90
-Slew                       504 pins over at ss (worst 1.423 ns, a data pin); capacitance         R90
-                           passes
-Band density               93.7% north, 91.4% west column, 86.8% middle band in the              R90
+Routing                    sign-off's router check passes                                        R95
+LVS                        clean                                                                 R95
+DRC                        clean                                                                 R95
+Antenna                    1 net over the ratio: net20764 on met4, 3,828.23 against 3,236.16     R95
+Setup                      passes at every corner, +0.060 ns                                     R95
+Hold                       passes at every corner, +0.023 ns                                     R95
+Port-register clock skew   0.796 ns from the mean at ss (125 of 545 over 0.5 ns)                 R95
+Clock-pin slew             455.41 ps at tt against 150 ps, 32 of 5,144 pins over                 R95
+Slew                       482 pins over at ss and 108 at tt (worst 1.097 ns, an SRAM address   R95
+                           pin); capacitance passes
+Band density               89.1% north, 86.6% west column, 83.0% middle band in the              R95
                            densest 50 um bins, against 65% and 70%
 Rebuild                    the route_fix round parts between machines (R85's against R88's);     R88
                            on one machine it repeats byte for byte at 8 threads
 =========================  ====================================================================  ======
 
 The hand-off itself has these limits (hand-off run on R26, unless a later run is named):
+
+- On the ECO database of R95 the view check misses at push_data[59] (ECO
+  on R95, ``runs/eco_r95.rst``): its output arcs in the Liberty views
+  read setup 12 to 18 ps better and hold 14 to 20 ps worse than flat
+  timing, against a tolerance of 15 ps. The port's net runs from its
+  last buffer (place8770) with 0.296 pF and 0.261 ns of wire delay at
+  slow to the pin; the cause of the difference is not traced. Take
+  push_data[59]'s timing at the top from flat timing, or allow 20 ps on
+  its arcs.
 
 - The Liberty views model mode func only. Shift timing at the top must
   be run flat from the netlist, the SPEF and the shift SDC.

@@ -120,6 +120,10 @@ R91    5f1c5f5   route_clean       --         --          --         1,259     1
 R92    9e41172   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
 R93    75676da   sign-off          -0.265     -0.479      +0.020     1,507     18       475,686         route_r92.rst
 R93e   40fc5bf   ECO sign-off      -1.022     -3.863      --         --        0        486,055         eco_r93.rst
+T2     (note)    ECO slack check   -1.031     -4.145      -0.642     --        15       --              route_r94.rst
+R94    8be5918   sign-off groups   -0.081     -0.081      +0.025     1,507     --       --              route_r94.rst
+R95    9367218   sign-off          +0.060     0.000       +0.023     1,507     0        475,989         route_r94.rst
+R95e   9367218   ECO sign-off      -0.196     -0.232      +0.029     --        0        487,076         eco_r95.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -304,6 +308,19 @@ no DRC marker.
 R93e is the kit-update ECO on R93's final database from ``make`` in
 ``build`` with the round's router held to three iterations
 (``eco_r93.rst``); same columns as R90e.
+
+T2 (``route_r94.rst``) is the kit-update ECO on R93's final database
+with the first form of the round's guards, in a clone of its own; its
+slack, TNS and hold column are sign-off's slack check at slow (the hold
+column its worst hold or removal item, removal in shift), its DRC figure
+the round's router report after its 20 iterations. R94 (same record) is
+R93's route_fix database through the route_trim stage with sizing alone,
+route_edit and final, with sign-off's slack, antenna and clock checks
+alone. R95 (same record) is the same with the route_trim stage's own
+moves and capture clock buffers, through sign-off; its DRC figure is
+sign-off's. R95e (``eco_r95.rst``) is the kit-update ECO on R95's final
+database by ``make eco-trim`` in ``build``; same columns as R90e, its
+DRC figure sign-off's, its hold sign-off's.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -8,61 +8,66 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Layout of shimoda_ade, R93 final GDS, metals in colour](runs/route_r93.png)
+![Layout of shimoda_ade, R95 final GDS, metals in colour](runs/route_r95.png)
 
-The block is **not signed off**. The latest layout is R93
-(`runs/route_r92.rst`, commit 75676da, RTL with the COEF window
-access's snap_ready hold of commit 133b149): `signoff` ended SIGNOFF OPEN
-with 25 groups passing (routing, DRC and LVS among them) and four open,
-each under its pending row: setup -0.265 ns at slow from the input
-push_ready (2 endpoints), 3 antenna nets, port skew 0.797 ns and
-clock-pin slew 456 ps, slew on 473 pins at slow. The kit-update ECO on R93 (`runs/eco_r93.rst`) ended SIGNOFF OPEN
-with 26 groups passing (routing, DRC, LVS, frozen and goals among them);
-open are 48 antenna nets, setup -1.022 ns at slow from push_ready, hold
-and removal from the reset input core_rst_n, port skew and clock-pin
-slew, and slew on 645 pins. The chip's top receives the hand-off views
-written from that ECO database (`make handoff`), whose view check misses
-by 1 to 4 ps at push_data[59]. R90, the last
-layout before the mend (`runs/route_r90.rst`), signed off with 26 groups
-passing; its databases and views were lost with the machine that made
-them.
+The block is **not signed off**. The layout is R95 (`runs/route_r94.rst`,
+commit 9367218): `signoff` ends SIGNOFF OPEN with 26 groups passing
+(setup, hold, routing, DRC and LVS among them) and three open, each under
+its pending row: 1 antenna net (net20764), port skew 0.796 ns and
+clock-pin slew 455 ps, slew on 482 pins at slow. The kit-update ECO on
+R95 (`runs/eco_r95.rst`) ends SIGNOFF OPEN with 27 groups passing
+(hold, removal, antenna, routing, DRC, LVS, frozen and goals among
+them) and three open: setup -0.196 ns at slow from push_ready
+and -0.035 ns on the reset input's bound, port skew 0.844 ns and
+clock-pin slew 502 ps, slew on 678 pins at slow. The chip's top receives the
+hand-off views written from that ECO database (`make handoff`),
+whose LEF check passes and whose view check misses at push_data[59] by
+2 to 5 ps over its 15 ps tolerance.
 
-After detailed routing, the route_fix stage (`make route-fix`) runs the
-kit-update ECO's round (`eco/eco.tcl`) with the released kit: it takes
-out the hold delay cells on paths that miss setup, repairs slew, setup
-and hold, and routes the touched nets again in two route_clean passes. A
-pass whose router stops at a pin without an access point (DRT-1231) runs
-again from its input with that cell's nets taken out
-(`eco/clean_pass.sh`), and so does the route_repair stage
-(`flow/route_repair.tcl`); the second pass is held to 16 router
-iterations and leaves the report's markers at the SRAM faces to the face
-passes (`eco/clean.tcl`). The detailed router cannot reach a turned
-SRAM's met4 pins cleanly (it leaves each along met4's direction into the
-macro's obstruction), so `flow/face_access.tcl` lays those pins' access
-on the routed database, `flow/face_rows.tcl` leads the pins that it
-leaves out by met3 in their own rows, and the route_edit stage
-(`flow/face_edits.tcl`, `flow/face_columns.tcl`) leads the rest by met3
-to the net's met2 or met4 column, by rule on any route, widens a stub
-that forms a notch with its via pad to the pin's height
-(`flow/face_notches.tcl`), and stops when a pin is left. Before those
-face passes the route_edit stage routes net20764, which the route_fix
-passes led across COEF0 in R92, again along guides laid by hand
-(`flow/reroute_nets.tcl`); the script stops when the net or its pins are
-not where the guides expect them. The datapath was rebuilt by position
-for FR-5 (four two-ended sum chains, four value slices, one window path,
-the specification's section 9); the gates before detailed routing
-(crossing budget, global route without overflow, band density,
-utilization) stay missed after the approaches of R27 to R75, and the
-route runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`).
-Every flow and ECO script that R90 ran is still run by R93's build.
+After detailed routing, three stages repair the routed database:
 
-The build folder has been lost with its machine three times. On the
-current machine `make NUM_CORES=8 final` at commit 5f1c5f5 (R91, stopped
-in route_fix) gave R88's and R90's figures through the route_clean stage,
-and R92 and R93 were built by the same chain from an empty build folder.
-The route_fix round parted between the first two machines (R88, cause
-not traced); on the second it repeated byte for byte at 8 threads (R89,
-R90).
+- route_fix (`make route-fix`) runs the kit-update ECO's round
+  (`eco/eco.tcl`) with the released kit: it takes out the hold delay
+  cells on paths that miss setup, repairs slew, setup and hold, and
+  routes the touched nets again in two route_clean passes
+  (`eco/clean.tcl`). A pass whose router stops at a pin without an
+  access point (DRT-1231) runs again from its input with that cell's
+  nets taken out (`eco/clean_pass.sh`), as does the route_repair stage
+  (`flow/route_repair.tcl`); the second pass is held to 16 router
+  iterations and leaves the report's markers at the SRAM faces to the
+  face passes.
+- route_trim (`make route-trim`) runs the same round with its guards
+  (`eco/eco_round.tcl`) on the extracted parasitics: setup repair to a
+  margin of 0.15 ns at slow, hold repair, a clock buffer of its own for a
+  flip-flop that still misses setup where hold and the launched paths
+  allow it, no slew repair, then the two route_clean passes, the first
+  with a round of antenna diodes.
+- route_edit (`make route-edit`) routes net20764 along guides laid by
+  hand (`flow/reroute_nets.tcl`; the script stops when the net or its
+  pins are not where the guides expect them), then lays the face joins
+  that the passes leave (`flow/face_edits.tcl`, `flow/face_columns.tcl`,
+  `flow/face_notches.tcl`), and stops when a face pin is left. The
+  detailed router cannot reach a turned SRAM's met4 pins cleanly (it
+  leaves each along met4's direction into the macro's obstruction), so
+  `flow/face_access.tcl` and `flow/face_rows.tcl` lay those pins' access
+  on the routed database.
+
+The round's guards (`eco/eco_round.tcl`) serve route_trim and the
+kit-update ECO: a net whose pins change while its cells stay (a clone
+move) counts as touched and is routed again, each antenna diode goes
+back on the net of the pin that it protects, a delay cell stays where
+hold or removal needs it and is never resized by the setup repair, and a
+face pin that the round's first face pass cannot join is left to the
+route_edit stage (route_trim only). The route_fix stage runs
+`eco/eco.tcl` without them.
+
+The datapath was rebuilt by position for FR-5 (four two-ended sum
+chains, four value slices, one window path, the specification's section
+9); the gates before detailed routing (crossing budget, global route
+without overflow, band density, utilization) stay missed, and the route
+runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`).
+`retired/` holds the scripts that no current stage runs, each with the
+commit at which it ran (below).
 
 ## Targets and results
 
@@ -79,26 +84,26 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R93's final database: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF (open; R90: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R93 |
-| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R93 |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 89.1% north, 86.2% west column, 83.0% middle band on R93's final database, with the antenna diodes and the repair buffers (R90: 93.7%, 91.4%, 86.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R93 |
-| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92 |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage (open; R80 to R91 at the same stage: 1,259; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
-| Detailed routing | no violation | sign-off's router check passes (R92: 2 met4 notch markers at u_coef1.dout1[23] and [24], which the route_edit stage's notch repair removes in R93); the router's own report after the route_fix stage's second pass holds 18 markers, 14 of them net20764's shorts across COEF0, which the route_edit stage routes again along its own guides | `signoff`, R93 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | -0.265 ns at slow in mode func, from the input push_ready to u_push/commit_din0[20], 2 of 11,016 endpoints (open; typical +3.293 ns; R90: +0.146 ns; R87: -0.182 ns from push_ready) | `signoff`, R93 |
-| Hold and removal at sign-off | no negative slack | pass at every corner, +0.020 ns (R90: +0.035 ns) | `signoff`, R93 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.797 ns at slow, 125 of 545 over (u_push/push_data[59] late), typical and fast within, extracted (open; R90: 0.676 ns); the own script with estimated parasitics on R93's final database: 49 of 535 over at slow (worst +0.543 ns), fast within | `signoff` and `scripts/report_clock_skew.tcl`, R93 |
-| Clock-pin slew at the typical corner | at most 150 ps | 456.03 ps at u_intake.snap_ready, 32 of 5,144 pins over, registers on the tree's trunk nets (open; R90: 574.14 ps, 37) | `signoff`, R93 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R93 |
-| DRC, LVS, antennas | clean | DRC and LVS clean (R92: 4 m4.2 markers at the two notches); 3 antenna nets, net18608 on met3 (11,285.60 against 10,607.12), net20764 on met4 (3,828.23 against 3,236.16) and net23684 on met3 (5,620.53 against 5,568.92) (open; R90: 2) | `signoff`, R93 |
-| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 473 pins over at slow (53 typical, fast passes), worst u_commit.u_macro/addr0[4] 1.011 ns; capacitance passes (open; R90: 504) | `signoff`, R93 |
-| Parasitics | every loaded net extracted whole | pass | `signoff`, R93 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R93 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R93's final database | `scripts/scan_shift.sh`, R93 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R93 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,693 cells) and database (390 swapped) | `scripts/count_banned.py`, ECO on R93 (`runs/eco_r93.rst`) |
-| Kit update: cell area growth | at most 3% | +2.180% on R93's database (475,686.2 to 486,054.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R93 (`runs/eco_r93.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passing, routing, DRC, LVS, parasitics, frozen and goals among them; open: antenna (48 nets), slack (setup -1.022 ns at slow, 14 endpoints; hold -0.685 ns from core_rst_n; removal -0.813 ns in shift), clocks (port skew 0.851 ns at slow, clock-pin slew 498 ps at typical) and electrical (slew on 645 pins at slow); ECO on R90: 24 groups passing | `signoff`, ECO on R93 (`runs/eco_r93.rst`) |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R95's final database: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF (open; R93 the same; R90: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R95 |
+| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R95 (R92's placement) |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 89.1% north, 86.6% west column, 83.0% middle band on R95's final database, with the antenna diodes and the repair buffers (R93: 89.1%, 86.2%, 83.0%; R90: 93.7%, 91.4%, 86.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R95 |
+| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92's placement (R93 to R95) |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage, on the placement of the mended RTL that R92 to R95 share (open, and worse than R80 to R91's 1,259 on the placement before the mend; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
+| Detailed routing | no violation | sign-off's router check passes; the router's own report after the route_trim stage's second pass holds 3 markers at u_commit's east face, which the route_edit stage's face passes join, and net20764's wire across COEF0, which the route_edit stage routes again along its own guides (0 violations) | `signoff`, R95 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.060 ns at slow in mode func, from the input push_ready to u_push/commit_din0[23] (R93: -0.265 ns at u_push/commit_din0[20], R94: -0.081 ns; R90: +0.146 ns) | `signoff`, R95 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.023 ns (R93: +0.020 ns; R90: +0.035 ns) | `signoff`, R95 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.796 ns at slow, 125 of 545 over (u_push/push_data[59] late), typical and fast within, extracted (open; R93: 0.797 ns; R90: 0.676 ns): 157 registers, 100 of them port registers, hang below the tree's delay buffers delaybuf_101 to 104 at +0.57 to +0.80 ns | `signoff`, R95 |
+| Clock-pin slew at the typical corner | at most 150 ps | 455.41 ps at u_intake.snap_ready, 32 of 5,144 pins over, registers on the tree's trunk nets (open; R93: 456.03 ps; R90: 574.14 ps, 37) | `signoff`, R95 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R95 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; 1 antenna net, net20764 on met4 (3,828.23 against 3,236.16), which the route_edit stage routes along its own guides without a diode (open; R93: 3; R90: 2) | `signoff`, R95 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 482 pins over at slow (108 typical, fast passes), worst u_commit.u_macro/addr0[4] 1.097 ns; capacitance passes (open; R93: 473 and 53; R90: 504 and 66) | `signoff`, R95 |
+| Parasitics | every loaded net extracted whole | pass | `signoff`, R95 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R95 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R95's final database | `scripts/scan_shift.sh`, R95 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R95 |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,721 cells) and database (144,095 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R95 (`runs/eco_r95.rst`) |
+| Kit update: cell area growth | at most 3% | +2.329% on R95's database (475,989.0 to 487,075.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R95 (`runs/eco_r95.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.196 ns at slow from push_ready, 1 endpoint, and -0.035 ns on the bound from core_rst_n), clocks (port skew 0.844 ns at slow, clock-pin slew 502 ps at typical) and electrical (slew on 678 pins at slow, 161 at typical); ECO on R93: 26 groups; ECO on R90: 24 | `signoff`, ECO on R95 (`runs/eco_r95.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -130,6 +135,7 @@ um2), as the specification derives in section 13.
 | `scripts/` | stage runner, run-time kit views, own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
 | `eco/` | kit-update derivation and the ECO stage on the final database |
+| `retired/` | scripts that no current stage runs, with the commit at which each ran |
 | `handoff/` | scripts that write and check the views for the chip's top |
 | `doc/` | specification, interface, design review, integration datasheet |
 | `runs/` | table of runs and their records |
@@ -157,9 +163,11 @@ make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
 make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes (eco/clean.tcl, eco/clean_pass.sh)
+make route-trim     # the round again with its guards (eco/eco_round.tcl) on the extracted parasitics: setup repair to a 0.15 ns margin, capture clock buffers, hold repair, then route_clean's two passes
 make route-edit     # net20764 routed again along its own guides (flow/reroute_nets.tcl), then the face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl, flow/face_notches.tcl); stops when a pin is left
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
-make eco            # kit-update ECO on the final database (eco/): swaps, repair, reroute, route_clean's two passes (ECO_CLEAN_PASSES=0 leaves them out)
+make eco            # kit-update ECO on the final database (eco/eco_round.tcl): swaps, repair, reroute, route_clean's two passes and the face passes (ECO_CLEAN_PASSES=0 leaves the passes out)
+make eco-trim       # the round again on the ECO's routed database (setup repair on extracted parasitics, capture clock buffers), its passes, then the views and the GDS (ECO_TRIM_ROUND=0 writes them from the first round's database)
 make eco-checks     # banned cells and area growth of the ECO (scripts/count_banned.py, scripts/area_growth.py)
 make frozen-except  # the ECO configuration's frozen except list from the ECO's moves (scripts/frozen_except.py)
 make eco-signoff    # sign-off of the ECO level, signoff/shimoda_ade_eco.toml
@@ -194,23 +202,64 @@ repair (`scripts/report_cts_setup.tcl`).
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
-The main ones are these.
+Against R90 and the ECO on R90, the last layouts before the COEF window
+mend, these figures are still worse:
 
-- R93 (`runs/route_r92.rst`): setup -0.265 ns at slow from the input
-  push_ready to u_push/commit_din0[20] (2 endpoints; R90 passed with
-  +0.146 ns). The route_fix round ended at -0.121 ns with estimated
-  parasitics on the touched nets.
-- net20764 is routed along guides written for R92's route
-  (`flow/reroute_nets.tcl`): a route_fix round that buffers otherwise
-  stops the route_edit stage there (FLW-0821, FLW-0822) rather than
-  leaving the net across COEF0. The global route of the route_clean
-  passes, which is allowed to congest, can lead other nets across a
-  macro on met1 and met2 in the same way.
-- Hand-off views: written from the ECO database on R93, they pass the
-  LEF check and miss the view check at push_data[59], the port register
-  with the latest clock arrival (output hold at slow -18.9 ps and setup
-  +16.5 ps between the Liberty view and flat timing, against 15 ps);
-  views from R93's final database miss it there too (-15.0 ps at slow).
+- Port skew of the block: 0.796 ns at slow (R90: 0.676 ns). 157
+  registers, 100 of them port registers, hang below the tree's delay
+  buffers delaybuf_101 to delaybuf_104 at +0.57 to +0.80 ns from the
+  mean; taking delaybuf_101 out would leave push_valid to push_data[59]
+  about 0.28 ns short of setup through its hold delay cell. No clock ECO
+  was run.
+- Global-route overflow: 1,507 at the global_route stage on the placement
+  of the mended RTL, which R92 to R95 share (R80 to R91: 1,259). No other
+  placement of the mended RTL was tried.
+- Port skew of the ECO: 0.844 ns at slow (ECO on R90: 0.805 ns), the same
+  branch under the updated wire capacitance.
+- Hand-off view check: the Liberty views' output arcs at push_data[59]
+  differ from flat timing by 12 to 20 ps against 15 ps (ECO on R90:
+  within 6.2 ps). The port's net from its last buffer (place8770) carries
+  0.296 pF and 0.261 ns of wire delay at slow; the cause of the
+  difference is not traced.
+
+At least as good as R90 and its ECO: the block's setup passes (+0.060 ns;
+R90: +0.146 ns), 1 antenna net (R90: 2); the ECO's setup -0.196 ns (ECO on
+R90: -0.687 ns), its hold and removal pass, no antenna net (ECO on R90:
+1), routing, DRC and LVS pass at both levels. The ECO also misses its
+bound of 13.333 ns from core_rst_n to the reset synchronizer by 0.035 ns
+at slow, through the delay cell that the path's hold needs.
+
+Other open items:
+
+- Antennas: 1 net on R95, net20764 (R93: 3; R90: 2), which the route_edit
+  stage routes along guides laid by hand (`flow/reroute_nets.tcl`)
+  without a diode. The guides are written for this route: a route_fix
+  round that buffers otherwise stops the route_edit stage there
+  (FLW-0821, FLW-0822) rather than leaving the net across COEF0. The
+  global route of the route_clean passes, which is allowed to congest,
+  can lead other nets across a macro on met1 and met2 in the same way.
+- Slew at slow on 482 pins and at typical on 108 against 0.5 ns (R93: 473
+  and 53; R90: 504 and 66). The route_fix round sees the touched nets'
+  wires as estimates, the routed detours exceed them, and the route_trim
+  stage repairs no slew.
+- Clock-pin slew 455 ps at typical (32 pins), at registers that the tree
+  hangs on its trunk nets. Trial T1 (a second route_fix round with local
+  clock buffers, `runs/route_r87.rst`) closed the clock-pin slew but took
+  port skew to 0.910 ns, setup to -0.222 ns and left new routing shorts;
+  it was not taken into the flow.
+- Routability gates before detailed routing (crossing budget, global
+  route without overflow, band density, utilization) stay missed after
+  three approaches each (R27 to R75).
+- The route_fix stage runs `eco/eco.tcl` without the guards of
+  `eco/eco_round.tcl`: its repair takes no clone move (sizing and pin
+  swaps for setup), but its slew repair's buffers may move a diode away
+  from the gate that it protects; the route_clean passes' diode rounds
+  follow it.
+- The route_fix round parted between two machines (R88, cause not
+  traced); on one machine the chain repeats byte for byte at 8 threads.
+  Runs at another thread count or on another machine may route
+  otherwise, and a new route may stop a pass (DRT-0206 or DRT-1231) or
+  the route_edit stage (FLW-0809, FLW-0822).
 - Testbench weaknesses: every snap_ready low cycle of the ACC hold delays
   a burst and so frees a port cycle, and no testbench access is held a
   second time, so the hold's repeat every 256 cycles is not observed. The
@@ -218,60 +267,16 @@ The main ones are these.
   cycle (a gap in the traffic) is placed at the decision cycle. In
   coef_b2b the crossing picks the start within each two-cycle step, and
   starts 3 and 5 cycles after an update decision were not met.
-- Antennas: 3 nets on R93 (R90: 2; R87: 3; R82: 7), one of them
-  net20764, which the route_edit stage's reroute leaves without a diode.
-- Slew at slow on 473 pins against 0.5 ns. The route_fix round sees the
-  touched nets' wires as estimates, and the routed detours exceed them.
-- Clock tree on the routed clock wires: port registers 0.797 ns from the
-  mean at slow (125 of 545) and clock-pin slew 456 ps at typical, at
-  registers that the tree hangs on its trunk nets. Trial T1 (a second
-  route_fix round with local clock buffers, `runs/route_r87.rst`)
-  closed the clock-pin slew but took port skew to 0.910 ns, setup to
-  -0.222 ns and left new routing shorts; it was not taken into the flow.
-- Routability gates before detailed routing (crossing budget, global
-  route without overflow, band density, utilization) stay missed after
-  three approaches each (R27 to R75).
-- The kit-update ECO on R93 (`runs/eco_r93.rst`): its round's router
-  stopped with DRT-0206 (checkConnectivity error on u_push/_0891_) after
-  its fourth iteration on R92's and R93's databases, also with a seeded
-  net order, so it is held to three iterations (`ECO_ROUTE_ITERATIONS`)
-  and the first route_clean pass routes 6,005 nets again. The result
-  signs off OPEN with 26 groups passing: 48 antenna nets (the first
-  pass's diode round comes before that reroute, and the second pass adds
-  no diode), setup -1.022 ns at slow from push_ready (14 endpoints), hold
-  -0.685 ns from core_rst_n to the reset synchronizer and removal
-  -0.813 ns in mode shift from core_rst_n (57 endpoints), port skew 0.851
-  ns and clock-pin slew 498 ps, slew on 645 pins. The ECO on R90
-  (`runs/eco_r90.rst`, before the mend) ended OPEN with 24. The finishing
-  rounds (`eco/finish.tcl`) stay off (a router segmentation fault on
-  R85's ECO).
-- The route_fix round with local clock buffers for slow clock sinks, a
-  40% slew margin, slew repair after hold and finishing rounds (R86,
-  `runs/route_r86.rst`) touched 20,474 nets and stopped in route_clean's
-  second pass with DRT-0206; the route_fix stage is back to R85's
-  recipe with the four as switches, and gives R85's round again (R87).
-- Rebuild across machines (R88, `runs/rebuild_r88.rst`): on the current
-  machine the route_fix round parted from R85's, made on the machine
-  before, at its setup repair (30 endpoints against 22; cause not
-  traced). On this machine the chain repeats byte for byte at 8 threads
-  (the round and the first pass in R88, R89 and R90). Runs at another
-  thread count or on another machine may route otherwise; the route_edit
-  stage and the face filter are laid by rule and no longer depend on
-  one route, but a new route may still stop a pass (DRT-0206 or
-  DRT-1231, as R89's and R88's did).
-- Release 1.0 and its tag are not made: neither level is signed off,
-  and `signoff run ... --release` was not run (the release bars allow no
-  open item). `make NUM_CORES=8 signoff` from a clean checkout of
-  6863309, its `build` pointing at the build folder of R90 (every stage
-  up to date by its content stamp), reproduced R90's figures: the
-  block SIGNOFF OPEN and the ECO SIGNOFF OPEN with the same figures in
-  `runs/signoff.csv` (25 and 23 groups passing there, since the lock
-  check has nothing to compare outside the project's own checkout), the
-  own checks as listed, and the hand-off checks passing; the target
-  exits non-zero on the own checks' misses (utilization, bands, clock
-  report, dout nets), as it is written to. The whole chain from an empty
+- Release 1.0 and its tag are not made: neither level is signed off, and
+  `signoff run ... --release` was not run (the release bars allow no open
+  item). `make NUM_CORES=8 signoff` runs every stage, both sign-off
+  levels, the ECO, the hand-off and the own checks; it exits non-zero on
+  the own checks' misses (utilization, bands, clock report, dout nets,
+  crossing budget), as it is written to. The whole chain from an empty
   build folder was last run for R92 (synthesis to route_clean in about
-  three and a half hours at 8 threads, route_fix 7,190 s).
+  three and a half hours at 8 threads, route_fix 7,190 s); R94 and R95
+  ran from R93's route_fix database with every earlier stage up to date
+  by its content stamp.
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
