@@ -395,9 +395,11 @@ The hand-off itself has these limits (hand-off run on R26, unless a later run is
 - On the ECO database of R95 the view check misses at push_data[59] (ECO
   on R95, ``runs/eco_r95.rst``): its output arcs in the Liberty views
   read setup 12 to 18 ps better and hold 14 to 20 ps worse than flat
-  timing, against a tolerance of 15 ps. The port's net runs from its
-  last buffer (place8770) with 0.296 pF and 0.261 ns of wire delay at
-  slow to the pin; the cause of the difference is not traced. Take
+  timing, against a tolerance of 15 ps. The views model the port's own
+  wire (0.276 pF from its last buffer, place8770, to the pin) as pin
+  capacitance, and the arc's delay table has load points at 0.181 and
+  0.792 pF around the 0.296 pF that the port then drives; linear
+  interpolation between them reads the arc 18.0 ps short at slow. Take
   push_data[59]'s timing at the top from flat timing, or allow 20 ps on
   its arcs.
 

@@ -126,10 +126,17 @@ Every other port of the three corners lies within 15 ps (ECO on R90:
 hand-off SPEF) has push_data[59]'s register clocked at 6.566 ns, the
 latest port register, and the port's net from its last buffer place8770
 (clkbuf_16) to the pin carries 0.296 pF with 0.261 ns of wire delay and
-0.665 ns of slew at the pin. The view's arc reads that path 18 ps
-shorter at slow; the cause of the difference in the timing model is not
-traced, and no layout change was made for it. Views from R93's final
-database and the ECO on R93 missed at the same port.
+0.665 ns of slew at the pin. The slow view gives the pin a capacitance
+of 0.276 pF (the port's own wire) and its rising arc the load points
+0.18146 and 0.79201 pF with 8.53691 and 9.16525 ns; at the 0.296 pF that
+the wrapper then loads (pin capacitance and the 0.020 pF load), linear
+interpolation gives 8.65479 ns against flat timing's 8.6728 ns, 18.0 ps
+short, the difference that the check reports. Ports whose own wire is
+short load their arcs near 0.02 pF, where the table's points lie closer
+together, and read within 15 ps. No
+buffer at the pin, which would leave the port little wire, was laid.
+Views from R93's final database and the ECO on R93 missed at the same
+port.
 
 Picture: ``eco_r95.png`` (the ECO's GDS).
 

@@ -218,9 +218,12 @@ mend, these figures are still worse:
   branch under the updated wire capacitance.
 - Hand-off view check: the Liberty views' output arcs at push_data[59]
   differ from flat timing by 12 to 20 ps against 15 ps (ECO on R90:
-  within 6.2 ps). The port's net from its last buffer (place8770) carries
-  0.296 pF and 0.261 ns of wire delay at slow; the cause of the
-  difference is not traced.
+  within 6.2 ps). The views model the port's own wire (0.276 pF from its
+  last buffer, place8770, to the pin) as pin capacitance, and the arc's
+  delay table has load points at 0.181 and 0.792 pF around the 0.296 pF
+  that the port then drives: linear interpolation between them reads the
+  arc 18.0 ps short at slow (8.655 ns against flat 8.673 ns). No buffer
+  at the pin, which would leave the port little wire, was laid.
 
 At least as good as R90 and its ECO: the block's setup passes (+0.060 ns;
 R90: +0.146 ns), 1 antenna net (R90: 2); the ECO's setup -0.196 ns (ECO on
