@@ -302,17 +302,19 @@ eco: final eco-kit
 # misses setup and no slew repair, as the block's route_trim stage
 # (ECO_TRIM_ROUND = 1, the default; 0 writes the views from the
 # first round's database), with the route_clean passes and the face
-# passes after it; then the views and the GDS. Reason: in a trial of the
+# passes after it; then a buffer beside each output pin whose driver
+# stands far from it (flow/port_buffers.tcl gives the reason), the views
+# and the GDS. Reason for the round: in a trial of the
 # ECO with the round's guards on R93's database, the first round's
 # repair, which sees the touched nets' wires as estimates, ended at
 # -0.387 ns at slow, and sign-off's slack check found -1.031 ns from
 # push_ready, where a slew repair buffer (buf_6) drove 202 fF of routed
-# wire (runs/eco_r94.rst).
+# wire (runs/route_r94.rst).
 ECO_TRIM_ROUND ?= 1
 ECO_TRIM_OUT    = $(ECO_OUT)/trim
 ECO_TRIM_INPUTS = eco $(BUILD)/kit flow/padding.tcl flow/routing_layers.tcl flow/face_access.tcl flow/face_rows.tcl \
                   flow/route_clean.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl flow/face_edits.tcl flow/face_columns.tcl \
-                  flow/face_notches.tcl $(ECO_KIT)
+                  flow/face_notches.tcl flow/port_buffers.tcl $(ECO_KIT)
 ECO_TRIM_ENV    = $(ECO_ENV) ECO_OUT=$(ECO_TRIM_OUT) ECO_INPUT_DB=$(ECO_FIRST) ECO_INPUT_SDC=$(ECO_OUT)/shimoda_ade_eco.sdc \
                   ECO_LABELS=updated ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 \
                   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
@@ -342,6 +344,9 @@ eco-trim-run:
 	else \
 	  views=$(ECO_FIRST); \
 	fi; \
+	env PORT_IN=$$views PORT_OUT=$(ECO_TRIM_OUT)/eco_ports.odb PORT_DRC=$(ECO_TRIM_OUT)/eco_ports_drc.rpt \
+	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_TRIM_OUT)/eco_ports.log flow/port_buffers.tcl || exit 1; \
+	views=$(ECO_TRIM_OUT)/eco_ports.odb; \
 	$(ECO_ENV) ECO_VIEWS_DB=$$views \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(ECO_OUT)/write_views.log eco/write_views.tcl
 
