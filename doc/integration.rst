@@ -350,20 +350,21 @@ and hold, leads the touched nets over an empty grid, routes them to the
 router's own end and cleans up in two route_clean passes; the eco_trim
 stage runs the round again on that routed database with the extracted
 parasitics (setup repair, a clock buffer of its own for a flip-flop
-that still misses setup, hold repair), its passes, then writes the views
+that still misses setup, hold repair), its passes, lays a buffer beside
+each output pin whose driver stands over 600 um from it
+(``flow/port_buffers.tcl``; push_data[59] alone), then writes the views
 and the GDS. On R95's database (``runs/eco_r95.rst``) it swapped 390
 banned instances, left no banned cell in the netlist or the database,
-and grew the cell area by 2.329%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
-slack (setup -0.196 ns at slow from push_ready, and -0.035 ns on the
+and grew the cell area by 2.332%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
+slack (setup -0.197 ns at slow from push_ready, and -0.035 ns on the
 bound from core_rst_n to the reset synchronizer), clocks (port skew
-0.844 ns, clock-pin slew 502 ps) and electrical (678 slew pins at slow).
+0.844 ns, clock-pin slew 502 ps) and electrical (677 slew pins at slow).
 ``make handoff`` builds the views from the ECO database with the
 updated extraction rules; on R95's ECO database the hand-off check found
 the LEF's 365 signal pins and 60 feed points of each rail where the
-database has them, and the Liberty views within 15 ps of flat timing at
-every port but push_data[59], whose output arcs differ by 13 to 20 ps
-(section 10). Each corner's Liberty view is written in a session of its
-own, so that the fast view carries no slow delays.
+database has them, and the Liberty views within -4.1 to +5.3 ps of flat
+timing. Each corner's Liberty view is written in a session of its own,
+so that the fast view carries no slow delays.
 
 10 Known limitations
 ====================
@@ -392,17 +393,14 @@ Rebuild                    the route_fix round parts between machines (R85's aga
 
 The hand-off itself has these limits (hand-off run on R26, unless a later run is named):
 
-- On the ECO database of R95 the view check misses at push_data[59] (ECO
-  on R95, ``runs/eco_r95.rst``): its output arcs in the Liberty views
-  read setup 12 to 18 ps better and hold 14 to 20 ps worse than flat
-  timing, against a tolerance of 15 ps. The views model the port's own
-  wire (0.276 pF from its last buffer, place8770, to the pin) as pin
-  capacitance, and the arc's delay table has load points at 0.181 and
-  0.792 pF around the 0.296 pF that the port then drives; linear
-  interpolation between them reads the arc 18.0 ps short at slow. Take
-  push_data[59]'s timing at the top from flat timing, or allow 20 ps on
-  its arcs.
-
+- A view models an output's own wire, from its last buffer to the pin,
+  as pin capacitance, and its arc tables are read by linear
+  interpolation between load points about 4.4 times apart: a long port
+  wire (0.276 pF at push_data[59] before its port buffer) read 18 ps
+  short of flat timing (``runs/eco_r95.rst``). The eco_trim stage keeps
+  every output's driver within 600 um of its pin; a top that loads an
+  output with much more than 0.02 pF reads its arcs between wider
+  points.
 - The Liberty views model mode func only. Shift timing at the top must
   be run flat from the netlist, the SPEF and the shift SDC.
 - The views' output arcs may read setup up to 12 ps better than flat

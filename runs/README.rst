@@ -123,7 +123,7 @@ R93e   40fc5bf   ECO sign-off      -1.022     -3.863      --         --        0
 T2     (note)    ECO slack check   -1.031     -4.145      -0.642     --        15       --              route_r94.rst
 R94    8be5918   sign-off groups   -0.081     -0.081      +0.025     1,507     --       --              route_r94.rst
 R95    9367218   sign-off          +0.060     0.000       +0.023     1,507     0        475,989         route_r94.rst
-R95e   9367218   ECO sign-off      -0.196     -0.232      +0.029     --        0        487,076         eco_r95.rst
+R95e   e2a4cf3   ECO sign-off      -0.197     -0.232      +0.029     --        0        487,091         eco_r95.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside

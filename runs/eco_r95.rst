@@ -10,7 +10,8 @@ R95e: the kit-update ECO with the round's guards
 
 R95 (``runs/route_r94.rst``) is the layout of the mended RTL with the
 route_trim stage. The ECO ran on its final database by ``make
-NUM_CORES=8 eco-trim`` in ``build`` at commit 9367218: the eco stage
+NUM_CORES=8 eco-trim`` in ``build`` at commit 9367218, and its eco_trim
+stage again at commit e2a4cf3 with the port buffer step: the eco stage
 (the round, ``eco/eco_round.tcl`` around ``eco/eco.tcl``, with its
 router to its own end, then the two route_clean passes and the face
 passes) and the eco_trim stage (the round again on that routed database
@@ -40,8 +41,8 @@ and the GDS).
   router 26, 0; no diode round (3 antenna nets).
 - Face passes: no face pin left, 1 stub widened.
 
-2 The eco_trim stage (994 s)
-============================
+2 The eco_trim stage (994 s; 1,204 s with the port buffer step)
+================================================================
 
 - The round on the eco stage's routed database with the updated kit's
   extracted parasitics (its own view at slow): setup -0.982 ns, hold
@@ -59,13 +60,21 @@ and the GDS).
   the router 262, 24, 14, 0; 0 antenna nets after it. Pass 2: no
   marker, 2 clock nets; the router 26, 0.
 - Face passes: no face pin left, 1 stub widened; views and GDS.
+- At commit e2a4cf3 the stage ran again (its inputs changed by
+  ``flow/port_buffers.tcl``), with the same round and passes, and then
+  the port buffer step: 1 output port with its driver over 600 um from
+  the pin, push_data[59] (place8770, 1,058.7 um away), port_buffer_0
+  (buf_8) beside the pin; the router 41, 1, 1, 0; 0 antenna nets. The
+  step's reason is the view check of section 5.
 
 3 Own checks
 ============
 
-``make eco-checks``: ``scripts/count_banned.py`` 0 banned cells in the
-netlist and the database (COUNT BANNED PASS); ``scripts/area_growth.py``
-475,989.0 to 487,075.9 um2, +2.329% (AREA GROWTH PASS). ``make
+``make eco-checks`` on the database with the port buffer:
+``scripts/count_banned.py`` 0 banned cells in the netlist (53,722 cells)
+and the database (144,095 instances) (COUNT BANNED PASS);
+``scripts/area_growth.py`` 475,989.0 to 487,090.9 um2, +2.332% (AREA
+GROWTH PASS; without the port buffer 487,075.9 um2, +2.329%). ``make
 frozen-except`` wrote 1,098 names into the ECO configuration, whose area
 goal is now 3% over R95's 475,989.0 um2 (490,268.7 um2).
 
@@ -73,8 +82,11 @@ goal is now 3% over R95's 475,989.0 um2 (490,268.7 um2).
 ==========
 
 ``signoff run signoff/shimoda_ade_eco.toml -j 8 ... --record`` with the
-antenna row taken out of ``signoff/pending``: **SIGNOFF OPEN**, 27
-groups passing (ECO on R93: 26; ECO on R90: 24).
+antenna row taken out of ``signoff/pending``, on the database with the
+port buffer (commit e2a4cf3; the run before it, on the database without
+it, gave the same verdict and groups, with setup -0.19629 ns and slew on
+678 pins): **SIGNOFF OPEN**, 27 groups passing (ECO on R93: 26; ECO on
+R90: 24).
 
 ================  ==========================================  =========================
 Group             ECO on R95                                  ECO on R93 / on R90
@@ -82,8 +94,8 @@ Group             ECO on R95                                  ECO on R93 / on R9
 routing, drc,     pass                                        pass / 1 notch marker
 lvs
 antenna           pass (0 nets)                               48 / 1 nets
-frozen, goals     pass (area 487,076 um2 against 490,268.7)   pass / pass
-slack             open: setup -0.196 ns at slow from          setup -1.022 / -0.687 ns;
+frozen, goals     pass (area 487,091 um2 against 490,268.7)   pass / pass
+slack             open: setup -0.197 ns at slow from          setup -1.022 / -0.687 ns;
                   push_ready to u_push/commit_din0[20], and   hold -0.685 ns and removal
                   -0.035 ns on the 13.333 ns bound from       -0.813 ns / pass
                   core_rst_n to u_core_reset_sync.stage1
@@ -93,12 +105,12 @@ slack             open: setup -0.196 ns at slow from          setup -1.022 / -0.
 clocks            open: port skew 0.844 ns at slow (151 of    0.851 / 0.805 ns;
                   545), clock-pin slew 501.79 ps at typical   497.75 / 629.43 ps
                   (67 pins)
-electrical        open: slew on 678 pins at slow, 161 at      645 / 791 pins at slow
+electrical        open: slew on 677 pins at slow, 161 at      645 / 791 pins at slow
                   typical; worst u_commit.u_macro/addr0[4]
                   1.215 ns
 ================  ==========================================  =========================
 
-Figures: cell area 487,076 um2, wire length 2,564,400 um, power
+Figures: cell area 487,091 um2, wire length 2,564,300 um, power
 109.76 mW. The bound from core_rst_n counts from the port with clock
 latency ignored, and the path's hold needs its delay cell hold21259,
 which the guard keeps; a delay cell of less delay was not tried.
@@ -106,10 +118,10 @@ which the guard keeps; a delay cell of less delay was not tried.
 5 Hand-off
 ==========
 
-``make NUM_CORES=8 handoff`` (86 s) and ``make handoff-check`` from the
-ECO database: the LEF check passes (365 signal pins where the database
-has them, 60 met5 feed points of each rail); the view check fails at
-push_data[59] alone:
+``make NUM_CORES=8 handoff`` and ``make handoff-check`` from the ECO
+database before the port buffer step: the LEF check passed (365 signal
+pins where the database has them, 60 met5 feed points of each rail);
+the view check failed at push_data[59] alone:
 
 ::
 
@@ -121,22 +133,31 @@ push_data[59] alone:
     ff_n40C_1v95  core_clk  output  setup      82     4.140     4.141    +12.2  push_data[59]
     VIEW CHECK FAIL (tolerance 15 ps)
 
-Every other port of the three corners lies within 15 ps (ECO on R90:
--6.2 to +6.1 ps). Flat timing at slow (``handoff/boundary.sdc``, the
-hand-off SPEF) has push_data[59]'s register clocked at 6.566 ns, the
-latest port register, and the port's net from its last buffer place8770
-(clkbuf_16) to the pin carries 0.296 pF with 0.261 ns of wire delay and
-0.665 ns of slew at the pin. The slow view gives the pin a capacitance
-of 0.276 pF (the port's own wire) and its rising arc the load points
-0.18146 and 0.79201 pF with 8.53691 and 9.16525 ns; at the 0.296 pF that
-the wrapper then loads (pin capacitance and the 0.020 pF load), linear
-interpolation gives 8.65479 ns against flat timing's 8.6728 ns, 18.0 ps
-short, the difference that the check reports. Ports whose own wire is
-short load their arcs near 0.02 pF, where the table's points lie closer
-together, and read within 15 ps. No
-buffer at the pin, which would leave the port little wire, was laid.
-Views from R93's final database and the ECO on R93 missed at the same
-port.
+Flat timing at slow (``handoff/boundary.sdc``, the hand-off SPEF) had
+push_data[59]'s register clocked at 6.566 ns, the latest port register,
+and the port's net from its last buffer place8770 (clkbuf_16, 1,059 um
+from the pin) carried 0.296 pF with 0.261 ns of wire delay and 0.665 ns
+of slew at the pin. The slow view gave the pin a capacitance of
+0.276 pF (the port's own wire) and its rising arc the load points
+0.18146 and 0.79201 pF with 8.53691 and 9.16525 ns; at the 0.296 pF
+that the wrapper then loads (pin capacitance and the 0.020 pF load),
+linear interpolation gives 8.65479 ns against flat timing's 8.6728 ns,
+18.0 ps short, the difference that the check reports. Ports whose own
+wire is short load their arcs near 0.02 pF, where the table's points lie
+closer together, and read within 15 ps. Views from R93's final database
+and the ECO on R93 missed at the same port.
+
+With the port buffer beside push_data[59]'s pin (commit e2a4cf3), both
+checks pass (88 s for the views):
+
+::
+
+    ss_100C_1v60  core_clk  output  hold       82     6.308     6.308     -3.9  push_data[8]
+    ss_100C_1v60  core_clk  output  setup      82    -1.656    -1.655     +5.3  push_data[5]
+    tt_025C_1v80  core_clk  output  hold       82     3.483     3.482     -4.1  push_beat[0]
+    tt_025C_1v80  core_clk  output  setup      82     2.403     2.404     +4.3  push_data[5]
+    LEF CHECK PASS
+    VIEW CHECK PASS (tolerance 15 ps)
 
 Picture: ``eco_r95.png`` (the ECO's GDS).
 

@@ -70,7 +70,7 @@ shimoda_ade_eco,bench_traffic_end_ns,100145
 shimoda_ade_eco,bench_traffic_start_ns,21621
 shimoda_ade_eco,bench_updates,125
 shimoda_ade_eco,bench_window_snapshot_rate_pct,100
-shimoda_ade_eco,cell_area_um2,487076
+shimoda_ade_eco,cell_area_um2,487091
 shimoda_ade_eco,core_area_um2,2.33002e+06
 shimoda_ade_eco,die_area_um2,2.39637e+06
 shimoda_ade_eco,excepted_endpoints,324
@@ -78,8 +78,8 @@ shimoda_ade_eco,exceptions,8
 shimoda_ade_eco,hold_slack_ns,0.029357
 shimoda_ade_eco,max_delays_ns,73.333
 shimoda_ade_eco,period_ns,13.333
-shimoda_ade_eco,power_mw,109.764
-shimoda_ade_eco,setup_slack_ns,-0.196289
+shimoda_ade_eco,power_mw,109.76
+shimoda_ade_eco,setup_slack_ns,-0.196556
 shimoda_ade_eco,synth_cells,41298
 shimoda_ade_eco,timed_endpoints,24202
-shimoda_ade_eco,wire_length_um,2.56441e+06
+shimoda_ade_eco,wire_length_um,2.56434e+06

@@ -15,14 +15,14 @@ commit 9367218): `signoff` ends SIGNOFF OPEN with 26 groups passing
 (setup, hold, routing, DRC and LVS among them) and three open, each under
 its pending row: 1 antenna net (net20764), port skew 0.796 ns and
 clock-pin slew 455 ps, slew on 482 pins at slow. The kit-update ECO on
-R95 (`runs/eco_r95.rst`) ends SIGNOFF OPEN with 27 groups passing
+R95 (`runs/eco_r95.rst`, commit e2a4cf3) ends SIGNOFF OPEN with 27 groups passing
 (hold, removal, antenna, routing, DRC, LVS, frozen and goals among
-them) and three open: setup -0.196 ns at slow from push_ready
+them) and three open: setup -0.197 ns at slow from push_ready
 and -0.035 ns on the reset input's bound, port skew 0.844 ns and
-clock-pin slew 502 ps, slew on 678 pins at slow. The chip's top receives the
-hand-off views written from that ECO database (`make handoff`),
-whose LEF check passes and whose view check misses at push_data[59] by
-2 to 5 ps over its 15 ps tolerance.
+clock-pin slew 502 ps, slew on 677 pins at slow. The chip's top receives the
+hand-off views written from that ECO database (`make handoff`); both
+hand-off checks pass (LEF, and the Liberty views within 5.3 ps of flat
+timing).
 
 After detailed routing, three stages repair the routed database:
 
@@ -101,9 +101,9 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R95 |
 | Scan shift through every chain | every chain flushes | 9 of 9 chains on R95's final database | `scripts/scan_shift.sh`, R95 |
 | Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R95 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,721 cells) and database (144,095 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R95 (`runs/eco_r95.rst`) |
-| Kit update: cell area growth | at most 3% | +2.329% on R95's database (475,989.0 to 487,075.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R95 (`runs/eco_r95.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.196 ns at slow from push_ready, 1 endpoint, and -0.035 ns on the bound from core_rst_n), clocks (port skew 0.844 ns at slow, clock-pin slew 502 ps at typical) and electrical (slew on 678 pins at slow, 161 at typical); ECO on R93: 26 groups; ECO on R90: 24 | `signoff`, ECO on R95 (`runs/eco_r95.rst`) |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,722 cells) and database (144,095 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R95 (`runs/eco_r95.rst`) |
+| Kit update: cell area growth | at most 3% | +2.332% on R95's database (475,989.0 to 487,090.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R95 (`runs/eco_r95.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.197 ns at slow from push_ready, 1 endpoint, and -0.035 ns on the bound from core_rst_n), clocks (port skew 0.844 ns at slow, clock-pin slew 502 ps at typical) and electrical (slew on 677 pins at slow, 161 at typical); ECO on R93: 26 groups; ECO on R90: 24 | `signoff`, ECO on R95 (`runs/eco_r95.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -167,7 +167,7 @@ make route-trim     # the round again with its guards (eco/eco_round.tcl) on the
 make route-edit     # net20764 routed again along its own guides (flow/reroute_nets.tcl), then the face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl, flow/face_notches.tcl); stops when a pin is left
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/eco_round.tcl): swaps, repair, reroute, route_clean's two passes and the face passes (ECO_CLEAN_PASSES=0 leaves the passes out)
-make eco-trim       # the round again on the ECO's routed database (setup repair on extracted parasitics, capture clock buffers), its passes, then the views and the GDS (ECO_TRIM_ROUND=0 writes them from the first round's database)
+make eco-trim       # the round again on the ECO's routed database (setup repair on extracted parasitics, capture clock buffers), its passes, a buffer beside each output pin whose driver stands over 600 um away (flow/port_buffers.tcl), then the views and the GDS (ECO_TRIM_ROUND=0 leaves the round out)
 make eco-checks     # banned cells and area growth of the ECO (scripts/count_banned.py, scripts/area_growth.py)
 make frozen-except  # the ECO configuration's frozen except list from the ECO's moves (scripts/frozen_except.py)
 make eco-signoff    # sign-off of the ECO level, signoff/shimoda_ade_eco.toml
@@ -216,19 +216,12 @@ mend, these figures are still worse:
   placement of the mended RTL was tried.
 - Port skew of the ECO: 0.844 ns at slow (ECO on R90: 0.805 ns), the same
   branch under the updated wire capacitance.
-- Hand-off view check: the Liberty views' output arcs at push_data[59]
-  differ from flat timing by 12 to 20 ps against 15 ps (ECO on R90:
-  within 6.2 ps). The views model the port's own wire (0.276 pF from its
-  last buffer, place8770, to the pin) as pin capacitance, and the arc's
-  delay table has load points at 0.181 and 0.792 pF around the 0.296 pF
-  that the port then drives: linear interpolation between them reads the
-  arc 18.0 ps short at slow (8.655 ns against flat 8.673 ns). No buffer
-  at the pin, which would leave the port little wire, was laid.
 
 At least as good as R90 and its ECO: the block's setup passes (+0.060 ns;
-R90: +0.146 ns), 1 antenna net (R90: 2); the ECO's setup -0.196 ns (ECO on
+R90: +0.146 ns), 1 antenna net (R90: 2); the ECO's setup -0.197 ns (ECO on
 R90: -0.687 ns), its hold and removal pass, no antenna net (ECO on R90:
-1), routing, DRC and LVS pass at both levels. The ECO also misses its
+1), routing, DRC and LVS pass at both levels, and the hand-off views pass
+their checks (within 5.3 ps; the ECO on R90: 6.2 ps). The ECO also misses its
 bound of 13.333 ns from core_rst_n to the reset synchronizer by 0.035 ns
 at slow, through the delay cell that the path's hold needs.
 
