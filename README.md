@@ -59,7 +59,12 @@ back on the net of the pin that it protects, a delay cell stays where
 hold or removal needs it and is never resized by the setup repair, and a
 face pin that the round's first face pass cannot join is left to the
 route_edit stage (route_trim only). The route_fix stage runs
-`eco/eco.tcl` without them.
+`eco/eco.tcl` without them. The kit-update ECO runs in two stages: eco
+(the round, its router to its own end, the two route_clean passes and
+the face passes) and eco_trim (the round again on the extracted
+parasitics with the capture clock buffers, its passes, a buffer beside
+each output pin whose driver stands over 600 um from it,
+`flow/port_buffers.tcl`, then the views and the GDS).
 
 The datapath was rebuilt by position for FR-5 (four two-ended sum
 chains, four value slices, one window path, the specification's section
@@ -67,7 +72,7 @@ chains, four value slices, one window path, the specification's section
 without overflow, band density, utilization) stay missed, and the route
 runs with the global route's overflow left (`ADE_ROUTE_OVERFLOW`).
 `retired/` holds the scripts that no current stage runs, each with the
-commit at which it ran (below).
+commit at which it ran (`retired/README.md`).
 
 ## Targets and results
 
