@@ -148,8 +148,10 @@ reset or the sweep does not cross and takes at least 3 cycles.
 A transfer to an address that the map below does not list completes with
 apb_pslverr = 1, apb_prdata = 0 and no effect. So does every transfer while
 the core is in reset or sweeping (section 6), and a transfer that starts
-within two apb_pclk cycles after snap_ready rises, because the core's ready
-state reaches the bridge through a two-flop synchronizer. apb_prdata is zero in every
+within two apb_pclk cycles after snap_ready rises may be answered with an
+error as well, because the core's ready state reaches the bridge through a
+two-flop synchronizer: the bridge refuses a transfer when the synchronized
+state is still low in the transfer's first access cycle. apb_prdata is zero in every
 cycle but the completing cycle of a read.
 
 4.2 Map

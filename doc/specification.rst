@@ -394,11 +394,7 @@ When the last update in flight is one of its own track, with t the cycle
 of that update's last snapshot (section 6.1), a held access is issued at
 t+17, the cycle in which the update writes its last COEF row, or in the
 first later cycle without a decision of its track. snap_ready is high again two
-cycles after the access is issued. In the testbench's coef_b2b test a read
-and a write, each started in eight phases against the update pattern, took
-at most 259 core_clk cycles from the setup cycle of the WIN_DATA transfer to
-its completion, with snap_ready low for at most 18 cycles (``signoff run
---only bench``, commit 8cd9338).
+cycles after the access is issued.
 
 A COEF read has the timing of a prefetch, as the table below shows.
 

@@ -83,7 +83,7 @@ figures. Each figure names the run that gave it (records in `runs/`).
 |---|---|---|---|
 | Snapshot rate | at least 100% | 100% | `signoff --only bench`, run workload, commit 0023bc3 |
 | Commit latency | at most 26 cycles | 21 cycles | same |
-| COEF window access under one track's bursts back to back at interval 2 | within 256 core_clk cycles plus the crossing (specification, section 6.5) | at most 259 cycles from the WIN_DATA setup to completion for a read and for a write over eight start phases against the 16-cycle update pattern, snap_ready low for at most 18 cycles (one phase at commit 0023bc3: 252 cycles and 10; 3,948 cycles before the snap_ready hold, commit 5f1c5f5) | `signoff --only bench`, run window then coef_b2b, commit 8cd9338 |
+| COEF window access under one track's bursts back to back at interval 2 | issued at most about 245 core_clk cycles after it reaches the core (specification, section 6.5) | at most 259 cycles from the WIN_DATA setup to completion for a read and for a write over eight start phases against the 16-cycle update pattern, snap_ready low for at most 18 cycles (one phase at commit 0023bc3: 252 cycles and 10; 3,948 cycles before the snap_ready hold, commit 5f1c5f5) | `signoff --only bench`, run window then coef_b2b, commit 8cd9338 |
 | ACC window access of an idle track under bursts back to back | snap_ready low for one cycle when the access has waited 512 cycles unserved, never when it is served within them (specification, section 6.5) | one low cycle, 518 cycles after the request's first edge, for each of the 28 accesses whose burst pass came after the decision cycle; none for the 32 served in it or before | `signoff --only bench`, run defer then acc_hold, commit 8cd9338 |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 100% (810 lines) and 100% (314 branches), 29 of 30 and 20 of 20 (survivor 26 cannot be reached, design review section 7; with the snap_ready hold and before the coef_b2b test's end-of-hold check, control survivor 110, '~issue' stuck at 1 in u_sched.snap_hold) | `signoff --only coverage,mutants`, commit 8cd9338 |
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
