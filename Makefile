@@ -179,18 +179,22 @@ route-fix-run:
 # the stage gave -0.081 ns at sign-off (R94, runs/route_r94.rst): the
 # path's long-haul buffers were at their largest sizes. A flip-flop that
 # still misses setup after the repair may get a clock buffer of its own
-# (ECO_CAPTURE_SKEW, eco/eco_round.tcl gives the rule). The slew repair
+# (ECO_CAPTURE_SKEW, eco/eco_round.tcl gives the rule). Before the
+# repairs, the clock edits of eco/port_skew.tcl (ECO_PORT_SKEW) bring the
+# port registers nearer the mean clock arrival: R95 left them 0.796 ns
+# from it at slow, where the specification's limit is 0.5 ns and R90
+# stood at 0.676 ns. The slew repair
 # stays off, so that the round touches the few nets of the setup and
 # hold repairs.
 TRIM_OUT = $(BUILD)/route_trim/work
 TRIM_INPUTS = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
               flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/eco_round.tcl eco/extract.tcl \
-              eco/clean.tcl eco/clean_pass.sh $(BUILD)/kit
+              eco/clean.tcl eco/clean_pass.sh eco/port_skew.tcl $(BUILD)/kit
 TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
            ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
            ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
            ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
+           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_PORT_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
 route-trim: route-fix
 	$(STAGE) route_trim route_fix $(RESULTS)/5_route.odb -- $(TRIM_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-trim-run
@@ -229,13 +233,15 @@ route-edit-run:
 	env EDIT_IN=$(BUILD)/route_edit/rerouted.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
 
-# The own checks of the route_edit stage's scripts and of the second
-# route_clean passes' face filter, each seen to fail on a bad input.
+# The own checks of the route_edit stage's scripts, of the second
+# route_clean passes' face filter and of the route_trim stage's clock
+# edits, each seen to fail on a bad input.
 .PHONY: route-edit-test
 route-edit-test: route-edit
 	BUILD=$(BUILD) tests/face_edits_negative.sh
 	BUILD=$(BUILD) tests/reroute_nets_negative.sh
 	BUILD=$(BUILD) tests/clean_filter_negative.sh
+	BUILD=$(BUILD) tests/port_skew_negative.sh
 
 final: route-edit
 	$(STAGE) final route_edit $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \

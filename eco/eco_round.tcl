@@ -2,7 +2,7 @@
 # eco_round.tcl
 # The ECO round of eco/eco.tcl with three guards around its repairs
 # ----------------------------------------------------------------------
-# Runs eco/eco.tcl unchanged, with five of the commands that it calls
+# Runs eco/eco.tcl unchanged, with six of the commands that it calls
 # wrapped (as eco/clean.tcl wraps the router), so that the block's
 # route_fix stage, which runs eco/eco.tcl itself, keeps its result:
 #
@@ -20,6 +20,8 @@
 #   every net whose pins changed is touched too, and its wire removed;
 # - repair_timing -setup: the margin ECO_SETUP_MARGIN (ns, 0 by default),
 #   and no delay cell sized;
+# - read_spef, with ECO_PORT_SKEW = 1: the clock edits of
+#   eco/port_skew.tcl once the input's parasitics are read;
 # and, with ECO_FACE_BLOCKERS = 0, a face pin that the first face pass
 # leaves for another net's wire is left to the route_edit stage.
 #
@@ -398,6 +400,26 @@ proc ::repair_timing {args} {
         $inst setDoNotTouch 0
     }
     return -options $options $result
+}
+
+# ----------------------------------------------------------------------
+# Clock edits for the port registers
+# ----------------------------------------------------------------------
+# With ECO_PORT_SKEW = 1 (the block's route_trim stage) the clock edits
+# of eco/port_skew.tcl run once the input's parasitics are read at both
+# corners, before the delay cells on paths that miss setup are taken
+# out, so that the round's repairs see the edited tree (eco/port_skew.tcl
+# gives the edits and their reasons).
+if {[round_env ECO_PORT_SKEW 0]} {
+    rename ::read_spef ::round_read_spef
+    proc ::read_spef {args} {
+        set result [uplevel 1 [list ::round_read_spef {*}$args]]
+        set index [lsearch -exact $args -corner]
+        if {$index >= 0 && [lindex $args [expr {$index + 1}]] eq "fast"} {
+            uplevel #0 [list source $::round_dir/port_skew.tcl]
+        }
+        return $result
+    }
 }
 
 # ----------------------------------------------------------------------
