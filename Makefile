@@ -183,7 +183,8 @@ route-fix-run:
 # repairs, the clock edits of eco/port_skew.tcl (ECO_PORT_SKEW) bring the
 # port registers nearer the mean clock arrival: R95 left them 0.796 ns
 # from it at slow, where the specification's limit is 0.5 ns and R90
-# stood at 0.676 ns. The slew repair
+# stood at 0.676 ns; R97 with the edits 0.543 ns (runs/route_r96.rst).
+# The slew repair
 # stays off, so that the round touches the few nets of the setup and
 # hold repairs.
 TRIM_OUT = $(BUILD)/route_trim/work

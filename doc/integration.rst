@@ -17,10 +17,10 @@ and 1,267.52 um tall, with the core at 10.12 um from the west and east
 edges and 10.88 um from the north and south edges. Every pin lies on the
 north or west edge.
 
-The block is not signed off. Its latest sign-off run, R95, ended
+The block is not signed off. Its latest sign-off run, R97, ended
 SIGNOFF OPEN with antenna, clock and electrical misses (section 10). The
 hand-off views are written by ``make handoff`` from the database of the
-kit-update ECO on R95 (section 9), with the updated extraction rules.
+kit-update ECO on R97 (section 9), with the updated extraction rules.
 Figures marked as the hand-off run come from the run record *Hand-off
 views of R26* (R26's final database on the released kit) unless a later
 record is named. Every timing figure rests on the SRAM's typical-only
@@ -186,7 +186,9 @@ A snapshot input launched by a register of the detector array must
 therefore arrive within 5.3 ns of the block's mean core_clk arrival, and
 the top's core_clk tree must deliver its own registers at about that
 latency for the budgets to hold. The clock report of R26 placed the
-core_clk port registers within +0.160 ns of the mean at the slow corner.
+core_clk port registers within +0.160 ns of the mean at the slow corner;
+at R97's sign-off they lie within 0.543 ns of it at slow, 0.320 ns at
+typical and 0.210 ns at fast (section 10).
 
 5.3 Liberty views
 -----------------
@@ -353,16 +355,16 @@ parasitics (setup repair, a clock buffer of its own for a flip-flop
 that still misses setup, hold repair), its passes, lays a buffer beside
 each output pin whose driver stands over 600 um from it
 (``flow/port_buffers.tcl``; push_data[59] alone), then writes the views
-and the GDS. On R95's database (``runs/eco_r95.rst``) it swapped 390
+and the GDS. On R97's database (``runs/eco_r97.rst``) it swapped 390
 banned instances, left no banned cell in the netlist or the database,
-and grew the cell area by 2.332%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
-slack (setup -0.197 ns at slow from push_ready, and -0.035 ns on the
+and grew the cell area by 2.317%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
+slack (setup -0.261 ns at slow from push_ready, and -0.061 ns on the
 bound from core_rst_n to the reset synchronizer), clocks (port skew
-0.844 ns, clock-pin slew 502 ps) and electrical (677 slew pins at slow).
+0.601 ns, clock-pin slew 497 ps) and electrical (658 slew pins at slow).
 ``make handoff`` builds the views from the ECO database with the
-updated extraction rules; on R95's ECO database the hand-off check found
+updated extraction rules; on R97's ECO database the hand-off check found
 the LEF's 365 signal pins and 60 feed points of each rail where the
-database has them, and the Liberty views within -4.1 to +5.3 ps of flat
+database has them, and the Liberty views within -4.0 to +5.3 ps of flat
 timing. Each corner's Liberty view is written in a session of its own,
 so that the fast view carries no slow delays.
 
@@ -370,22 +372,22 @@ so that the fast view carries no slow delays.
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r94.rst``).
+of sign-off, each with the run that gave it (``runs/route_r96.rst``).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    sign-off's router check passes                                        R95
-LVS                        clean                                                                 R95
-DRC                        clean                                                                 R95
-Antenna                    1 net over the ratio: net20764 on met4, 3,828.23 against 3,236.16     R95
-Setup                      passes at every corner, +0.060 ns                                     R95
-Hold                       passes at every corner, +0.023 ns                                     R95
-Port-register clock skew   0.796 ns from the mean at ss (125 of 545 over 0.5 ns)                 R95
-Clock-pin slew             455.41 ps at tt against 150 ps, 32 of 5,144 pins over                 R95
-Slew                       482 pins over at ss and 108 at tt (worst 1.097 ns, an SRAM address   R95
+Routing                    sign-off's router check passes                                        R97
+LVS                        clean                                                                 R97
+DRC                        clean                                                                 R97
+Antenna                    1 net over the ratio: net20764 on met4, 3,828.23 against 3,236.16     R97
+Setup                      passes at every corner, +0.072 ns                                     R97
+Hold                       passes at every corner, +0.021 ns                                     R97
+Port-register clock skew   0.543 ns from the mean at ss (24 of 545 over 0.5 ns)                  R97
+Clock-pin slew             452.74 ps at tt against 150 ps, 32 of 5,144 pins over                 R97
+Slew                       482 pins over at ss and 108 at tt (worst 1.098 ns, an SRAM address   R97
                            pin); capacitance passes
-Band density               89.1% north, 86.6% west column, 83.0% middle band in the              R95
+Band density               89.1% north, 86.6% west column, 83.0% middle band in the              R97
                            densest 50 um bins, against 65% and 70%
 Rebuild                    the route_fix round parts between machines (R85's against R88's);     R88
                            on one machine it repeats byte for byte at 8 threads

@@ -124,6 +124,10 @@ T2     (note)    ECO slack check   -1.031     -4.145      -0.642     --        1
 R94    8be5918   sign-off groups   -0.081     -0.081      +0.025     1,507     --       --              route_r94.rst
 R95    9367218   sign-off          +0.060     0.000       +0.023     1,507     0        475,989         route_r94.rst
 R95e   e2a4cf3   ECO sign-off      -0.197     -0.232      +0.029     --        0        487,091         eco_r95.rst
+R96    (note)    sign-off          +0.054     0.000       +0.022     1,507     0        476,054         route_r96.rst
+R97    2930c5f   sign-off          +0.072     0.000       +0.021     1,507     0        475,943         route_r96.rst
+R96e   (note)    ECO sign-off      -0.237     -0.311      +0.033     --        0        487,335         eco_r97.rst
+R97e   2930c5f   ECO sign-off      -0.261     -0.322      +0.029     --        0        486,970         eco_r97.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -321,6 +325,17 @@ moves and capture clock buffers, through sign-off; its DRC figure is
 sign-off's. R95e (``eco_r95.rst``) is the kit-update ECO on R95's final
 database by ``make eco-trim`` in ``build``; same columns as R90e, its
 DRC figure sign-off's, its hold sign-off's.
+R96 (``route_r96.rst``) is R93's route_fix database through the
+route_trim stage with the first three clock edits of
+``eco/port_skew.tcl`` (a form of the script before commit 2930c5f, not
+committed), route_edit and final, through sign-off; its database was
+replaced by R97's. R97 (same record) is the same with the four delay
+buffers of edit 4 taken out as well, the script as at commit 2930c5f;
+DRC figures sign-off's, area the sign-off's cell area. R96e and R97e
+(``eco_r97.rst``) are the kit-update ECO on R96's and R97's final
+databases by ``make eco-trim`` in ``build``; same columns as R95e. R96e's
+sign-off ran on copies of its databases, not recorded, with R95's
+frozen list (section 6 of its record).
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

@@ -8,19 +8,19 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Layout of shimoda_ade, R95 final GDS, metals in colour](runs/route_r95.png)
+![Layout of shimoda_ade, R97 final GDS, metals in colour](runs/route_r97.png)
 
-The block is **not signed off**. The layout is R95 (`runs/route_r94.rst`,
-commit 9367218): `signoff` ends SIGNOFF OPEN with 26 groups passing
+The block is **not signed off**. The layout is R97 (`runs/route_r96.rst`,
+commit 2930c5f): `signoff` ends SIGNOFF OPEN with 26 groups passing
 (setup, hold, routing, DRC and LVS among them) and three open, each under
-its pending row: 1 antenna net (net20764), port skew 0.796 ns and
-clock-pin slew 455 ps, slew on 482 pins at slow. The kit-update ECO on
-R95 (`runs/eco_r95.rst`, commit e2a4cf3) ends SIGNOFF OPEN with 27 groups passing
-(hold, removal, antenna, routing, DRC, LVS, frozen and goals among
-them) and three open: setup -0.197 ns at slow from push_ready
-and -0.035 ns on the reset input's bound, port skew 0.844 ns and
-clock-pin slew 502 ps, slew on 677 pins at slow. The chip's top receives the
-hand-off views written from that ECO database (`make handoff`); both
+its pending row: 1 antenna net (net20764), port skew 0.543 ns and
+clock-pin slew 453 ps, slew on 482 pins at slow. The kit-update ECO on
+R97 (`runs/eco_r97.rst`, commit 2930c5f) ends SIGNOFF OPEN with 27 groups
+passing (hold, removal, antenna, routing, DRC, LVS, frozen and goals
+among them) and three open: setup -0.261 ns at slow from push_ready
+and -0.061 ns on the reset input's bound, port skew 0.601 ns and
+clock-pin slew 497 ps, slew on 658 pins at slow. The chip's top receives
+the hand-off views written from that ECO database (`make handoff`); both
 hand-off checks pass (LEF, and the Liberty views within 5.3 ps of flat
 timing).
 
@@ -37,7 +37,12 @@ After detailed routing, three stages repair the routed database:
   iterations and leaves the report's markers at the SRAM faces to the
   face passes.
 - route_trim (`make route-trim`) runs the same round with its guards
-  (`eco/eco_round.tcl`) on the extracted parasitics: setup repair to a
+  (`eco/eco_round.tcl`) on the extracted parasitics: first the clock
+  edits of `eco/port_skew.tcl`, which bring the port registers nearer
+  the mean clock arrival (five of the tree's delay buffers taken out,
+  push_valid and lane 19's operand clock gate each behind a clock buffer
+  of its own; the script names the instances and stops when one is
+  missing), then setup repair to a
   margin of 0.15 ns at slow, hold repair, a clock buffer of its own for a
   flip-flop that still misses setup where hold and the launched paths
   allow it, no slew repair, then the two route_clean passes, the first
@@ -89,26 +94,26 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R95's final database: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF (open; R93 the same; R90: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R95 |
-| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R95 (R92's placement) |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 89.1% north, 86.6% west column, 83.0% middle band on R95's final database, with the antenna diodes and the repair buffers (R93: 89.1%, 86.2%, 83.0%; R90: 93.7%, 91.4%, 86.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R95 |
-| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92's placement (R93 to R95) |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage, on the placement of the mended RTL that R92 to R95 share (open, and worse than R80 to R91's 1,259 on the placement before the mend; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
-| Detailed routing | no violation | sign-off's router check passes; the router's own report after the route_trim stage's second pass holds 3 markers at u_commit's east face, which the route_edit stage's face passes join, and net20764's wire across COEF0, which the route_edit stage routes again along its own guides (0 violations) | `signoff`, R95 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.060 ns at slow in mode func, from the input push_ready to u_push/commit_din0[23] (R93: -0.265 ns at u_push/commit_din0[20], R94: -0.081 ns; R90: +0.146 ns) | `signoff`, R95 |
-| Hold and removal at sign-off | no negative slack | pass at every corner, +0.023 ns (R93: +0.020 ns; R90: +0.035 ns) | `signoff`, R95 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.796 ns at slow, 125 of 545 over (u_push/push_data[59] late), typical and fast within, extracted (open; R93: 0.797 ns; R90: 0.676 ns): 157 registers, 100 of them port registers, hang below the tree's delay buffers delaybuf_101 to 104 at +0.57 to +0.80 ns | `signoff`, R95 |
-| Clock-pin slew at the typical corner | at most 150 ps | 455.41 ps at u_intake.snap_ready, 32 of 5,144 pins over, registers on the tree's trunk nets (open; R93: 456.03 ps; R90: 574.14 ps, 37) | `signoff`, R95 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R95 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; 1 antenna net, net20764 on met4 (3,828.23 against 3,236.16), which the route_edit stage routes along its own guides without a diode (open; R93: 3; R90: 2) | `signoff`, R95 |
-| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 482 pins over at slow (108 typical, fast passes), worst u_commit.u_macro/addr0[4] 1.097 ns; capacitance passes (open; R93: 473 and 53; R90: 504 and 66) | `signoff`, R95 |
-| Parasitics | every loaded net extracted whole | pass | `signoff`, R95 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R95 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R95's final database | `scripts/scan_shift.sh`, R95 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R95 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,722 cells) and database (144,095 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R95 (`runs/eco_r95.rst`) |
-| Kit update: cell area growth | at most 3% | +2.332% on R95's database (475,989.0 to 487,090.9 um2); ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R95 (`runs/eco_r95.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.197 ns at slow from push_ready, 1 endpoint, and -0.035 ns on the bound from core_rst_n), clocks (port skew 0.844 ns at slow, clock-pin slew 502 ps at typical) and electrical (slew on 677 pins at slow, 161 at typical); ECO on R93: 26 groups; ECO on R90: 24 | `signoff`, ECO on R95 (`runs/eco_r95.rst`) |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R97's final database: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF (open; R93 and R95 the same; R90: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R97 |
+| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R97 (R92's placement) |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 89.1% north, 86.6% west column, 83.0% middle band on R97's final database, with the antenna diodes and the repair buffers (R95 the same; R93: 89.1%, 86.2%, 83.0%; R90: 93.7%, 91.4%, 86.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R97 |
+| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92's placement (R93 to R97) |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage, on the placement of the mended RTL that R92 to R97 share (open, and worse than R80 to R91's 1,259 on the placement before the mend; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
+| Detailed routing | no violation | sign-off's router check passes; the router's own report after the route_trim stage's second pass holds no violation (R95: 3 markers at u_commit's east face, which the route_edit stage's face passes join), and the route_edit stage routes net20764 again along its own guides (0 violations) | `signoff`, R97 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.072 ns at slow in mode func, from the input push_ready to u_push/commit_din0[23] (R95: +0.060 ns; R93: -0.265 ns at u_push/commit_din0[20]; R90: +0.146 ns) | `signoff`, R97 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.021 ns at fast (R95: +0.023 ns; R93: +0.020 ns; R90: +0.035 ns) | `signoff`, R97 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.543 ns at slow in mode func, 24 of 545 over (u_intake.held_track[0] late; lane 9's operand registers +0.51 to +0.52 ns), typical and fast within, extracted, after the route_trim stage's clock edits (`eco/port_skew.tcl`) (open; R95: 0.796 ns; R90: 0.676 ns); mode shift 0.668 ns against its 1.2 ns | `signoff`, R97 |
+| Clock-pin slew at the typical corner | at most 150 ps | 452.74 ps at u_intake.snap_ready, 32 of 5,144 pins over, registers on the tree's trunk nets (open; R95: 455.41 ps; R90: 574.14 ps, 37) | `signoff`, R97 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R97 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; 1 antenna net, net20764 on met4 (3,828.23 against 3,236.16), which the route_edit stage routes along its own guides without a diode (open; R95 the same; R93: 3; R90: 2) | `signoff`, R97 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 482 pins over at slow (108 typical, fast passes), worst u_commit.u_macro/addr0[4] 1.098 ns; capacitance passes (open; R95 the same; R93: 473 and 53; R90: 504 and 66) | `signoff`, R97 |
+| Parasitics | every loaded net extracted whole | pass | `signoff`, R97 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R97 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R97's final database | `scripts/scan_shift.sh`, R97 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R97 |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,731 cells) and database (144,066 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R97 (`runs/eco_r97.rst`) |
+| Kit update: cell area growth | at most 3% | +2.317% on R97's database (475,942.7 to 486,969.5 um2); ECO on R95: +2.332%; ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R97 (`runs/eco_r97.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.261 ns at slow from push_ready, 1 endpoint, and -0.061 ns on the bound from core_rst_n), clocks (port skew 0.601 ns at slow, clock-pin slew 497 ps at typical) and electrical (slew on 658 pins at slow, 154 at typical); ECO on R95: 27 groups, setup -0.197 ns, port skew 0.844 ns; ECO on R90: 24 | `signoff`, ECO on R97 (`runs/eco_r97.rst`) |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -168,7 +173,7 @@ make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
 make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes (eco/clean.tcl, eco/clean_pass.sh)
-make route-trim     # the round again with its guards (eco/eco_round.tcl) on the extracted parasitics: setup repair to a 0.15 ns margin, capture clock buffers, hold repair, then route_clean's two passes
+make route-trim     # the round again with its guards (eco/eco_round.tcl) on the extracted parasitics: the port registers' clock edits (eco/port_skew.tcl), setup repair to a 0.15 ns margin, capture clock buffers, hold repair, then route_clean's two passes
 make route-edit     # net20764 routed again along its own guides (flow/reroute_nets.tcl), then the face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl, flow/face_notches.tcl); stops when a pin is left
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/eco_round.tcl): swaps, repair, reroute, route_clean's two passes and the face passes (ECO_CLEAN_PASSES=0 leaves the passes out)
@@ -208,42 +213,47 @@ repair (`scripts/report_cts_setup.tcl`).
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 Against R90 and the ECO on R90, the last layouts before the COEF window
-mend, these figures are still worse:
+mend, one figure is still worse:
 
-- Port skew of the block: 0.796 ns at slow (R90: 0.676 ns). 157
-  registers, 100 of them port registers, hang below the tree's delay
-  buffers delaybuf_101 to delaybuf_104 at +0.57 to +0.80 ns from the
-  mean; taking delaybuf_101 out would leave push_valid to push_data[59]
-  about 0.28 ns short of setup through its hold delay cell. No clock ECO
-  was run.
 - Global-route overflow: 1,507 at the global_route stage on the placement
-  of the mended RTL, which R92 to R95 share (R80 to R91: 1,259). No other
-  placement of the mended RTL was tried.
-- Port skew of the ECO: 0.844 ns at slow (ECO on R90: 0.805 ns), the same
-  branch under the updated wire capacitance.
+  of the mended RTL, which R92 to R97 share (R80 to R91: 1,259). No other
+  placement of the mended RTL was tried: a new placement reruns every
+  stage after it, about eight hours at 8 threads.
 
-At least as good as R90 and its ECO: the block's setup passes (+0.060 ns;
-R90: +0.146 ns), 1 antenna net (R90: 2); the ECO's setup -0.197 ns (ECO on
-R90: -0.687 ns), its hold and removal pass, no antenna net (ECO on R90:
-1), routing, DRC and LVS pass at both levels, and the hand-off views pass
-their checks (within 5.3 ps; the ECO on R90: 6.2 ps). The ECO also misses its
-bound of 13.333 ns from core_rst_n to the reset synchronizer by 0.035 ns
-at slow, through the delay cell that the path's hold needs.
+At least as good as R90 and its ECO: the block's setup passes (+0.072 ns;
+R90: +0.146 ns), 1 antenna net (R90: 2), port skew 0.543 ns at slow
+(R90: 0.676 ns); the ECO's setup -0.261 ns (ECO on R90: -0.687 ns), its
+hold and removal pass, no antenna net (ECO on R90: 1), port skew
+0.601 ns (ECO on R90: 0.805 ns), routing, DRC and LVS pass at both
+levels, and the hand-off views pass their checks (within 5.3 ps; the ECO
+on R90: 6.2 ps). The block's setup and hold margins are smaller than
+R90's (+0.072 against +0.146 ns, +0.021 against +0.035 ns), and the
+ECO's setup is worse than the ECO on R95's (-0.261 against -0.197 ns).
+The ECO also misses its bound of 13.333 ns from core_rst_n to the reset
+synchronizer by 0.061 ns at slow, through the delay cell that the
+path's hold needs; no delay master meets the bound, that hold and the
+removal in mode shift at once (`runs/route_r96.rst`, section 2).
 
 Other open items:
 
-- Antennas: 1 net on R95, net20764 (R93: 3; R90: 2), which the route_edit
+- Antennas: 1 net on R97, net20764 (R95 the same; R93: 3; R90: 2), which the route_edit
   stage routes along guides laid by hand (`flow/reroute_nets.tcl`)
   without a diode. The guides are written for this route: a route_fix
   round that buffers otherwise stops the route_edit stage there
   (FLW-0821, FLW-0822) rather than leaving the net across COEF0. The
   global route of the route_clean passes, which is allowed to congest,
   can lead other nets across a macro on met1 and met2 in the same way.
-- Slew at slow on 482 pins and at typical on 108 against 0.5 ns (R93: 473
-  and 53; R90: 504 and 66). The route_fix round sees the touched nets'
+- Slew at slow on 482 pins and at typical on 108 against 0.5 ns (R95 the
+  same; R93: 473 and 53; R90: 504 and 66). The route_fix round sees the touched nets'
   wires as estimates, the routed detours exceed them, and the route_trim
   stage repairs no slew.
-- Clock-pin slew 455 ps at typical (32 pins), at registers that the tree
+- Port skew 0.543 ns at slow (limit 0.5 ns): the intake's held registers
+  (+0.54 ns, leaves 50 and 57 of the SRAM-side tree) and lane 9's operand
+  registers (+0.52 ns, leaf 26) were left. The clock edits
+  (`eco/port_skew.tcl`) name instances of the tree that the cts stage
+  built on R92's placement; a new placement or tree stops the route_trim
+  stage at the first name missing, and the edits must be found again.
+- Clock-pin slew 453 ps at typical (32 pins), at registers that the tree
   hangs on its trunk nets. Trial T1 (a second route_fix round with local
   clock buffers, `runs/route_r87.rst`) closed the clock-pin slew but took
   port skew to 0.910 ns, setup to -0.222 ns and left new routing shorts;
@@ -272,10 +282,10 @@ Other open items:
   `signoff run ... --release` was not run (the release bars allow no open
   item). `make NUM_CORES=8 signoff` runs every stage, both sign-off
   levels, the ECO, the hand-off and the own checks; it exits non-zero on
-  the own checks' misses (utilization, bands, clock report, dout nets,
-  crossing budget), as it is written to. The whole chain from an empty
+  the own checks' misses (utilization, bands, dout nets, crossing
+  budget), as it is written to. The whole chain from an empty
   build folder was last run for R92 (synthesis to route_clean in about
-  three and a half hours at 8 threads, route_fix 7,190 s); R94 and R95
+  three and a half hours at 8 threads, route_fix 7,190 s); R94 to R97
   ran from R93's route_fix database with every earlier stage up to date
   by its content stamp.
 
