@@ -27,7 +27,7 @@ CONSTRAINTS = constraints/shimoda_ade.sdc constraints/shimoda_ade_scan.sdc
 # ----------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------
-SYNTH_INPUTS     = rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts/make_kit_views.py
+SYNTH_INPUTS     = rtl patch/coef_window.diff flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) scripts/make_kit_views.py
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.mk flow/constraint_check.tcl flow/pins.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_macros.tcl \
                    flow/routing_layers.tcl
@@ -179,31 +179,38 @@ route-fix-run:
 # the stage gave -0.081 ns at sign-off (R94, runs/route_r94.rst): the
 # path's long-haul buffers were at their largest sizes. A flip-flop that
 # still misses setup after the repair may get a clock buffer of its own
-# (ECO_CAPTURE_SKEW, eco/eco_round.tcl gives the rule). Before the
-# repairs, the clock edits of eco/port_skew.tcl (ECO_PORT_SKEW) bring the
-# port registers nearer the mean clock arrival: R95 left them 0.796 ns
-# from it at slow, where the specification's limit is 0.5 ns and R90
-# stood at 0.676 ns; R97 with the edits 0.543 ns (runs/route_r96.rst).
-# The slew repair
+# (ECO_CAPTURE_SKEW, eco/eco_round.tcl gives the rule). The slew repair
 # stays off, so that the round touches the few nets of the setup and
 # hold repairs.
+#
+# The round also lays the functional patch of the COEF window mend
+# (ECO_FUNCTIONAL_PATCH, patch/functional_patch.tcl): the patch logic
+# (patch/coef_window.sv) is synthesized here to the kit's cells, and the
+# round places and routes it with its own repairs. The patch-proof
+# target shows the final database's next-state functions equal to those
+# of the netlist of rtl/.
 TRIM_OUT = $(BUILD)/route_trim/work
 TRIM_INPUTS = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
               flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/eco_round.tcl eco/extract.tcl \
-              eco/clean.tcl eco/clean_pass.sh eco/port_skew.tcl $(BUILD)/kit
+              eco/clean.tcl eco/clean_pass.sh patch/coef_window.sv patch/patch_netlist.py patch/functional_patch.tcl $(BUILD)/kit
 TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
            ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
            ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
            ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
-           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_PORT_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0
+           ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0 \
+           ECO_FUNCTIONAL_PATCH=1 PATCH_NETLIST_TCL=$(TRIM_OUT)/patch_netlist.tcl
+# The patch logic's cells: the kit's standard cells, without the
+# platform's barred cells (probe and power-domain cells)
+PATCH_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 route-trim: route-fix
 	$(STAGE) route_trim route_fix $(RESULTS)/5_route.odb -- $(TRIM_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-trim-run
 
-.PHONY: route-trim-run
+.PHONY: route-trim-run patch-netlist
 route-trim-run:
 	rm -rf $(TRIM_OUT)
 	mkdir -p $(TRIM_OUT)
+	$(MAKE) --no-print-directory patch-netlist PATCH_OUT=$(TRIM_OUT)
 	$(TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(TRIM_OUT)/extract.log eco/extract.tcl
 	$(TRIM_ENV) openroad -threads $(NUM_CORES) -exit -no_splash -log $(TRIM_OUT)/eco.log eco/eco_round.tcl
 	$(TRIM_ENV) CLEAN_IN=$(TRIM_OUT)/eco_routed.odb CLEAN_OUT=$(TRIM_OUT)/trim_clean1.odb \
@@ -215,34 +222,29 @@ route-trim-run:
 	  CLEAN_ANTENNA=$(TRIM_OUT)/trim_clean2_antennas.log CLEAN_THREADS=$(NUM_CORES) ECO_CLEAN_ITERATIONS=$(FIX_CLEAN2_ITERATIONS) CLEAN_FACE_MARKERS=0 \
 	  eco/clean_pass.sh $(TRIM_OUT)/clean2_pins.txt $(TRIM_OUT)/clean2.log openroad -exit -no_splash -log $(TRIM_OUT)/clean2.log eco/clean.tcl
 
-# Nets that the route_fix stage's passes lead across a macro, routed again
-# along guides laid by hand (flow/reroute_nets.tcl gives the reason), then
-# the face joins that the passes leave blocked, laid by rule on the routed
-# database (flow/face_edits.tcl gives the reason, and flow/face_columns.tcl
-# the form); the stage stops when a face pin is left.
-EDIT_INPUTS = flow/routing_layers.tcl flow/reroute_nets.tcl flow/macro_keepout.tcl flow/face_edits.tcl flow/face_access.tcl \
+patch-netlist:
+	yosys -q -l $(PATCH_OUT)/patch_synth.log -p "read_verilog -sv patch/coef_window.sv; synth -flatten -top coef_window_patch; \
+	  abc -liberty $(PATCH_LIB) -dont_use *probe* -dont_use *lpflow*; opt_clean -purge; \
+	  write_json $(PATCH_OUT)/patch_netlist.json; write_verilog -noattr $(PATCH_OUT)/patch_netlist.v"
+	python3 patch/patch_netlist.py $(PATCH_OUT)/patch_netlist.json coef_window_patch $(PATCH_OUT)/patch_netlist.tcl
+
+# The face joins that the passes leave blocked, laid by rule on the
+# routed database (flow/face_edits.tcl gives the reason, and
+# flow/face_columns.tcl the form); the stage stops when a face pin is
+# left.
+EDIT_INPUTS = flow/routing_layers.tcl flow/face_edits.tcl flow/face_access.tcl \
               flow/face_rows.tcl flow/face_columns.tcl flow/wire_tjoin.tcl flow/face_notches.tcl
 route-edit: route-trim
 	$(STAGE) route_edit route_trim $(RESULTS)/5_route.odb -- $(EDIT_INPUTS) -- \
-	  $(MAKE) --no-print-directory route-edit-run
-
-.PHONY: route-edit-run
-route-edit-run:
-	env REROUTE_IN=$(BUILD)/route_trim/5_route.odb REROUTE_OUT=$(BUILD)/route_edit/rerouted.odb \
-	  REROUTE_DRC=$(BUILD)/route_edit/reroute_drc.rpt \
-	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/reroute.log flow/reroute_nets.tcl
-	env EDIT_IN=$(BUILD)/route_edit/rerouted.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
+	  env EDIT_IN=$(BUILD)/route_trim/5_route.odb EDIT_OUT=$(RESULTS)/5_route.odb EDIT_LOG=$(BUILD)/route_edit/edits.txt \
 	  openroad -threads $(NUM_CORES) -exit -no_splash -log $(BUILD)/route_edit/edit.log flow/face_edits.tcl
 
-# The own checks of the route_edit stage's scripts, of the second
-# route_clean passes' face filter and of the route_trim stage's clock
-# edits, each seen to fail on a bad input.
+# The own checks of the route_edit stage's script and of the second
+# route_clean passes' face filter, each seen to fail on a bad input.
 .PHONY: route-edit-test
 route-edit-test: route-edit
 	BUILD=$(BUILD) tests/face_edits_negative.sh
-	BUILD=$(BUILD) tests/reroute_nets_negative.sh
 	BUILD=$(BUILD) tests/clean_filter_negative.sh
-	BUILD=$(BUILD) tests/port_skew_negative.sh
 
 final: route-edit
 	$(STAGE) final route_edit $(RESULTS)/6_final.odb -- $(FINAL_INPUTS) -- \
@@ -258,15 +260,79 @@ global-place: floorplan
 	$(STAGE) global_place floorplan $(RESULTS)/3_3_place_gp.odb -- $(PLACE_INPUTS) -- \
 	  $(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# The netlist of rtl/ itself, by the flow's own synthesis in a work
+# folder of its own: sign-off's netlist (files.synth) and the patch
+# proof's reference. The layout's stages never read it.
+SYNTH_RTL_DIR = $(BUILD)/synth_rtl
+SYNTH_RTL_NETLIST = $(SYNTH_RTL_DIR)/orfs/results/sky130hd/shimoda_ade/base/1_2_yosys.v
+.PHONY: synth-rtl synth-rtl-run
+synth-rtl: synth
+	$(STAGE) synth_rtl synth $(SYNTH_RTL_NETLIST) -- rtl flow/config.mk flow/synth_keep.tcl $(CONSTRAINTS) -- \
+	  $(MAKE) --no-print-directory synth-rtl-run
+
+synth-rtl-run:
+	rm -rf $(SYNTH_RTL_DIR)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(SYNTH_RTL_DIR)/orfs NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys
+
+# The patch proof (patch/prove.py): the next-state functions of snap_hold
+# and the eight coef_wait registers in a database's netlist (PROOF_DB,
+# by default the final database) against the netlist of rtl/, flattened.
+PROOF_DB ?= $(RESULTS)/6_final.odb
+PROOF_OUT ?= $(BUILD)/patch_proof
+PROOF_REGISTERS = 'u_sched.snap_hold$$_DFF_PN0_' $(foreach i,0 1 2 3 4 5 6 7,'u_sched.coef_wait[$(i)]$$_DFFE_PN0P_')
+PROOF_LIBS = $(PATCH_LIB),$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+.PHONY: patch-proof patch-proof-run patch-test
+patch-proof: synth-rtl final
+	$(MAKE) --no-print-directory patch-proof-run
+
+patch-proof-run:
+	rm -rf $(PROOF_OUT)
+	mkdir -p $(PROOF_OUT)
+	yosys -q -p "read_liberty -lib $(PATCH_LIB); read_liberty -lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib; \
+	  read_verilog $(SYNTH_RTL_NETLIST); hierarchy -top shimoda_ade; setattr -mod -unset keep_hierarchy *; flatten; \
+	  write_verilog -noattr $(PROOF_OUT)/rtl_flat.v"
+	env PROOF_DB=$(PROOF_DB) PROOF_V=$(PROOF_OUT)/layout.v openroad -exit -no_splash scripts/write_netlist.tcl
+	python3 patch/prove.py $(PROOF_OUT)/rtl_flat.v $(PROOF_OUT)/layout.v $(PROOF_LIBS) $(PROOF_OUT) $(PROOF_REGISTERS)
+
+# The same proof on the kit-update ECO's database
+.PHONY: patch-proof-eco
+patch-proof-eco: synth-rtl eco-trim
+	$(MAKE) --no-print-directory patch-proof-run PROOF_DB=$(ECO_DB) PROOF_OUT=$(BUILD)/patch_proof_eco
+
+# The patch on the floorplan's netlist (no placement or routing), proved
+# against the netlist of rtl/, then the proof seen to fail on the patch
+# with one gate changed and on the floorplan's netlist without the patch
+# (tests/patch_proof_negative.sh). Needs only synthesis and the floorplan.
+patch-test: synth-rtl floorplan
+	BUILD=$(BUILD) PATCH_LIB=$(PATCH_LIB) SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
+	  SYNTH_RTL_NETLIST=$(SYNTH_RTL_NETLIST) tests/patch_proof_negative.sh
+
 # Synthesis starts from clean results, because the flow's own steps
 # would otherwise reuse whatever an earlier run left behind.
+# The layout's RTL. Placement and routing are those of the RTL before the
+# COEF window mend (rtl/ with patch/coef_window.diff taken out), and the
+# route_trim stage lays the mend on the routed database as a functional
+# patch (patch/functional_patch.tcl, from the netlist of rtl/ that the
+# synth-rtl stage writes). Reason: the mended RTL's own placement (R92 to
+# R97) left 1,507 of global-route overflow where the placement before the
+# mend leaves 1,259, and its routed databases missed setup, antenna and
+# port-register figures that the routing before the mend met
+# (runs/route_r92.rst); the mend is eight flip-flops and their logic.
+BASE_DIR = $(BUILD)/base
+BASE_RTL = $(patsubst rtl/%,$(CURDIR)/$(BASE_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
 .PHONY: synth-run
 synth-run:
 	rm -rf $(BUILD)/orfs/results $(BUILD)/orfs/logs $(BUILD)/orfs/reports $(BUILD)/orfs/objects
 	python3 scripts/make_kit_views.py $(BUILD)/kit
 	mkdir -p $(BUILD)/constraints
 	cat $(CONSTRAINTS) > $(BUILD)/constraints/shimoda_ade.sdc
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)
+	cp -r rtl $(BASE_DIR)/
+	patch -R -p1 -s -d $(BASE_DIR) < patch/coef_window.diff
+	$(ORFS) VERILOG_FILES="$(BASE_RTL)" do-yosys-canonicalize do-yosys do-1_synth
 
 # ----------------------------------------------------------------------
 # Kit-update ECO
@@ -447,7 +513,7 @@ eco-test: eco-trim
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/shimoda_ade_eco
 
-eco-signoff: eco-trim
+eco-signoff: eco-trim synth-rtl
 	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	signoff run signoff/shimoda_ade_eco.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit \
 	  -D start=$(FINAL_DB) -D eco=$(ECO_OUT) -D update=$(ECO_KIT) --record --out $(ECO_SIGNOFF_OUT) \
@@ -584,7 +650,7 @@ clock-report: cts
 FINAL_DB = $(BUILD)/final/6_final.odb
 
 .PHONY: signoff
-signoff: final
+signoff: final synth-rtl
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/shimoda_ade.toml -j $(NUM_CORES) -D results=$(RESULTS) -D kit=$(BUILD)/kit --record --out $(BUILD)/signoff/shimoda_ade \
@@ -596,11 +662,11 @@ signoff: final
 	  CHECK_STAGE=routed CHECK_DB=$(FINAL_DB) BAND_DB=$(FINAL_DB) IR_DB=$(FINAL_DB) SKEW_DB=$(FINAL_DB) \
 	    PLACED_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
-	for target in route-edit-test cut-report cut-report-test eco-trim eco-checks eco-signoff handoff handoff-check; do \
+	for target in route-edit-test patch-proof cut-report cut-report-test eco-trim eco-checks patch-proof-eco eco-signoff handoff handoff-check; do \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$target || status=1; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
+	rm -rf $(BUILD)/synth $(BUILD)/synth_rtl $(BUILD)/base $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
 	  $(BUILD)/global_route $(BUILD)/route $(BUILD)/route_repair $(BUILD)/route_clean $(BUILD)/final $(BUILD)/orfs $(BUILD)/kit $(BUILD)/constraints

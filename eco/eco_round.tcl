@@ -2,7 +2,7 @@
 # eco_round.tcl
 # The ECO round of eco/eco.tcl with three guards around its repairs
 # ----------------------------------------------------------------------
-# Runs eco/eco.tcl unchanged, with six of the commands that it calls
+# Runs eco/eco.tcl unchanged, with five of the commands that it calls
 # wrapped (as eco/clean.tcl wraps the router), so that the block's
 # route_fix stage, which runs eco/eco.tcl itself, keeps its result:
 #
@@ -20,8 +20,10 @@
 #   every net whose pins changed is touched too, and its wire removed;
 # - repair_timing -setup: the margin ECO_SETUP_MARGIN (ns, 0 by default),
 #   and no delay cell sized;
-# - read_spef, with ECO_PORT_SKEW = 1: the clock edits of
-#   eco/port_skew.tcl once the input's parasitics are read;
+# - global_route -start_incremental, with ECO_FUNCTIONAL_PATCH = 1: the
+#   functional patch (patch/functional_patch.tcl) once the incremental
+#   route has started, so that its new cells and nets are the round's to
+#   place and route;
 # and, with ECO_FACE_BLOCKERS = 0, a face pin that the first face pass
 # leaves for another net's wire is left to the route_edit stage.
 #
@@ -42,6 +44,7 @@
 
 set round_dir [file dirname [file normalize [info script]]]
 set round_skew_done 0
+set round_patch_done 0
 
 proc round_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -341,6 +344,12 @@ proc ::detailed_placement {args} {
 # ----------------------------------------------------------------------
 rename ::global_route ::round_global_route
 proc ::global_route {args} {
+    if {"-start_incremental" in $args && [round_env ECO_FUNCTIONAL_PATCH 0] && !$::round_patch_done} {
+        uplevel 1 [list ::round_global_route {*}$args]
+        set ::round_patch_done 1
+        uplevel #0 [list source [file join [file dirname $::round_dir] patch functional_patch.tcl]]
+        return
+    }
     if {"-end_incremental" in $args} {
         set block [ord::get_db_block]
         set repinned 0
@@ -400,26 +409,6 @@ proc ::repair_timing {args} {
         $inst setDoNotTouch 0
     }
     return -options $options $result
-}
-
-# ----------------------------------------------------------------------
-# Clock edits for the port registers
-# ----------------------------------------------------------------------
-# With ECO_PORT_SKEW = 1 (the block's route_trim stage) the clock edits
-# of eco/port_skew.tcl run once the input's parasitics are read at both
-# corners, before the delay cells on paths that miss setup are taken
-# out, so that the round's repairs see the edited tree (eco/port_skew.tcl
-# gives the edits and their reasons).
-if {[round_env ECO_PORT_SKEW 0]} {
-    rename ::read_spef ::round_read_spef
-    proc ::read_spef {args} {
-        set result [uplevel 1 [list ::round_read_spef {*}$args]]
-        set index [lsearch -exact $args -corner]
-        if {$index >= 0 && [lindex $args [expr {$index + 1}]] eq "fast"} {
-            uplevel #0 [list source $::round_dir/port_skew.tcl]
-        }
-        return $result
-    }
 }
 
 # ----------------------------------------------------------------------

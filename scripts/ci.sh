@@ -48,6 +48,7 @@ step xprop env BUILD="$build" scripts/run_xprop.sh
 step xprop_negative env BUILD="$build" tests/xprop_negative.sh
 step analysis_negative env BUILD="$build" tests/analysis_negative.sh
 step eco_update_negative tests/eco_update_negative.sh
+step patch_proof make --no-print-directory BUILD="$build" NUM_CORES="$cores" patch-test
 step flow_global_place make --no-print-directory BUILD="$build" NUM_CORES="$cores" ci-flow
 step flow_negative make --no-print-directory BUILD="$build" NUM_CORES="$cores" ci-negative
 

@@ -12,11 +12,14 @@ patience = 4
 
 [vars]
 results = "build/orfs/results/sky130hd/shimoda_ade/base"
+# the netlist of rtl/ (make synth-rtl); the layout is that of rtl/ before
+# the COEF window mend, with the mend laid as a functional patch
+rtl_netlist = "build/synth_rtl/1_2_yosys.v"
 kit     = "build/kit"
 layout  = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$rtl_netlist"
 odb   = "$results/$layout.odb"
 gds   = "$results/$layout.gds"
 
