@@ -186,19 +186,22 @@ route-fix-run:
 # The round also lays the functional patch of the COEF window mend
 # (ECO_FUNCTIONAL_PATCH, patch/functional_patch.tcl): the patch logic
 # (patch/coef_window.sv) is synthesized here to the kit's cells, and the
-# round places and routes it with its own repairs. The patch-proof
+# round places and routes it with its own repairs; the patch's nets are
+# timed on placement estimates and repaired for slew and capacitance
+# first (PATCH_PARASITICS, patch/functional_patch.tcl gives the reason).
+# The patch-proof
 # target shows the final database's next-state functions equal to those
 # of the netlist of rtl/.
 TRIM_OUT = $(BUILD)/route_trim/work
 TRIM_INPUTS = flow/config.mk flow/routing_layers.tcl flow/route_clean.tcl flow/face_access.tcl flow/face_rows.tcl \
               flow/padding.tcl flow/macro_keepout.tcl flow/wire_tjoin.tcl eco/eco.tcl eco/eco_round.tcl eco/extract.tcl \
-              eco/clean.tcl eco/clean_pass.sh patch/coef_window.sv patch/patch_netlist.py patch/functional_patch.tcl $(BUILD)/kit
+              eco/clean.tcl eco/clean_pass.sh patch/coef_window.sv patch/patch_netlist.py patch/functional_patch.tcl patch/spef_drop.py $(BUILD)/kit
 TRIM_ENV = ECO_KIT=$(TRIM_OUT) ECO_OUT=$(TRIM_OUT) ECO_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane ECO_FLOW_DIR=$(CURDIR)/flow \
            ECO_SC_LIB_DIR=$(SC_LIB_DIR) ECO_SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
            ECO_INPUT_DB=$(BUILD)/route_fix/5_route.odb ECO_INPUT_SDC=$(RESULTS)/5_route.sdc \
            ECO_LABELS=released ECO_LABEL=released ECO_RC_TCL=$(PLATFORM_DIR)/setRC.tcl ECO_SWAP=0 \
            ECO_DESIGN=shimoda_ade ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.15 ECO_CAPTURE_SKEW=1 ECO_FACE_BLOCKERS=0 ECO_FINISH_ROUNDS=0 \
-           ECO_FUNCTIONAL_PATCH=1 PATCH_NETLIST_TCL=$(TRIM_OUT)/patch_netlist.tcl
+           ECO_FUNCTIONAL_PATCH=1 PATCH_NETLIST_TCL=$(TRIM_OUT)/patch_netlist.tcl PATCH_PARASITICS=1
 # The patch logic's cells: the kit's standard cells, without the
 # platform's barred cells (probe and power-domain cells)
 PATCH_LIB = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -300,11 +303,12 @@ patch-proof-run:
 patch-proof-eco: synth-rtl eco-trim
 	$(MAKE) --no-print-directory patch-proof-run PROOF_DB=$(ECO_DB) PROOF_OUT=$(BUILD)/patch_proof_eco
 
-# The patch on the floorplan's netlist (no placement or routing), proved
-# against the netlist of rtl/, then the proof seen to fail on the patch
-# with one gate changed and on the floorplan's netlist without the patch
-# (tests/patch_proof_negative.sh). Needs only synthesis and the floorplan.
-patch-test: synth-rtl floorplan
+# The patch on the global placement's netlist (scan chains stitched, no
+# routing), proved against the netlist of rtl/, then the proof seen to
+# fail on the patch with one gate changed and on the netlist without the
+# patch (tests/patch_proof_negative.sh). Needs synthesis and the
+# global_place stage that CI builds.
+patch-test: synth-rtl global-place
 	BUILD=$(BUILD) PATCH_LIB=$(PATCH_LIB) SRAM_LIB=$(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
 	  SYNTH_RTL_NETLIST=$(SYNTH_RTL_NETLIST) tests/patch_proof_negative.sh
 

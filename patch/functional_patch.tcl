@@ -11,14 +11,27 @@
 # from the synthesized patch/coef_window.sv). The script
 # - lays the eight coef_wait flip-flops (scan flip-flops, as every
 #   flip-flop of the block), named as synthesis of rtl/ names them, on
-#   snap_hold's clock, reset and scan enable nets, and links them into
-#   snap_hold's scan chain just before it;
+#   snap_hold's clock, reset and scan enable nets, one in each of the
+#   eight core scan chains, before the chain's flip-flop nearest to
+#   snap_hold;
 # - lays the patch's cells and nets, on the nets of the registers and
 #   signals that patch/coef_window.sv names, each found by its name and
 #   checked for its driver;
 # - moves snap_hold's D input onto the patch's output (hold_d), with the
 #   old next state as the patch's input hold_acc.
-# New cells stand at snap_hold's place, for the round's legalizer.
+# New flip-flops stand at snap_hold's place, and each logic cell at the
+# mean place of the other pins on its nets, for the round's legalizer.
+#
+# With PATCH_PARASITICS = 1 (the route_trim round) the patch's nets and
+# the nets whose pins it changed get placement estimates, while every
+# other net keeps the round's extracted parasitics (read again without
+# those nets, patch/spef_drop.py), and repair_design runs on those nets
+# alone (every other signal net is held by dont_touch meanwhile). Reason:
+# without it the round's repairs saw the patch's nets with no wire at
+# all, and R98's first sign-off found setup -0.856 ns at slow into
+# coef_wait (17 endpoints: the issue net's nand2_1 driving the patch
+# 300 um away, 1.17 ns of slew) and 196 fF on win_req's flip-flop
+# output against 163 fF.
 #
 # A net or cell that is missing, a driver of the wrong kind, or a patch
 # already laid stops the script with an error (FLW-0840 to FLW-0845).
@@ -119,26 +132,72 @@ foreach pin {D CLK RESET_B SCE SCD} {
 }
 lassign [$fp_hold getLocation] fp_x fp_y
 
-# Flip-flops, linked into the scan chain before snap_hold
+# The flip-flops of a core scan chain (scan_in[chain]), in order, through
+# the buffers on its links
+proc fpatch::chain_flops {chain} {
+    set bterm [$::fpatch::block findBTerm "scan_in\\\[$chain\\\]"]
+    if {$bterm eq "NULL"} {
+        set bterm [$::fpatch::block findBTerm "scan_in\[$chain\]"]
+    }
+    if {$bterm eq "NULL"} {
+        utl::error FLW 842 "functional_patch.tcl: no port scan_in\[$chain\]"
+    }
+    set flops {}
+    set nets [list [$bterm getNet]]
+    for {set guard 0} {[llength $nets] > 0 && $guard < 100000} {incr guard} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set pin [[$term getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend flops $inst
+                lappend nets [[$inst findITerm Q] getNet]
+            } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $flops
+}
+
+# Flip-flops, one in each of the eight core chains, each before its
+# chain's flip-flop nearest to snap_hold, so that the chains' lengths stay
+# within one flip-flop of each other (scripts/check_floorplan.tcl)
 set fp_flop_master [fpatch::master sky130_fd_sc_hd__sdfrtp_1]
-set fp_scan_in $fp_hold_net(SCD)
 set fp_flops {}
 for {set i 0} {$i < 8} {incr i} {
+    set best ""
+    set best_distance 0
+    foreach flop [fpatch::chain_flops $i] {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $fp_x) + abs($y - $fp_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 842 "functional_patch.tcl: core scan chain $i has no flip-flop"
+    }
+    set scan_term [$best findITerm SCD]
+    set scan_net [$scan_term getNet]
     set inst [odb::dbInst_create $fp_block $fp_flop_master "u_sched.coef_wait\\\[$i\\\]\$_DFFE_PN0P_"]
     set q [odb::dbNet_create $fp_block "u_sched.coef_wait\\\[$i\\\]"]
     fpatch::connect $inst Q $q
     fpatch::connect $inst CLK $fp_hold_net(CLK)
     fpatch::connect $inst RESET_B $fp_hold_net(RESET_B)
     fpatch::connect $inst SCE $fp_hold_net(SCE)
-    fpatch::connect $inst SCD $fp_scan_in
+    fpatch::connect $inst SCD $scan_net
+    fpatch::connect $best SCD $q
     fpatch::supply $inst
     $inst setLocation $fp_x $fp_y
     $inst setPlacementStatus PLACED
-    set fp_scan_in $q
     lappend fp_flops $inst
+    lappend fp_scan_nets $scan_net
     set fp_coef_wait($i) $q
+    utl::info FLW 851 "functional_patch.tcl: coef_wait\[$i\] in core scan chain $i before [$best getName] ([expr {$best_distance / 1000.0}] um from snap_hold)"
 }
-fpatch::connect $fp_hold SCD $fp_scan_in
 
 # The patch's ports on the database's nets
 set fp_inputs [dict create \
@@ -197,10 +256,92 @@ foreach {name index net} $fp_outputs {
         utl::error FLW 844 "functional_patch.tcl: patch output $name has no place"
     }
 }
+# Logic cells at the mean place of the other pins on their nets (three
+# passes, since the patch's cells meet on their own nets)
+proc fpatch::pin_place {term} {
+    set inst [$term getInst]
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        return {}
+    }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $fp_cells {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set place [fpatch::pin_place $other]
+                if {$place eq ""} continue
+                incr xs [lindex $place 0]
+                incr ys [lindex $place 1]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+        }
+    }
+}
+
 foreach inst [concat $fp_flops [list $fp_hold]] {
     set term [$inst findITerm D]
     if {[$term getNet] eq "NULL" || [fpatch::driver [$term getNet]] eq "NULL"} {
         utl::error FLW 844 "functional_patch.tcl: [$inst getName] has no driver on D"
     }
 }
-utl::info FLW 846 "functional_patch.tcl: [llength $fp_flops] flip-flops and [llength $fp_cells] cells laid at snap_hold ([expr {$fp_x / 1000.0}], [expr {$fp_y / 1000.0}] um); snap_hold's D on the patch, its scan input after coef_wait\[7\]"
+utl::info FLW 846 "functional_patch.tcl: [llength $fp_flops] flip-flops and [llength $fp_cells] cells laid near snap_hold ([expr {$fp_x / 1000.0}], [expr {$fp_y / 1000.0}] um); snap_hold's D on the patch"
+
+# ----------------------------------------------------------------------
+# Parasitics and repair of the patch's nets (PATCH_PARASITICS = 1)
+# ----------------------------------------------------------------------
+if {[info exists ::env(PATCH_PARASITICS)] && $::env(PATCH_PARASITICS)} {
+    if {![info exists ::out] || ![info exists ::label]} {
+        utl::error FLW 848 "functional_patch.tcl: PATCH_PARASITICS needs the round's out and label"
+    }
+    # The patch's nets: its own and those whose pins it changed
+    set fp_patch_nets [dict create]
+    foreach inst [concat $fp_flops $fp_cells [list $fp_hold]] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set fp_patch_nets [$net getName] $net
+            }
+        }
+    }
+    dict set fp_patch_nets [$fp_hold_net(D) getName] $fp_hold_net(D)
+    foreach net $fp_scan_nets {
+        dict set fp_patch_nets [$net getName] $net
+    }
+    set fp_list [file join $::out patch_nets.txt]
+    set file [open $fp_list w]
+    puts $file [join [dict keys $fp_patch_nets] \n]
+    close $file
+
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        set spef [file join $::out input_${::label}_$corner.spef]
+        set kept [file join $::out patch_kept_$corner.spef]
+        puts [exec python3 [file join [file dirname [info script]] spef_drop.py] $spef $kept $fp_list]
+        read_spef -corner $corner $kept
+    }
+    utl::info FLW 849 "functional_patch.tcl: [dict size $fp_patch_nets] nets of the patch estimated, every other net extracted"
+
+    set fp_held {}
+    foreach net [$fp_block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[dict exists $fp_patch_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend fp_held $net
+    }
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    foreach net $fp_held {
+        $net setDoNotTouch 0
+    }
+    utl::info FLW 850 "functional_patch.tcl: repair_design on the patch's nets ([llength $fp_held] other nets held)"
+}

@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
 # patch_proof_negative.sh
-# The functional patch proved on the floorplan's netlist, and the proof
+# The functional patch proved on the placed netlist, and the proof
 # seen to fail on two bad netlists
 # ----------------------------------------------------------------------
 # The patch (patch/functional_patch.tcl, from patch/coef_window.sv) is
-# laid on the floorplan's database, whose netlist is that of the layout's
-# RTL, and patch/prove.py must pass against the netlist of rtl/. Then it
-# must fail on the same netlist with one of the patch's gates changed
-# (a nor2 made a nand2, same pins), where Yosys must find a difference,
-# and on the floorplan's netlist without the patch, where the registers
-# are missing.
-# Environment: BUILD, PATCH_LIB, SRAM_LIB, SYNTH_RTL_NETLIST.
+# laid on the global placement's database (its scan chains stitched),
+# whose netlist is that of the layout's RTL, and patch/prove.py must pass
+# against the netlist of rtl/. Then it must fail on the same netlist with
+# one of the patch's gates changed (a nor2 made a nand2, same pins), where
+# Yosys must find a difference, and on the netlist without the patch,
+# where the registers are missing.
+# Environment: BUILD, PATCH_LIB, SRAM_LIB, SYNTH_RTL_NETLIST, and
+# PATCH_TEST_DB (the database; the global_place stage's by default).
 set -euo pipefail
 build=${BUILD:-build}
 out=$build/patch_test
@@ -20,19 +21,19 @@ mkdir -p "$out"
 registers=("u_sched.snap_hold\$_DFF_PN0_")
 for i in 0 1 2 3 4 5 6 7; do registers+=("u_sched.coef_wait[$i]\$_DFFE_PN0P_"); done
 libs="$PATCH_LIB,$SRAM_LIB"
-floorplan=$build/orfs/results/sky130hd/shimoda_ade/base/2_floorplan.odb
+database=${PATCH_TEST_DB:-$build/global_place/3_3_place_gp.odb}
 
 make --no-print-directory PATCH_OUT="$out" patch-netlist
 yosys -q -p "read_liberty -lib $PATCH_LIB; read_liberty -lib $SRAM_LIB; read_verilog $SYNTH_RTL_NETLIST; \
   hierarchy -top shimoda_ade; setattr -mod -unset keep_hierarchy *; flatten; write_verilog -noattr $out/rtl_flat.v"
 cat > "$out/apply.tcl" <<TCL
-read_db $floorplan
+read_db $database
 source patch/functional_patch.tcl
 write_verilog $out/patched.v
 TCL
 PATCH_NETLIST_TCL=$out/patch_netlist.tcl openroad -exit -no_splash "$out/apply.tcl" > "$out/apply.log" 2>&1 || {
     tail -20 "$out/apply.log"; echo "patch_proof_negative: the patch was not laid"; exit 1; }
-env PROOF_DB="$floorplan" PROOF_V="$out/unpatched.v" openroad -exit -no_splash scripts/write_netlist.tcl > "$out/unpatched.log" 2>&1
+env PROOF_DB="$database" PROOF_V="$out/unpatched.v" openroad -exit -no_splash scripts/write_netlist.tcl > "$out/unpatched.log" 2>&1
 
 # The patched netlist: the proof passes
 python3 patch/prove.py "$out/rtl_flat.v" "$out/patched.v" "$libs" "$out/good" "${registers[@]}" | tee "$out/good.txt"
