@@ -17,10 +17,10 @@ and 1,267.52 um tall, with the core at 10.12 um from the west and east
 edges and 10.88 um from the north and south edges. Every pin lies on the
 north or west edge.
 
-The block is not signed off. Its latest sign-off run, R97, ended
-SIGNOFF OPEN with antenna, clock and electrical misses (section 10). The
+The block is not signed off. Its latest sign-off run, R100, ended
+SIGNOFF OPEN with clock and electrical misses (section 10). The
 hand-off views are written by ``make handoff`` from the database of the
-kit-update ECO on R97 (section 9), with the updated extraction rules.
+kit-update ECO on R100 (section 9), with the updated extraction rules.
 Figures marked as the hand-off run come from the run record *Hand-off
 views of R26* (R26's final database on the released kit) unless a later
 record is named. Every timing figure rests on the SRAM's typical-only
@@ -187,8 +187,8 @@ therefore arrive within 5.3 ns of the block's mean core_clk arrival, and
 the top's core_clk tree must deliver its own registers at about that
 latency for the budgets to hold. The clock report of R26 placed the
 core_clk port registers within +0.160 ns of the mean at the slow corner;
-at R97's sign-off they lie within 0.543 ns of it at slow, 0.320 ns at
-typical and 0.210 ns at fast (section 10).
+at R100's sign-off they lie within 0.686 ns of it at slow, 0.389 ns at
+typical and 0.250 ns at fast (section 10).
 
 5.3 Liberty views
 -----------------
@@ -328,10 +328,14 @@ chain repeats byte for byte at 8 threads; the route_fix round parted
 between two machines (R88, ``runs/rebuild_r88.rst``). A route_clean pass
 that stops at a pin without an access point runs again from its input
 with that cell's nets taken out before its router
-(``eco/clean_pass.sh``), the route_edit stage lays the face joins that
-the passes leave by rule (``flow/face_columns.tcl``), and it routes
-net20764 along guides written for R92's route (``flow/reroute_nets.tcl``),
-which stop the stage on another route.
+(``eco/clean_pass.sh``), and the route_edit stage lays the face joins
+that the passes leave by rule (``flow/face_columns.tcl``). The layout is
+that of the RTL before the COEF window mend (specification, section
+6.5), with the mend laid on the routed database as a functional patch
+in the route_trim stage (``patch/``); ``make patch-proof`` proves the
+final database's next-state functions of the patched registers equal
+to those of the netlist of the RTL, and sign-off's gate-level
+simulation runs every bench run on both netlists.
 
 9 Kit update and ECO
 ====================
@@ -354,17 +358,18 @@ stage runs the round again on that routed database with the extracted
 parasitics (setup repair, a clock buffer of its own for a flip-flop
 that still misses setup, hold repair), its passes, lays a buffer beside
 each output pin whose driver stands over 600 um from it
-(``flow/port_buffers.tcl``; push_data[59] alone), then writes the views
-and the GDS. On R97's database (``runs/eco_r97.rst``) it swapped 390
+(``flow/port_buffers.tcl``; none on R100's ECO, push_data[59] on R97's), then writes the views
+and the GDS. On R100's database (``runs/eco_r100.rst``) it swapped 403
 banned instances, left no banned cell in the netlist or the database,
-and grew the cell area by 2.317%. Its sign-off: SIGNOFF OPEN, 27 groups passing; open are
-slack (setup -0.261 ns at slow from push_ready, and -0.061 ns on the
-bound from core_rst_n to the reset synchronizer), clocks (port skew
-0.601 ns, clock-pin slew 497 ps) and electrical (658 slew pins at slow).
+and grew the cell area by 2.331%. Its sign-off: SIGNOFF OPEN, 26 groups
+passing; open are slack (setup -0.028 ns at slow, 6 endpoints), antenna
+(1 net), clocks (port skew 0.840 ns, clock-pin slew 642 ps) and
+electrical (881 slew pins at slow). The ECO database holds the COEF
+window mend as the block's does (``make patch-proof-eco``).
 ``make handoff`` builds the views from the ECO database with the
-updated extraction rules; on R97's ECO database the hand-off check found
-the LEF's 365 signal pins and 60 feed points of each rail where the
-database has them, and the Liberty views within -4.0 to +5.3 ps of flat
+updated extraction rules; on R100's ECO database the hand-off check found
+the LEF's 365 signal pins where the database has them, and the Liberty
+views within -5.5 to +5.7 ps of flat
 timing. Each corner's Liberty view is written in a session of its own,
 so that the fast view carries no slow delays.
 
@@ -372,22 +377,22 @@ so that the fast view carries no slow delays.
 ====================
 
 The block is not signed off. The misses below stand in the pending list
-of sign-off, each with the run that gave it (``runs/route_r96.rst``).
+of sign-off, each with the run that gave it (``runs/route_r98.rst``).
 
 =========================  ====================================================================  ======
 Item                       Figure                                                                Run
 =========================  ====================================================================  ======
-Routing                    sign-off's router check passes                                        R97
-LVS                        clean                                                                 R97
-DRC                        clean                                                                 R97
-Antenna                    1 net over the ratio: net20764 on met4, 3,828.23 against 3,236.16     R97
-Setup                      passes at every corner, +0.072 ns                                     R97
-Hold                       passes at every corner, +0.021 ns                                     R97
-Port-register clock skew   0.543 ns from the mean at ss (24 of 545 over 0.5 ns)                  R97
-Clock-pin slew             452.74 ps at tt against 150 ps, 32 of 5,144 pins over                 R97
-Slew                       482 pins over at ss and 108 at tt (worst 1.098 ns, an SRAM address   R97
-                           pin); capacitance passes
-Band density               89.1% north, 86.6% west column, 83.0% middle band in the              R97
+Routing                    sign-off's router check passes                                        R100
+LVS                        clean                                                                 R100
+DRC                        clean                                                                 R100
+Antenna                    no net over the ratio                                                 R100
+Setup                      passes at every corner, +0.149 ns                                     R100
+Hold                       passes at every corner, +0.044 ns                                     R100
+Port-register clock skew   0.686 ns from the mean at ss (72 of 549 over 0.5 ns)                  R100
+Clock-pin slew             574.65 ps at tt against 150 ps, 37 of 5,144 pins over                 R100
+Slew                       566 pins over at ss and 68 at tt (worst 1.425 ns, place15028/A);      R100
+                           capacitance passes
+Band density               93.7% north, 91.6% west column, 86.8% middle band in the              R100
                            densest 50 um bins, against 65% and 70%
 Rebuild                    the route_fix round parts between machines (R85's against R88's);     R88
                            on one machine it repeats byte for byte at 8 threads

@@ -128,6 +128,10 @@ R96    (note)    sign-off          +0.054     0.000       +0.022     1,507     0
 R97    2930c5f   sign-off          +0.072     0.000       +0.021     1,507     0        475,943         route_r96.rst
 R96e   (note)    ECO sign-off      -0.237     -0.311      +0.033     --        0        487,335         eco_r97.rst
 R97e   2930c5f   ECO sign-off      -0.261     -0.322      +0.029     --        0        486,970         eco_r97.rst
+R98    39df369   sign-off          -0.856     -4.599      +0.044     1,259     0        475,225         route_r98.rst
+R99    (note)    sign-off          +0.126     0.000       +0.045     1,259     0        475,250         route_r98.rst
+R100   78c9509   sign-off          +0.149     0.000       +0.044     1,259     0        475,780         route_r98.rst
+R100e  78c9509   ECO sign-off      -0.028     -0.124      +0.027     --        0        486,868         eco_r100.rst
 =====  ========  ================  =========  ==========  =========  ========  =======  ==============  ======================
 
 R1 is the first placement, before the SRAM-side registers were fixed beside
@@ -336,6 +340,18 @@ DRC figures sign-off's, area the sign-off's cell area. R96e and R97e
 databases by ``make eco-trim`` in ``build``; same columns as R95e. R96e's
 sign-off ran on copies of its databases, not recorded, with R95's
 frozen list (section 6 of its record).
+
+R98 (``route_r98.rst``) is the chain of the RTL before the COEF window
+mend, whose databases through route_clean are R91's and whose route_fix
+database is R90's byte for byte, through the route_trim stage with the
+mend laid as a functional patch (commit 39df369), route_edit, final and
+sign-off; its overflow is R91's global route, its DRC figure sign-off's,
+its area the sign-off's cell area. R99 (same record) is the same with
+the patch's nets estimated and repaired (the change of commit 78c9509
+without its scan-chain part), R100 (same record) the same at commit
+78c9509, with one patch flip-flop in each core scan chain; same columns.
+R100e (``eco_r100.rst``) is the kit-update ECO on R100's final database
+by ``make eco-trim`` in ``build``; same columns as R95e.
 
 The hand-off views of R26 (``handoff_r26.rst``) were written by ``make
 handoff`` from copies of R26's final database, netlist and GDS, and are

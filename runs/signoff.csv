@@ -28,19 +28,19 @@ shimoda_ade,bench_traffic_end_ns,100145
 shimoda_ade,bench_traffic_start_ns,21621
 shimoda_ade,bench_updates,125
 shimoda_ade,bench_window_snapshot_rate_pct,100
-shimoda_ade,cell_area_um2,475943
+shimoda_ade,cell_area_um2,475780
 shimoda_ade,core_area_um2,2.33002e+06
 shimoda_ade,die_area_um2,2.39637e+06
 shimoda_ade,excepted_endpoints,324
 shimoda_ade,exceptions,8
-shimoda_ade,hold_slack_ns,0.020911
+shimoda_ade,hold_slack_ns,0.044484
 shimoda_ade,max_delays_ns,73.333
 shimoda_ade,period_ns,13.333
-shimoda_ade,power_mw,107.651
-shimoda_ade,setup_slack_ns,0.072028
+shimoda_ade,power_mw,107.214
+shimoda_ade,setup_slack_ns,0.149463
 shimoda_ade,synth_cells,41298
 shimoda_ade,timed_endpoints,24202
-shimoda_ade,wire_length_um,2.55276e+06
+shimoda_ade,wire_length_um,2.56534e+06
 shimoda_ade_eco,bench_acc_hold_held_accesses,28
 shimoda_ade_eco,bench_acc_hold_ready_low_after_request_cycles,518
 shimoda_ade_eco,bench_ack_reset_reads_answered,17
@@ -70,16 +70,16 @@ shimoda_ade_eco,bench_traffic_end_ns,100145
 shimoda_ade_eco,bench_traffic_start_ns,21621
 shimoda_ade_eco,bench_updates,125
 shimoda_ade_eco,bench_window_snapshot_rate_pct,100
-shimoda_ade_eco,cell_area_um2,486970
+shimoda_ade_eco,cell_area_um2,486868
 shimoda_ade_eco,core_area_um2,2.33002e+06
 shimoda_ade_eco,die_area_um2,2.39637e+06
 shimoda_ade_eco,excepted_endpoints,324
 shimoda_ade_eco,exceptions,8
-shimoda_ade_eco,hold_slack_ns,0.028642
+shimoda_ade_eco,hold_slack_ns,0.026663
 shimoda_ade_eco,max_delays_ns,73.333
 shimoda_ade_eco,period_ns,13.333
-shimoda_ade_eco,power_mw,109.727
-shimoda_ade_eco,setup_slack_ns,-0.261434
+shimoda_ade_eco,power_mw,109.325
+shimoda_ade_eco,setup_slack_ns,-0.027777
 shimoda_ade_eco,synth_cells,41298
 shimoda_ade_eco,timed_endpoints,24202
-shimoda_ade_eco,wire_length_um,2.56485e+06
+shimoda_ade_eco,wire_length_um,2.5764e+06

@@ -8,21 +8,22 @@ per track every 2 to 16 bursts and pushes the rounded set back to the
 detector. It is hardened flat as `shimoda_ade` in sky130hd at 75 MHz with
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Layout of shimoda_ade, R97 final GDS, metals in colour](runs/route_r97.png)
+![Layout of shimoda_ade, R100 final GDS, metals in colour](runs/route_r100.png)
 
-The block is **not signed off**. The layout is R97 (`runs/route_r96.rst`,
-commit 2930c5f): `signoff` ends SIGNOFF OPEN with 26 groups passing
-(setup, hold, routing, DRC and LVS among them) and three open, each under
-its pending row: 1 antenna net (net20764), port skew 0.543 ns and
-clock-pin slew 453 ps, slew on 482 pins at slow. The kit-update ECO on
-R97 (`runs/eco_r97.rst`, commit 2930c5f) ends SIGNOFF OPEN with 27 groups
-passing (hold, removal, antenna, routing, DRC, LVS, frozen and goals
-among them) and three open: setup -0.261 ns at slow from push_ready
-and -0.061 ns on the reset input's bound, port skew 0.601 ns and
-clock-pin slew 497 ps, slew on 658 pins at slow. The chip's top receives
-the hand-off views written from that ECO database (`make handoff`); both
-hand-off checks pass (LEF, and the Liberty views within 5.3 ps of flat
-timing).
+The block is **not signed off**. The layout is R100 (`runs/route_r98.rst`,
+commit 78c9509): the routing of the RTL before the COEF window mend,
+whose global route and route_fix database are R90's, with the mend laid
+on the routed database as a functional patch (below). `signoff` ends
+SIGNOFF OPEN with 26 groups passing (setup, hold, antenna, routing, DRC
+and LVS among them) and two open, each under its pending row: port skew
+0.686 ns and clock-pin slew 575 ps, slew on 566 pins at slow. The
+kit-update ECO on R100 (`runs/eco_r100.rst`, commit 78c9509) ends
+SIGNOFF OPEN with 26 groups passing (hold, removal, routing, DRC, LVS,
+frozen and goals among them) and four open: setup -0.028 ns at slow, 1
+antenna net, port skew 0.840 ns and clock-pin slew 642 ps, slew on 881
+pins at slow. The chip's top receives the hand-off views written from
+that ECO database (`make handoff`); both hand-off checks pass (LEF, and
+the Liberty views within 5.7 ps of flat timing).
 
 After detailed routing, three stages repair the routed database:
 
@@ -37,25 +38,40 @@ After detailed routing, three stages repair the routed database:
   iterations and leaves the report's markers at the SRAM faces to the
   face passes.
 - route_trim (`make route-trim`) runs the same round with its guards
-  (`eco/eco_round.tcl`) on the extracted parasitics: first the clock
-  edits of `eco/port_skew.tcl`, which bring the port registers nearer
-  the mean clock arrival (five of the tree's delay buffers taken out,
-  push_valid and lane 19's operand clock gate each behind a clock buffer
-  of its own; the script names the instances and stops when one is
-  missing), then setup repair to a
+  (`eco/eco_round.tcl`) on the extracted parasitics: it lays the COEF
+  window mend as a functional patch (below), then setup repair to a
   margin of 0.15 ns at slow, hold repair, a clock buffer of its own for a
   flip-flop that still misses setup where hold and the launched paths
-  allow it, no slew repair, then the two route_clean passes, the first
-  with a round of antenna diodes.
-- route_edit (`make route-edit`) routes net20764 along guides laid by
-  hand (`flow/reroute_nets.tcl`; the script stops when the net or its
-  pins are not where the guides expect them), then lays the face joins
-  that the passes leave (`flow/face_edits.tcl`, `flow/face_columns.tcl`,
+  allow it, no slew repair outside the patch, then the two route_clean
+  passes, the first with a round of antenna diodes.
+- route_edit (`make route-edit`) lays the face joins that the passes
+  leave (`flow/face_edits.tcl`, `flow/face_columns.tcl`,
   `flow/face_notches.tcl`), and stops when a face pin is left. The
   detailed router cannot reach a turned SRAM's met4 pins cleanly (it
   leaves each along met4's direction into the macro's obstruction), so
   `flow/face_access.tcl` and `flow/face_rows.tcl` lay those pins' access
   on the routed database.
+
+The layout's placement and routing are those of the RTL before the COEF
+window mend (commit 133b149): the synth stage reads `rtl/` with
+`patch/coef_window.diff` taken out, and its databases through the
+route_fix stage are those of R90 and R91 byte for byte. The mend itself
+(eight coef_wait flip-flops and one term of snap_hold's next state) is
+laid in the route_trim round as a functional patch
+(`patch/functional_patch.tcl`): `patch/coef_window.sv`, the mend's
+difference as logic between the database's nets, is synthesized to the
+kit's cells; the flip-flops go one into each core scan chain; the
+patch's nets are timed on placement estimates and repaired for slew and
+capacitance before the round's repairs. `patch/prove.py` proves the
+patched database's next-state functions of snap_hold and coef_wait
+equal to those of the netlist of `rtl/` itself (`make synth-rtl`, which
+is sign-off's files.synth), on the final and the ECO database (`make
+patch-proof`, `make patch-proof-eco`) and in CI on the global
+placement's netlist, where it is also seen to fail on a changed patch
+gate and without the patch (`make patch-test`). Reason: the mended RTL's
+own placement (R92 to R97) left 1,507 of global-route overflow against
+1,259, and its routings missed figures that R90 met
+(`runs/route_r98.rst`).
 
 The round's guards (`eco/eco_round.tcl`) serve route_trim and the
 kit-update ECO: a net whose pins change while its cells stay (a clone
@@ -94,26 +110,28 @@ figures. Each figure names the run that gave it (records in `runs/`).
 | Cells | about 34,000 (ceiling 68,000) | 41,192 after synthesis, with 123 per-macro address, select and sweep flip-flops at the six ACC and COEF macros (40,828 in R29; 37,159 before the chains and slices) | `make synth`, R32 |
 | Setup at placement, slow corner, ideal clocks | WNS no worse than -0.67 ns | no negative slack at placement (the flow's report); after the tree and its repair, with propagated clocks, +0.206 ns at u_push/commit_din0[18], the COMMIT write's row gather (before the repair -0.94 ns; R69: -0.256 ns; R59 with the row gates: +0.159 ns; R44: -0.238 ns) | `scripts/report_cts_setup.tcl`, R75 |
 | Kit update's wire capacitance at placement | measured cost | 0.462 ns of WNS (+1.437 ns) | R32 |
-| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R97's final database: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF (open; R93 and R95 the same; R90: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R97 |
-| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R97 (R92's placement) |
-| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 89.1% north, 86.6% west column, 83.0% middle band on R97's final database, with the antenna diodes and the repair buffers (R95 the same; R93: 89.1%, 86.2%, 83.0%; R90: 93.7%, 91.4%, 86.8%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R97 |
-| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 211 and 497 bus nets at the worst cuts, both at x = 800 um (open; R75 and R91: 215 and 528; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R92's placement (R93 to R97) |
-| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,507 after the extra iterations at the global_route stage, on the placement of the mended RTL that R92 to R97 share (open, and worse than R80 to R91's 1,259 on the placement before the mend; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R92 |
-| Detailed routing | no violation | sign-off's router check passes; the router's own report after the route_trim stage's second pass holds no violation (R95: 3 markers at u_commit's east face, which the route_edit stage's face passes join), and the route_edit stage routes net20764 again along its own guides (0 violations) | `signoff`, R97 |
-| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.072 ns at slow in mode func, from the input push_ready to u_push/commit_din0[23] (R95: +0.060 ns; R93: -0.265 ns at u_push/commit_din0[20]; R90: +0.146 ns) | `signoff`, R97 |
-| Hold and removal at sign-off | no negative slack | pass at every corner, +0.021 ns at fast (R95: +0.023 ns; R93: +0.020 ns; R90: +0.035 ns) | `signoff`, R97 |
-| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.543 ns at slow in mode func, 24 of 545 over (u_intake.held_track[0] late; lane 9's operand registers +0.51 to +0.52 ns), typical and fast within, extracted, after the route_trim stage's clock edits (`eco/port_skew.tcl`) (open; R95: 0.796 ns; R90: 0.676 ns); mode shift 0.668 ns against its 1.2 ns | `signoff`, R97 |
-| Clock-pin slew at the typical corner | at most 150 ps | 452.74 ps at u_intake.snap_ready, 32 of 5,144 pins over, registers on the tree's trunk nets (open; R95: 455.41 ps; R90: 574.14 ps, 37) | `signoff`, R97 |
-| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist | `signoff`, R97 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; 1 antenna net, net20764 on met4 (3,828.23 against 3,236.16), which the route_edit stage routes along its own guides without a diode (open; R95 the same; R93: 3; R90: 2) | `signoff`, R97 |
-| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 482 pins over at slow (108 typical, fast passes), worst u_commit.u_macro/addr0[4] 1.098 ns; capacitance passes (open; R95 the same; R93: 473 and 53; R90: 504 and 66) | `signoff`, R97 |
-| Parasitics | every loaded net extracted whole | pass | `signoff`, R97 |
-| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.79% on VDD and 0.84% on VSS | `signoff` and `scripts/ir_drop.tcl`, R97 |
-| Scan shift through every chain | every chain flushes | 9 of 9 chains on R97's final database | `scripts/scan_shift.sh`, R97 |
-| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R97 |
-| Kit update: banned cells | none | 0 in the ECO netlist (53,731 cells) and database (144,066 instances; 390 swapped) | `scripts/count_banned.py`, ECO on R97 (`runs/eco_r97.rst`) |
-| Kit update: cell area growth | at most 3% | +2.317% on R97's database (475,942.7 to 486,969.5 um2); ECO on R95: +2.332%; ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R97 (`runs/eco_r97.rst`) |
-| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 groups passing, hold, removal, antenna, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.261 ns at slow from push_ready, 1 endpoint, and -0.061 ns on the bound from core_rst_n), clocks (port skew 0.601 ns at slow, clock-pin slew 497 ps at typical) and electrical (slew on 658 pins at slow, 154 at typical); ECO on R95: 27 groups, setup -0.197 ns, port skew 0.844 ns; ECO on R90: 24 | `signoff`, ECO on R97 (`runs/eco_r97.rst`) |
+| SRAM dout nets | at most 150 um and 15 fF with the update | 1 of 224 over 15 fF on R100's final database: u_acc2.u_macro/dout1[29] 97.1 um, 22.53 fF (open; R90 the same; R97, on the mended RTL's placement: u_acc2.u_macro/dout1[28] 83.4 um, 19.28 fF; R32 at placement 23.5 um, 6.34 fF) | `scripts/report_placed_timing.tcl`, R100 |
+| Utilization of the area that macros and halos leave | 45% | 45.8% at placement with the timing repairs and the column buffers (open; R75 the same; R59: 45.3%; R44: 45.8%; R12: 44.1%); CI's placement without the timing mode passes | `make check-floorplan`, R100 (R91's placement) |
+| Band local density | at most 65% north, 70% elsewhere | densest 50 um bins 93.7% north, 91.6% west column, 86.8% middle band on R100's final database, with the antenna diodes and the repair buffers (R90: 93.7%, 91.4%, 86.8%; R97, on the mended RTL's placement: 89.1%, 86.6%, 83.0%); at placement 74.4%, 75.3%, 68.0% (R75) (open) | `scripts/report_bands.tcl`, R100 |
+| Crossing budget (60% of each band's met3 tracks) | 133 north, 190 middle at 151.8 and 216.6 um (176 and 148 until R44) | 215 and 528 bus nets at the worst cuts, both at x = 800 um (open; R75 to R91 the same; the mended RTL's placement, R92 to R97: 211 and 497; R69: 213 and 518; R59: 208 and 475; R44: 303 and 439) | `make cut-report`, R91's placement (R100) |
+| Global routing at 0.45, 0.35, 0.10, 0.10 | no overflow | 1,259 after the extra iterations at the global_route stage, on the placement of the RTL before the COEF window mend that R80 to R91 and R100 share (open; the mended RTL's own placement, R92 to R97: 1,507; the gate report's global route of R75: 1,261 in 1,202 cells, 572 over macros; R69: 1,630; R59, row gates: 1,143, the lowest so far; R44: 5,803; R32: 12,224); the route stage goes on with it, and the detailed router clears the bands (R73) | the flow's global route, R91 (R100) |
+| Detailed routing | no violation | sign-off's router check passes; the router's own report after the route_trim stage's second pass holds no violation, and the route_edit stage's face passes leave no pin | `signoff`, R100 |
+| Setup at sign-off, extracted, every mode and corner | no negative slack | +0.149 ns at slow in mode func, from u_regs/win_group[1] to u_sched.win_rdata[25] (R90: +0.146 ns; R97: +0.072 ns; R98, the patch timed without wires: -0.856 ns into coef_wait) | `signoff`, R100 |
+| Hold and removal at sign-off | no negative slack | pass at every corner, +0.044 ns at fast (R90: +0.035 ns; R97: +0.021 ns) | `signoff`, R100 |
+| Port registers against the mean clock arrival | within 0.5 ns (core_clk) | 0.686 ns at slow in mode func, 72 of 549 over (u_push/push_data[47] late), 0.389 ns typical and 0.250 ns fast, extracted (open; R90, the same tree: 0.676 ns; R97, on the mended RTL's tree with its clock edits: 0.543 ns); mode shift 0.686 ns against its 1.2 ns | `signoff`, R100 |
+| Clock-pin slew at the typical corner | at most 150 ps | 574.65 ps at u_push/push_valid, 37 of 5,144 pins over, registers on the tree's trunk nets (open; R90: 574.14 ps, 37; R97: 452.74 ps) | `signoff`, R100 |
+| Equivalence, gate-level simulation, crossings, power | pass | pass on the final netlist; gate-level simulation of every bench run on the netlist of `rtl/` and on the final netlist | `signoff`, R100 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; no antenna net (R90: 2; R97: 1) | `signoff`, R100 |
+| Slew and capacitance at sign-off | Liberty's and the SDC's limits (slew 0.5 ns) | slew 566 pins over at slow (68 typical, 1 fast), worst place15028/A 1.425 ns; capacitance passes (open; R90: 504, 66 and 1; R97: 482 and 108) | `signoff`, R100 |
+| Parasitics | every loaded net extracted whole | pass | `signoff`, R100 |
+| Static IR drop, fed at the met5 strap ends | at most 3% per rail | pass (sign-off's ir check, the 60 feed points of each rail); the own script 0.75% on VDD and 0.79% on VSS | `signoff` and `scripts/ir_drop.tcl`, R100 |
+| Scan shift through every chain | every chain flushes | 9 of 9 chains on R100's final database, the patch's flip-flops one in each core chain | `scripts/scan_shift.sh`, R100 |
+| Four-state reset simulation | no control output unknown | pass | `scripts/run_xprop.sh`, R100 |
+| COEF window mend on the layout (functional patch) | the final netlist's next-state functions those of the RTL | snap_hold and the eight coef_wait registers equal to the netlist of `rtl/` over 410 leaves (PATCH PROOF PASS) on R100's final database | `make patch-proof`, R100 |
+| Kit update: banned cells | none | 0 in the ECO netlist (53,671 cells) and database (143,531 instances; 403 swapped) | `scripts/count_banned.py`, ECO on R100 (`runs/eco_r100.rst`) |
+| Kit update: cell area growth | at most 3% | +2.331% on R100's database (475,780.1 to 486,868.2 um2); ECO on R97: +2.317%; ECO on R90: +2.138% | `scripts/area_growth.py`, ECO on R100 (`runs/eco_r100.rst`) |
+| Kit update: ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passing, hold, removal, routing, DRC, LVS, parasitics, frozen and goals among them; open: slack (setup -0.028 ns at slow from u_intake.held_start, 6 endpoints), antenna (1 net, net21892 on met1), clocks (port skew 0.840 ns at slow, clock-pin slew 642 ps at typical) and electrical (slew on 881 pins at slow, 101 at typical); ECO on R97: 27 groups, setup -0.261 ns, port skew 0.601 ns; ECO on R90: 24, setup -0.687 ns, port skew 0.805 ns | `signoff`, ECO on R100 (`runs/eco_r100.rst`) |
+| Kit update: the patch on the ECO database | the ECO netlist's next-state functions those of the RTL | PATCH PROOF PASS (snap_hold and coef_wait) | `make patch-proof-eco`, ECO on R100 |
 
 Timing figures rest on the SRAM's typical-only Liberty view and are
 estimates.
@@ -145,6 +163,7 @@ um2), as the specification derives in section 13.
 | `scripts/` | stage runner, run-time kit views, own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
 | `eco/` | kit-update derivation and the ECO stage on the final database |
+| `patch/` | the COEF window mend as a functional patch on the routed database, and its proof |
 | `retired/` | scripts that no current stage runs, with the commit at which each ran |
 | `handoff/` | scripts that write and check the views for the chip's top |
 | `doc/` | specification, interface, design review, integration datasheet |
@@ -173,8 +192,11 @@ make route          # detailed routing to iteration 10 (flow/route_first.tcl)
 make route-repair   # antenna diodes, turned SRAMs' pin access (flow/face_access.tcl), detailed routing to its end, fill cells
 make route-clean    # second antenna round, then the last violations' nets routed again from fresh guides, in two passes (flow/route_clean.tcl)
 make route-fix      # repair after routing by the ECO's round with the released kit (eco/eco.tcl), then route_clean's two passes (eco/clean.tcl, eco/clean_pass.sh)
-make route-trim     # the round again with its guards (eco/eco_round.tcl) on the extracted parasitics: the port registers' clock edits (eco/port_skew.tcl), setup repair to a 0.15 ns margin, capture clock buffers, hold repair, then route_clean's two passes
-make route-edit     # net20764 routed again along its own guides (flow/reroute_nets.tcl), then the face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl, flow/face_notches.tcl); stops when a pin is left
+make route-trim     # the round again with its guards (eco/eco_round.tcl) on the extracted parasitics: the functional patch of the COEF window mend (patch/), setup repair to a 0.15 ns margin, capture clock buffers, hold repair, then route_clean's two passes
+make route-edit     # the face joins that the passes leave, laid by rule on the routed database (flow/face_edits.tcl, flow/face_columns.tcl, flow/face_notches.tcl); stops when a pin is left
+make synth-rtl      # the netlist of rtl/ itself (sign-off's files.synth and the patch proof's reference)
+make patch-proof    # the final database's next-state functions of snap_hold and coef_wait against the netlist of rtl/ (patch/prove.py); patch-proof-eco on the ECO database
+make patch-test     # the patch on the global placement's netlist, proved, and the proof seen to fail on a changed gate and without the patch (tests/patch_proof_negative.sh, in CI)
 make power-sources # sign-off feed points (signoff/shimoda_ade.power.toml) from the placed grid's met5 strap ends
 make eco            # kit-update ECO on the final database (eco/eco_round.tcl): swaps, repair, reroute, route_clean's two passes and the face passes (ECO_CLEAN_PASSES=0 leaves the passes out)
 make eco-trim       # the round again on the ECO's routed database (setup repair on extracted parasitics, capture clock buffers), its passes, a buffer beside each output pin whose driver stands over 600 um away (flow/port_buffers.tcl), then the views and the GDS (ECO_TRIM_ROUND=0 leaves the round out)
@@ -195,8 +217,9 @@ from synthesis and empties the flow's results folder first: give every make
 call of one build the same count. `make ci` runs `scripts/ci.sh`: the sign-off
 groups lock, design, bench, coverage and mutants, the four-state reset
 simulation, the analysis scripts' and the kit update's negative tests,
-the flow through global placement with the floorplan check and early
-sign-off, and the negative tests of the project's own checks.
+the patch proof on the global placement's netlist with its negative
+cases, the flow through global placement with the floorplan check and
+early sign-off, and the negative tests of the project's own checks.
 
 The upper macro row's orientation, channels and east strip, the north
 band's height, the column buffers, the band density caps and the unit
@@ -213,51 +236,59 @@ repair (`scripts/report_cts_setup.tcl`).
 
 Every sign-off miss stands in `signoff/pending` with its figure and cause.
 Against R90 and the ECO on R90, the last layouts before the COEF window
-mend, one figure is still worse:
+mend, R100 and the ECO on R100 are as good or better in setup (+0.149
+against +0.146 ns; the ECO -0.028 against -0.687 ns), hold and removal
+(pass at both levels), antennas (block 0 nets against 2, ECO 1 against
+1), routing, DRC and LVS (pass at both levels; the ECO on R90 left a
+routing marker), the hand-off view check (within 5.7 ps against 6.2 ps)
+and the global route (1,259 of overflow, the same placement and global
+route), and every check that passed there passes. Four figures are
+worse, each a miss in R90 as well:
 
-- Global-route overflow: 1,507 at the global_route stage on the placement
-  of the mended RTL, which R92 to R97 share (R80 to R91: 1,259). No other
-  placement of the mended RTL was tried: a new placement reruns every
-  stage after it, about eight hours at 8 threads.
+- Port skew: 0.686 ns at slow against R90's 0.676 ns, and 0.840 ns on
+  the ECO against 0.805 ns, on the same clock tree. The route_trim round
+  and its route_clean passes route about 640 nets again on R90's
+  route_fix database (R99, with fewer of them, stood at 0.675 ns). The
+  port registers that stand late are the push_data registers behind the
+  push unit's output clock gates, below a chain of four delay buffers of
+  the tree (delaybuf_97 to delaybuf_94 below clkbuf_3_3_0, 0.52 to 0.77
+  ns each at slow): the same form as on R95's tree, where R97's clock
+  edits took out the chain's last buffer. No edit is written for this
+  tree yet.
+- Clock-pin slew: 574.65 ps at typical against R90's 574.14 ps (37 pins
+  each), and 641.6 ps on the ECO against 629.43 ps.
+- Slew on 566 pins at slow against R90's 504 (typical 68 against 66),
+  and 881 on the ECO against 791: the route_trim stage's two route_clean
+  passes add 121 antenna diodes, and the round repairs slew on the
+  patch's nets alone. A trial of the round with its slew repair on
+  stopped with GRT-0703 in the setup repair after it.
+- Band density: the west column's densest bin 91.6% against R90's 91.4%
+  (north and middle band the same).
 
-At least as good as R90 and its ECO: the block's setup passes (+0.072 ns;
-R90: +0.146 ns), 1 antenna net (R90: 2), port skew 0.543 ns at slow
-(R90: 0.676 ns); the ECO's setup -0.261 ns (ECO on R90: -0.687 ns), its
-hold and removal pass, no antenna net (ECO on R90: 1), port skew
-0.601 ns (ECO on R90: 0.805 ns), routing, DRC and LVS pass at both
-levels, and the hand-off views pass their checks (within 5.3 ps; the ECO
-on R90: 6.2 ps). The block's setup and hold margins are smaller than
-R90's (+0.072 against +0.146 ns, +0.021 against +0.035 ns), and the
-ECO's setup is worse than the ECO on R95's (-0.261 against -0.197 ns).
-The ECO also misses its bound of 13.333 ns from core_rst_n to the reset
-synchronizer by 0.061 ns at slow, through the delay cell that the
-path's hold needs; no delay master meets the bound, that hold and the
-removal in mode shift at once (`runs/route_r96.rst`, section 2).
+Against R97, the layout of the mended RTL's own placement that R100
+replaces, R100 is better in the global route (1,259 against 1,507),
+setup, hold and antennas at the block and setup at the ECO, and worse in
+port skew (R97: 0.543 and 0.601 ns, after clock edits written for its
+own tree), clock-pin slew (452.74 and 496.56 ps), slew (482 and 658
+pins), the ECO's antennas (R97e: 0), band density and the crossing
+budget (R91's placement: 215 and 528 bus nets against 211 and 497).
+
+The functional patch (`patch/`):
+
+- `patch/prove.py` proves the next-state functions of the nine patched
+  registers against the netlist of `rtl/`. Every other register's
+  function rests on the RTL's being unchanged outside them and on
+  sign-off's gate-level simulation of every bench run on both netlists;
+  no equivalence check of the whole netlist against `rtl/` is run.
+- The patch's flip-flops in core chains 0 to 2 stand about 500 um from
+  their chain neighbours, whose scan links the patch's repair buffers.
+- The placement and global route are those of the RTL before the mend,
+  so the stages through route_clean build from `rtl/` with
+  `patch/coef_window.diff` taken out; a further RTL change needs a patch
+  of its own or a new placement.
 
 Other open items:
 
-- Antennas: 1 net on R97, net20764 (R95 the same; R93: 3; R90: 2), which the route_edit
-  stage routes along guides laid by hand (`flow/reroute_nets.tcl`)
-  without a diode. The guides are written for this route: a route_fix
-  round that buffers otherwise stops the route_edit stage there
-  (FLW-0821, FLW-0822) rather than leaving the net across COEF0. The
-  global route of the route_clean passes, which is allowed to congest,
-  can lead other nets across a macro on met1 and met2 in the same way.
-- Slew at slow on 482 pins and at typical on 108 against 0.5 ns (R95 the
-  same; R93: 473 and 53; R90: 504 and 66). The route_fix round sees the touched nets'
-  wires as estimates, the routed detours exceed them, and the route_trim
-  stage repairs no slew.
-- Port skew 0.543 ns at slow (limit 0.5 ns): the intake's held registers
-  (+0.54 ns, leaves 50 and 57 of the SRAM-side tree) and lane 9's operand
-  registers (+0.52 ns, leaf 26) were left. The clock edits
-  (`eco/port_skew.tcl`) name instances of the tree that the cts stage
-  built on R92's placement; a new placement or tree stops the route_trim
-  stage at the first name missing, and the edits must be found again.
-- Clock-pin slew 453 ps at typical (32 pins), at registers that the tree
-  hangs on its trunk nets. Trial T1 (a second route_fix round with local
-  clock buffers, `runs/route_r87.rst`) closed the clock-pin slew but took
-  port skew to 0.910 ns, setup to -0.222 ns and left new routing shorts;
-  it was not taken into the flow.
 - Routability gates before detailed routing (crossing budget, global
   route without overflow, band density, utilization) stay missed after
   three approaches each (R27 to R75).
@@ -270,7 +301,7 @@ Other open items:
   traced); on one machine the chain repeats byte for byte at 8 threads.
   Runs at another thread count or on another machine may route
   otherwise, and a new route may stop a pass (DRT-0206 or DRT-1231) or
-  the route_edit stage (FLW-0809, FLW-0822).
+  the route_edit stage (FLW-0809).
 - Testbench weaknesses: every snap_ready low cycle of the ACC hold delays
   a burst and so frees a port cycle, and no testbench access is held a
   second time, so the hold's repeat every 256 cycles is not observed. The
@@ -284,10 +315,12 @@ Other open items:
   levels, the ECO, the hand-off and the own checks; it exits non-zero on
   the own checks' misses (utilization, bands, dout nets, crossing
   budget), as it is written to. The whole chain from an empty
-  build folder was last run for R92 (synthesis to route_clean in about
-  three and a half hours at 8 threads, route_fix 7,190 s); R94 to R97
-  ran from R93's route_fix database with every earlier stage up to date
-  by its content stamp.
+  build folder was last run for R91 and R92 (synthesis to route_clean in
+  about three and a half hours at 8 threads). R100's synthesis and
+  floorplan ran and gave R91's databases byte for byte; its stages from
+  placement through route_clean are R91's databases with their stamps
+  written anew under the current inputs, and route_fix onward ran
+  (`runs/route_r98.rst`).
 
 The project's own checks are `scripts/run_xprop.sh` (four-state reset
 simulation), `scripts/scan_shift.sh` (flush through every chain),
@@ -295,8 +328,8 @@ simulation), `scripts/scan_shift.sh` (flush through every chain),
 `scripts/check_floorplan.tcl`, `scripts/report_bands.tcl`, the SRAM
 dout-net check in `scripts/report_placed_timing.tcl`, the crossing budget
 in `scripts/cut_buses.py`, the ECO's `scripts/count_banned.py` and
-`scripts/area_growth.py`, and the hand-off checks `handoff/check_lef.py`
-and `handoff/compare_views.py`. Each has a negative
+`scripts/area_growth.py`, the patch proof `patch/prove.py`, and the
+hand-off checks `handoff/check_lef.py` and `handoff/compare_views.py`. Each has a negative
 test in `tests/`. The routing-capacity analysis of runs R16 to R24 uses
 `scripts/capacity_route.tcl`, `scripts/cut_crossings.tcl` and
 `scripts/congestion_bands.py`, whose failures on bad input
