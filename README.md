@@ -54,8 +54,8 @@ After detailed routing, three stages repair the routed database:
 
 The layout's placement and routing are those of the RTL before the COEF
 window mend (commit 133b149): the synth stage reads `rtl/` with
-`patch/coef_window.diff` taken out, and its databases through the
-route_fix stage are those of R90 and R91 byte for byte. The mend itself
+`patch/coef_window.diff` taken out; its databases through route_clean
+are R91's, and its route_fix database is R90's byte for byte. The mend itself
 (eight coef_wait flip-flops and one term of snap_hold's next state) is
 laid in the route_trim round as a functional patch
 (`patch/functional_patch.tcl`): `patch/coef_window.sv`, the mend's
